@@ -1,0 +1,42 @@
+include = "signoff/tdc.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/synth/tdc.v"
+def = "build/layout/6_final.def"
+gds = "build/layout/6_final.gds"
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["rtl/models/fakeram_256x128.v"]
+
+[[macro]]
+name = "fakeram7_128x64"
+model = ["rtl/models/fakeram7_128x64.v"]
+
+[[mode]]
+name = "func"
+sdc = ["constraints/tdc_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/tdc_shift.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and the chains are stitched by location after the first global placement"
+
+# shift mode first, since it leaves out the main mode
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "cfg_rst_n"]
+modes = ["shift"]
+reason = "in shift the reset synchronizers are plain scan cells and the raw resets are held still by the tester"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "cfg_rst_n"]
+modes = ["func"]
+reason = "both resets are asynchronous at the pins and each reaches only two-flop synchronizers, one in each clock domain"
