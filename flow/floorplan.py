@@ -1,0 +1,157 @@
+#!/usr/bin/env python3
+import argparse
+import json
+import math
+import re
+import sys
+
+SITE_WIDTH = 0.054
+ROW_HEIGHT = 0.270
+UTILIZATION = 0.50
+ASPECT = 4.0
+CORE_MARGIN = 1.08
+INGRESS_WIDTH = 30.0
+CHANNEL_WIDTH = 18.0
+MACRO_HALO = 1.08
+
+
+def read_lef_sizes(paths):
+    sizes = {}
+    classes = {}
+    for path in paths:
+        name = None
+        with open(path) as lef:
+            for line in lef:
+                words = line.split()
+                if len(words) >= 2 and words[0] == "MACRO":
+                    name = words[1]
+                elif name and words[:1] == ["CLASS"]:
+                    classes[name] = words[1]
+                elif name and words[:1] == ["SIZE"]:
+                    sizes[name] = (float(words[1]), float(words[3]))
+                elif name and words[:2] == ["END", name]:
+                    name = None
+    return sizes, classes
+
+
+def read_instances(netlist):
+    pattern = re.compile(r"^\s*([A-Za-z_][\w$]*)\s+(\\\S+|[A-Za-z_][\w$\[\].]*)\s*\(")
+    counts = {}
+    with open(netlist) as verilog:
+        for line in verilog:
+            match = pattern.match(line)
+            if match and match.group(1) not in ("module", "input", "output", "wire", "assign"):
+                counts[match.group(1)] = counts.get(match.group(1), 0) + 1
+    return counts
+
+
+def snap(value, step):
+    return round(round(value / step) * step, 4)
+
+
+def snap_up(value, step):
+    return round(math.ceil(value / step - 1e-6) * step, 4)
+
+
+def snap_down(value, step):
+    return round(math.floor(value / step + 1e-6) * step, 4)
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--netlist", required=True)
+    parser.add_argument("--lef", action="append", required=True)
+    parser.add_argument("--bank", default="fakeram_256x128")
+    parser.add_argument("--context", default="fakeram7_128x64")
+    parser.add_argument("--json", required=True)
+    parser.add_argument("--tcl", required=True)
+    args = parser.parse_args()
+
+    sizes, classes = read_lef_sizes(args.lef)
+    counts = read_instances(args.netlist)
+    unknown = sorted(name for name in counts if name not in sizes)
+    if unknown:
+        sys.exit(f"floorplan: no LEF size for {', '.join(unknown[:5])}")
+    for master in (args.bank, args.context):
+        if master not in counts:
+            sys.exit(f"floorplan: the netlist holds no {master}")
+    if counts[args.bank] != 8 or counts[args.context] != 2:
+        sys.exit(f"floorplan: expected 8 {args.bank} and 2 {args.context}")
+
+    cell_area = sum(n * sizes[m][0] * sizes[m][1] for m, n in counts.items() if classes.get(m) != "BLOCK")
+    macro_area = sum(n * sizes[m][0] * sizes[m][1] for m, n in counts.items() if classes.get(m) == "BLOCK")
+    core_area = (cell_area + macro_area) / UTILIZATION
+    core_height = snap(math.sqrt(core_area / ASPECT), ROW_HEIGHT)
+    core_width = snap(core_area / core_height, 2 * SITE_WIDTH)
+
+    bank_width, bank_height = sizes[args.bank]
+    context_width, context_height = sizes[args.context]
+    channel = snap(CHANNEL_WIDTH, SITE_WIDTH)
+    group_width = 4 * bank_width + 2 * channel
+    centre_width = core_width - INGRESS_WIDTH - 2 * group_width
+    if centre_width < 120.0:
+        sys.exit(f"floorplan: centre of {centre_width:.1f} um is too narrow")
+    if core_height < bank_height + 4 * ROW_HEIGHT:
+        sys.exit(f"floorplan: core height {core_height} um does not clear the banks")
+
+    x0 = CORE_MARGIN
+    y0 = CORE_MARGIN
+    x1 = x0 + core_width
+    y1 = y0 + core_height
+    bank_y = y0 + snap_down((core_height - bank_height) / 2, ROW_HEIGHT)
+
+    # pairs in the order bank j (pins east), channel, bank j+4 (pins west)
+    banks = {}
+    west = x0 + snap(INGRESS_WIDTH, SITE_WIDTH)
+    cursor = west
+    for index in (0, 4, 1, 5):
+        left = snap_up(cursor, SITE_WIDTH)
+        banks[index] = (left, bank_y, "MY" if index < 4 else "R0")
+        cursor = left + bank_width + (channel if index < 4 else 0.0)
+    centre_left = cursor
+    cursor = x1
+    for index in (7, 3, 6, 2):
+        left = snap_down(cursor - bank_width, SITE_WIDTH)
+        banks[index] = (left, bank_y, "MY" if index < 4 else "R0")
+        cursor = left - (channel if index >= 4 else 0.0)
+    centre_right = cursor
+
+    context_y = round(y1 - context_height, 4)
+    contexts = {
+        0: (snap(centre_left + 0.25 * (centre_right - centre_left) - context_width / 2, SITE_WIDTH), context_y, "MY"),
+        1: (snap(centre_left + 0.75 * (centre_right - centre_left) - context_width / 2, SITE_WIDTH), context_y, "R0"),
+    }
+
+    plan = {
+        "die": [0.0, 0.0, round(x1 + CORE_MARGIN, 4), round(y1 + CORE_MARGIN, 4)],
+        "core": [x0, y0, round(x1, 4), round(y1, 4)],
+        "cell_area_um2": round(cell_area, 1),
+        "macro_area_um2": round(macro_area, 1),
+        "instances": sum(counts.values()),
+        "utilization": round((cell_area + macro_area) / (core_width * core_height), 4),
+        "centre": [round(centre_left, 4), round(centre_right, 4)],
+        "ingress": [x0, round(west, 4)],
+        "macro_halo": MACRO_HALO,
+        "macros": {
+            args.bank: {str(k): v for k, v in sorted(banks.items())},
+            args.context: {str(k): v for k, v in sorted(contexts.items())},
+        },
+    }
+    with open(args.json, "w") as out:
+        json.dump(plan, out, indent=1)
+
+    with open(args.tcl, "w") as out:
+        out.write(f"set die_area {{{' '.join(str(v) for v in plan['die'])}}}\n")
+        out.write(f"set core_area {{{' '.join(str(v) for v in plan['core'])}}}\n")
+        out.write(f"set macro_halo {MACRO_HALO}\n")
+        out.write("set macro_plan {\n")
+        for master, places in plan["macros"].items():
+            out.write(f"  {master} {{\n")
+            for index, (x, y, orient) in places.items():
+                out.write(f"    {index} {{{x} {y} {orient}}}\n")
+            out.write("  }\n")
+        out.write("}\n")
+
+
+if __name__ == "__main__":
+    main()

@@ -1,0 +1,96 @@
+set rules_block [ord::get_db_block]
+set rules_tech [[ord::get_db] getTech]
+set rules_dbu [$rules_block getDbUnitsPerMicron]
+
+# pin-dense cells get one site each side
+set rules_dense_masters {}
+foreach lib [[ord::get_db] getLibs] {
+  foreach master [$lib getMasters] {
+    if {[$master getType] ni {CORE CORE_TIEHIGH CORE_TIELOW CORE_ANTENNACELL CORE_SPACER CORE_WELLTAP}} {
+      continue
+    }
+    set signal_pins 0
+    foreach mterm [$master getMTerms] {
+      if {[$mterm getSigType] ni {POWER GROUND}} {
+        incr signal_pins
+      }
+    }
+    if {$signal_pins >= 6} {
+      lappend rules_dense_masters [$master getName]
+    }
+  }
+}
+set_placement_padding -masters $rules_dense_masters -left 1 -right 1
+puts "rules: padding on [llength $rules_dense_masters] masters with six or more signal pins"
+
+# every fourth M7 track from the die's west edge is reserved, supply nets included
+proc rules_reserved_tracks {} {
+  set block [ord::get_db_block]
+  set layer [[[ord::get_db] getTech] findLayer M7]
+  set grid [$block findTrackGrid $layer]
+  if {$grid eq "NULL"} {
+    error "rules: no M7 tracks to reserve"
+  }
+  set die [$block getDieArea]
+  lassign [$grid getGridPatternX 0] origin count pitch
+  set first [expr {$origin + int(ceil(double([$die xMin] - $origin) / $pitch)) * $pitch}]
+  set half [expr {[$layer getWidth] / 2}]
+  set tracks {}
+  for {set x $first} {$x + $half <= [$die xMax]} {incr x [expr {4 * $pitch}]} {
+    lappend tracks $x
+  }
+  return [list $tracks $half [$die yMin] [$die yMax]]
+}
+
+proc rules_block_reserved_tracks {} {
+  set block [ord::get_db_block]
+  set layer [[[ord::get_db] getTech] findLayer M7]
+  lassign [rules_reserved_tracks] tracks half y0 y1
+  set existing 0
+  foreach obstruction [$block getObstructions] {
+    if {[[$obstruction getBBox] getTechLayer] eq $layer} {
+      incr existing
+    }
+  }
+  if {$existing == 0} {
+    foreach x $tracks {
+      odb::dbObstruction_create $block $layer [expr {$x - $half}] $y0 [expr {$x + $half}] $y1
+    }
+    puts "rules: [llength $tracks] reserved M7 tracks blocked"
+  } elseif {$existing != [llength $tracks]} {
+    error "rules: $existing M7 obstructions where [llength $tracks] tracks are reserved"
+  }
+}
+rules_block_reserved_tracks
+
+# signals on M1 to M7, clock nets above the leaf drivers on M6 and M7
+set_routing_layers -signal M2-M7 -clock M6-M7
+
+proc rules_confine_clock_nets {} {
+  set confined {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set loads 0
+    set leaf 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      incr loads
+      set master [[$iterm getInst] getMaster]
+      if {[$master isBlock] || [$master isSequential] && ![string match ICG* [$master getName]]} {
+        set leaf 1
+      }
+    }
+    if {$loads > 0 && !$leaf} {
+      lappend confined [$net getName]
+    }
+  }
+  if {[llength $confined] > 0} {
+    set_net_routing -layers M6-M7 [get_nets $confined]
+  }
+  puts "rules: [llength $confined] clock nets above the leaf drivers kept on M6 and M7"
+  return $confined
+}
