@@ -1,0 +1,39 @@
+# synthesis
+SYNTH_LIB_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+SYNTH_INPUTS = $(RTL_FILES) $(wildcard constraints/*.sdc) tools/synth.tcl tools/tools.mk
+SYNTH_COMMAND = gatesyn tools/synth.tcl $(SYNTH_DIR) constraints/tdc_func.sdc $(RTL_FILES)
+SYNTH_VERSION := $(shell gatesyn --version 2>/dev/null)
+
+# the reference without scan outputs, for netlists whose chains are stitched
+REFERENCE_COMMAND = gatesyn ref --top tdc \
+  --lib $(SYNTH_LIB_DIR)/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib \
+  --lib $(SYNTH_LIB_DIR)/fakeram_256x128.lib \
+  --lib $(SYNTH_LIB_DIR)/fakeram7_128x64.lib \
+  --remove-port scan_out -o $(SYNTH_DIR)/ref_noscan.v $(RTL_FILES)
+
+$(SYNTH_DIR)/inputs.sha256: FORCE
+	$(call content_stamp,$(SYNTH_INPUTS),$(SYNTH_COMMAND) $(SYNTH_VERSION))
+
+$(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha256
+	$(SYNTH_COMMAND) > $(SYNTH_DIR)/synth.log 2>&1 || { tail -40 $(SYNTH_DIR)/synth.log; exit 1; }
+	$(REFERENCE_COMMAND) > $(SYNTH_DIR)/ref_noscan.log 2>&1 || { tail -20 $(SYNTH_DIR)/ref_noscan.log; exit 1; }
+	cp constraints/*.sdc $(SYNTH_DIR)/
+	cp constraints/tdc_func.sdc $(SYNTH_SDC)
+	grep -E "^Warning|FLOW-04[0-6]" $(SYNTH_DIR)/synth.log || true
+
+# equivalence, NETLIST against the RTL; a placed netlist is compared with scan held off
+EQCHECK_COMMAND = tools/eqcheck.sh
+
+$(SYNTH_DIR)/eqcheck-synth/inputs.sha256: $(SYNTH_NETLIST) FORCE
+	$(call content_stamp,$(SYNTH_NETLIST) $(SYNTH_DIR)/ref.v tools/eqcheck.sh,$(shell eqcheck --version 2>/dev/null))
+
+$(SYNTH_DIR)/eqcheck-synth/passed: $(SYNTH_DIR)/eqcheck-synth/inputs.sha256
+	$(EQCHECK_COMMAND) $(SYNTH_NETLIST) $(SYNTH_DIR) $(SYNTH_DIR)/eqcheck-synth/run
+	touch $@
+
+$(SYNTH_DIR)/eqcheck-placed/inputs.sha256: $(SYNTH_NETLIST) $(PLACED_NETLIST) FORCE
+	$(call content_stamp,$(PLACED_NETLIST) $(SYNTH_DIR)/ref_noscan.v tools/eqcheck.sh tools/drop_port.py,$(shell eqcheck --version 2>/dev/null))
+
+$(SYNTH_DIR)/eqcheck-placed/passed: $(SYNTH_DIR)/eqcheck-placed/inputs.sha256
+	$(EQCHECK_COMMAND) $(PLACED_NETLIST) $(SYNTH_DIR) $(SYNTH_DIR)/eqcheck-placed/run --without-scan
+	touch $@
