@@ -116,7 +116,8 @@ def main():
         cursor = left - (channel if index >= 4 else 0.0)
     centre_right = cursor
 
-    context_y = round(y1 - context_height, 4)
+    # the macro placer moves a macro onto its pins' tracks, by up to one M4 pitch
+    context_y = round(y1 - context_height - 0.048, 4)
     contexts = {
         0: (snap(centre_left + 0.25 * (centre_right - centre_left) - context_width / 2, SITE_WIDTH), context_y, "MY"),
         1: (snap(centre_left + 0.75 * (centre_right - centre_left) - context_width / 2, SITE_WIDTH), context_y, "R0"),

@@ -28,8 +28,9 @@ dict for {master places} $macro_plan {
 tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
   -halo_width_x $macro_halo -halo_width_y $macro_halo
 
+source $::env(FLOW_DIR)/scan_swap.tcl
 source $::env(FLOW_DIR)/pdn.tcl
 source $layout_dir/pins.tcl
-source $::env(FLOW_DIR)/scan_swap.tcl
 
+check_macros
 save_stage 2_floorplan

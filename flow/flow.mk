@@ -1,0 +1,74 @@
+# layout stages; PNR and PYTHON come from the tools' make include
+LAYOUT_DIR ?= build/layout
+LAYOUT_THREADS ?= 8
+LAYOUT_NETLIST ?= build/synth/tdc.v
+LAYOUT_TOP ?= tdc
+LAYOUT_SDC ?= constraints/tdc_func.sdc
+LAYOUT_RTL ?= $(wildcard rtl/*.sv)
+LAYOUT_VIEWER ?= openroad
+LAYOUT_LEF_DIR = $(FLOW_HOME)/platforms/asap7/lef
+LAYOUT_LEFS = $(foreach vt,R L SL,$(LAYOUT_LEF_DIR)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(LAYOUT_LEF_DIR)/fakeram_256x128.lef $(LAYOUT_LEF_DIR)/fakeram7_128x64.lef
+
+LAYOUT_ENV = FLOW_DIR=flow LAYOUT_DIR=$(LAYOUT_DIR) THREADS=$(LAYOUT_THREADS) NETLIST=$(LAYOUT_NETLIST) \
+  TOP=$(LAYOUT_TOP) SDC=$(LAYOUT_SDC) RTL_FILES="$(LAYOUT_RTL)"
+LAYOUT_COMMON = flow/flow.mk flow/setup.tcl flow/rules.tcl
+
+# a stamp is rewritten only when the content of its inputs changes
+define layout_stamp
+@mkdir -p $(@D)
+@{ sha256sum $(1) | sed 's/ .*//'; echo "$(2)"; } | sha256sum > $@.new
+@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# run one stage, keep its log and wall time, fail on a constraint that matches nothing
+define layout_run
+@test -n "$(PNR)" || { echo "layout: PNR is not set"; exit 1; }
+@mkdir -p $(LAYOUT_DIR)/logs
+@start=$$(date +%s); \
+  $(LAYOUT_ENV) $(PNR) -exit $(1) > $(LAYOUT_DIR)/logs/$(2).log 2>&1 || \
+  { tail -30 $(LAYOUT_DIR)/logs/$(2).log; rm -f $(LAYOUT_DIR)/$(2).odb; exit 1; }; \
+  echo "$$(( $$(date +%s) - start )) s" > $(LAYOUT_DIR)/logs/$(2).time
+@! grep -n "WARNING STA.*not found" $(LAYOUT_DIR)/logs/$(2).log || { rm -f $(LAYOUT_DIR)/$(2).odb; exit 1; }
+endef
+
+.PHONY: floorplan place cts route finish layout-picture FORCE
+
+FLOORPLAN_INPUTS = $(LAYOUT_NETLIST) $(LAYOUT_COMMON) flow/floorplan.py flow/pins.py flow/floorplan.tcl \
+  flow/pdn.tcl flow/scan_swap.tcl
+
+$(LAYOUT_DIR)/stamps/floorplan: FORCE
+	$(call layout_stamp,$(FLOORPLAN_INPUTS),$(LAYOUT_THREADS) $(LAYOUT_TOP))
+
+$(LAYOUT_DIR)/2_floorplan.odb: $(LAYOUT_DIR)/stamps/floorplan
+	@test -n "$(PYTHON)" || { echo "layout: PYTHON is not set"; exit 1; }
+	$(PYTHON) flow/floorplan.py --netlist $(LAYOUT_NETLIST) $(addprefix --lef ,$(LAYOUT_LEFS)) \
+	  --json $(LAYOUT_DIR)/floorplan.json --tcl $(LAYOUT_DIR)/floorplan_plan.tcl
+	$(PYTHON) flow/pins.py --netlist $(LAYOUT_NETLIST) --top $(LAYOUT_TOP) --plan $(LAYOUT_DIR)/floorplan.json \
+	  --tcl $(LAYOUT_DIR)/pins.tcl
+	$(call layout_run,flow/floorplan.tcl,2_floorplan)
+
+floorplan: $(LAYOUT_DIR)/2_floorplan.odb
+
+PLACE_INPUTS = $(LAYOUT_DIR)/2_floorplan.odb $(LAYOUT_COMMON) $(wildcard constraints/*.sdc) $(LAYOUT_RTL) \
+  flow/place.tcl flow/scan_stitch.tcl
+
+$(LAYOUT_DIR)/stamps/place: $(LAYOUT_DIR)/2_floorplan.odb FORCE
+	$(call layout_stamp,$(PLACE_INPUTS),$(LAYOUT_THREADS) $(LAYOUT_SDC))
+
+$(LAYOUT_DIR)/3_place.odb: $(LAYOUT_DIR)/stamps/place
+	$(call layout_run,flow/place.tcl,3_place)
+
+# congestion of the first global route, and the picture
+$(LAYOUT_DIR)/reports/place_congestion.txt: $(LAYOUT_DIR)/3_place.odb
+	sed -n '/Final congestion report/,/^Total/p' $(LAYOUT_DIR)/logs/3_place.log > $@.new
+	sed -n '/wire length by layer/,/^-* *$$/p' $(LAYOUT_DIR)/logs/3_place.log >> $@.new
+	@grep -q "^M6 " $@.new || { echo "layout: no congestion report in the log"; exit 1; }
+	mv $@.new $@
+
+$(LAYOUT_DIR)/3_place.png: $(LAYOUT_DIR)/3_place.odb flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(LAYOUT_DIR)/3_place.def PICTURE=$@ \
+	  $(LAYOUT_VIEWER) -exit flow/picture.tcl > $(LAYOUT_DIR)/logs/3_place_picture.log 2>&1
+	@test -s $@ || { echo "layout: no picture"; exit 1; }
+
+place: $(LAYOUT_DIR)/3_place.odb $(LAYOUT_DIR)/reports/place_congestion.txt $(LAYOUT_DIR)/3_place.png

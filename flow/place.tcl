@@ -1,0 +1,52 @@
+source $::env(FLOW_DIR)/setup.tcl
+read_db $layout_dir/2_floorplan.odb
+read_sdc $::env(SDC)
+source $platform/setRC.tcl
+source $::env(FLOW_DIR)/rules.tcl
+
+# SLVT is kept for the clock tree; latches and plain flops only where the flow puts them
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* *_ASAP7_75t_SL DFF* DHL* DLL* ICG* *ASRHQN*}
+
+# first placement, then the chains by location
+global_placement -timing_driven -density 0.65
+source $::env(FLOW_DIR)/scan_stitch.tcl
+
+# new cells legalized, slews and fanout repaired, scan_en buffered as a tree
+estimate_parasitics -placement
+repair_design
+detailed_placement
+check_placement -verbose
+
+set report_dir $layout_dir/reports
+file mkdir $report_dir
+estimate_parasitics -placement
+report_wns > $report_dir/place_wns.txt
+report_tns > $report_dir/place_tns.txt
+report_worst_slack -min >> $report_dir/place_wns.txt
+report_checks -path_delay max -group_path_count 10 -format full_clock_expanded > $report_dir/place_setup.txt
+report_checks -path_delay min -group_path_count 5 > $report_dir/place_hold.txt
+report_failing_paths > $report_dir/place_failing.txt
+report_design_area > $report_dir/place_area.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/place_electrical.txt
+
+global_connect
+save_stage 3_place
+
+# congestion of a first global route, judged on M6
+global_route -allow_congestion -verbose -congestion_report_file $report_dir/place_congestion.rpt
+report_wire_length -summary -global_route
+
+# held by continuous integration: constraints, macros and supplies
+check_setup -verbose -unconstrained_endpoints > $report_dir/place_check_setup.txt
+check_macros
+foreach net {VDD VSS} {
+  if {![check_power_grid -net $net]} {
+    error "place: $net has parts cut off from its pins"
+  }
+}
+set check_file [open $report_dir/place_check_setup.txt]
+set check_text [read $check_file]
+close $check_file
+if {[regexp {unconstrained endpoints} $check_text]} {
+  error "place: unconstrained endpoints, see $report_dir/place_check_setup.txt"
+}
