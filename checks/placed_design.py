@@ -364,21 +364,22 @@ def check_chains(design, report):
     else:
         report.item("scan/balance", False, f"lengths {lengths}")
 
-    enable_nets = set()
-    frontier = [design["pins"]["scan_en"]["net"]] if "scan_en" in design["pins"] else []
+    # scan_en through its buffer tree, inverter pairs included
+    polarity = {}
+    frontier = [(design["pins"]["scan_en"]["net"], 0)] if "scan_en" in design["pins"] else []
     while frontier:
-        net = frontier.pop()
-        if net in enable_nets:
+        net, inverted = frontier.pop()
+        if net in polarity:
             continue
-        enable_nets.add(net)
+        polarity[net] = inverted
         for inst, pin in design["nets"].get(net, []):
             master = components.get(inst, {}).get("master", "")
-            if pin == "A" and starts(master, BUFFER_MASTERS):
+            if pin == "A" and starts(master, BUFFER_MASTERS + INVERTER_MASTERS):
                 output = pins_of.get(inst, {}).get("Y")
                 if output:
-                    frontier.append(output)
-    loose = [name for name in scan_flops if pins_of.get(name, {}).get("SE") not in enable_nets]
-    report.item("scan/enable", bool(enable_nets) and not loose, f"{len(loose)} scan flops whose SE is not scan_en {loose[:3]}")
+                    frontier.append((output, inverted ^ starts(master, INVERTER_MASTERS)))
+    loose = [name for name in scan_flops if polarity.get(pins_of.get(name, {}).get("SE")) != 0]
+    report.item("scan/enable", bool(polarity) and not loose, f"{len(loose)} scan flops whose SE is not scan_en {sorted(loose)[:3]}")
 
 
 def check_routing_layers(design, settings, report):
