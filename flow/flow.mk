@@ -62,7 +62,7 @@ $(LAYOUT_DIR)/3_place.odb: $(LAYOUT_DIR)/stamps/place
 # congestion of the first global route, and the picture
 $(LAYOUT_DIR)/reports/place_congestion.txt: $(LAYOUT_DIR)/3_place.odb
 	sed -n '/Final congestion report/,/^Total/p' $(LAYOUT_DIR)/logs/3_place.log > $@.new
-	sed -n '/wire length by layer/,/^-* *$$/p' $(LAYOUT_DIR)/logs/3_place.log >> $@.new
+	grep -A10 'wire length by layer' $(LAYOUT_DIR)/logs/3_place.log >> $@.new
 	@grep -q "^M6 " $@.new || { echo "layout: no congestion report in the log"; exit 1; }
 	mv $@.new $@
 

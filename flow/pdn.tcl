@@ -18,15 +18,15 @@ foreach x $pdn_reserved {
 set m7_width 0.032
 set m7_offset [expr {($first_gap - [$pdn_core xMin]) / double($pdn_dbu) - $m7_width / 2}]
 set m7_spacing [expr {2 * $reserved_pitch / double($pdn_dbu) - $m7_width}]
-set m7_pitch [expr {21 * $reserved_pitch / double($pdn_dbu)}]
+set m7_pitch [expr {7 * $reserved_pitch / double($pdn_dbu)}]
 
 define_pdn_grid -name core -voltage_domains CORE -pins M9 -starts_with POWER
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.6 -pitch 5.4 -offset 0.3
-add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 5.112 -pitch 10.8 -offset 2.0
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 1.23 -pitch 2.7 -offset 0.3
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 3.312 -pitch 7.2 -offset 2.0
 add_pdn_stripe -grid core -layer M7 -width $m7_width -spacing $m7_spacing -pitch $m7_pitch -offset $m7_offset
-add_pdn_stripe -grid core -layer M8 -width 0.8 -spacing 1.9 -pitch 5.4 -offset 1.0
+add_pdn_stripe -grid core -layer M8 -width 0.8 -spacing 0.55 -pitch 2.7 -offset 1.0
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 9.2 -pitch 21.6 -offset 3.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
