@@ -80,9 +80,12 @@ def main():
 
     cell_area = sum(n * sizes[m][0] * sizes[m][1] for m, n in counts.items() if classes.get(m) != "BLOCK")
     macro_area = sum(n * sizes[m][0] * sizes[m][1] for m, n in counts.items() if classes.get(m) == "BLOCK")
+    # the die is 4:1 and the core inside its margins holds the cells at 50%
     core_area = (cell_area + macro_area) / UTILIZATION
-    core_height = snap(math.sqrt(core_area / ASPECT), ROW_HEIGHT)
-    core_width = snap(core_area / core_height, 2 * SITE_WIDTH)
+    margins = 2 * CORE_MARGIN
+    linear = margins * (ASPECT - 1)
+    core_height = snap((-linear + math.sqrt(linear ** 2 + 4 * ASPECT * core_area)) / (2 * ASPECT), ROW_HEIGHT)
+    core_width = snap(ASPECT * (core_height + margins) - margins, 2 * SITE_WIDTH)
 
     bank_width, bank_height = sizes[args.bank]
     context_width, context_height = sizes[args.context]
