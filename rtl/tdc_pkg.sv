@@ -58,4 +58,15 @@ package tdc_pkg;
   // coalescing tick period in core cycles
   localparam int TICK_CYCLES = 64;
 
+  // queue events from the configuration target
+  localparam logic [2:0] EVENT_DOORBELL = 3'd0;
+  localparam logic [2:0] EVENT_ENABLE = 3'd1;
+  localparam logic [2:0] EVENT_DISABLE = 3'd2;
+  localparam logic [2:0] EVENT_RING_SIZE = 3'd3;
+  localparam logic [2:0] EVENT_CLEAR_FLAGS = 3'd4;
+  localparam logic [2:0] EVENT_REJECT = 3'd5;
+
+  // parked completion lanes per bank
+  localparam int HOLD_DEPTH = 3;
+
 endpackage

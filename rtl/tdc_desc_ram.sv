@@ -1,0 +1,27 @@
+module tdc_desc_ram (
+  input  logic         clk,
+  input  logic         read_enable,
+  input  logic [7:0]   read_word,
+  input  logic         write_enable,
+  input  logic [7:0]   write_word,
+  input  logic [127:0] write_data,
+  output logic [127:0] read_data
+);
+
+  // the scheduler read has the port, the completion side parks its lane instead
+  assert property (@(posedge clk) !(read_enable && write_enable));
+
+  logic [7:0] address;
+
+  assign address = read_enable ? read_word : write_word;
+
+  fakeram_256x128 u_ram (
+    .clk(clk),
+    .ce_in(read_enable || write_enable),
+    .we_in(write_enable && !read_enable),
+    .addr_in(address),
+    .wd_in(write_data),
+    .rd_out(read_data)
+  );
+
+endmodule
