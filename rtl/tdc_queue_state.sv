@@ -1,0 +1,466 @@
+module tdc_queue_state #(
+  parameter int NUM_QUEUES = tdc_pkg::NUM_QUEUES
+) (
+  input  logic                         clk,
+  input  logic                         rst,
+  input  logic                         scan_en,
+
+  output logic [NUM_QUEUES-1:0]        request,
+  input  logic [NUM_QUEUES-1:0]        grant,
+  input  logic [NUM_QUEUES-1:0]        grant_q,
+  input  logic                         request_room,
+
+  input  logic [NUM_QUEUES-1:0]        access_select,
+  output logic [15:0]                  access_fetch,
+  output logic [15:0]                  access_tail,
+  output logic [15:0]                  access_read,
+  output logic [15:4]                  access_mask,
+  output logic [3:0]                   access_length,
+  output logic                         access_entry,
+  output logic                         access_enabled,
+  output logic                         access_stopped,
+  output logic                         access_drained,
+  output logic [3:0]                   access_flags,
+  output logic [4:0]                   access_valid,
+  output logic [4:0]                   access_used,
+  output logic [1:0]                   access_busy,
+
+  input  logic                         sched_valid,
+  input  logic [6:0]                   sched_queue,
+  output logic                         sched_consume,
+  output logic [15:0]                  sched_read,
+  output logic [15:4]                  sched_mask,
+  input  logic                         read_update_valid,
+  input  logic [6:0]                   read_update_queue,
+  input  logic [15:0]                  read_update_value,
+
+  input  logic [6:0]                   lookup_queue,
+  output logic [1:0]                   lookup_busy,
+  output logic [1:0]                   lookup_discarding,
+  output logic [1:0][3:0]              lookup_start,
+  output logic [1:0][3:0]              lookup_length,
+  output logic [1:0][1:0]              lookup_beats,
+  output logic                         lookup_older,
+
+  input  logic                         event_valid,
+  input  logic [6:0]                   event_queue,
+  input  logic                         event_entry,
+  input  logic                         event_retire,
+  input  logic [1:0]                   event_beats,
+  input  logic                         event_stop,
+  input  logic                         event_read_error,
+  input  logic                         event_bad_beat,
+  input  logic [2:0]                   event_landed,
+  input  logic                         event_oldest,
+
+  input  logic                         config_valid,
+  input  logic [6:0]                   config_queue,
+  input  logic [2:0]                   config_kind,
+  input  logic [15:0]                  config_value,
+
+  output logic [NUM_QUEUES-1:0][15:0]  read_pointer,
+  output logic [NUM_QUEUES-1:0][15:0]  size_mask,
+  output logic [NUM_QUEUES-1:0]        enabled,
+  output logic [NUM_QUEUES-1:0]        clear_queue,
+  input  logic [NUM_QUEUES-1:0]        writeback_idle,
+  input  logic                         clamp_valid,
+  input  logic [6:0]                   clamp_queue
+);
+
+  import tdc_pkg::*;
+
+  // flag bits, in STATUS order from READ_ERROR up
+  localparam int FLAG_READ_ERROR = 0;
+  localparam int FLAG_BAD_BEAT = 1;
+  localparam int FLAG_HEAD_CLAMP = 2;
+  localparam int FLAG_CONFIG_REJECTED = 3;
+
+  // per-queue fields seen by the muxes
+  logic [NUM_QUEUES-1:0][15:0]     fetch_all;
+  logic [NUM_QUEUES-1:0][15:0]     tail_all;
+  logic [NUM_QUEUES-1:0][15:0]     read_all;
+  logic [NUM_QUEUES-1:0][15:4]     mask_all;
+  logic [NUM_QUEUES-1:0][3:0]      young_length_all;
+  logic [NUM_QUEUES-1:0]           young_entry_all;
+  logic [NUM_QUEUES-1:0]           stopped_all;
+  logic [NUM_QUEUES-1:0]           drained_all;
+  logic [NUM_QUEUES-1:0][3:0]      flags_all;
+  logic [NUM_QUEUES-1:0][4:0]      valid_all;
+  logic [NUM_QUEUES-1:0][4:0]      used_all;
+  logic [NUM_QUEUES-1:0][1:0]      busy_all;
+  logic [NUM_QUEUES-1:0][1:0]      discarding_all;
+  logic [NUM_QUEUES-1:0][1:0][3:0] start_all;
+  logic [NUM_QUEUES-1:0][1:0][3:0] length_all;
+  logic [NUM_QUEUES-1:0][1:0][1:0] beats_all;
+  logic [NUM_QUEUES-1:0]           older_all;
+  logic [NUM_QUEUES-1:0]           consume_all;
+
+  // doorbell applied at the last edge
+  logic       doorbell_seen_q;
+  logic [6:0] doorbell_queue_q;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      doorbell_seen_q <= 1'b0;
+    end
+    else begin
+      doorbell_seen_q <= config_valid && config_kind == EVENT_DOORBELL;
+    end
+    doorbell_queue_q <= config_queue;
+  end
+
+  function automatic logic [3:0] smaller(input logic [3:0] left, input logic [3:0] right);
+    return (left < right) ? left : right;
+  endfunction
+
+  for (genvar q = 0; q < NUM_QUEUES; q++) begin : g_queue
+    localparam logic [6:0] QUEUE = 7'(q);
+
+    logic            enabled_q;
+    logic            stopped_q;
+    logic [15:4]     mask_q;
+    logic [15:0]     tail_q;
+    logic [15:0]     fetch_q;
+    logic [15:0]     read_q;
+    logic [4:0]      used_q;
+    logic [4:0]      valid_q;
+    logic [4:0]      pending_q;
+    logic [1:0]      busy_q;
+    logic [1:0]      discarding_q;
+    logic [1:0][3:0] start_q;
+    logic [1:0][3:0] length_q;
+    logic [1:0][1:0] beats_q;
+    logic            older_q;
+    logic [3:0]      flags_q;
+    logic [3:0]      burst_q;
+
+    // events for this queue
+    logic config_hit;
+    logic enable_event;
+    logic disable_event;
+    logic doorbell_event;
+    logic size_event;
+    logic clear_event;
+    logic reject_event;
+    logic event_hit;
+    logic stop_event;
+    logic clamp_hit;
+    logic consume;
+    logic read_hit;
+    logic doorbell_block;
+
+    assign config_hit = config_valid && config_queue == QUEUE;
+    assign enable_event = config_hit && config_kind == EVENT_ENABLE;
+    assign disable_event = config_hit && config_kind == EVENT_DISABLE;
+    assign doorbell_event = config_hit && config_kind == EVENT_DOORBELL;
+    assign size_event = config_hit && config_kind == EVENT_RING_SIZE;
+    assign clear_event = config_hit && config_kind == EVENT_CLEAR_FLAGS;
+    assign reject_event = config_hit && config_kind == EVENT_REJECT;
+    assign event_hit = event_valid && event_queue == QUEUE;
+    assign stop_event = event_hit && event_stop;
+    assign clamp_hit = clamp_valid && clamp_queue == QUEUE;
+    assign consume = sched_valid && sched_queue == QUEUE && valid_q != 5'd0;
+    assign read_hit = read_update_valid && read_update_queue == QUEUE;
+    assign doorbell_block = doorbell_seen_q && doorbell_queue_q == QUEUE;
+
+    // burst limit from posted work and the ring wrap, one cycle behind the pointers
+    logic [15:0] full_mask;
+    logic [15:0] posted;
+    logic [15:0] to_wrap_less_one;
+    logic [3:0]  posted_limit;
+    logic [3:0]  wrap_limit;
+    logic [3:0]  burst_next;
+
+    assign full_mask = {mask_q, 4'hf};
+    assign posted = (tail_q - fetch_q) & full_mask;
+    assign to_wrap_less_one = ~fetch_q & full_mask;
+    assign posted_limit = (posted > 16'd8) ? 4'd8 : posted[3:0];
+    assign wrap_limit = (to_wrap_less_one > 16'd7) ? 4'd8 : {1'b0, to_wrap_less_one[2:0]} + 4'd1;
+    assign burst_next = enabled_q ? smaller(posted_limit, wrap_limit) : 4'd0;
+
+    always_ff @(posedge clk) begin
+      burst_q <= burst_next;
+    end
+
+    // the burst register lags a grant or a doorbell by one cycle, so the queue sits out that cycle
+    assign request[q] = enabled_q && !stopped_q && burst_q != 4'd0 && !used_q[4] && !(&busy_q) && !grant_q[q] && !doorbell_block && request_room;
+
+    // granted outcome
+    logic [4:0]  free;
+    logic [3:0]  grant_length;
+    logic [15:0] fetch_granted;
+    logic        new_entry;
+
+    assign free = 5'd16 - used_q;
+    assign grant_length = (free < {1'b0, burst_q}) ? free[3:0] : burst_q;
+    assign fetch_granted = (fetch_q + {12'd0, grant_length}) & full_mask;
+    assign new_entry = busy_q[0];
+
+    // next state
+    logic            enabled_next;
+    logic            stopped_next;
+    logic [15:4]     mask_next;
+    logic [15:0]     tail_next;
+    logic [15:0]     fetch_next;
+    logic [15:0]     read_next;
+    logic [4:0]      used_next;
+    logic [4:0]      valid_next;
+    logic [4:0]      pending_next;
+    logic [1:0]      busy_next;
+    logic [1:0]      discarding_next;
+    logic [1:0][3:0] start_next;
+    logic [1:0][3:0] length_next;
+    logic [1:0][1:0] beats_next;
+    logic            older_next;
+    logic [3:0]      flags_next;
+    logic            counts;
+    logic [4:0]      added;
+
+    always_comb begin
+      enabled_next = enabled_q;
+      if (enable_event) begin
+        enabled_next = 1'b1;
+      end
+      if (disable_event) begin
+        enabled_next = 1'b0;
+      end
+
+      stopped_next = stopped_q;
+      if (stop_event) begin
+        stopped_next = 1'b1;
+      end
+      if (enable_event) begin
+        stopped_next = 1'b0;
+      end
+
+      mask_next = size_event ? config_value[15:4] : mask_q;
+
+      tail_next = tail_q;
+      if (doorbell_event && enabled_q) begin
+        tail_next = config_value;
+      end
+
+      fetch_next = grant[q] ? fetch_granted : fetch_q;
+      read_next = read_hit ? read_update_value : read_q;
+      used_next = used_q + (grant[q] ? {1'b0, grant_length} : 5'd0) - {4'd0, consume};
+
+      // landings count at once for the oldest read and wait in pending otherwise
+      counts = event_hit && enabled_q && !stopped_q && !event_stop;
+      added = 5'd0;
+      if (counts && event_oldest) begin
+        added = {2'd0, event_landed} + (event_retire ? pending_q : 5'd0);
+      end
+      valid_next = valid_q - {4'd0, consume} + added;
+      pending_next = pending_q;
+      if (counts) begin
+        if (event_oldest) begin
+          pending_next = event_retire ? 5'd0 : pending_q;
+        end
+        else begin
+          pending_next = pending_q + {2'd0, event_landed};
+        end
+      end
+      if (stop_event || disable_event) begin
+        pending_next = 5'd0;
+      end
+      if (disable_event) begin
+        valid_next = 5'd0;
+      end
+
+      // tag entries
+      for (int entry = 0; entry < 2; entry++) begin
+        busy_next[entry] = busy_q[entry];
+        discarding_next[entry] = discarding_q[entry];
+        start_next[entry] = start_q[entry];
+        length_next[entry] = length_q[entry];
+        beats_next[entry] = beats_q[entry];
+        if (event_hit && event_entry == entry[0]) begin
+          beats_next[entry] = event_beats;
+          if (event_retire) begin
+            busy_next[entry] = 1'b0;
+          end
+        end
+        if (disable_event || stop_event) begin
+          discarding_next[entry] = 1'b1;
+        end
+        if (grant[q] && new_entry == entry[0]) begin
+          busy_next[entry] = 1'b1;
+          discarding_next[entry] = disable_event || stop_event;
+          start_next[entry] = fetch_q[3:0];
+          length_next[entry] = grant_length;
+          beats_next[entry] = 2'd0;
+        end
+      end
+      older_next = older_q;
+      if (grant[q]) begin
+        older_next = busy_q[!new_entry] ? !new_entry : new_entry;
+      end
+
+      // sticky flags, a set wins over a clear in the same cycle
+      flags_next = flags_q;
+      if (clear_event) begin
+        flags_next = flags_q & ~config_value[6:3];
+      end
+      if (event_hit && event_read_error) begin
+        flags_next[FLAG_READ_ERROR] = 1'b1;
+      end
+      if (event_hit && event_bad_beat) begin
+        flags_next[FLAG_BAD_BEAT] = 1'b1;
+      end
+      if (clamp_hit) begin
+        flags_next[FLAG_HEAD_CLAMP] = 1'b1;
+      end
+      if (reject_event || (doorbell_event && !enabled_q)) begin
+        flags_next[FLAG_CONFIG_REJECTED] = 1'b1;
+      end
+
+      // enabling starts the ring from index zero
+      if (enable_event) begin
+        tail_next = 16'd0;
+        fetch_next = 16'd0;
+        read_next = 16'd0;
+        used_next = 5'd0;
+        valid_next = 5'd0;
+        pending_next = 5'd0;
+        busy_next = 2'b00;
+      end
+    end
+
+    // queue registers
+    logic queue_clk;
+
+    tdc_clock_gate u_queue_gate (
+      .clk(clk),
+      .enable(request[q] || config_hit || event_hit || clamp_hit || consume || read_hit || rst),
+      .test_enable(scan_en),
+      .gated_clk(queue_clk)
+    );
+
+    always_ff @(posedge queue_clk) begin
+      if (rst) begin
+        enabled_q <= 1'b0;
+        stopped_q <= 1'b0;
+        mask_q <= '0;
+        tail_q <= 16'd0;
+        fetch_q <= 16'd0;
+        read_q <= 16'd0;
+        used_q <= 5'd0;
+        valid_q <= 5'd0;
+        pending_q <= 5'd0;
+        busy_q <= 2'b00;
+        discarding_q <= 2'b00;
+        flags_q <= 4'd0;
+      end
+      else begin
+        enabled_q <= enabled_next;
+        stopped_q <= stopped_next;
+        mask_q <= mask_next;
+        tail_q <= tail_next;
+        fetch_q <= fetch_next;
+        read_q <= read_next;
+        used_q <= used_next;
+        valid_q <= valid_next;
+        pending_q <= pending_next;
+        busy_q <= busy_next;
+        discarding_q <= discarding_next;
+        flags_q <= flags_next;
+      end
+      start_q <= start_next;
+      length_q <= length_next;
+      beats_q <= beats_next;
+      older_q <= older_next;
+    end
+
+    // the youngest busy entry is the one the last grant took
+    logic young_entry;
+
+    assign young_entry = (&busy_q) ? !older_q : busy_q[1];
+
+    assign fetch_all[q] = fetch_q;
+    assign tail_all[q] = tail_q;
+    assign read_all[q] = read_q;
+    assign mask_all[q] = mask_q;
+    assign young_length_all[q] = length_q[young_entry];
+    assign young_entry_all[q] = young_entry;
+    assign stopped_all[q] = stopped_q;
+    assign drained_all[q] = !busy_q[0] && !busy_q[1] && writeback_idle[q];
+    assign flags_all[q] = flags_q;
+    assign valid_all[q] = valid_q;
+    assign used_all[q] = used_q;
+    assign busy_all[q] = busy_q;
+    assign discarding_all[q] = discarding_q;
+    assign start_all[q] = start_q;
+    assign length_all[q] = length_q;
+    assign beats_all[q] = beats_q;
+    assign older_all[q] = older_q;
+    assign consume_all[q] = consume;
+
+    assign read_pointer[q] = read_q;
+    assign size_mask[q] = full_mask;
+    assign enabled[q] = enabled_q;
+    assign clear_queue[q] = enable_event;
+  end
+
+  // access mux, one-hot select from the grant or from configuration
+  always_comb begin
+    access_fetch = '0;
+    access_tail = '0;
+    access_read = '0;
+    access_mask = '0;
+    access_length = '0;
+    access_entry = '0;
+    access_enabled = '0;
+    access_stopped = '0;
+    access_drained = '0;
+    access_flags = '0;
+    access_valid = '0;
+    access_used = '0;
+    access_busy = '0;
+    for (int q = 0; q < NUM_QUEUES; q++) begin
+      access_fetch = access_fetch | (fetch_all[q] & {16{access_select[q]}});
+      access_tail = access_tail | (tail_all[q] & {16{access_select[q]}});
+      access_read = access_read | (read_all[q] & {16{access_select[q]}});
+      access_mask = access_mask | (mask_all[q] & {12{access_select[q]}});
+      access_length = access_length | (young_length_all[q] & {4{access_select[q]}});
+      access_entry = access_entry | (young_entry_all[q] & access_select[q]);
+      access_enabled = access_enabled | (enabled[q] & access_select[q]);
+      access_stopped = access_stopped | (stopped_all[q] & access_select[q]);
+      access_drained = access_drained | (drained_all[q] & access_select[q]);
+      access_flags = access_flags | (flags_all[q] & {4{access_select[q]}});
+      access_valid = access_valid | (valid_all[q] & {5{access_select[q]}});
+      access_used = access_used | (used_all[q] & {5{access_select[q]}});
+      access_busy = access_busy | (busy_all[q] & {2{access_select[q]}});
+    end
+  end
+
+  // scheduler lookup
+  always_comb begin
+    sched_read = '0;
+    sched_mask = '0;
+    for (int q = 0; q < NUM_QUEUES; q++) begin
+      sched_read = sched_read | (read_all[q] & {16{sched_queue == 7'(q)}});
+      sched_mask = sched_mask | (mask_all[q] & {12{sched_queue == 7'(q)}});
+    end
+  end
+
+  assign sched_consume = |consume_all;
+
+  // completion tag lookup
+  always_comb begin
+    lookup_busy = '0;
+    lookup_discarding = '0;
+    lookup_start = '0;
+    lookup_length = '0;
+    lookup_beats = '0;
+    lookup_older = '0;
+    for (int q = 0; q < NUM_QUEUES; q++) begin
+      lookup_busy = lookup_busy | (busy_all[q] & {2{lookup_queue == 7'(q)}});
+      lookup_discarding = lookup_discarding | (discarding_all[q] & {2{lookup_queue == 7'(q)}});
+      lookup_start = lookup_start | (start_all[q] & {8{lookup_queue == 7'(q)}});
+      lookup_length = lookup_length | (length_all[q] & {8{lookup_queue == 7'(q)}});
+      lookup_beats = lookup_beats | (beats_all[q] & {4{lookup_queue == 7'(q)}});
+      lookup_older = lookup_older | (older_all[q] & lookup_queue == 7'(q));
+    end
+  end
+
+endmodule
