@@ -103,23 +103,21 @@ def main():
     y1 = y0 + core_height
     bank_y = y0 + snap_down((core_height - bank_height) / 2, ROW_HEIGHT)
 
-    # pairs in the order bank j (pins east), channel, bank j+4 (pins west)
-    banks = {}
+    # pairs in the order bank j (pins east), channel, bank j+4 (pins west); the two pairs
+    # on each side abut exactly, since a sliver between their obstructions breaks M4 spacing
     west = x0 + snap(INGRESS_WIDTH, SITE_WIDTH)
-    cursor = west
-    for index in (0, 4, 1, 5):
-        left = snap_up(cursor, SITE_WIDTH)
-        banks[index] = (left, bank_y, "MY" if index < 4 else "R0")
-        cursor = left + bank_width + (channel if index < 4 else 0.0)
-    centre_left = cursor
-    cursor = x1
-    for index in (7, 3, 6, 2):
-        left = snap_down(cursor - bank_width, SITE_WIDTH)
-        banks[index] = (left, bank_y, "MY" if index < 4 else "R0")
-        cursor = left - (channel if index >= 4 else 0.0)
-    centre_right = cursor
+    left = {0: snap_up(west, SITE_WIDTH)}
+    left[4] = snap_up(left[0] + bank_width + channel, SITE_WIDTH)
+    left[1] = round(left[4] + bank_width, 4)
+    left[5] = snap_up(left[1] + bank_width + channel, SITE_WIDTH)
+    left[7] = snap_down(x1 - bank_width, SITE_WIDTH)
+    left[3] = snap_down(left[7] - channel - bank_width, SITE_WIDTH)
+    left[6] = round(left[3] - bank_width, 4)
+    left[2] = snap_down(left[6] - channel - bank_width, SITE_WIDTH)
+    banks = {index: (x, bank_y, "MY" if index < 4 else "R0") for index, x in left.items()}
+    centre_left = left[5] + bank_width
+    centre_right = left[2]
 
-    # the macro placer moves a macro onto its pins' tracks, by up to one M4 pitch
     context_y = round(y1 - context_height - 0.048, 4)
     contexts = {
         0: (snap(centre_left + 0.25 * (centre_right - centre_left) - context_width / 2, SITE_WIDTH), context_y, "MY"),
