@@ -72,3 +72,13 @@ $(LAYOUT_DIR)/3_place.png: $(LAYOUT_DIR)/3_place.odb flow/picture.tcl
 	@test -s $@ || { echo "layout: no picture"; exit 1; }
 
 place: $(LAYOUT_DIR)/3_place.odb $(LAYOUT_DIR)/reports/place_congestion.txt $(LAYOUT_DIR)/3_place.png
+
+CTS_INPUTS = $(LAYOUT_DIR)/3_place.odb $(LAYOUT_COMMON) $(wildcard constraints/*.sdc) flow/cts.tcl
+
+$(LAYOUT_DIR)/stamps/cts: $(LAYOUT_DIR)/3_place.odb FORCE
+	$(call layout_stamp,$(CTS_INPUTS),$(LAYOUT_THREADS) $(LAYOUT_SDC))
+
+$(LAYOUT_DIR)/4_cts.odb: $(LAYOUT_DIR)/stamps/cts
+	$(call layout_run,flow/cts.tcl,4_cts)
+
+cts: $(LAYOUT_DIR)/4_cts.odb

@@ -66,22 +66,60 @@ rules_block_reserved_tracks
 # signals on M1 to M7, clock nets above the leaf drivers on M6 and M7
 set_routing_layers -signal M2-M7 -clock M6-M7
 
-proc rules_confine_clock_nets {} {
-  set confined {}
-  foreach net [[ord::get_db_block] getNets] {
-    if {[$net getSigType] ne "CLOCK"} {
+# the clock network is traced from the clock sources through buffers, inverters and clock
+# gates; a net none of whose loads is a register or macro is above the leaf drivers
+proc rules_clock_output {iterm} {
+  set master [[$iterm getInst] getMaster]
+  set inputs 0
+  set outputs {}
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getSigType] in {POWER GROUND}} {
       continue
     }
-    set loads 0
+    if {[$mterm getIoType] eq "OUTPUT"} {
+      lappend outputs [$mterm getName]
+    } else {
+      incr inputs
+    }
+  }
+  if {[llength $outputs] == 1 && ($inputs == 1 || [lindex $outputs 0] eq "GCLK" && [[$iterm getMTerm] getSigType] eq "CLOCK")} {
+    return [[$iterm getInst] findITerm [lindex $outputs 0]]
+  }
+  return ""
+}
+
+proc rules_confine_clock_nets {} {
+  set block [ord::get_db_block]
+  set frontier {}
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      set bterm [$block findBTerm [get_full_name $source]]
+      if {$bterm ne "NULL" && [$bterm getNet] ne "NULL"} {
+        lappend frontier [$bterm getNet]
+      }
+    }
+  }
+  set seen [dict create]
+  set confined {}
+  while {[llength $frontier] > 0} {
+    set net [lindex $frontier end]
+    set frontier [lrange $frontier 0 end-1]
+    if {[dict exists $seen [$net getName]]} {
+      continue
+    }
+    dict set seen [$net getName] 1
     set leaf 0
+    set loads 0
     foreach iterm [$net getITerms] {
       if {[$iterm isOutputSignal]} {
         continue
       }
       incr loads
-      set master [[$iterm getInst] getMaster]
-      if {[$master isBlock] || [$master isSequential] && ![string match ICG* [$master getName]]} {
+      set output [rules_clock_output $iterm]
+      if {$output eq ""} {
         set leaf 1
+      } elseif {[$output getNet] ne "NULL"} {
+        lappend frontier [$output getNet]
       }
     }
     if {$loads > 0 && !$leaf} {
@@ -91,6 +129,6 @@ proc rules_confine_clock_nets {} {
   if {[llength $confined] > 0} {
     set_net_routing -layers M6-M7 [get_nets $confined]
   }
-  puts "rules: [llength $confined] clock nets above the leaf drivers kept on M6 and M7"
+  puts "rules: [llength $confined] of [dict size $seen] clock nets are above the leaf drivers, kept on M6 and M7"
   return $confined
 }

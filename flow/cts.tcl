@@ -1,0 +1,51 @@
+source $::env(FLOW_DIR)/setup.tcl
+read_db $layout_dir/3_place.odb
+read_sdc $::env(SDC)
+source $platform/setRC.tcl
+source $::env(FLOW_DIR)/rules.tcl
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* *_ASAP7_75t_SL DFF* DHL* DLL* *ASRHQN*}
+
+# clock gates move to SLVT, since the RVT tree misses the insertion budget from mid-north
+set gates 0
+foreach inst [[ord::get_db_block] getInsts] {
+  set name [[$inst getMaster] getName]
+  if {[regsub {^(ICGx\w+)_ASAP7_75t_[RL]$} $name {\1_ASAP7_75t_SL} slvt]} {
+    $inst swapMaster [[ord::get_db] findMaster $slvt]
+    incr gates
+  }
+}
+puts "cts: $gates clock gates on SLVT"
+
+# trunks are estimated on the layers they will take
+set_wire_rc -clock -layers {M6 M7}
+unset_dont_use {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
+clock_tree_synthesis -root_buf BUFx16f_ASAP7_75t_SL \
+  -buf_list {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL} \
+  -max_skew 60
+set_dont_use {*_ASAP7_75t_SL}
+rules_confine_clock_nets
+
+# port budgets follow the tree from here on
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+repair_timing -setup -hold
+detailed_placement
+check_placement
+rules_confine_clock_nets
+global_connect
+
+set report_dir $layout_dir/reports
+estimate_parasitics -placement
+report_clock_skew > $report_dir/cts_skew.txt
+report_clock_latency > $report_dir/cts_latency.txt
+report_wns > $report_dir/cts_wns.txt
+report_tns > $report_dir/cts_tns.txt
+report_worst_slack -min >> $report_dir/cts_wns.txt
+report_tns -min >> $report_dir/cts_tns.txt
+report_checks -path_delay max -group_path_count 10 > $report_dir/cts_setup.txt
+report_checks -path_delay min -group_path_count 10 > $report_dir/cts_hold.txt
+report_design_area > $report_dir/cts_area.txt
+
+save_stage 4_cts
