@@ -1,3 +1,7 @@
+# tools that the layout stages run
+PNR := laypnr
+PYTHON ?= python3
+
 # synthesis
 SYNTH_LIB_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 SYNTH_INPUTS = $(RTL_FILES) $(wildcard constraints/*.sdc) tools/synth.tcl tools/tools.mk
@@ -37,3 +41,12 @@ $(SYNTH_DIR)/eqcheck-placed/inputs.sha256: $(SYNTH_NETLIST) $(PLACED_NETLIST) FO
 $(SYNTH_DIR)/eqcheck-placed/passed: $(SYNTH_DIR)/eqcheck-placed/inputs.sha256
 	$(EQCHECK_COMMAND) $(PLACED_NETLIST) $(SYNTH_DIR) $(SYNTH_DIR)/eqcheck-placed/run --without-scan
 	touch $@
+
+# the placed layout's netlist, without taps and fill
+PLACED_NETLIST := $(SYNTH_DIR)/placed/3_place.v
+
+$(SYNTH_DIR)/placed/inputs.sha256: $(PLACED_DB) FORCE
+	$(call content_stamp,$(PLACED_DB) tools/write_netlist.tcl,$(shell $(PNR) -version 2>/dev/null))
+
+$(PLACED_NETLIST): $(SYNTH_DIR)/placed/inputs.sha256
+	DATABASE=$(PLACED_DB) NETLIST=$@ $(PNR) -exit tools/write_netlist.tcl > $(@D)/write_netlist.log 2>&1 || { tail -20 $(@D)/write_netlist.log; exit 1; }
