@@ -40,3 +40,26 @@ scheme = "reset"
 from = ["core_rst_n", "cfg_rst_n"]
 modes = ["func"]
 reason = "both resets are asynchronous at the pins and each reaches only two-flop synchronizers, one in each clock domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from = [
+  "u_cfg_ingress.u_command_fifo.write_gray_q*",
+  "u_cfg_ingress.u_command_fifo.read_gray_q*",
+  "u_cfg_ingress.u_response_fifo.write_gray_q*",
+  "u_cfg_ingress.u_response_fifo.read_gray_q*",
+]
+reason = "Gray-coded FIFO pointers, one bit changing per step, each into a two-flop synchronizer of the other clock"
+
+[[crossing]]
+scheme = "qualified"
+from = [
+  "u_cfg_ingress.u_command_fifo.g_word*.storage_q*",
+  "u_cfg_ingress.u_response_fifo.g_word*.storage_q*",
+]
+reason = "FIFO words, read into the far side's output register only once its synchronized write pointer shows them written"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain passes from one clock's flops to the other's; they are transparent only while the launching clock is low"
