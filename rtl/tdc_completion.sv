@@ -51,7 +51,6 @@ module tdc_completion #(
   logic         c0_last_q;
   logic         c0_error_q;
   logic [511:0] c0_data_q;
-  logic         c0_clk;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -62,19 +61,15 @@ module tdc_completion #(
     end
   end
 
-  // the input register loads whenever ready is high, so its gate needs no pin timing
-  tdc_clock_gate u_c0_gate (
-    .clk(clk),
-    .enable(ready_q || rst),
-    .test_enable(scan_en),
-    .gated_clk(c0_clk)
-  );
-
-  always_ff @(posedge c0_clk) begin
-    c0_tag_q <= cpl_tag;
-    c0_last_q <= cpl_last;
-    c0_error_q <= cpl_error;
-    c0_data_q <= cpl_data;
+  // pin registers stay on the free-running clock, because in simulation a gated edge can see
+  // an input that the testbench drives at the same edge
+  always_ff @(posedge clk) begin
+    if (ready_q) begin
+      c0_tag_q <= cpl_tag;
+      c0_last_q <= cpl_last;
+      c0_error_q <= cpl_error;
+      c0_data_q <= cpl_data;
+    end
   end
 
   assign cpl_ready = ready_q;

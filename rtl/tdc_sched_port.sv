@@ -43,7 +43,6 @@ module tdc_sched_port #(
   logic       ready_q;
   logic       s0_valid_q;
   logic [6:0] s0_queue_q;
-  logic       s0_clk;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -54,15 +53,11 @@ module tdc_sched_port #(
     end
   end
 
-  tdc_clock_gate u_s0_gate (
-    .clk(clk),
-    .enable(ready_q || rst),
-    .test_enable(scan_en),
-    .gated_clk(s0_clk)
-  );
-
-  always_ff @(posedge s0_clk) begin
-    s0_queue_q <= sreq_queue;
+  // on the free-running clock like every pin register
+  always_ff @(posedge clk) begin
+    if (ready_q) begin
+      s0_queue_q <= sreq_queue;
+    end
   end
 
   assign sreq_ready = ready_q;
