@@ -98,8 +98,7 @@
   "flow": {
     "config": "flow/flow.mk",
     "sdc": [
-      "constraints/tdc_func.sdc",
-      "constraints/tdc_shift.sdc"
+      "constraints/tdc_func.sdc"
     ]
   },
   "goal": null,
