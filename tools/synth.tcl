@@ -31,7 +31,7 @@ read_rtl -top tdc $rtl_files
 # registers as written
 set_register_policy keep
 set_keep_registers
-set_design_rules -same_polarity -keep_cells
+set_design_rules -same_polarity -keep_cells -needed_arms
 set_reset_inputs {core_rst_n cfg_rst_n}
 
 read_sdc -read_dir /opt/signoff $sdc_file
