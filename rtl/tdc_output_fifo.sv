@@ -57,8 +57,19 @@ module tdc_output_fifo #(
     .gated_clk(out_clk)
   );
 
+  logic [WIDTH-1:0] head_data;
+
+  always_comb begin
+    head_data = store_q[0];
+    for (int entry = 1; entry < STORE; entry++) begin
+      if (head_q == POINTER_BITS'(entry)) begin
+        head_data = store_q[entry];
+      end
+    end
+  end
+
   always_ff @(posedge out_clk) begin
-    out_data_q <= store_empty ? in_data : store_q[head_q];
+    out_data_q <= store_empty ? in_data : head_data;
   end
 
   always_ff @(posedge clk) begin

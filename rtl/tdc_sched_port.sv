@@ -179,7 +179,14 @@ module tdc_sched_port #(
 
     assign pair_load = s2_valid_q && !s2_empty_q && s2_bank_q[1:0] == 2'(pair);
     assign bank = {s2_bank_q[2], 2'(pair)};
-    assign parked = hold_data[bank][s2_hit_slot_q];
+    always_comb begin
+      parked = hold_data[bank][0];
+      for (int slot = 1; slot < HOLD_DEPTH; slot++) begin
+        if (s2_hit_slot_q == 2'(slot)) begin
+          parked = hold_data[bank][slot];
+        end
+      end
+    end
 
     tdc_clock_gate u_pair_gate (
       .clk(clk),
