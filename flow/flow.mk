@@ -5,7 +5,7 @@ LAYOUT_NETLIST ?= build/synth/tdc.v
 LAYOUT_TOP ?= tdc
 LAYOUT_SDC ?= constraints/tdc_func.sdc
 LAYOUT_RTL ?= $(wildcard rtl/*.sv)
-LAYOUT_VIEWER ?= openroad
+LAYOUT_OPENROAD ?= openroad
 LAYOUT_LEF_DIR = $(FLOW_HOME)/platforms/asap7/lef
 LAYOUT_LEFS = $(foreach vt,R L SL,$(LAYOUT_LEF_DIR)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
   $(LAYOUT_LEF_DIR)/fakeram_256x128.lef $(LAYOUT_LEF_DIR)/fakeram7_128x64.lef
@@ -68,7 +68,7 @@ $(LAYOUT_DIR)/reports/place_congestion.txt: $(LAYOUT_DIR)/3_place.odb
 
 $(LAYOUT_DIR)/3_place.png: $(LAYOUT_DIR)/3_place.odb flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(LAYOUT_DIR)/3_place.def PICTURE=$@ \
-	  $(LAYOUT_VIEWER) -exit flow/picture.tcl > $(LAYOUT_DIR)/logs/3_place_picture.log 2>&1
+	  $(LAYOUT_OPENROAD) -exit flow/picture.tcl > $(LAYOUT_DIR)/logs/3_place_picture.log 2>&1
 	@test -s $@ || { echo "layout: no picture"; exit 1; }
 
 place: $(LAYOUT_DIR)/3_place.odb $(LAYOUT_DIR)/reports/place_congestion.txt $(LAYOUT_DIR)/3_place.png
@@ -82,3 +82,34 @@ $(LAYOUT_DIR)/4_cts.odb: $(LAYOUT_DIR)/stamps/cts
 	$(call layout_run,flow/cts.tcl,4_cts)
 
 cts: $(LAYOUT_DIR)/4_cts.odb
+
+ROUTE_INPUTS = $(LAYOUT_DIR)/4_cts.odb $(LAYOUT_COMMON) $(wildcard constraints/*.sdc) flow/route.tcl
+
+$(LAYOUT_DIR)/stamps/route: $(LAYOUT_DIR)/4_cts.odb FORCE
+	$(call layout_stamp,$(ROUTE_INPUTS),$(LAYOUT_THREADS) $(LAYOUT_SDC))
+
+$(LAYOUT_DIR)/5_route.odb: $(LAYOUT_DIR)/stamps/route
+	$(call layout_run,flow/route.tcl,5_route)
+
+route: $(LAYOUT_DIR)/5_route.odb
+
+# final timing on extracted wires, the GDS with the cells' layouts, and the rule counts
+LAYOUT_GDS_DIR = $(FLOW_HOME)/platforms/asap7/gds
+FINISH_INPUTS = $(LAYOUT_DIR)/5_route.odb $(LAYOUT_COMMON) $(wildcard constraints/*.sdc) flow/finish.tcl \
+  flow/gds_merge.py flow/compliance.tcl
+
+$(LAYOUT_DIR)/stamps/finish: $(LAYOUT_DIR)/5_route.odb FORCE
+	$(call layout_stamp,$(FINISH_INPUTS),$(LAYOUT_THREADS) $(LAYOUT_SDC))
+
+$(LAYOUT_DIR)/6_final.odb: $(LAYOUT_DIR)/stamps/finish
+	$(call layout_run,flow/finish.tcl,6_final)
+	$(PYTHON) flow/gds_merge.py --def $(LAYOUT_DIR)/6_final.def --lyt $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt \
+	  --lef $(LAYOUT_LEF_DIR)/asap7_tech_1x_201209.lef $(addprefix --lef ,$(LAYOUT_LEFS)) \
+	  $(foreach vt,R L SL,--gds $(LAYOUT_GDS_DIR)/asap7sc7p5t_28_$(vt)_220121a.gds) \
+	  --black-box fakeram_256x128 --black-box fakeram7_128x64 --out $(LAYOUT_DIR)/6_final.gds \
+	  > $(LAYOUT_DIR)/logs/6_final_gds.log 2>&1 || { tail $(LAYOUT_DIR)/logs/6_final_gds.log; rm -f $@; exit 1; }
+	COMPLIANCE_DEF=$(LAYOUT_DIR)/6_final.def COMPLIANCE_REPORT=$(LAYOUT_DIR)/reports/compliance.txt \
+	  COMPLIANCE_CLOCKS="core_clk cfg_clk" $(LAYOUT_OPENROAD) -exit flow/compliance.tcl \
+	  > $(LAYOUT_DIR)/logs/6_final_compliance.log 2>&1 || { tail $(LAYOUT_DIR)/logs/6_final_compliance.log; rm -f $@; exit 1; }
+
+finish: $(LAYOUT_DIR)/6_final.odb

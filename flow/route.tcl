@@ -1,0 +1,41 @@
+source $::env(FLOW_DIR)/setup.tcl
+read_db $layout_dir/4_cts.odb
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
+source $platform/setRC.tcl
+source $::env(FLOW_DIR)/rules.tcl
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* *_ASAP7_75t_SL DFF* DHL* DLL* *ASRHQN*}
+rules_confine_clock_nets
+
+# global route, repair on its parasitics, route again where cells moved
+set report_dir $layout_dir/reports
+global_route -congestion_report_file $report_dir/route_congestion.rpt -verbose
+global_route -start_incremental
+estimate_parasitics -global_routing
+repair_timing -setup -hold
+detailed_placement
+check_placement
+rules_confine_clock_nets
+global_route -end_incremental
+
+detailed_route -output_drc $report_dir/route_drc.rpt
+# fill of each threshold voltage, since a row's implant follows its cells
+set fill_masters {}
+foreach vt {R L SL} {
+  foreach fill {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend fill_masters ${fill}_ASAP7_75t_$vt
+  }
+}
+filler_placement $fill_masters
+global_connect
+check_placement
+
+report_wns > $report_dir/route_wns.txt
+report_tns > $report_dir/route_tns.txt
+report_worst_slack -min >> $report_dir/route_wns.txt
+report_checks -path_delay max -group_path_count 10 > $report_dir/route_setup.txt
+report_checks -path_delay min -group_path_count 10 > $report_dir/route_hold.txt
+report_wire_length -summary
+
+save_stage 5_route
