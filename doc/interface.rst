@@ -77,7 +77,7 @@ A core reset clears every queue to its power-up state (disabled, pointers zero, 
 
 A configuration reset clears the packet parser, both configuration FIFOs and the status responder, and keeps queue state. Packets taken before the reset and not yet applied are lost, complete ones included, and so are status reads not yet answered. They get no response. After a configuration reset, software reads the queue state back and repeats any doorbell or register write that it cannot see applied.
 
-While either reset is active, and until its synchronized release reaches the port's domain, ``cfg_in_ready`` is low. ``cpl_ready``, ``sreq_ready`` and ``txd_ready`` are low while the core reset is active. Every port is ready again within 8 cycles of its own clock after both resets are released.
+Each reset pin is synchronized into each clock domain, so a port's ready falls at most 4 edges of its own clock after the reset pin falls. A transfer taken in those edges is lost to the reset. While either reset is active in the configuration domain, ``cfg_in_ready`` is low. ``cpl_ready``, ``sreq_ready`` and ``txd_ready`` are low while the core reset is active in the core domain. Every port is ready again within 8 cycles of its own clock after both resets are released.
 
 Queues and rings
 ----------------
@@ -111,7 +111,7 @@ Completions
 
 Completions return in address-aligned mode. A read of ``len`` descriptors starting at index ``s`` returns beats m = 0 to n - 1, where n = ((s + len - 1) >> 2) - (s >> 2) + 1. Lane j of beat m carries the descriptor at index 4 * ((s >> 2) + m) + j. Only lanes whose index lies in [s, s + len) belong to the read, and the other lanes are ignored. The beats of one read arrive in order, and the beats of different tags may interleave in any order. Beat n - 1, and only it, carries ``cpl_last``. The DMA engine ends every read with a beat that carries ``cpl_last``, a failed read included.
 
-A descriptor becomes valid, and can be handed to the scheduler, once its beat is taken and every earlier read of its queue has taken its last beat. It is then counted in the queue's valid descriptors within 4 cycles (see Performance).
+A descriptor becomes valid, and can be handed to the scheduler, once its beat is taken and every earlier read of its queue has taken its last beat. The descriptors of a queue's oldest outstanding read therefore count beat by beat as they land, and those of a younger read all at once when the older one ends. A descriptor is counted in the queue's valid descriptors within 4 cycles (see Performance). From the beat that stops a queue on (see below), no further descriptor of that queue becomes valid, while those already counted stay valid.
 
 Beats that break the rules are dropped, and no lane of them is written:
 
@@ -135,12 +135,12 @@ Scheduler
 
 Every request taken on ``sreq_*`` gets exactly one response on ``desc_*``, in request order. If the queue is below ``NUM_QUEUES`` and has a valid descriptor, the response carries the descriptor at the read pointer (``desc_index`` = read, ``desc_data`` the 16 bytes from the host ring, ``desc_empty`` = 0), and the read pointer advances by one, freeing the slot. Otherwise ``desc_empty`` = 1, ``desc_data`` = 0 and ``desc_index`` is the queue's read pointer (0 for a queue beyond ``NUM_QUEUES``). ``desc_queue`` always repeats the request's queue.
 
-With ``desc_ready`` high, the response to a request taken at edge t is offered at edge t + 4.
+With ``desc_ready`` high, the response to a request taken at edge t is offered from edge t + 4 (``desc_valid`` rises there) and taken at edge t + 5. The scheduler latency counts the edges from the request's transfer to the response's transfer, 5 here against a limit of 6.
 
 Transmit-done and head writeback
 --------------------------------
 
-A transfer on ``txd_*`` reports ``txd_count`` more descriptors of the queue as transmitted. The consumed head advances by the count and the pending writeback count grows by the same amount. If the advance would pass the read pointer, the consumed head stops at the read pointer, only the part up to it counts as pending, and the queue flags ``HEAD_CLAMP``. A count of zero does nothing. A transmit-done for a queue beyond ``NUM_QUEUES`` is dropped and counts in ``OUT_OF_RANGE``. A transmit-done for a disabled queue that is still draining is taken normally.
+A transfer on ``txd_*`` reports ``txd_count`` more descriptors of the queue as transmitted. The consumed head advances by the count and the pending writeback count grows by the same amount. If the advance would pass the read pointer, the consumed head stops at the read pointer, only the part up to it counts as pending, and the queue flags ``HEAD_CLAMP``. A count of zero does nothing. The rule holds for every queue below ``NUM_QUEUES``, so a transmit-done for a drained queue, or for any queue after a core reset, is clamped and flags ``HEAD_CLAMP``. A transmit-done for a queue beyond ``NUM_QUEUES`` is dropped and counts in ``OUT_OF_RANGE``. A transmit-done for a disabled queue that is still draining is taken normally.
 
 A queue asks for a writeback when its pending count is at least its threshold, when its pending count has stayed above zero for its timeout, or when it is disabled with a pending count above zero. The timeout counts a block-wide tick every 64 ``core_clk`` cycles, so a timeout of T ticks writes back between (T - 1) * 64 and (T + 1) * 64 cycles after the pending count became nonzero. One request is served per cycle, round-robin. The writeback carries ``hwb_addr`` from the queue's ``WB_ADDR``, ``hwb_queue`` and ``hwb_head`` = the consumed head at the moment the request is served, and the pending count drops by what that head covers. A queue has at most one writeback in flight. The heads written back for one queue advance in order and never pass the consumed head.
 
@@ -201,8 +201,8 @@ Per-queue registers (numbers 0x00 to 0x09):
 number  name          access  content
 ======  ============  ======  ==========================================================
 0x00    ``CONTROL``   RW      [0] enable
-0x01    ``RING_SIZE`` RW      [4:0] k, the log2 of the ring size, 4 to 16 (other values
-                              are rejected)
+0x01    ``RING_SIZE`` RW      [4:0] k, the log2 of the ring size, 4 to 16 (another value
+                              is rejected with ``CONFIG_REJECTED`` and the old one kept)
 0x02    ``RING_BASE`` RW      [63:6] ring base address, [5:0] read as zero
 0x03    ``WB_ADDR``   RW      [63:3] head writeback address, [2:0] read as zero
 0x04    ``COALESCE``  RW      [7:0] threshold (0 acts as 1), [11:8] timeout in ticks
@@ -212,7 +212,8 @@ number  name          access  content
 0x07    ``READ``      R       [15:0] read pointer
 0x08    ``HEAD``      R       [15:0] consumed head, [31:16] head written back (consumed
                               head minus pending count)
-0x09    ``STATUS``    R, W1C  flags below; a write clears the flags whose bits are 1
+0x09    ``STATUS``    R, W1C  flags below; a write clears the sticky flags (bits 3 to 6)
+                              whose bits are 1, and the other bits are read-only
 ======  ============  ======  ==========================================================
 
 ``STATUS`` bits:
@@ -245,7 +246,9 @@ number  name              access  content
 0x13    ``PARAMETERS``    R       [7:0] ``NUM_QUEUES``
 ======  ================  ======  ===================================================
 
-Writes to read-only registers and to unknown numbers are ignored.
+Writes to read-only registers and to unknown numbers are ignored. A read of an unknown register number is answered ``INVALID_REGISTER`` whatever the queue field holds, and a read of a per-queue register of a queue beyond ``NUM_QUEUES`` is answered ``INVALID_QUEUE``.
+
+``RING_SIZE`` and ``COALESCE`` are configuration, like the context RAMs: a core reset leaves them as they were, and after power-up they are unknown until written. Software writes them before it enables a queue.
 
 Where requests meet
 -------------------
