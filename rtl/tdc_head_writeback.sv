@@ -513,7 +513,8 @@ module tdc_head_writeback #(
     assign head_enable = rst || clear_queue[queue] || update_hit;
     assign pending_enable = rst || clear_queue[queue] || update_hit || serve_hit;
     assign age_enable = rst || clear_queue[queue] || serve_hit || tick_q;
-    assign coalesce_enable = rst || coalesce_hit;
+    // COALESCE is configuration and survives a core reset, so this gate alone leaves rst out
+    assign coalesce_enable = coalesce_hit;
 
     tdc_clock_gate u_head_gate (
       .clk(clk),
@@ -572,14 +573,8 @@ module tdc_head_writeback #(
     end
 
     always_ff @(posedge coalesce_clk) begin
-      if (rst) begin
-        threshold_r <= '0;
-        timeout_r <= '0;
-      end
-      else begin
-        threshold_r <= cfg_data_q[7:0];
-        timeout_r <= cfg_data_q[11:8];
-      end
+      threshold_r <= cfg_data_q[7:0];
+      timeout_r <= cfg_data_q[11:8];
     end
 
     assign head_q[queue] = head_r;
