@@ -86,7 +86,7 @@ module tdc_queue_state #(
   logic [NUM_QUEUES-1:0]           drained_all;
   logic [NUM_QUEUES-1:0][3:0]      flags_all;
   logic [NUM_QUEUES-1:0][4:0]      valid_all;
-  logic [NUM_QUEUES-1:0][4:0]      used_all;
+  logic [NUM_QUEUES-1:0][4:0]      free_all;
   logic [NUM_QUEUES-1:0][1:0]      busy_all;
   logic [NUM_QUEUES-1:0][1:0]      discarding_all;
   logic [NUM_QUEUES-1:0][1:0][3:0] start_all;
@@ -94,6 +94,8 @@ module tdc_queue_state #(
   logic [NUM_QUEUES-1:0][1:0][1:0] beats_all;
   logic [NUM_QUEUES-1:0]           older_all;
   logic [NUM_QUEUES-1:0]           consume_all;
+
+  logic [4:0]                      access_free;
 
   // doorbell applied at the last edge
   logic       doorbell_seen_q;
@@ -122,7 +124,7 @@ module tdc_queue_state #(
     logic [15:0]     tail_q;
     logic [15:0]     fetch_q;
     logic [15:0]     read_q;
-    logic [4:0]      used_q;
+    logic [4:0]      free_q;
     logic [4:0]      valid_q;
     logic [4:0]      pending_q;
     logic [1:0]      busy_q;
@@ -183,16 +185,14 @@ module tdc_queue_state #(
     end
 
     // the burst register lags a grant or a doorbell by one cycle, so the queue sits out that cycle
-    assign request[q] = enabled_q && !stopped_q && burst_q != 4'd0 && !used_q[4] && !(&busy_q) && !grant_q[q] && !doorbell_block && request_room;
+    assign request[q] = enabled_q && !stopped_q && burst_q != 4'd0 && free_q != 5'd0 && !(&busy_q) && !grant_q[q] && !doorbell_block && request_room;
 
     // granted outcome
-    logic [4:0]  free;
     logic [3:0]  grant_length;
     logic [15:0] fetch_granted;
     logic        new_entry;
 
-    assign free = 5'd16 - used_q;
-    assign grant_length = (free < {1'b0, burst_q}) ? free[3:0] : burst_q;
+    assign grant_length = (free_q < {1'b0, burst_q}) ? free_q[3:0] : burst_q;
     assign fetch_granted = (fetch_q + {12'd0, grant_length}) & full_mask;
     assign new_entry = busy_q[0];
 
@@ -203,7 +203,9 @@ module tdc_queue_state #(
     logic [15:0]     tail_next;
     logic [15:0]     fetch_next;
     logic [15:0]     read_next;
-    logic [4:0]      used_next;
+    logic [4:0]      free_next;
+    logic [4:0]      free_held;
+    logic [4:0]      free_granted;
     logic [4:0]      valid_next;
     logic [4:0]      pending_next;
     logic [1:0]      busy_next;
@@ -242,7 +244,9 @@ module tdc_queue_state #(
 
       fetch_next = grant[q] ? fetch_granted : fetch_q;
       read_next = read_hit ? read_update_value : read_q;
-      used_next = used_q + (grant[q] ? {1'b0, grant_length} : 5'd0) - {4'd0, consume};
+      free_held = free_q + {4'd0, consume};
+      free_granted = free_held - {1'b0, grant_length};
+      free_next = grant[q] ? free_granted : free_held;
 
       // landings count at once for the oldest read and wait in pending otherwise
       counts = event_hit && enabled_q && !stopped_q && !event_stop;
@@ -319,7 +323,7 @@ module tdc_queue_state #(
         tail_next = 16'd0;
         fetch_next = 16'd0;
         read_next = 16'd0;
-        used_next = 5'd0;
+        free_next = 5'd16;
         valid_next = 5'd0;
         pending_next = 5'd0;
         busy_next = 2'b00;
@@ -344,7 +348,7 @@ module tdc_queue_state #(
         tail_q <= 16'd0;
         fetch_q <= 16'd0;
         read_q <= 16'd0;
-        used_q <= 5'd0;
+        free_q <= 5'd16;
         valid_q <= 5'd0;
         pending_q <= 5'd0;
         busy_q <= 2'b00;
@@ -358,7 +362,7 @@ module tdc_queue_state #(
         tail_q <= tail_next;
         fetch_q <= fetch_next;
         read_q <= read_next;
-        used_q <= used_next;
+        free_q <= free_next;
         valid_q <= valid_next;
         pending_q <= pending_next;
         busy_q <= busy_next;
@@ -386,7 +390,7 @@ module tdc_queue_state #(
     assign drained_all[q] = !busy_q[0] && !busy_q[1] && writeback_idle[q];
     assign flags_all[q] = flags_q;
     assign valid_all[q] = valid_q;
-    assign used_all[q] = used_q;
+    assign free_all[q] = free_q;
     assign busy_all[q] = busy_q;
     assign discarding_all[q] = discarding_q;
     assign start_all[q] = start_q;
@@ -414,7 +418,7 @@ module tdc_queue_state #(
     access_drained = '0;
     access_flags = '0;
     access_valid = '0;
-    access_used = '0;
+    access_free = '0;
     access_busy = '0;
     for (int q = 0; q < NUM_QUEUES; q++) begin
       access_fetch = access_fetch | (fetch_all[q] & {16{access_select[q]}});
@@ -428,10 +432,12 @@ module tdc_queue_state #(
       access_drained = access_drained | (drained_all[q] & access_select[q]);
       access_flags = access_flags | (flags_all[q] & {4{access_select[q]}});
       access_valid = access_valid | (valid_all[q] & {5{access_select[q]}});
-      access_used = access_used | (used_all[q] & {5{access_select[q]}});
+      access_free = access_free | (free_all[q] & {5{access_select[q]}});
       access_busy = access_busy | (busy_all[q] & {2{access_select[q]}});
     end
   end
+
+  assign access_used = 5'd16 - access_free;
 
   // scheduler lookup
   always_comb begin

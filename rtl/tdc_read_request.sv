@@ -45,19 +45,19 @@ module tdc_read_request #(
 
   localparam int BUFFER_DEPTH = 5;
 
-  // configuration slot: hold the arbiter one cycle, then borrow the access mux and the context RAM
+  // configuration slot: no grant in the hold cycle, then the access mux and the context RAM are borrowed
   typedef enum logic [1:0] {
     SLOT_IDLE,
+    SLOT_HOLD,
     SLOT_SELECT,
     SLOT_WAIT
   } slot_state_t;
 
   slot_state_t slot_state_q;
-  logic        slot_hold;
   logic        room_q;
 
-  assign slot_hold = slot_state_q == SLOT_IDLE && access_request;
-  assign request_room = room_q && !slot_hold;
+  // a single register feeds every queue's request
+  assign request_room = room_q;
   assign access_slot = slot_state_q == SLOT_SELECT;
 
   for (genvar q = 0; q < NUM_QUEUES; q++) begin : g_select
@@ -189,7 +189,7 @@ module tdc_read_request #(
     end
     else begin
       owed_q <= owed_next;
-      room_q <= owed_next < 3'(BUFFER_DEPTH);
+      room_q <= owed_next < 3'(BUFFER_DEPTH) && !(slot_state_q == SLOT_IDLE && access_request);
     end
   end
 
@@ -202,8 +202,11 @@ module tdc_read_request #(
       case (slot_state_q)
         SLOT_IDLE: begin
           if (access_request) begin
-            slot_state_q <= SLOT_SELECT;
+            slot_state_q <= SLOT_HOLD;
           end
+        end
+        SLOT_HOLD: begin
+          slot_state_q <= SLOT_SELECT;
         end
         SLOT_SELECT: begin
           slot_state_q <= SLOT_WAIT;
