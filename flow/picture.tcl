@@ -9,4 +9,4 @@ foreach macro {fakeram_256x128 fakeram7_128x64} {
 read_def $::env(PICTURE_DEF)
 
 # cells and macros, without supply straps and routes
-save_image -width 1600 -display_option {Layers/* false} -display_option {Nets/* false} $::env(PICTURE)
+save_image -width 3200 -display_option {Layers/* false} -display_option {Nets/* false} $::env(PICTURE)
