@@ -1,6 +1,6 @@
 package tdc_pkg;
 
-  localparam int NUM_QUEUES = 128;
+  localparam int NUM_QUEUES = 96;
 
   localparam int QUEUE_BITS = 7;
   localparam int INDEX_BITS = 16;
