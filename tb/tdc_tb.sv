@@ -113,6 +113,7 @@ module tdc_tb;
   longint cfg_cycle = 0;
   longint watchdog_cycles = 200000;
   int errors = 0;
+  int trace_queue = -1;
   longint unsigned rng_state = 64'h2545_f491_4f6c_dd1d;
 
   function automatic void fail(string message);
@@ -188,6 +189,7 @@ module tdc_tb;
   int configured [TAG_QUEUES];
   int written_mask [TAG_QUEUES];
   int planned_log2 [TAG_QUEUES];
+  int reconfiguring [TAG_QUEUES];
   int size_log2 [TAG_QUEUES];
   int generation [TAG_QUEUES];
   logic [63:0] base [TAG_QUEUES];
@@ -256,6 +258,8 @@ module tdc_tb;
   int record_fault_beat [RECORDS];
   int record_generation [RECORDS];
   int record_wait_for [RECORDS];
+  int record_listed [RECORDS];
+  int record_chained [RECORDS];
   int record_pointer = 0;
   longint serial = 0;
 
@@ -435,6 +439,7 @@ module tdc_tb;
     mode_since[queue] = cycle;
     configured[queue] = 0;
     written_mask[queue] = 0;
+    reconfiguring[queue] = 0;
     size_log2[queue] = 16;
     threshold[queue] = 1;
     timeout[queue] = 0;
@@ -533,6 +538,20 @@ module tdc_tb;
   always @(negedge core_rst_n) core_reset_event();
   always @(negedge cfg_rst_n) cfg_reset_event();
 
+  function automatic void release_record(int record);
+    if (record_used[record] && record_retired[record] && !record_listed[record] && !record_chained[record]
+        && beat_record != record)
+      record_used[record] = 0;
+  endfunction
+
+  function automatic void unchain(int queue);
+    for (int position = 0; position < chain_count[queue]; position++) begin
+      record_chained[chain[queue][position]] = 0;
+      release_record(chain[queue][position]);
+    end
+    chain_count[queue] = 0;
+  endfunction
+
   // validity: a descriptor is valid once its beat is in and every earlier read of the queue is back
 
   function automatic void settle(int queue);
@@ -554,6 +573,8 @@ module tdc_tb;
       for (int position = 1; position < chain_count[queue]; position++)
         chain[queue][position - 1] = chain[queue][position];
       chain_count[queue]--;
+      record_chained[record] = 0;
+      release_record(record);
     end
   endfunction
 
@@ -571,7 +592,7 @@ module tdc_tb;
       else if (slot_state[queue][slot] != SLOT_VALID && slot_state[queue][slot] != SLOT_MAYBE)
         slot_state[queue][slot] = SLOT_DEAD;
     end
-    chain_count[queue] = 0;
+    unchain(queue);
   endfunction
 
   function automatic void retire(int record);
@@ -581,15 +602,17 @@ module tdc_tb;
     record_done[record] = 1;
     if (entry_record[queue][record_entry[record]] == record)
       entry_record[queue][record_entry[record]] = -1;
+    release_record(record);
   endfunction
 
+  // requests taken before the confirmation may still be answered from the old cache
   function automatic void confirm_disabled(int queue);
-    for (longint position = read_pointer[queue]; position < fetch[queue]; position++)
+    for (longint position = read_pointer[queue] + pending_requests[queue]; position < fetch[queue]; position++)
       slot_state[queue][int'(position % WINDOW)] = SLOT_DEAD;
     for (int entry = 0; entry < 2; entry++)
       if (entry_record[queue][entry] >= 0)
         record_discarding[entry_record[queue][entry]] = 1;
-    chain_count[queue] = 0;
+    unchain(queue);
   endfunction
 
   // read requests
@@ -715,6 +738,8 @@ module tdc_tb;
     record_serial[record] = serial++;
     record_generation[record] = generation[queue];
     record_wait_for[record] = -1;
+    record_listed[record] = 1;
+    record_chained[record] = 0;
     plan_fault(record);
     if (dma_reverse[queue])
       for (int other = 0; other < dma_count; other++)
@@ -724,7 +749,10 @@ module tdc_tb;
     if (chain_count[queue] < 16) begin
       chain[queue][chain_count[queue]] = record;
       chain_count[queue]++;
+      record_chained[record] = 1;
     end
+    else
+      fail($sformatf("queue %0d has more than 16 reads waiting", queue));
     for (int offset = 0; offset < length; offset++) begin
       int slot;
       slot = int'((fetch[queue] + offset) % WINDOW);
@@ -732,6 +760,9 @@ module tdc_tb;
       slot_position[queue][slot] = fetch[queue] + offset;
       slot_read[queue][slot] = record;
     end
+    if (queue == trace_queue)
+      $display("trace %0d: read %0d entry %0d start %0d length %0d fault %0d", cycle, record, entry, fetch[queue], length,
+               record_fault[record]);
     fetch[queue] += length;
     dma_list[dma_count] = record;
     dma_count++;
@@ -817,6 +848,9 @@ module tdc_tb;
     record = beat_record;
     queue = record_queue[record];
     beat_shape(record, beat_number, aligned, last, error);
+    if (queue == trace_queue)
+      $display("trace %0d: beat %0d of read %0d last %0d error %0d discarding %0d taken %0d", cycle, beat_number, record,
+               last, error, record_discarding[record], record_taken[record]);
     if (record_retired[record]) begin
       if (unknown_tag_count < 16'hffff)
         unknown_tag_count++;
@@ -910,6 +944,10 @@ module tdc_tb;
     pending_requests[queue]--;
     if (measure_latency && cycle - taken_at > sched_latency_max)
       sched_latency_max = int'(cycle - taken_at);
+    // offered at edge t + 4 means desc_valid rises there and the transfer is seen at edge t + 5
+    if (desc_ready_run > 64 && cycle - taken_at != 5)
+      fail($sformatf("response to the request of cycle %0d taken %0d edges after it with desc_ready high", taken_at,
+                     cycle - taken_at));
     if (int'(desc_queue) != queue)
       fail($sformatf("response queue %0d for a request of queue %0d", desc_queue, queue));
     if (queue >= QUEUES) begin
@@ -919,6 +957,9 @@ module tdc_tb;
     end
     position = read_pointer[queue];
     slot = int'(position % WINDOW);
+    if (queue == trace_queue)
+      $display("trace %0d: response to %0d empty %0d index %0d, bench read %0d state %0d", cycle, taken_at, desc_empty,
+               desc_index, position, slot_state[queue][slot]);
     state = (position < fetch[queue] && slot_position[queue][slot] == position) ? slot_state[queue][slot] : SLOT_FREE;
     must = taken_mode == MODE_ON && state == SLOT_VALID && slot_ready[queue][slot] <= taken_at - 4;
     may = taken_mode != MODE_OFF && ((state == SLOT_VALID && slot_ready[queue][slot] <= taken_at)
@@ -1119,6 +1160,12 @@ module tdc_tb;
       on_read_request();
     if (cpl_valid && cpl_ready === 1'b1) begin
       on_beat();
+      if (beat_record >= 0) begin
+        int record;
+        record = beat_record;
+        beat_record = BEAT_NONE;
+        release_record(record);
+      end
       beat_record = BEAT_NONE;
       n_cpl_valid = 1'b0;
       if (measure_beats)
@@ -1197,6 +1244,8 @@ module tdc_tb;
         if (mode[queue] == MODE_ON && !stopped[queue] && tail[queue] > fetch[queue]) begin
           dma_list[chosen] = dma_list[dma_count - 1];
           dma_count--;
+          record_listed[record] = 0;
+          release_record(record);
           return;
         end
       end
@@ -1212,6 +1261,7 @@ module tdc_tb;
       if (record_sent[record] >= record_total[record]) begin
         dma_list[chosen] = dma_list[dma_count - 1];
         dma_count--;
+        record_listed[record] = 0;
       end
       else
         record_due[record] = cycle + (chance(30) ? between(0, 3) : 0);
@@ -1341,7 +1391,15 @@ module tdc_tb;
     endcase
   endfunction
 
+  // requests already taken may be answered before or after a change of mode, pointers or size
+  function automatic void unsettle_requests(int queue);
+    for (int number = 0; number < request_count; number++)
+      if (request_queue[(request_first + number) % REQUESTS] == queue)
+        request_mode[(request_first + number) % REQUESTS] = MODE_CHANGING;
+  endfunction
+
   function automatic void start_disable(int queue);
+    unsettle_requests(queue);
     mode[queue] = MODE_CHANGING;
     mode_target[queue] = MODE_OFF;
     mode_since[queue] = cycle;
@@ -1358,6 +1416,8 @@ module tdc_tb;
   function automatic void start_enable(int queue);
     if (written_mask[queue] != 15)
       fail($sformatf("bench enabled queue %0d before writing its whole configuration", queue));
+    unsettle_requests(queue);
+    reconfiguring[queue] = 0;
     generation[queue]++;
     configured[queue] = 1;
     enabled_since_reset = 1;
@@ -1416,17 +1476,25 @@ module tdc_tb;
             start_disable(queue);
         end
         else if (register <= 8'h03) begin
-          allowed = mode_target[queue] == MODE_OFF && mode[queue] == MODE_OFF && drained(queue);
+          allowed = mode_target[queue] == MODE_OFF && (mode[queue] == MODE_OFF || reconfiguring[queue]) && drained(queue);
           if (mode_target[queue] == MODE_OFF && !allowed)
             flags_unsure[queue] |= 64;
           if (register == 8'h01 && (value[4:0] < 4 || value[4:0] > 16))
             allowed = 0;
           if (!allowed)
             flags[queue] |= 64;
-          else
+          else begin
+            // the queue is between configurations until a later read confirms it
+            if (register != 8'h00) begin
+              unsettle_requests(queue);
+              mode[queue] = MODE_CHANGING;
+              mode_target[queue] = MODE_OFF;
+              reconfiguring[queue] = 1;
+            end
             case (register)
               8'h00: start_enable(queue);
               8'h01: begin
+                unsettle_requests(queue);
                 size_log2[queue] = int'(value[4:0]);
                 written_mask[queue] |= 1;
               end
@@ -1439,6 +1507,7 @@ module tdc_tb;
                 written_mask[queue] |= 4;
               end
             endcase
+          end
         end
       end
       default: ;
@@ -1536,7 +1605,7 @@ module tdc_tb;
       if (!active[queue] || mode[queue] != MODE_ON || doorbell_queued[queue])
         continue;
       target = minimum(written[queue] + ring_size(queue) - 1, post_until[queue]);
-      if (target - tail[queue] >= post_step[queue]) begin
+      if (target - tail[queue] >= post_step[queue] || (target == post_until[queue] && target > tail[queue])) begin
         push_packet_now(KIND_DOORBELL, queue, header(8'h01, 8'h00, 8'(queue), 8'h00, 16'(ring_index(queue, target))),
                         '0, 1, target);
         doorbell_queued[queue] = 1;
@@ -1738,6 +1807,7 @@ module tdc_tb;
       if (mode[queue] == MODE_CHANGING) begin
         mode[queue] = mode_target[queue];
         mode_since[queue] = cycle;
+        reconfiguring[queue] = 0;
         if (mode[queue] == MODE_OFF)
           confirm_disabled(queue);
       end
@@ -1871,6 +1941,7 @@ module tdc_tb;
     longint start;
     start = cycle;
     forever begin
+      report_all(queue);
       read_register(queue, 8'h09, value);
       if (value[0])
         fail($sformatf("queue %0d still enabled after disable", queue));
@@ -2007,7 +2078,7 @@ module tdc_tb;
         fail($sformatf("queue %0d handed out %0d of %0d descriptors", queue, read_pointer[queue] - (target - count), count));
         break;
       end
-      if (sched_fifo_count < 4)
+      if (sched_fifo_count == 0 && !n_sreq_valid && pending_requests[queue] == 0)
         schedule(queue);
       wait_cycles(1);
     end
@@ -2248,6 +2319,13 @@ module tdc_tb;
     settle_checks(100, 8, 8, 1);
   endtask
 
+  task automatic follow_up(logic [63:0] value, output int seq);
+    send_read(2, 8'h12, CHECK_EXACT, value, 64'hffff, 0, seq);
+    schedule(1);
+    report(1, 0);
+  endtask
+
+  // a read crossing when one or both resets start, and an access waiting at every port when they end
   task automatic probe_reset(int core, int cfg, int delay, int overlap);
     int first;
     int second;
@@ -2262,15 +2340,14 @@ module tdc_tb;
     repeat (delay) @(posedge core_clk);
     #(core_period * 0.37);
     after = core ? 64'h0 : 64'(malformed_count);
-    send_read(2, 8'h12, CHECK_EXACT, after, 64'hffff, 0, second);
-    schedule(1);
-    report(1, 0);
     if (core && cfg && overlap > 0) begin
       core_rst_n = 1'b0;
       repeat (overlap) @(posedge cfg_clk);
       #0.3;
       cfg_rst_n = 1'b0;
-      #(core_reset_ns + 0.01);
+      #(10.0);
+      follow_up(after, second);
+      #(core_reset_ns - 10.0 + 0.01);
       core_rst_n = 1'b1;
       #(0.7);
       cfg_rst_n = 1'b1;
@@ -2280,7 +2357,9 @@ module tdc_tb;
         core_rst_n = 1'b0;
       if (cfg)
         cfg_rst_n = 1'b0;
-      #(core_reset_ns + 0.01);
+      #(10.0);
+      follow_up(after, second);
+      #(core_reset_ns - 10.0 + 0.01);
       core_rst_n = 1'b1;
       cfg_rst_n = 1'b1;
     end
@@ -2310,7 +2389,7 @@ module tdc_tb;
   endtask
 
   task automatic check_cleared(int queue);
-    expect_register_value(queue, 8'h09, 64'h0, 64'hfffff);
+    expect_register_value(queue, 8'h09, 64'h0, 64'hfffff & ~64'(flags_unsure[queue]));
     expect_register_value(queue, 8'h06, 64'h0, 64'hffff);
     expect_register_value(queue, 8'h08, 64'h0, 64'hffff_ffff);
   endtask
@@ -2405,6 +2484,10 @@ module tdc_tb;
     sync_cfg();
     if (busy_entries(0) == 0)
       fail("no read was outstanding at the disable");
+    else begin
+      flags[0] |= 64;
+      flags_unsure[0] &= ~64;
+    end
     read_register(0, 8'h09, value);
     if (value[1:0] != 2'b10)
       fail($sformatf("queue 0 status %0h after disable, expected draining", value));
@@ -2603,12 +2686,12 @@ module tdc_tb;
     for (int number = 0; number < count; number++) begin
       int queue;
       queue = queues[number];
+      sched_list[number] = queue;
       if (active[queue])
         continue;
       configure(queue, between(4, 9), between(0, 12), between(0, 3));
       active[queue] = 1;
       post_until[queue] = 64'd1 << 40;
-      sched_list[number] = queue;
     end
     sched_count = count;
     sync_cfg();
@@ -2688,6 +2771,8 @@ module tdc_tb;
     if ($value$plusargs("test=%s", test_name))
       ;
     if ($value$plusargs("seed=%d", seed))
+      ;
+    if ($value$plusargs("trace_queue=%d", trace_queue))
       ;
     rng_state = 64'h9e37_79b9_7f4a_7c15 ^ (64'(seed) * 64'hbf58_476d_1ce4_e5b9);
     for (int number = 0; number < 8; number++)
