@@ -248,7 +248,7 @@ number  name              access  content
 
 Writes to read-only registers and to unknown numbers are ignored. A read of an unknown register number is answered ``INVALID_REGISTER`` whatever the queue field holds, and a read of a per-queue register of a queue beyond ``NUM_QUEUES`` is answered ``INVALID_QUEUE``.
 
-``RING_SIZE`` and ``COALESCE`` are configuration, like the context RAMs: a core reset leaves them as they were, and after power-up they are unknown until written. Software writes them before it enables a queue.
+A core reset sets ``RING_SIZE`` to 4 (rings of 16). ``COALESCE`` is configuration, like the context RAMs: a core reset leaves it as it was, and after power-up it is unknown until written. Software writes both before it enables a queue.
 
 Where requests meet
 -------------------
