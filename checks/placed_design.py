@@ -17,6 +17,7 @@ CHANNEL_TOLERANCE_UM = 0.6
 PLAN_TOLERANCE_UM = 0.3
 CHAINS = 12
 CHAIN_SPREAD = 0.10
+BUFFER_DEPTH = 64
 RESERVED_TRACK_STEP = 4
 SIGNAL_TOP_LAYER = "M7"
 CLOCK_LAYERS = ("M6", "M7")
@@ -301,7 +302,7 @@ def next_in_chain(net, design, pins_of, depth=0):
             found.append(("flop", inst))
         elif starts(master, LOCKUP_MASTERS) and pin == "D":
             found.append(("lockup", inst))
-        elif starts(master, BUFFER_MASTERS + INVERTER_MASTERS) and pin == "A" and depth < 4:
+        elif starts(master, BUFFER_MASTERS + INVERTER_MASTERS) and pin == "A" and depth < BUFFER_DEPTH:
             output = pins_of.get(inst, {}).get("Y")
             if output:
                 found.extend(next_in_chain(output, design, pins_of, depth + 1))
