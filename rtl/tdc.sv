@@ -150,6 +150,7 @@ module tdc #(
   logic        access_request;
   logic [6:0]  access_queue;
   logic        access_write;
+  logic        access_doorbell;
   logic [63:0] access_write_data;
   logic        access_slot;
   logic        access_done;
@@ -206,6 +207,7 @@ module tdc #(
     .access_request(access_request),
     .access_queue(access_queue),
     .access_write(access_write),
+    .access_doorbell(access_doorbell),
     .access_write_data(access_write_data),
     .access_slot(access_slot),
     .access_done(access_done),
@@ -285,6 +287,9 @@ module tdc #(
     .grant_q(grant_q),
     .request_room(request_room),
     .access_select(access_select),
+    .access_slot(access_slot),
+    .access_doorbell(access_doorbell),
+    .access_doorbell_tail(access_write_data[15:0]),
     .access_fetch(access_fetch),
     .access_tail(access_tail),
     .access_read(access_read),

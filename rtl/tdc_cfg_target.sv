@@ -29,6 +29,7 @@ module tdc_cfg_target #(
   output logic        access_request,
   output logic [6:0]  access_queue,
   output logic        access_write,
+  output logic        access_doorbell,
   output logic [63:0] access_write_data,
   input  logic        access_slot,
   input  logic        access_done,
@@ -293,9 +294,11 @@ module tdc_cfg_target #(
           count_malformed = 1'b1;
         end
         else if (opcode_q == CMD_DOORBELL) begin
+          // the flag is set by the event, the tail and burst limit are written in the access slot
           if (queue_in_range) begin
             event_load = 1'b1;
             event_kind = EVENT_DOORBELL;
+            state_next = STATE_ACCESS;
           end
           else begin
             count_out_of_range = 1'b1;
@@ -377,7 +380,10 @@ module tdc_cfg_target #(
       // writes that need a disabled and drained queue
       STATE_FINISH: begin
         state_next = STATE_IDLE;
-        if (is_read) begin
+        if (opcode_q == CMD_DOORBELL) begin
+          state_next = STATE_IDLE;
+        end
+        else if (is_read) begin
           respond = 1'b1;
           value = access_value;
           state_next = STATE_RESPOND;
@@ -477,6 +483,7 @@ module tdc_cfg_target #(
 
   assign access_queue = queue_q[6:0];
   assign access_write = is_write && register_q == REG_RING_BASE;
+  assign access_doorbell = opcode_q == CMD_DOORBELL;
   assign access_write_data = value_q;
 
   assign rsp_id = id_q;

@@ -11,6 +11,9 @@ module tdc_queue_state #(
   input  logic                         request_room,
 
   input  logic [NUM_QUEUES-1:0]        access_select,
+  input  logic                         access_slot,
+  input  logic                         access_doorbell,
+  input  logic [15:0]                  access_doorbell_tail,
   output logic [15:0]                  access_fetch,
   output logic [15:0]                  access_tail,
   output logic [15:0]                  access_read,
@@ -56,7 +59,9 @@ module tdc_queue_state #(
   input  logic                         config_valid,
   input  logic [6:0]                   config_queue,
   input  logic [2:0]                   config_kind,
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [15:0]                  config_value,
+  /* verilator lint_on UNUSEDSIGNAL */
 
   output logic [NUM_QUEUES-1:0][15:0]  read_pointer,
   output logic [NUM_QUEUES-1:0][15:0]  size_mask,
@@ -83,7 +88,6 @@ module tdc_queue_state #(
   logic [NUM_QUEUES-1:0][3:0]      young_length_all;
   logic [NUM_QUEUES-1:0]           young_entry_all;
   logic [NUM_QUEUES-1:0]           stopped_all;
-  logic [NUM_QUEUES-1:0]           drained_all;
   logic [NUM_QUEUES-1:0][3:0]      flags_all;
   logic [NUM_QUEUES-1:0][4:0]      valid_all;
   logic [NUM_QUEUES-1:0][4:0]      free_all;
@@ -96,28 +100,130 @@ module tdc_queue_state #(
   logic [NUM_QUEUES-1:0]           consume_all;
 
   logic [4:0]                      access_free;
-
-  // doorbell applied at the last edge
-  logic       doorbell_seen_q;
-  logic [6:0] doorbell_queue_q;
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      doorbell_seen_q <= 1'b0;
-    end
-    else begin
-      doorbell_seen_q <= config_valid && config_kind == EVENT_DOORBELL;
-    end
-    doorbell_queue_q <= config_queue;
-  end
+  logic                            access_idle;
 
   function automatic logic [3:0] smaller(input logic [3:0] left, input logic [3:0] right);
     return (left < right) ? left : right;
   endfunction
 
-  for (genvar q = 0; q < NUM_QUEUES; q++) begin : g_queue
-    localparam logic [6:0] QUEUE = 7'(q);
+  // one-hot queue selects, decoded once for all queues
+  function automatic logic [NUM_QUEUES-1:0] decode(input logic [6:0] queue);
+    logic [7:0]            upper;
+    logic [15:0]           lower;
+    logic [NUM_QUEUES-1:0] select;
+    for (int index = 0; index < 8; index++) begin
+      upper[index] = queue[6:4] == 3'(index);
+    end
+    for (int index = 0; index < 16; index++) begin
+      lower[index] = queue[3:0] == 4'(index);
+    end
+    for (int index = 0; index < NUM_QUEUES; index++) begin
+      select[index] = upper[index / 16] && lower[index % 16];
+    end
+    return select;
+  endfunction
 
+  logic [NUM_QUEUES-1:0] config_select;
+  logic [NUM_QUEUES-1:0] event_select;
+  logic [NUM_QUEUES-1:0] clamp_select;
+  logic [NUM_QUEUES-1:0] sched_select;
+  logic [NUM_QUEUES-1:0] sched_lookup;
+  logic [NUM_QUEUES-1:0] read_select;
+  logic [NUM_QUEUES-1:0] lookup_select;
+
+  assign config_select = config_valid ? decode(config_queue) : '0;
+  assign event_select = event_valid ? decode(event_queue) : '0;
+  assign clamp_select = clamp_valid ? decode(clamp_queue) : '0;
+  assign sched_lookup = decode(sched_queue);
+  assign sched_select = sched_valid ? sched_lookup : '0;
+  assign read_select = read_update_valid ? decode(read_update_queue) : '0;
+  assign lookup_select = decode(lookup_queue);
+
+  // configuration kinds
+  logic config_enable;
+  logic config_disable;
+  logic config_doorbell;
+  logic config_size;
+  logic config_clear;
+  logic config_reject;
+
+  assign config_enable = config_kind == EVENT_ENABLE;
+  assign config_disable = config_kind == EVENT_DISABLE;
+  assign config_doorbell = config_kind == EVENT_DOORBELL;
+  assign config_size = config_kind == EVENT_RING_SIZE;
+  assign config_clear = config_kind == EVENT_CLEAR_FLAGS;
+  assign config_reject = config_kind == EVENT_REJECT;
+
+  // burst limit refresh, shared by all queues
+  // The winner's fields are muxed the cycle after its grant, and a doorbell's in its access slot
+  // (no grant is taken in the slot or the cycle before it). The limit and, for a doorbell, the tail
+  // are written back one cycle later, so a granted queue sits out the two cycles after its grant.
+  // A queue has at most two reads outstanding, so it needs no grant in those cycles.
+  logic                  refresh_load;
+  logic                  refresh_clk;
+  logic                  refresh_valid_q;
+  logic                  refresh_tail_write_q;
+  logic [NUM_QUEUES-1:0] refresh_select_q;
+  logic [15:0]           refresh_fetch_q;
+  logic [15:0]           refresh_tail_q;
+  logic [15:4]           refresh_mask_q;
+  logic                  doorbell_slot;
+
+  assign doorbell_slot = access_slot && access_doorbell && access_enabled;
+  assign refresh_load = (|grant_q) || doorbell_slot;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      refresh_valid_q <= 1'b0;
+      refresh_tail_write_q <= 1'b0;
+      refresh_select_q <= '0;
+    end
+    else begin
+      refresh_valid_q <= refresh_load;
+      refresh_tail_write_q <= doorbell_slot;
+      refresh_select_q <= access_select;
+    end
+  end
+
+  tdc_clock_gate u_refresh_gate (
+    .clk(clk),
+    .enable(refresh_load || rst),
+    .test_enable(scan_en),
+    .gated_clk(refresh_clk)
+  );
+
+  always_ff @(posedge refresh_clk) begin
+    refresh_fetch_q <= access_fetch;
+    refresh_tail_q <= doorbell_slot ? access_doorbell_tail : access_tail;
+    refresh_mask_q <= access_mask;
+  end
+
+  logic [15:0] refresh_full_mask;
+  logic [15:0] posted;
+  logic [15:0] to_wrap_less_one;
+  logic [3:0]  posted_limit;
+  logic [3:0]  wrap_limit;
+  logic [3:0]  fetchable_bus;
+  logic [15:0] tail_bus;
+  logic [15:4] mask_bus;
+  logic [15:0] read_bus;
+
+  assign refresh_full_mask = {refresh_mask_q, 4'hf};
+  assign posted = (refresh_tail_q - refresh_fetch_q) & refresh_full_mask;
+  assign to_wrap_less_one = ~refresh_fetch_q & refresh_full_mask;
+  assign posted_limit = (posted > 16'd8) ? 4'd8 : posted[3:0];
+  assign wrap_limit = (to_wrap_less_one > 16'd7) ? 4'd8 : {1'b0, to_wrap_less_one[2:0]} + 4'd1;
+
+  // shared write buses; the configuration target applies one command at a time, so an enable
+  // never meets a doorbell's tail write
+  assign fetchable_bus = rst ? 4'd0 : smaller(posted_limit, wrap_limit);
+  assign tail_bus = (rst || (config_valid && config_enable)) ? 16'd0 : refresh_tail_q;
+  assign mask_bus = rst ? 12'd0 : config_value[15:4];
+  assign read_bus = rst ? 16'd0 : read_update_value;
+
+  assert property (@(posedge clk) disable iff (rst) !(refresh_tail_write_q && config_valid));
+
+  for (genvar q = 0; q < NUM_QUEUES; q++) begin : g_queue
     logic            enabled_q;
     logic            stopped_q;
     logic [15:4]     mask_q;
@@ -134,7 +240,7 @@ module tdc_queue_state #(
     logic [1:0][1:0] beats_q;
     logic            older_q;
     logic [3:0]      flags_q;
-    logic [3:0]      burst_q;
+    logic [3:0]      fetchable_q;
 
     // events for this queue
     logic config_hit;
@@ -149,60 +255,40 @@ module tdc_queue_state #(
     logic clamp_hit;
     logic consume;
     logic read_hit;
-    logic doorbell_block;
+    logic refresh_hit;
 
-    assign config_hit = config_valid && config_queue == QUEUE;
-    assign enable_event = config_hit && config_kind == EVENT_ENABLE;
-    assign disable_event = config_hit && config_kind == EVENT_DISABLE;
-    assign doorbell_event = config_hit && config_kind == EVENT_DOORBELL;
-    assign size_event = config_hit && config_kind == EVENT_RING_SIZE;
-    assign clear_event = config_hit && config_kind == EVENT_CLEAR_FLAGS;
-    assign reject_event = config_hit && config_kind == EVENT_REJECT;
-    assign event_hit = event_valid && event_queue == QUEUE;
+    assign config_hit = config_select[q];
+    assign enable_event = config_hit && config_enable;
+    assign disable_event = config_hit && config_disable;
+    assign doorbell_event = config_hit && config_doorbell;
+    assign size_event = config_hit && config_size;
+    assign clear_event = config_hit && config_clear;
+    assign reject_event = config_hit && config_reject;
+    assign event_hit = event_select[q];
     assign stop_event = event_hit && event_stop;
-    assign clamp_hit = clamp_valid && clamp_queue == QUEUE;
-    assign consume = sched_valid && sched_queue == QUEUE && valid_q != 5'd0;
-    assign read_hit = read_update_valid && read_update_queue == QUEUE;
-    assign doorbell_block = doorbell_seen_q && doorbell_queue_q == QUEUE;
+    assign clamp_hit = clamp_select[q];
+    assign consume = sched_select[q] && valid_q != 5'd0;
+    assign read_hit = read_select[q];
+    assign refresh_hit = refresh_valid_q && refresh_select_q[q];
 
-    // burst limit from posted work and the ring wrap, one cycle behind the pointers
-    logic [15:0] full_mask;
-    logic [15:0] posted;
-    logic [15:0] to_wrap_less_one;
-    logic [3:0]  posted_limit;
-    logic [3:0]  wrap_limit;
-    logic [3:0]  burst_next;
-
-    assign full_mask = {mask_q, 4'hf};
-    assign posted = (tail_q - fetch_q) & full_mask;
-    assign to_wrap_less_one = ~fetch_q & full_mask;
-    assign posted_limit = (posted > 16'd8) ? 4'd8 : posted[3:0];
-    assign wrap_limit = (to_wrap_less_one > 16'd7) ? 4'd8 : {1'b0, to_wrap_less_one[2:0]} + 4'd1;
-    assign burst_next = enabled_q ? smaller(posted_limit, wrap_limit) : 4'd0;
-
-    always_ff @(posedge clk) begin
-      burst_q <= burst_next;
-    end
-
-    // the burst register lags a grant or a doorbell by one cycle, so the queue sits out that cycle
-    assign request[q] = enabled_q && !stopped_q && burst_q != 4'd0 && free_q != 5'd0 && !(&busy_q) && !grant_q[q] && !doorbell_block && request_room;
+    // eligibility from the queue's own registers; refresh_select_q covers the second sit-out cycle
+    assign request[q] = enabled_q && !stopped_q && fetchable_q != 4'd0 && free_q != 5'd0 && !(&busy_q) && !grant_q[q] && !refresh_select_q[q] && request_room;
 
     // granted outcome
     logic [3:0]  grant_length;
+    logic [15:0] full_mask;
     logic [15:0] fetch_granted;
     logic        new_entry;
 
-    assign grant_length = (free_q < {1'b0, burst_q}) ? free_q[3:0] : burst_q;
+    assign grant_length = (free_q < {1'b0, fetchable_q}) ? free_q[3:0] : fetchable_q;
+    assign full_mask = {mask_q, 4'hf};
     assign fetch_granted = (fetch_q + {12'd0, grant_length}) & full_mask;
     assign new_entry = busy_q[0];
 
-    // next state
+    // control and counts
     logic            enabled_next;
     logic            stopped_next;
-    logic [15:4]     mask_next;
-    logic [15:0]     tail_next;
     logic [15:0]     fetch_next;
-    logic [15:0]     read_next;
     logic [4:0]      free_next;
     logic [4:0]      free_held;
     logic [4:0]      free_granted;
@@ -210,8 +296,6 @@ module tdc_queue_state #(
     logic [4:0]      pending_next;
     logic [1:0]      busy_next;
     logic [1:0]      discarding_next;
-    logic [1:0][3:0] start_next;
-    logic [1:0][3:0] length_next;
     logic [1:0][1:0] beats_next;
     logic            older_next;
     logic [3:0]      flags_next;
@@ -235,15 +319,7 @@ module tdc_queue_state #(
         stopped_next = 1'b0;
       end
 
-      mask_next = size_event ? config_value[15:4] : mask_q;
-
-      tail_next = tail_q;
-      if (doorbell_event && enabled_q) begin
-        tail_next = config_value;
-      end
-
       fetch_next = grant[q] ? fetch_granted : fetch_q;
-      read_next = read_hit ? read_update_value : read_q;
       free_held = free_q + {4'd0, consume};
       free_granted = free_held - {1'b0, grant_length};
       free_next = grant[q] ? free_granted : free_held;
@@ -271,12 +347,10 @@ module tdc_queue_state #(
         valid_next = 5'd0;
       end
 
-      // tag entries
+      // tag entries; start and length are taken whenever the queue requests, see below
       for (int entry = 0; entry < 2; entry++) begin
         busy_next[entry] = busy_q[entry];
         discarding_next[entry] = discarding_q[entry];
-        start_next[entry] = start_q[entry];
-        length_next[entry] = length_q[entry];
         beats_next[entry] = beats_q[entry];
         if (event_hit && event_entry == entry[0]) begin
           beats_next[entry] = event_beats;
@@ -290,8 +364,6 @@ module tdc_queue_state #(
         if (grant[q] && new_entry == entry[0]) begin
           busy_next[entry] = 1'b1;
           discarding_next[entry] = disable_event || stop_event;
-          start_next[entry] = fetch_q[3:0];
-          length_next[entry] = grant_length;
           beats_next[entry] = 2'd0;
         end
       end
@@ -320,9 +392,7 @@ module tdc_queue_state #(
 
       // enabling starts the ring from index zero
       if (enable_event) begin
-        tail_next = 16'd0;
         fetch_next = 16'd0;
-        read_next = 16'd0;
         free_next = 5'd16;
         valid_next = 5'd0;
         pending_next = 5'd0;
@@ -330,24 +400,20 @@ module tdc_queue_state #(
       end
     end
 
-    // queue registers
-    logic queue_clk;
+    logic control_clk;
 
     tdc_clock_gate u_queue_gate (
       .clk(clk),
-      .enable(request[q] || config_hit || event_hit || clamp_hit || consume || read_hit || rst),
+      .enable(request[q] || config_hit || event_hit || clamp_hit || consume || rst),
       .test_enable(scan_en),
-      .gated_clk(queue_clk)
+      .gated_clk(control_clk)
     );
 
-    always_ff @(posedge queue_clk) begin
+    always_ff @(posedge control_clk) begin
       if (rst) begin
         enabled_q <= 1'b0;
         stopped_q <= 1'b0;
-        mask_q <= '0;
-        tail_q <= 16'd0;
         fetch_q <= 16'd0;
-        read_q <= 16'd0;
         free_q <= 5'd16;
         valid_q <= 5'd0;
         pending_q <= 5'd0;
@@ -358,10 +424,7 @@ module tdc_queue_state #(
       else begin
         enabled_q <= enabled_next;
         stopped_q <= stopped_next;
-        mask_q <= mask_next;
-        tail_q <= tail_next;
         fetch_q <= fetch_next;
-        read_q <= read_next;
         free_q <= free_next;
         valid_q <= valid_next;
         pending_q <= pending_next;
@@ -369,10 +432,81 @@ module tdc_queue_state #(
         discarding_q <= discarding_next;
         flags_q <= flags_next;
       end
-      start_q <= start_next;
-      length_q <= length_next;
       beats_q <= beats_next;
       older_q <= older_next;
+    end
+
+    // The free entry takes the start and length on every request, granted or not, because an
+    // entry that is not busy is never read. Their gates then need no hold path.
+    for (genvar entry = 0; entry < 2; entry++) begin : g_entry
+      logic       entry_clk;
+      logic [3:0] entry_start_q;
+      logic [3:0] entry_length_q;
+
+      tdc_clock_gate u_entry_gate (
+        .clk(clk),
+        .enable((request[q] && new_entry == entry[0]) || rst),
+        .test_enable(scan_en),
+        .gated_clk(entry_clk)
+      );
+
+      always_ff @(posedge entry_clk) begin
+        entry_start_q <= fetch_q[3:0];
+        entry_length_q <= grant_length;
+      end
+
+      assign start_q[entry] = entry_start_q;
+      assign length_q[entry] = entry_length_q;
+    end
+
+    // groups loaded from a shared bus, whose gate enable is their load condition
+    logic mask_clk;
+    logic tail_clk;
+    logic read_clk;
+    logic fetchable_clk;
+
+    tdc_clock_gate u_mask_gate (
+      .clk(clk),
+      .enable(size_event || rst),
+      .test_enable(scan_en),
+      .gated_clk(mask_clk)
+    );
+
+    always_ff @(posedge mask_clk) begin
+      mask_q <= mask_bus;
+    end
+
+    tdc_clock_gate u_tail_gate (
+      .clk(clk),
+      .enable((refresh_hit && refresh_tail_write_q) || enable_event || rst),
+      .test_enable(scan_en),
+      .gated_clk(tail_clk)
+    );
+
+    always_ff @(posedge tail_clk) begin
+      tail_q <= tail_bus;
+    end
+
+    tdc_clock_gate u_read_gate (
+      .clk(clk),
+      .enable(read_hit || enable_event || rst),
+      .test_enable(scan_en),
+      .gated_clk(read_clk)
+    );
+
+    always_ff @(posedge read_clk) begin
+      read_q <= enable_event ? 16'd0 : read_bus;
+    end
+
+    tdc_clock_gate u_fetchable_gate (
+      .clk(clk),
+      .enable(refresh_hit || enable_event || rst),
+      .test_enable(scan_en),
+      .gated_clk(fetchable_clk)
+    );
+
+    always_ff @(posedge fetchable_clk) begin
+      fetchable_q <= enable_event ? 4'd0 : fetchable_bus;
     end
 
     // the youngest busy entry is the one the last grant took
@@ -387,7 +521,6 @@ module tdc_queue_state #(
     assign young_length_all[q] = length_q[young_entry];
     assign young_entry_all[q] = young_entry;
     assign stopped_all[q] = stopped_q;
-    assign drained_all[q] = !busy_q[0] && !busy_q[1] && writeback_idle[q];
     assign flags_all[q] = flags_q;
     assign valid_all[q] = valid_q;
     assign free_all[q] = free_q;
@@ -415,7 +548,7 @@ module tdc_queue_state #(
     access_entry = '0;
     access_enabled = '0;
     access_stopped = '0;
-    access_drained = '0;
+    access_idle = '0;
     access_flags = '0;
     access_valid = '0;
     access_free = '0;
@@ -429,7 +562,7 @@ module tdc_queue_state #(
       access_entry = access_entry | (young_entry_all[q] & access_select[q]);
       access_enabled = access_enabled | (enabled[q] & access_select[q]);
       access_stopped = access_stopped | (stopped_all[q] & access_select[q]);
-      access_drained = access_drained | (drained_all[q] & access_select[q]);
+      access_idle = access_idle | (writeback_idle[q] & access_select[q]);
       access_flags = access_flags | (flags_all[q] & {4{access_select[q]}});
       access_valid = access_valid | (valid_all[q] & {5{access_select[q]}});
       access_free = access_free | (free_all[q] & {5{access_select[q]}});
@@ -438,14 +571,15 @@ module tdc_queue_state #(
   end
 
   assign access_used = 5'd16 - access_free;
+  assign access_drained = !access_busy[0] && !access_busy[1] && access_idle;
 
   // scheduler lookup
   always_comb begin
     sched_read = '0;
     sched_mask = '0;
     for (int q = 0; q < NUM_QUEUES; q++) begin
-      sched_read = sched_read | (read_all[q] & {16{sched_queue == 7'(q)}});
-      sched_mask = sched_mask | (mask_all[q] & {12{sched_queue == 7'(q)}});
+      sched_read = sched_read | (read_all[q] & {16{sched_lookup[q]}});
+      sched_mask = sched_mask | (mask_all[q] & {12{sched_lookup[q]}});
     end
   end
 
@@ -460,12 +594,12 @@ module tdc_queue_state #(
     lookup_beats = '0;
     lookup_older = '0;
     for (int q = 0; q < NUM_QUEUES; q++) begin
-      lookup_busy = lookup_busy | (busy_all[q] & {2{lookup_queue == 7'(q)}});
-      lookup_discarding = lookup_discarding | (discarding_all[q] & {2{lookup_queue == 7'(q)}});
-      lookup_start = lookup_start | (start_all[q] & {8{lookup_queue == 7'(q)}});
-      lookup_length = lookup_length | (length_all[q] & {8{lookup_queue == 7'(q)}});
-      lookup_beats = lookup_beats | (beats_all[q] & {4{lookup_queue == 7'(q)}});
-      lookup_older = lookup_older | (older_all[q] & lookup_queue == 7'(q));
+      lookup_busy = lookup_busy | (busy_all[q] & {2{lookup_select[q]}});
+      lookup_discarding = lookup_discarding | (discarding_all[q] & {2{lookup_select[q]}});
+      lookup_start = lookup_start | (start_all[q] & {8{lookup_select[q]}});
+      lookup_length = lookup_length | (length_all[q] & {8{lookup_select[q]}});
+      lookup_beats = lookup_beats | (beats_all[q] & {4{lookup_select[q]}});
+      lookup_older = lookup_older | (older_all[q] & lookup_select[q]);
     end
   end
 

@@ -45,7 +45,8 @@ module tdc_read_request #(
 
   localparam int BUFFER_DEPTH = 5;
 
-  // configuration slot: no grant in the hold cycle, then the access mux and the context RAM are borrowed
+  // configuration slot: no grant in the hold and select cycles, so the access mux and the context RAM
+  // are free at select and the fields muxed then stay current until the queue state writes back
   typedef enum logic [1:0] {
     SLOT_IDLE,
     SLOT_HOLD,
@@ -189,7 +190,7 @@ module tdc_read_request #(
     end
     else begin
       owed_q <= owed_next;
-      room_q <= owed_next < 3'(BUFFER_DEPTH) && !(slot_state_q == SLOT_IDLE && access_request);
+      room_q <= owed_next < 3'(BUFFER_DEPTH) && !(slot_state_q == SLOT_IDLE && access_request) && slot_state_q != SLOT_HOLD;
     end
   end
 
