@@ -151,6 +151,7 @@ module tdc #(
   logic [6:0]  access_queue;
   logic        access_write;
   logic        access_doorbell;
+  logic        access_enable;
   logic [63:0] access_write_data;
   logic        access_slot;
   logic        access_done;
@@ -208,6 +209,7 @@ module tdc #(
     .access_queue(access_queue),
     .access_write(access_write),
     .access_doorbell(access_doorbell),
+    .access_enable(access_enable),
     .access_write_data(access_write_data),
     .access_slot(access_slot),
     .access_done(access_done),
@@ -289,6 +291,7 @@ module tdc #(
     .access_select(access_select),
     .access_slot(access_slot),
     .access_doorbell(access_doorbell),
+    .access_enable(access_enable),
     .access_doorbell_tail(access_write_data[15:0]),
     .access_fetch(access_fetch),
     .access_tail(access_tail),

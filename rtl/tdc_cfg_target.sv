@@ -30,6 +30,7 @@ module tdc_cfg_target #(
   output logic [6:0]  access_queue,
   output logic        access_write,
   output logic        access_doorbell,
+  output logic        access_enable,
   output logic [63:0] access_write_data,
   input  logic        access_slot,
   input  logic        access_done,
@@ -484,6 +485,7 @@ module tdc_cfg_target #(
   assign access_queue = queue_q[6:0];
   assign access_write = is_write && register_q == REG_RING_BASE;
   assign access_doorbell = opcode_q == CMD_DOORBELL;
+  assign access_enable = is_write && register_q == REG_CONTROL && value_q[0];
   assign access_write_data = value_q;
 
   assign rsp_id = id_q;

@@ -13,6 +13,7 @@ module tdc_queue_state #(
   input  logic [NUM_QUEUES-1:0]        access_select,
   input  logic                         access_slot,
   input  logic                         access_doorbell,
+  input  logic                         access_enable,
   input  logic [15:0]                  access_doorbell_tail,
   output logic [15:0]                  access_fetch,
   output logic [15:0]                  access_tail,
@@ -155,22 +156,24 @@ module tdc_queue_state #(
   assign config_reject = config_kind == EVENT_REJECT;
 
   // burst limit refresh, shared by all queues
-  // The winner's fields are muxed the cycle after its grant, and a doorbell's in its access slot
-  // (no grant is taken in the slot or the cycle before it). The limit and, for a doorbell, the tail
-  // are written back one cycle later, so a granted queue sits out the two cycles after its grant.
-  // A queue has at most two reads outstanding, so it needs no grant in those cycles.
+  // The limit is computed from the winner's fields, muxed the cycle after its grant, or from a
+  // doorbell's or enable's fields in its access slot (no grant is taken in the slot or the cycle
+  // before it), and written back one cycle later. A granted queue therefore sits out the two cycles
+  // after its grant, which costs no throughput with at most two reads outstanding per queue.
+  logic                  doorbell_slot;
+  logic                  enable_slot;
   logic                  refresh_load;
   logic                  refresh_clk;
   logic                  refresh_valid_q;
   logic                  refresh_tail_write_q;
   logic [NUM_QUEUES-1:0] refresh_select_q;
-  logic [15:0]           refresh_fetch_q;
   logic [15:0]           refresh_tail_q;
-  logic [15:4]           refresh_mask_q;
-  logic                  doorbell_slot;
+  logic [3:0]            refresh_fetchable_q;
 
+  // an enable that the configuration target will apply clears the tail and the limit here
   assign doorbell_slot = access_slot && access_doorbell && access_enabled;
-  assign refresh_load = (|grant_q) || doorbell_slot;
+  assign enable_slot = access_slot && access_enable && !access_enabled && access_drained;
+  assign refresh_load = (|grant_q) || doorbell_slot || enable_slot;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -180,10 +183,24 @@ module tdc_queue_state #(
     end
     else begin
       refresh_valid_q <= refresh_load;
-      refresh_tail_write_q <= doorbell_slot;
+      refresh_tail_write_q <= doorbell_slot || enable_slot;
       refresh_select_q <= access_select;
     end
   end
+
+  logic [15:0] refresh_tail;
+  logic [15:0] full_mask_now;
+  logic [15:0] posted;
+  logic [15:0] to_wrap_less_one;
+  logic [3:0]  posted_limit;
+  logic [3:0]  wrap_limit;
+
+  assign refresh_tail = doorbell_slot ? access_doorbell_tail : access_tail;
+  assign full_mask_now = {access_mask, 4'hf};
+  assign posted = (refresh_tail - access_fetch) & full_mask_now;
+  assign to_wrap_less_one = ~access_fetch & full_mask_now;
+  assign posted_limit = (posted > 16'd8) ? 4'd8 : posted[3:0];
+  assign wrap_limit = (to_wrap_less_one > 16'd7) ? 4'd8 : {1'b0, to_wrap_less_one[2:0]} + 4'd1;
 
   tdc_clock_gate u_refresh_gate (
     .clk(clk),
@@ -192,36 +209,24 @@ module tdc_queue_state #(
     .gated_clk(refresh_clk)
   );
 
+  // these registers drive every queue's tail and limit inputs directly
   always_ff @(posedge refresh_clk) begin
-    refresh_fetch_q <= access_fetch;
-    refresh_tail_q <= doorbell_slot ? access_doorbell_tail : access_tail;
-    refresh_mask_q <= access_mask;
+    if (rst || enable_slot) begin
+      refresh_tail_q <= 16'd0;
+      refresh_fetchable_q <= 4'd0;
+    end
+    else begin
+      refresh_tail_q <= refresh_tail;
+      refresh_fetchable_q <= smaller(posted_limit, wrap_limit);
+    end
   end
 
-  logic [15:0] refresh_full_mask;
-  logic [15:0] posted;
-  logic [15:0] to_wrap_less_one;
-  logic [3:0]  posted_limit;
-  logic [3:0]  wrap_limit;
-  logic [3:0]  fetchable_bus;
-  logic [15:0] tail_bus;
   logic [15:4] mask_bus;
   logic [15:0] read_bus;
 
-  assign refresh_full_mask = {refresh_mask_q, 4'hf};
-  assign posted = (refresh_tail_q - refresh_fetch_q) & refresh_full_mask;
-  assign to_wrap_less_one = ~refresh_fetch_q & refresh_full_mask;
-  assign posted_limit = (posted > 16'd8) ? 4'd8 : posted[3:0];
-  assign wrap_limit = (to_wrap_less_one > 16'd7) ? 4'd8 : {1'b0, to_wrap_less_one[2:0]} + 4'd1;
-
-  // shared write buses; the configuration target applies one command at a time, so an enable
-  // never meets a doorbell's tail write
-  assign fetchable_bus = rst ? 4'd0 : smaller(posted_limit, wrap_limit);
-  assign tail_bus = (rst || (config_valid && config_enable)) ? 16'd0 : refresh_tail_q;
   assign mask_bus = rst ? 12'd0 : config_value[15:4];
   assign read_bus = rst ? 16'd0 : read_update_value;
 
-  assert property (@(posedge clk) disable iff (rst) !(refresh_tail_write_q && config_valid));
 
   for (genvar q = 0; q < NUM_QUEUES; q++) begin : g_queue
     logic            enabled_q;
@@ -478,13 +483,13 @@ module tdc_queue_state #(
 
     tdc_clock_gate u_tail_gate (
       .clk(clk),
-      .enable((refresh_hit && refresh_tail_write_q) || enable_event || rst),
+      .enable((refresh_hit && refresh_tail_write_q) || rst),
       .test_enable(scan_en),
       .gated_clk(tail_clk)
     );
 
     always_ff @(posedge tail_clk) begin
-      tail_q <= tail_bus;
+      tail_q <= refresh_tail_q;
     end
 
     tdc_clock_gate u_read_gate (
@@ -500,13 +505,13 @@ module tdc_queue_state #(
 
     tdc_clock_gate u_fetchable_gate (
       .clk(clk),
-      .enable(refresh_hit || enable_event || rst),
+      .enable(refresh_hit || rst),
       .test_enable(scan_en),
       .gated_clk(fetchable_clk)
     );
 
     always_ff @(posedge fetchable_clk) begin
-      fetchable_q <= enable_event ? 4'd0 : fetchable_bus;
+      fetchable_q <= refresh_fetchable_q;
     end
 
     // the youngest busy entry is the one the last grant took
