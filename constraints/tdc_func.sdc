@@ -81,4 +81,10 @@ set_input_delay {*}$core_outside -min 0 $scan_inputs
 set_output_delay {*}$core_outside -max 448 [get_ports {scan_out[*]}]
 set_output_delay {*}$core_outside -min 0 [get_ports {scan_out[*]}]
 
+# resets, mid-north and west
+# A zero input delay gives each reset pin a clock, so the timer counts its synchronizer stages as constrained.
+# The bound in tdc_exceptions.sdc then replaces that clock relation.
+set_input_delay -clock core_clk 0 [get_ports core_rst_n]
+set_input_delay -clock cfg_clk 0 [get_ports cfg_rst_n]
+
 source $constraints_dir/tdc_exceptions.sdc
