@@ -56,7 +56,7 @@ own-checks: $(PLACED_DEF) $(FINAL_DEF)
 	python3 checks/vt_mix.py $(FINAL_DEF)
 
 # continuous integration; every step is a prerequisite, so make -k runs them all
-CI_SIGNOFF_CHECKS := lock,design,bench
+CI_SIGNOFF_CHECKS := lock,design,bench,mutants
 PYTEST := $(shell python3 -m pytest --version >/dev/null 2>&1 && echo python3 -m pytest || echo /usr/bin/python3 -m pytest)
 
 ci: ci-signoff ci-tests eqcheck-placed ci-early ci-placed
