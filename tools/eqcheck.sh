@@ -34,6 +34,8 @@ libraries+=("$lib_dir/fakeram_256x128.lib" "$lib_dir/fakeram7_128x64.lib")
 quoted=$(printf "'%s', " "${libraries[@]}")
 
 # two clocks, so glitches and crossings are left to sign-off
+# The reference holds x where the RTL reads past the end of a table of NUM_QUEUES entries, and the netlist may
+# resolve each such read either way, so an x of the reference matches any value.
 cat > "$work/job.yaml" <<JOB
 input_paths:
   - ['in/golden.v', 'in/golden.v.boxes']
@@ -42,7 +44,7 @@ verilog_design1_top: tdc
 verilog_design2_top: tdc
 liberty_files: [${quoted%, }]
 mode: replace
-golden_x: free
+golden_x: dont_care
 coarse_cells: true
 clock: [core_clk, cfg_clk]
 control_rule: off
