@@ -34,6 +34,7 @@ libraries+=("$lib_dir/fakeram_256x128.lib" "$lib_dir/fakeram7_128x64.lib")
 quoted=$(printf "'%s', " "${libraries[@]}")
 
 # two clocks, so glitches and crossings are left to sign-off
+# Both designs start from the resets, because without them no relation between the registers is found.
 # The reference holds x where the RTL reads past the end of a table of NUM_QUEUES entries, and the netlist may
 # resolve each such read either way, so an x of the reference matches any value.
 cat > "$work/job.yaml" <<JOB
@@ -49,6 +50,8 @@ coarse_cells: true
 clock: [core_clk, cfg_clk]
 control_rule: off
 constants: {scan_en: 0}
+reset: {core_rst_n: 0, cfg_rst_n: 0}
+reset_cycles: 16
 hints: ['in/stages']
 threads: ${THREADS:-4}
 budget_wall_s: ${EQCHECK_WALL_S:-3600}
