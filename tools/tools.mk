@@ -27,6 +27,7 @@ $(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha256
 
 # equivalence, NETLIST against the RTL; a placed netlist is compared with scan held off
 EQCHECK_COMMAND = tools/eqcheck.sh
+PLACED_NETLIST := $(SYNTH_DIR)/placed/3_place.v
 
 $(SYNTH_DIR)/eqcheck-synth/inputs.sha256: $(SYNTH_NETLIST) FORCE
 	$(call content_stamp,$(SYNTH_NETLIST) $(SYNTH_DIR)/ref.v tools/eqcheck.sh,$(shell eqcheck --version 2>/dev/null))
@@ -43,7 +44,6 @@ $(SYNTH_DIR)/eqcheck-placed/passed: $(SYNTH_DIR)/eqcheck-placed/inputs.sha256
 	touch $@
 
 # the placed layout's netlist, without taps and fill
-PLACED_NETLIST := $(SYNTH_DIR)/placed/3_place.v
 
 $(SYNTH_DIR)/placed/inputs.sha256: $(PLACED_DB) FORCE
 	$(call content_stamp,$(PLACED_DB) tools/write_netlist.tcl,$(shell $(PNR) -version 2>/dev/null))
