@@ -49,21 +49,56 @@ module tdc_head_writeback #(
   localparam logic [1:0] SELECT_HEAD = 2'd2;
   localparam int STORE_DEPTH = 4;
 
+  localparam int GROUPS = (NUM_QUEUES + 7) / 8;
+
+  // prefix or in two levels, within groups of eight and across the groups
   function automatic logic [NUM_QUEUES-1:0] lower_or(input logic [NUM_QUEUES-1:0] bits);
-    logic [NUM_QUEUES-1:0] prefix;
-    prefix = bits << 1;
-    for (int span = 1; span < NUM_QUEUES; span = span * 2) begin
-      prefix = prefix | (prefix << span);
+    logic [GROUPS*8-1:0] padded;
+    logic [GROUPS*8-1:0] in_group;
+    logic [GROUPS-1:0] group_any;
+    logic [GROUPS-1:0] group_below;
+    logic [GROUPS*8-1:0] prefix;
+    padded = (GROUPS * 8)'(bits);
+    for (int group = 0; group < GROUPS; group++) begin
+      logic [7:0] part;
+      part = padded[group*8 +: 8] << 1;
+      for (int span = 1; span < 8; span = span * 2) begin
+        part = part | (part << span);
+      end
+      in_group[group*8 +: 8] = part;
+      group_any[group] = padded[group*8 +: 8] != 8'd0;
     end
-    return prefix;
+    group_below = group_any << 1;
+    for (int span = 1; span < GROUPS; span = span * 2) begin
+      group_below = group_below | (group_below << span);
+    end
+    for (int index = 0; index < GROUPS * 8; index++) begin
+      prefix[index] = in_group[index] | group_below[index / 8];
+    end
+    return prefix[NUM_QUEUES-1:0];
+  endfunction
+
+  function automatic logic [6:0] encode(input logic [NUM_QUEUES-1:0] one_hot);
+    logic [6:0] index;
+    index = '0;
+    for (int queue = 0; queue < NUM_QUEUES; queue++) begin
+      if (one_hot[queue]) begin
+        index = index | 7'(queue);
+      end
+    end
+    return index;
   endfunction
 
   // per-queue state
+  // Head and pending are loaded only by a transmit-done. After a reset or an enable, live is low
+  // and the head reads as zero; after a served writeback, has_pending is low and the pending count
+  // reads as zero. This keeps the reset and the clear off the 32 data bits of every queue.
   logic [NUM_QUEUES-1:0][15:0] head_q;
   logic [NUM_QUEUES-1:0][15:0] pending_q;
-  logic [NUM_QUEUES-1:0][3:0] age_q;
   logic [NUM_QUEUES-1:0][7:0] threshold_q;
   logic [NUM_QUEUES-1:0][3:0] timeout_q;
+  logic [NUM_QUEUES-1:0] live_q;
+  logic [NUM_QUEUES-1:0] has_pending_q;
   logic [NUM_QUEUES-1:0] in_flight_q;
   logic [NUM_QUEUES-1:0] idle_q;
 
@@ -103,7 +138,7 @@ module tdc_head_writeback #(
 
   assign txd_ready = txd_ready_q;
 
-  // select stage: the queue's head, pending count, read pointer and ring mask
+  // select stage
   logic txd_in_range;
   logic txd_apply;
   logic out_of_range_q;
@@ -113,8 +148,13 @@ module tdc_head_writeback #(
   logic [15:0] select_head_q;
   logic [15:0] select_pending_q;
   logic [15:0] select_read_q;
-  logic [15:0] select_mask_q;
+  logic [15:4] select_mask_q;
+  logic [7:0] select_threshold_q;
   logic select_cleared_q;
+  logic forward_update_q;
+  logic forward_serve_q;
+  logic grant_valid_q;
+  logic [6:0] grant_queue_q;
 
   assign txd_in_range = 32'(txd_queue_q) < NUM_QUEUES;
   assign txd_apply = txd_valid_q && txd_in_range && txd_count_q != 4'd0;
@@ -142,81 +182,89 @@ module tdc_head_writeback #(
     .gated_clk(select_clk)
   );
 
+  // The forwarding compares are made here, a cycle early, against the update and the writeback
+  // that write the queue at the edge that ends this cycle.
   always_ff @(posedge select_clk) begin
     select_queue_q <= txd_queue_q;
     select_count_q <= txd_count_q;
-    select_head_q <= head_q[txd_queue_q];
-    select_pending_q <= pending_q[txd_queue_q];
+    select_head_q <= live_q[txd_queue_q] ? head_q[txd_queue_q] : 16'd0;
+    select_pending_q <= has_pending_q[txd_queue_q] ? pending_q[txd_queue_q] : 16'd0;
     select_read_q <= read_pointer[txd_queue_q];
-    select_mask_q <= size_mask[txd_queue_q];
+    select_mask_q <= size_mask[txd_queue_q][15:4];
+    select_threshold_q <= threshold_q[txd_queue_q];
     select_cleared_q <= clear_queue[txd_queue_q];
+    forward_update_q <= select_valid_q && select_queue_q == txd_queue_q;
+    forward_serve_q <= grant_valid_q && grant_queue_q == txd_queue_q;
   end
 
   // update stage
-  // The select stage read the queue one cycle before this update, so a write to the same queue
-  // in that cycle (the previous update, a served writeback, or an enable) is forwarded here.
-  logic previous_valid_q;
-  logic [6:0] previous_queue_q;
   logic [15:0] previous_head_q;
   logic [15:0] previous_pending_q;
-  logic serve_valid;
-  logic [6:0] serve_queue;
-  logic served_valid_q;
-  logic [6:0] served_queue_q;
-  logic forward_update;
-  logic forward_serve;
+  logic serve_same;
+  logic coalesce_write;
+  logic coalesce_written_q;
+  logic [6:0] cfg_queue_q;
+  logic [63:0] cfg_data_q;
+  logic [15:0] mask;
   logic [15:0] current_head;
   logic [15:0] current_pending;
+  logic [15:0] current_read;
   logic [15:0] distance;
   logic clamp;
   logic [3:0] advance;
+  logic [7:0] threshold;
   logic [15:0] new_head;
   logic [15:0] new_pending;
-  logic serve_same;
+  logic new_has_pending;
+  logic new_reached;
+  logic new_at_read;
 
-  assign forward_update = previous_valid_q && previous_queue_q == select_queue_q;
-  assign forward_serve = served_valid_q && served_queue_q == select_queue_q;
+  // ring sizes start at 16, so the low four mask bits are always set
+  assign mask = {select_mask_q, 4'hf};
+
+  // An enable in the select cycle also zeroed the read pointer, so the selected one is stale.
+  assign current_read = select_cleared_q ? 16'd0 : select_read_q;
 
   always_comb begin
     if (select_cleared_q) begin
       current_head = '0;
       current_pending = '0;
     end
-    else if (forward_update) begin
+    else if (forward_update_q) begin
       current_head = previous_head_q;
       current_pending = previous_pending_q;
     end
     else begin
       current_head = select_head_q;
-      current_pending = forward_serve ? 16'd0 : select_pending_q;
+      current_pending = forward_serve_q ? 16'd0 : select_pending_q;
     end
   end
 
-  assign distance = (select_read_q - current_head) & select_mask_q;
+  assign distance = (current_read - current_head) & mask;
   assign clamp = distance < 16'(select_count_q);
   assign advance = clamp ? distance[3:0] : select_count_q;
-  assign new_head = clamp ? select_read_q : (current_head + 16'(select_count_q)) & select_mask_q;
-  assign serve_same = serve_valid && serve_queue == select_queue_q;
+  assign new_head = clamp ? current_read : (current_head + 16'(select_count_q)) & mask;
+  assign serve_same = grant_valid_q && grant_queue_q == select_queue_q;
   assign new_pending = serve_same ? 16'(advance) : current_pending + 16'(advance);
+
+  // a threshold written in this cycle or the last one is newer than the one selected
+  assign threshold = (coalesce_write || coalesce_written_q) && cfg_queue_q == select_queue_q ? cfg_data_q[7:0] : select_threshold_q;
+  assign new_has_pending = new_pending != 16'd0;
+  assign new_reached = new_pending >= 16'(threshold);
+  assign new_at_read = new_head == current_read;
 
   logic clamp_valid_q;
   logic [6:0] clamp_queue_q;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      previous_valid_q <= 1'b0;
-      served_valid_q <= 1'b0;
       clamp_valid_q <= 1'b0;
     end
     else begin
-      previous_valid_q <= select_valid_q;
-      served_valid_q <= serve_valid;
       clamp_valid_q <= select_valid_q && clamp;
     end
-    previous_queue_q <= select_queue_q;
     previous_head_q <= new_head;
     previous_pending_q <= new_pending;
-    served_queue_q <= serve_queue;
     clamp_queue_q <= select_queue_q;
   end
 
@@ -229,11 +277,8 @@ module tdc_head_writeback #(
   logic cfg_busy_q;
   logic cfg_write_q;
   logic [1:0] cfg_select_q;
-  logic [6:0] cfg_queue_q;
-  logic [63:0] cfg_data_q;
   logic cfg_take;
   logic cfg_execute;
-  logic grant_valid_q;
 
   assign cfg_take = cfg_valid && cfg_ready_q;
   assign cfg_execute = cfg_busy_q && !grant_valid_q;
@@ -242,6 +287,7 @@ module tdc_head_writeback #(
     if (rst) begin
       cfg_ready_q <= 1'b0;
       cfg_busy_q <= 1'b0;
+      coalesce_written_q <= 1'b0;
     end
     else begin
       cfg_ready_q <= !(cfg_busy_q || cfg_take) || cfg_execute;
@@ -251,6 +297,7 @@ module tdc_head_writeback #(
       else if (cfg_execute) begin
         cfg_busy_q <= 1'b0;
       end
+      coalesce_written_q <= coalesce_write;
     end
   end
 
@@ -275,7 +322,6 @@ module tdc_head_writeback #(
     cfg_data_q <= cfg_write_data;
   end
 
-  logic coalesce_write;
   logic wb_addr_access;
 
   assign coalesce_write = cfg_execute && cfg_write_q && cfg_select_q == SELECT_COALESCE;
@@ -286,43 +332,30 @@ module tdc_head_writeback #(
   logic [NUM_QUEUES-1:0] request_q;
   logic [NUM_QUEUES-1:0] above_winner_q;
   logic [NUM_QUEUES-1:0] masked_request;
-  logic [NUM_QUEUES-1:0] candidates;
+  logic [NUM_QUEUES-1:0] masked_below;
+  logic [NUM_QUEUES-1:0] request_below;
   logic [NUM_QUEUES-1:0] below;
+  logic [NUM_QUEUES-1:0] first;
   logic [NUM_QUEUES-1:0] grant;
+  logic masked_any;
   logic [6:0] grant_queue;
   logic grant_allowed;
   logic do_grant;
   logic [2:0] store_count_q;
   logic store_valid_q;
 
-  for (genvar queue = 0; queue < NUM_QUEUES; queue++) begin : g_request
-    logic has_pending;
-    logic threshold_met;
-    logic timeout_met;
-
-    assign has_pending = pending_q[queue] != 16'd0;
-    assign threshold_met = pending_q[queue][15:8] != 8'd0 || pending_q[queue][7:0] >= threshold_q[queue];
-    assign timeout_met = timeout_q[queue] != 4'd0 && age_q[queue] >= timeout_q[queue];
-    assign request[queue] = !in_flight_q[queue] && has_pending && (threshold_met || timeout_met || !enabled[queue]);
-  end
-
   // Round robin from the queue after the last winner. Requests are registered to keep the
-  // arbiter off the per-queue compare, and the winner is struck from the registered copy.
+  // arbiter off the per-queue logic, and the winner is struck from the registered copy.
   assign masked_request = request_q & above_winner_q;
-  assign candidates = masked_request != '0 ? masked_request : request_q;
-  assign below = lower_or(candidates);
-  assign grant = do_grant ? candidates & ~below : '0;
+  assign masked_any = masked_request != '0;
+  assign masked_below = lower_or(masked_request);
+  assign request_below = lower_or(request_q);
+  assign below = masked_any ? masked_below : request_below;
+  assign first = masked_any ? masked_request & ~masked_below : request_q & ~request_below;
+  assign grant = do_grant ? first : '0;
+  assign grant_queue = encode(first);
   assign grant_allowed = 3'(grant_valid_q) + 3'(store_valid_q) + store_count_q < 3'(STORE_DEPTH) && !cfg_busy_q;
   assign do_grant = grant_allowed && request_q != '0;
-
-  always_comb begin
-    grant_queue = '0;
-    for (int queue = 0; queue < NUM_QUEUES; queue++) begin
-      if (grant[queue]) begin
-        grant_queue = grant_queue | 7'(queue);
-      end
-    end
-  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -355,11 +388,10 @@ module tdc_head_writeback #(
   end
 
   // serve stage: the head is taken and the writeback address is read
-  logic [6:0] grant_queue_q;
   logic [6:0] lookup_queue;
   logic [15:0] lookup_head;
   logic [15:0] lookup_pending;
-  logic [15:0] lookup_mask;
+  logic [15:4] lookup_mask;
   logic [11:0] lookup_coalesce;
 
   always_ff @(posedge clk) begin
@@ -372,18 +404,21 @@ module tdc_head_writeback #(
     grant_queue_q <= grant_queue;
   end
 
-  assign serve_valid = grant_valid_q;
-  assign serve_queue = grant_queue_q;
   assign lookup_queue = grant_valid_q ? grant_queue_q : cfg_queue_q;
-  assign lookup_head = head_q[lookup_queue];
-  assign lookup_pending = pending_q[lookup_queue];
-  assign lookup_mask = size_mask[lookup_queue];
+  assign lookup_head = live_q[lookup_queue] ? head_q[lookup_queue] : 16'd0;
+  assign lookup_pending = has_pending_q[lookup_queue] ? pending_q[lookup_queue] : 16'd0;
+  assign lookup_mask = size_mask[lookup_queue][15:4];
   assign lookup_coalesce = {timeout_q[lookup_queue], threshold_q[lookup_queue]};
 
   assign ctx_enable = grant_valid_q || wb_addr_access;
   assign ctx_write = !grant_valid_q && cfg_write_q;
   assign ctx_address = lookup_queue;
   assign ctx_write_data = cfg_data_q;
+
+  // a threshold write takes the reached flag of its queue along
+  logic cfg_reached;
+
+  assign cfg_reached = lookup_pending >= 16'(cfg_data_q[7:0]);
 
   logic [6:0] store_queue_q;
   logic [15:0] store_head_q;
@@ -491,13 +526,16 @@ module tdc_head_writeback #(
     logic serve_hit;
     logic coalesce_hit;
     logic done_hit;
-    logic head_enable;
-    logic head_clk;
-    logic pending_enable;
-    logic pending_clk;
+    logic clear_hit;
+    logic reached_r;
+    logic timeout_met;
+    logic read_bit_r;
+    logic read_moved;
+    logic at_read_r;
+    logic head_matches;
+    logic state_clk;
     logic age_enable;
     logic age_clk;
-    logic coalesce_enable;
     logic coalesce_clk;
     logic [15:0] head_r;
     logic [15:0] pending_r;
@@ -509,26 +547,46 @@ module tdc_head_writeback #(
     assign serve_hit = grant_valid_q && grant_queue_q == 7'(queue);
     assign coalesce_hit = coalesce_write && cfg_queue_q == 7'(queue);
     assign done_hit = output_taken && hwb_queue_q == 7'(queue);
+    assign clear_hit = rst || clear_queue[queue];
 
-    assign head_enable = rst || clear_queue[queue] || update_hit;
-    assign pending_enable = rst || clear_queue[queue] || update_hit || serve_hit;
-    assign age_enable = rst || clear_queue[queue] || serve_hit || tick_q;
-    // COALESCE is configuration and survives a core reset, so this gate alone leaves rst out
-    assign coalesce_enable = coalesce_hit;
-
-    tdc_clock_gate u_head_gate (
+    // head and pending share one gate and take the update stage's values
+    tdc_clock_gate u_state_gate (
       .clk(clk),
-      .enable(head_enable),
+      .enable(update_hit),
       .test_enable(scan_en),
-      .gated_clk(head_clk)
+      .gated_clk(state_clk)
     );
 
-    tdc_clock_gate u_pending_gate (
-      .clk(clk),
-      .enable(pending_enable),
-      .test_enable(scan_en),
-      .gated_clk(pending_clk)
-    );
+    always_ff @(posedge state_clk) begin
+      head_r <= new_head;
+      pending_r <= new_pending;
+    end
+
+    always_ff @(posedge clk) begin
+      if (clear_hit) begin
+        live_q[queue] <= 1'b0;
+        has_pending_q[queue] <= 1'b0;
+      end
+      else if (update_hit) begin
+        live_q[queue] <= 1'b1;
+        has_pending_q[queue] <= new_has_pending;
+      end
+      else if (serve_hit) begin
+        has_pending_q[queue] <= 1'b0;
+      end
+    end
+
+    // reached stands for pending >= threshold and is only read while has_pending is set
+    always_ff @(posedge clk) begin
+      if (update_hit) begin
+        reached_r <= new_reached;
+      end
+      else if (coalesce_hit) begin
+        reached_r <= cfg_reached;
+      end
+    end
+
+    assign age_enable = clear_hit || serve_hit || tick_q;
 
     tdc_clock_gate u_age_gate (
       .clk(clk),
@@ -537,40 +595,22 @@ module tdc_head_writeback #(
       .gated_clk(age_clk)
     );
 
-    tdc_clock_gate u_coalesce_gate (
-      .clk(clk),
-      .enable(coalesce_enable),
-      .test_enable(scan_en),
-      .gated_clk(coalesce_clk)
-    );
-
-    always_ff @(posedge head_clk) begin
-      if (rst || clear_queue[queue]) begin
-        head_r <= '0;
-      end
-      else begin
-        head_r <= new_head;
-      end
-    end
-
-    // a served writeback without a transmit-done in the same cycle leaves nothing pending
-    always_ff @(posedge pending_clk) begin
-      if (rst || clear_queue[queue] || !update_hit) begin
-        pending_r <= '0;
-      end
-      else begin
-        pending_r <= new_pending;
-      end
-    end
-
     always_ff @(posedge age_clk) begin
-      if (rst || clear_queue[queue] || serve_hit || pending_q[queue] == 16'd0) begin
+      if (clear_hit || serve_hit || !has_pending_q[queue]) begin
         age_r <= '0;
       end
       else if (age_r != 4'hf) begin
         age_r <= age_r + 1'b1;
       end
     end
+
+    // COALESCE is configuration and survives a core reset, so this gate leaves rst out
+    tdc_clock_gate u_coalesce_gate (
+      .clk(clk),
+      .enable(coalesce_hit),
+      .test_enable(scan_en),
+      .gated_clk(coalesce_clk)
+    );
 
     always_ff @(posedge coalesce_clk) begin
       threshold_r <= cfg_data_q[7:0];
@@ -579,9 +619,33 @@ module tdc_head_writeback #(
 
     assign head_q[queue] = head_r;
     assign pending_q[queue] = pending_r;
-    assign age_q[queue] = age_r;
     assign threshold_q[queue] = threshold_r;
     assign timeout_q[queue] = timeout_r;
+
+    assign timeout_met = timeout_r != 4'd0 && age_r >= timeout_r;
+    assign request[queue] = !in_flight_q[queue] && has_pending_q[queue] && (reached_r || timeout_met || !enabled[queue]);
+    // Head and read pointer are compared once, in the update stage. The read pointer steps by one
+    // (its low bit toggles) or returns to zero with a reset or an enable, and any step leaves it
+    // ahead of the head, so at_read is cleared whenever the low bit moves.
+    assign read_moved = read_pointer[queue][0] != read_bit_r;
+    assign head_matches = at_read_r && !read_moved;
+
+    always_ff @(posedge clk) begin
+      if (clear_hit) begin
+        read_bit_r <= 1'b0;
+        at_read_r <= 1'b1;
+      end
+      else begin
+        read_bit_r <= read_pointer[queue][0];
+        at_read_r <= update_hit ? new_at_read && !read_moved : head_matches;
+      end
+    end
+
+    assert property (@(posedge clk) disable iff (rst)
+      $past(clear_queue[queue]) |-> read_pointer[queue] == 16'd0);
+    assert property (@(posedge clk) disable iff (rst)
+      !$past(clear_queue[queue] || rst) && read_pointer[queue][0] == $past(read_pointer[queue][0])
+        |-> read_pointer[queue] == $past(read_pointer[queue]));
 
     always_ff @(posedge clk) begin
       if (rst) begin
@@ -590,17 +654,20 @@ module tdc_head_writeback #(
       end
       else begin
         in_flight_q[queue] <= grant[queue] || (in_flight_q[queue] && !done_hit);
-        idle_q[queue] <= !in_flight_q[queue] && pending_q[queue] == 16'd0 && head_q[queue] == read_pointer[queue];
+        idle_q[queue] <= !in_flight_q[queue] && !has_pending_q[queue] && head_matches;
       end
     end
   end
 
   assign writeback_idle = idle_q;
 
-  // configuration reads
+  // configuration reads, the written-back head is formed in the second cycle
   logic read_pending_q;
-  logic read_from_ram_q;
-  logic [63:0] read_value_q;
+  logic [1:0] read_select_q;
+  logic [15:0] read_low_q;
+  logic [15:0] read_pending_value_q;
+  logic [15:4] read_mask_q;
+  logic [15:0] written_back;
   logic cfg_read_valid_q;
   logic [63:0] cfg_read_data_q;
 
@@ -627,17 +694,22 @@ module tdc_head_writeback #(
     .gated_clk(read_clk)
   );
 
+  assign written_back = (read_low_q - read_pending_value_q) & {read_mask_q, 4'hf};
+
   always_ff @(posedge read_clk) begin
     if (cfg_execute) begin
-      read_from_ram_q <= cfg_select_q == SELECT_WB_ADDR;
-      case (cfg_select_q)
-        SELECT_COALESCE: read_value_q <= {52'd0, lookup_coalesce};
-        SELECT_HEAD: read_value_q <= {32'd0, (lookup_head - lookup_pending) & lookup_mask, lookup_head};
-        default: read_value_q <= '0;
-      endcase
+      read_select_q <= cfg_select_q;
+      read_low_q <= cfg_select_q == SELECT_COALESCE ? {4'd0, lookup_coalesce} : lookup_head;
+      read_pending_value_q <= lookup_pending;
+      read_mask_q <= lookup_mask;
     end
     if (read_pending_q) begin
-      cfg_read_data_q <= read_from_ram_q ? {ctx_read_data[63:3], 3'b000} : read_value_q;
+      case (read_select_q)
+        SELECT_COALESCE: cfg_read_data_q <= {48'd0, read_low_q};
+        SELECT_WB_ADDR: cfg_read_data_q <= {ctx_read_data[63:3], 3'b000};
+        SELECT_HEAD: cfg_read_data_q <= {32'd0, written_back, read_low_q};
+        default: cfg_read_data_q <= '0;
+      endcase
     end
   end
 
