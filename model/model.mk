@@ -5,7 +5,10 @@ MODEL_CFLAGS = -O2 -mcx16
 
 .PHONY: model model-faults
 
-model: $(MODEL_DIR)/protocol.pass $(MODEL_DIR)/pipeline.pass $(MODEL_DIR)/pipeline_latency.pass
+model: $(MODEL_DIR)/protocol.pass $(MODEL_DIR)/pipeline.pass $(MODEL_DIR)/pipeline_loose.pass $(MODEL_DIR)/pipeline_latency.pass
+
+# a looser cpl_ready, one parked lane per bank allowed, which needs all three ordering rules
+MODEL_LOOSE = -e 's/^  READY_LIMIT: 0;/  READY_LIMIT: 1;/' -e 's/^  HOLD_DEPTH: 3;/  HOLD_DEPTH: 4;/'
 
 $(MODEL_DIR)/protocol.m: model/protocol.m
 	mkdir -p $(MODEL_DIR)
@@ -19,6 +22,10 @@ $(MODEL_DIR)/pipeline.m: model/pipeline.m
 $(MODEL_DIR)/pipeline_latency.m: model/pipeline.m
 	mkdir -p $(MODEL_DIR)
 	sed -e 's/^  OTHERS: true;/  OTHERS: false;/' -e 's/^  PROBE: false;/  PROBE: true;/' $< > $@
+
+$(MODEL_DIR)/pipeline_loose.m: model/pipeline.m
+	mkdir -p $(MODEL_DIR)
+	sed $(MODEL_LOOSE) $< > $@
 
 $(MODEL_DIR)/%.pass: $(MODEL_DIR)/%.m
 	rumur --threads $(MODEL_THREADS) --deadlock-detection stuck --output $(MODEL_DIR)/$*.c $<
@@ -45,8 +52,8 @@ $(eval $(call model_fault,protocol,drain_early,-e 's/^  DRAIN_WAITS_FOR_HEAD: tr
 $(eval $(call model_fault,protocol,no_lane_mask,-e 's/^  MASK_LANES: true;/  MASK_LANES: false;/',lane lands in a slot that its read does not own))
 $(eval $(call model_fault,protocol,count_early,-e 's/^  COUNT_AFTER_EARLIER: true;/  COUNT_AFTER_EARLIER: false;/',valid descriptors sit at the read pointer))
 $(eval $(call model_fault,protocol,pending_per_tag,-e 's/^  PENDING_PER_QUEUE: true;/  PENDING_PER_QUEUE: false;/',valid descriptors sit at the read pointer))
-$(eval $(call model_fault,pipeline,drain_newest_first,-e 's/^  DRAIN_IN_ORDER: true;/  DRAIN_IN_ORDER: false;/',lane lands over a descriptor not yet read))
-$(eval $(call model_fault,pipeline,new_lane_first,-e 's/^  PARK_BEHIND_PARKED: true;/  PARK_BEHIND_PARKED: false;/',lane lands over a descriptor not yet read))
-$(eval $(call model_fault,pipeline,bypass_oldest,-e 's/^  BYPASS_NEWEST: true;/  BYPASS_NEWEST: false;/',bypass takes a lane already read))
-$(eval $(call model_fault,pipeline,holding_three,-e 's/^  HOLD_DEPTH: 4;/  HOLD_DEPTH: 3;/',holding buffer overflows))
+$(eval $(call model_fault,pipeline,drain_newest_first,$(MODEL_LOOSE) -e 's/^  DRAIN_IN_ORDER: true;/  DRAIN_IN_ORDER: false;/',lane lands over a descriptor not yet read))
+$(eval $(call model_fault,pipeline,new_lane_first,$(MODEL_LOOSE) -e 's/^  PARK_BEHIND_PARKED: true;/  PARK_BEHIND_PARKED: false;/',lane lands over a descriptor not yet read))
+$(eval $(call model_fault,pipeline,bypass_oldest,$(MODEL_LOOSE) -e 's/^  BYPASS_NEWEST: true;/  BYPASS_NEWEST: false;/',bypass takes a lane already read))
+$(eval $(call model_fault,pipeline,holding_two,-e 's/^  HOLD_DEPTH: 3;/  HOLD_DEPTH: 2;/',holding buffer overflows))
 $(eval $(call model_fault,pipeline,count_two_edges,-e 's/^  OTHERS: true;/  OTHERS: false;/' -e 's/^  PROBE: false;/  PROBE: true;/' -e 's/^  COUNT_AGE: 4;/  COUNT_AGE: 2;/',descriptor not counted within the bound))

@@ -5,8 +5,8 @@ const
   BANKS: 2;
   LANES: 2;
   MAX_BURST: 2;
-  HOLD_DEPTH: 4;
-  READY_LIMIT: 1;
+  HOLD_DEPTH: 3;
+  READY_LIMIT: 0;
   OTHERS: true;
   PROBE: false;
   COUNT_AGE: 4;
