@@ -1,0 +1,288 @@
+Specification
+=============
+
+BASANITE-TDC is the transmit descriptor cache engine of one port of a dual-port 400GbE server controller. Software posts ring tails by doorbell. The engine fetches descriptors from the host rings through the DMA engine in burst reads, keeps up to 16 descriptors per queue in eight SRAM banks and hands them to the transmit scheduler, one per cycle. It posts the consumed head back to the host after a threshold count or a timeout. The block is one flat level, ``tdc``, on the ASAP7 PDK at 893 MHz (1.120 ns). It is a 4:1 strip, with the DMA engine on its north long edge and the transmit scheduler on its south long edge.
+
+The core clock is 1.5 times the minimum-size frame rate of a 400GbE port (595.2 Mpps), which leaves room for packets that take more than one descriptor. What is seen at the ports and registers is specified in the Interface document. This document describes how the block is built.
+
+Parameters
+----------
+
+=============================  ============================  ===============================================
+name                           value                         note
+=============================  ============================  ===============================================
+``NUM_QUEUES``                 128, 96 to 128 allowed        ``tdc_pkg::NUM_QUEUES``, fixed after the first
+                                                             synthesis and placement
+cache slots per queue          16                            slot = ring index [3:0]
+banks                          8                             bank = (index + queue) mod 8
+bank word                      {queue, index[3]}             256 words per bank
+burst                          1 to 8 descriptors            min(free slots, posted work, 8, to the wrap)
+outstanding reads per queue    2                             tag = {queue[6:0], entry}
+descriptor                     128 bits
+ring size                      2^k, k = 4 to 16              16-bit ring index
+ring base                      64-byte aligned               descriptor i sits in completion lane i[1:0]
+head writeback address         8-byte aligned
+holding buffer                 3 lanes per bank              derived under Completion path
+descriptor output buffer       6 entries                     derived under Scheduler read path
+coalescing tick                64 core cycles
+=============================  ============================  ===============================================
+
+Units
+-----
+
+=================================  ===========================================  ============  =====================================================
+unit                               module                                       clock         function
+=================================  ===========================================  ============  =====================================================
+configuration ingress              ``tdc_cfg_ingress``                          ``cfg_clk``   parses packets, crosses commands and responses through
+                                                                                              two ``tdc_async_fifo``, answers lost reads
+configuration target               ``tdc_cfg_target``                           ``core_clk``  applies doorbells and writes, returns reads in order,
+                                                                                              keeps the block counters
+queue state and fetch arbiter      ``tdc_queue_state``, ``tdc_fetch_arbiter``   ``core_clk``  per-queue registers, eligibility, round-robin grant
+                                                                                              with slot reservation, tag table, valid counts
+read request generator             ``tdc_read_request``                         ``core_clk``  reads the ring base from ``u_ctx0``, drives ``rdreq_*``
+completion steering                ``tdc_completion``                           ``core_clk``  tag lookup, lane masks, bank writes, holding buffers
+scheduler read port                ``tdc_sched_port``                           ``core_clk``  lookup, bank read and bypass, final mux, output buffer
+head writeback coalescer           ``tdc_head_writeback``                       ``core_clk``  transmit-done, threshold and timeout, reads ``u_ctx1``,
+                                                                                              drives ``hwb_*``
+=================================  ===========================================  ============  =====================================================
+
+Every SRAM, clock gate and synchronizer sits behind a wrapper: ``tdc_desc_ram``, ``tdc_ctx_ram``, ``tdc_clock_gate``, ``tdc_sync`` and ``tdc_reset_sync``. Every input port goes straight into a register and every output port is driven from one.
+
+Memories
+--------
+
+===========================  ===================  ==========  =====================================  ======================================
+instances                    macro                words x     content                                users
+                                                  bits
+===========================  ===================  ==========  =====================================  ======================================
+``u_bank0`` to ``u_bank7``   ``fakeram_256x128``  256 x 128   one descriptor per word                completion writes, scheduler reads
+                                                                                                     (priority)
+``u_ctx0``                   ``fakeram7_128x64``  128 x 64    ring base [63:6]                       read request generator, configuration
+``u_ctx1``                   ``fakeram7_128x64``  128 x 64    head writeback address [63:3]          coalescer, configuration
+===========================  ===================  ==========  =====================================  ======================================
+
+The macros are single-port and have no write mask, so a context word is written whole and only by configuration. Everything that the fetch loop compares in each cycle is a register: tail, fetch pointer, read pointer, ring size, slot and valid counts. The consumed head, the pending writeback count, the threshold and the timeout are registers too, because a transmit-done can arrive in every cycle. The context RAMs hold what is read once per event, the ring base at each grant and the writeback address at each writeback. The head written back is not stored, since it equals the consumed head minus the pending count. A configuration access to a context RAM takes one cycle from the unit that owns the RAM, which stalls for that cycle.
+
+Clocks and resets
+-----------------
+
+===============  ============================  ===================  ========================  ==============
+port             functional                    shift                source                    pin
+===============  ============================  ===================  ========================  ==============
+``core_clk``     1.120 ns (893 MHz)            10 ns                chip clock                mid-north
+``cfg_clk``      2.000 ns (500 MHz),           10 ns, in phase      PCIe controller           mid-north
+                 asynchronous to ``core_clk``  with ``core_clk``
+===============  ============================  ===================  ========================  ==============
+
+``core_rst_n`` and ``cfg_rst_n`` are asynchronous and active low at the pins. Each is synchronized into both domains by ``tdc_reset_sync`` (``first_q``, ``second_q`` and an output register), so a reset is asserted and released in a domain three edges of that domain's clock after the pin. Flops use synchronous reset, since the ASAP7 scan flops have none. Only control fields are reset: valid, reserved and outstanding counts, enables, error flags and the pointer state of FIFOs and pipelines. Every clock gate's enable is ORed with its domain's synchronized reset, so a gated register still sees the reset edges and leaves X at power-up.
+
+A core reset clears every queue, both configuration FIFOs and the core's status responder. The ingress answers every status read that it has sent to the core and not had answered with ``ABORTED``. The DMA engine's read tracking shares ``core_rst_n``, so no completion from before the reset arrives after it. A configuration reset clears the packet parser, both FIFOs and the responder, and keeps queue state. While either side of a FIFO is in reset, the port in front of it holds ready low.
+
+The minimum length of either reset is set by the longest chain that it must clear, which runs through the slower clock:
+
+=============================================================  ==============
+step                                                           ``cfg_clk``
+                                                               periods
+=============================================================  ==============
+pin to synchronized reset in the configuration domain          3
+first edge with reset asserted clears the control registers    1
+cleared Gray pointers through the far side's two-stage         3
+synchronizer, with one period for phase
+total                                                          7
+=============================================================  ==============
+
+Seven ``cfg_clk`` periods are 14 ns, or 12.5 ``core_clk`` periods. The Interface document rounds this up to at least 8 ``cfg_clk`` periods and at least 16 ``core_clk`` periods, with both clocks running, and both counts must hold. The same counts hold in shift mode, where both clocks are 10 ns.
+
+Interfaces
+----------
+
+The ports, links, registers, packets and the outcome where requests meet are specified in the Interface document. Every link is valid/ready. Completions return in address-aligned mode: lane j of a beat carries the descriptor whose ring index is 4m + j, the beats of one read arrive in order and reads of different tags in any order. Input drivers are ``BUFx4_ASAP7_75t_R`` and output loads are 4 fF.
+
+Budgets are the external delays against the mean clock arrival at the port registers. They apply to every signal of an interface, inputs and outputs alike, and what is left is the internal budget from the pin to the first register or from the last register to the pin:
+
+=========================  =====  ==========  ===========  ==========  ===================
+interface                  edge   external    uncertainty  internal    period
+=========================  =====  ==========  ===========  ==========  ===================
+``cpl_*``                  north  420 ps      34 ps        666 ps      1,120 ps
+``rdreq_*``, ``hwb_*``     north  450 ps      34 ps        636 ps      1,120 ps
+``sreq_*``, ``txd_*``      south  450 ps      34 ps        636 ps      1,120 ps
+``desc_*``                 south  500 ps      34 ps        586 ps      1,120 ps
+``cfg_in_*``               west   1,100 ps    60 ps        840 ps      2,000 ps
+``cfg_out_*``              west   1,000 ps    60 ps        940 ps      2,000 ps
+``scan_*``                 east   40%         34 ps        60%         period of the mode
+=========================  =====  ==========  ===========  ==========  ===================
+
+The scan ports keep 60% of the period of the mode, less the uncertainty. The internal budget holds the flop's clock-to-output or setup time (about 80 ps at SS), one buffer and the wire to the register, so every port register is placed within about 60 um of its pins. The tightest one is ``desc_*``, whose output buffer is therefore placed at mid-south against the pins. ``cfg_rst_n`` is bounded by the specification's maximum delay of 1.12 ns.
+
+Fetch loop
+----------
+
+Each queue computes its own eligibility and burst length from its own registers. It is eligible when it is enabled and not stopped, has posted work ((tail - fetch) mod size above zero), has a free slot, has fewer than two reads outstanding and there is room in the request buffer. It also computes its next state for both outcomes, granted or not. The arbiter grants one eligible queue per cycle, round-robin from the last winner, and the one-hot grant only selects each queue's next state at its flop inputs. The grant never drives a clock gate enable, whose setup is earlier. Each queue captures its start index, length and tag entry at the grant. The grant is registered, and the winner's fields are encoded and muxed in the next cycle, so no 128-to-1 mux lies on the loop and back-to-back grants see current counts. The read request generator then reads the ring base from ``u_ctx0`` and presents ``rdreq_*`` two cycles later.
+
+The loop (registers, eligibility, arbitration and next-state select) is about 11 loaded stages and is the longest control path. It is timed at the placed slow corner before anything else.
+
+A queue's base, size and enable are written only while it is disabled and drained. Disabling marks its outstanding tags as discarding. Their beats are dropped and the tags retire on their last beat. Enabling loads the pointers from the configured ring.
+
+Completion path
+---------------
+
+====  ==========================================================================================================
+edge  step
+====  ==========================================================================================================
+0     beat taken at the mid-north pins into the input register
+1     tag lookup gives queue, entry, 64-byte group and the lane mask from the entry's start, length and beat count
+2     each bank's 4-to-1 lane mux, steered by (index + queue) mod 8, writes the masked lane at word
+      {queue, index[3]} or parks it in the bank's holding buffer, and the queue state records the landing
+3     the landed descriptors are counted as valid if every earlier read of the queue has returned
+====  ==========================================================================================================
+
+A beat is counted three edges after it is taken, within the limit of four. Because the bank is skewed by queue, queues that run in step read eight different banks. A lane parks only when the scheduler reads its bank at that edge or the bank already holds parked lanes. Parked lanes drain in order, ahead of new lanes, whenever their bank is free. The scheduler bypass takes the newest match, so an old lane never lands over a newer descriptor. A descriptor counts as valid whether it is in the bank or parked.
+
+Descriptors that land while an earlier read of the queue is still outstanding are held in one count per queue, not per tag. When the oldest read retires, that whole count is added to the valid count, including lanes of a later read that has already retired and whose tag entry may already be reused.
+
+The holding buffer depth follows from the pipeline depth. ``cpl_ready`` is a register that is high only when every holding buffer is empty after the edge. When it falls, three beats can still reach the banks: the one in the input register, the one in the tag-lookup register and the one taken at the edge at which ``cpl_ready`` was last high. Each beat puts at most one lane into a given bank, so three entries per bank are enough and a taken beat never stalls.
+
+A beat for a tag with no outstanding read, a beat past the read's count, a ``cpl_last`` on the wrong beat or a beat with ``cpl_error`` is dropped and recorded, as the Interface document states in Completions. A tag retires only on a beat with ``cpl_last``. An errored read stops the queue until it is reconfigured.
+
+Scheduler read path
+-------------------
+
+====  ===========================================================================================
+edge  step
+====  ===========================================================================================
+0     request taken at the mid-south pins
+1     lookup of the queue's read pointer and valid count, consume, bank and word registered
+2     the bank captures its address and the parked lanes are compared for bypass
+3     bank output and bypass muxed in the pair and registered
+4     four pairs muxed at mid-south into the output buffer, which drives ``desc_*``
+====  ===========================================================================================
+
+The response is offered four edges after the request and, with ``desc_ready`` high, taken at the fifth, within the limit of six. A slot freed at edge 1 can be reserved at the next grant, and its next completion lane is ordered behind any parked lane for the same word.
+
+``sreq_ready`` is a registered credit count of the output buffer. With ``desc_ready`` high, a response holds a credit from the edge after its request is taken until its transfer, which is four edges. ``sreq_ready`` is computed from a count that lags the request register by one edge, so when it is set two requests are not yet counted. To take one request per cycle without ``sreq_ready`` falling, the buffer must hold 4 + 2 = 6 entries. A full buffer under ``desc_ready`` low then never drops a response.
+
+Head writeback
+--------------
+
+A transmit-done adds ``txd_count`` to the queue's consumed head and pending count, both registers, and compares the pending count with the queue's threshold. A consumed head that would pass the read pointer is clamped there and flagged. A queue raises a writeback request when its pending count reaches its threshold, when it stays above zero for its timeout (a block-wide tick every 64 cycles and a small age counter per queue), or when it is disabled with a pending count above zero. A round-robin serves one request per cycle, reads the writeback address from ``u_ctx1`` and presents ``hwb_*``. A queue has at most one writeback in flight.
+
+Scan and clock gating
+---------------------
+
+Full scan runs in 12 chains whose lengths are within 10% of each other, stitched by location after the first global placement. Shift runs at 100 MHz on both clocks, in phase, so a chain may change domain through a lockup latch (``DLLx1``). No chain ends on the first stage of a synchronizer. Clock gating uses ``ICGx*`` cells behind ``tdc_clock_gate``, with the test enable tied to ``scan_en``, on every register group that has an enable (per-queue fields, holding buffers and pipeline stages). The modes are ``func`` (``scan_en`` = 0) and ``shift`` (``scan_en`` = 1).
+
+The clock tree is built of SLVT buffers and clock gates. Its budget is 350 ps of insertion delay and 80 ps of skew per clock at every corner, SS being the worst. From the mid-north pin the far corners are about 330 um away in the first estimate and about 390 um in the first placement. The trunk is on M6 and M7 with about four repeaters, and below it three levels of distribution, the clock gate and the leaf driver follow. About nine SLVT stages of 30 to 40 ps at SS give roughly 300 ps, inside the budget, while RVT stages were estimated at about 430 ps. The skew of 80 ps is 7% of the core period. These are estimates until the routed block is measured.
+
+Floorplan
+---------
+
+The core is sized from the first synthesis so that cells and macros fill 50% of it, at a 4:1 aspect ratio. The first estimate was about 440 x 110 um. The first synthesis at 128 queues gave 32,720 um2 of cells and macros, hence a core of about 65,400 um2. The first placement has a die of 519.48 x 129.87 um and a core of 517.32 x 127.71 um at 49.9% (the First placement of the full netlist record, Floorplan).
+
+A bank is 16.72 x 84.0 um and a context RAM 16.72 x 21.6 um. The banks are strung along the long axis in four pairs. Each pair puts bank j mirrored (``MY``, pins east) and bank j+4 unmirrored (``R0``, pins west) around a channel of about 18 um, wide enough for tapped rows, so a pair is about 51.4 um wide. Macros stand upright, since their M4 pins lose access when turned. A bank's write data pins lie in its upper half and its read data pins in its lower half. Completion data fan out from the registers at mid-north along the long axis over the macros on M6 and come down each channel into the write pins. Read data leave from the bottom of each channel toward the final mux at mid-south. The 512-bit fan-out and the read buses share M6 with the clock trunks, so the first global route is judged on its M6 usage.
+
+==========================  ===============================================================================
+x from the west edge        content
+==========================  ===============================================================================
+0 to about 30 um            configuration ingress, ``cfg_*`` and ``cfg_rst_n`` pins on the west edge
+next two pairs              banks 0 and 4, banks 1 and 5
+centre                      completion input registers and tag lookup, queue state and arbiter, read request
+                            generator with ``u_ctx0``, coalescer with ``u_ctx1`` toward the north edge, scheduler
+                            port and final read mux toward the south edge. ``cpl_*``, ``rdreq_*``, ``hwb_*``
+                            and the clocks at mid-north, ``sreq_*``, ``desc_*`` and ``txd_*`` at mid-south.
+                            The width is from the first placement (281 um).
+last two pairs              banks 2 and 6, banks 3 and 7
+east edge                   ``scan_*`` pins
+==========================  ===============================================================================
+
+Layers, power and the manufacturability rules
+---------------------------------------------
+
+Signals and clocks route on M1 to M7. The power grid uses M8 and M9 above the M1 and M2 rails, and the block's supply pins are on M9. One M7 track in four (tracks 0, 4, 8 and so on, counted from the die's west edge at the PDK's M7 offset and its pitch of 0.064 um) is reserved for the chip's host-to-port fabric, and no net of the block, supply nets included, has a shape on it. The power via stacks land on M7 between the reserved tracks.
+
+Every clock net above the leaf drivers is on M6 or M7, except pin-access stubs (via stacks, and wire within 1 um of the pin that they serve). Every cell with six or more signal pins has one site of padding on each side. The rule script applies these rules by query on the installed PDK. They only tighten it, so its rule decks still hold. The compliance script counts on the routed block the unpadded pin-dense cells, the wire in reserved tracks and the clock trunk wire below M6 beyond pin access, and each count must be zero.
+
+SLVT cells are at most 25% of instances. Static IR drop is at most 2% per rail, with 3 mW per descriptor macro and 1.5 mW per context macro.
+
+Sign-off set-up
+---------------
+
+The block is one level, ``tdc``. ``signoff/tdc.toml`` includes the specification's ``signoff/tdc.limits.toml``. The modes are ``func`` and ``shift``, and the corners are the PDK's SS (0.63 V, 100 C), TT and FF with 5% OCV. Setup uncertainty is 34 ps on ``core_clk`` and 60 ps on ``cfg_clk``, and hold uncertainty 8 ps on both. The macros have typical-only views, so every figure that rests on them is an estimate and carries the 10% derate.
+
+The project's own scripts cover what the sign-off command does not measure: skew and insertion delay per clock, utilization, scan chain count and balance with a shift simulation through every chain, the four-state reset simulation, the Vt mix and the three rule counts. The testbench prints four figures, which the locked limits hold as goals:
+
+=======================  ==================================================================  ============
+figure                   meaning                                                             bound
+=======================  ==================================================================  ============
+``desc_per_kcycle``      descriptors returned per 1,000 cycles in the sustained workload,    at least 1000
+                         after warm-up, every queue posted, the scheduler serving the
+                         queues round-robin in step
+``beats_per_kcycle``     beats taken per 1,000 cycles in which a beat is offered, while the  at least 1000
+                         caches fill with the scheduler idle
+``sched_latency_max``    largest number of edges from a scheduler request taken to its       at most 6
+                         response, with ``desc_ready`` high
+``cpl_latency_max``      largest number of edges from a beat taken, once its queue's         at most 4
+                         earlier reads are back, to the first scheduler request that
+                         receives its descriptor
+=======================  ==================================================================  ============
+
+With ``desc_ready`` high a response is offered four edges after its request and taken at the fifth, so the design gives 5 for ``sched_latency_max``. It counts a beat three edges after it is taken, so it gives 3 for ``cpl_latency_max``.
+
+Size
+----
+
+The per-queue registers and their update logic dominate, so the instance count scales with ``NUM_QUEUES``. Placed instances are counted as the sign-off's ``placed_cells`` (standard cells after routing, without fill, decap and tap cells), so scan, the clock tree, repair buffers and the reset and ``scan_en`` trees count. The first estimate at 128 queues was 55,000 to 65,000 placed instances with about 23,000 flops. The first synthesis at 128 queues gave 148,715 cells and 30,421 registers, above the plan and above the locked ceiling of 100,000, so the queue count and the per-queue logic are set again from that run.
+
+Protocol models
+---------------
+
+The fetch and completion protocol and the two pipelines that read and write its state were model-checked with two Murphi models, run by ``make model`` outside CI. Each one runs in under five minutes on two threads. ``make model-faults`` turns off, one at a time, each rule that the design depends on and requires the model to fail with the matching message.
+
+The protocol model (``model/protocol.m``) holds one queue with a ring of 8 descriptors, 4 cache slots, two lanes per beat, bursts of 1 to 4 and two tag entries. It carries the engine, the DMA engine, the scheduler, the transmit-done source, the head writeback and software. The DMA engine returns the beats of each read in order and reads in any order, and may once put ``cpl_error`` on a beat, end a read early or withhold ``cpl_last`` for one extra beat. Software posts, disables, waits for drained and reconfigures with a new ring. A beat for a tag with no read outstanding, a transmit-done past the read pointer, and a drained queue whose descriptors the scheduler still holds are errors. The model checks that a slot has one owner, that every descriptor handed out is the ring's at its index and of the current ring, that descriptors leave in index order, that the head written back never moves back or passes the consumed head, and that from every state every queue can come back to rest with its posted work handed out. 
+The pipeline model (``model/pipeline.m``) steps one edge per rule through the completion and scheduler paths of the tables above, with the tag table, the valid and landed counts, two banks, the holding buffers, ``cpl_ready``, drain and bypass. It holds one queue with 4 slots, two lanes per beat, bursts of 1 to 2 and two tag entries. The other queues appear only as scheduler reads and completion beats that take a bank in any cycle. The DMA engine may return a beat in the cycle after the grant, which is earlier than the design allows. The model checks that every descriptor read comes from the bank or the bypass with the current lap's content, that no write lands on a word that still holds a descriptor not yet read, and that a holding buffer never overflows. A second run adds a probe that follows one beat and checks that a request taken four edges or more after it (its earlier reads back) receives the descriptor. A third run loosens ``cpl_ready`` to stay high while each buffer holds at most one lane, with four entries, where the drain order, parking behind parked lanes and the newest bypass are each needed.
+
+With the design's ``cpl_ready``, which is high only when every holding buffer is empty, a beat taken after a lane parks cannot reach the banks before that lane has drained. The refetch of a slot read through the bypass therefore never meets the old lane, and the hazard of R2 in the Design review cannot arise. The three ordering rules are kept all the same, so that the ready rule can be relaxed for throughput without losing them.
+
+==========================  ==========  ========
+run                         states      time
+==========================  ==========  ========
+protocol                    2,685,440   105 s
+pipeline                    987,612     23 s
+pipeline, looser ready      3,796,124   114 s
+pipeline, latency probe     73,168      1 s
+==========================  ==========  ========
+
+Every run ended with no error, on two threads.
+
+The models leave out the configuration crossing, resets, out-of-range queue numbers, ring size changes, the coalescing threshold (the timeout is allowed to expire at any time) and the descriptor output buffer. The protocol model keeps one queue, since queues share no state at that level apart from the links. Transmit-done and writeback are modelled as atomic steps, so their same-cycle meeting is not checked there.
+
+The decisions that the models forced are now part of this specification:
+
+* Lanes that land behind an outstanding earlier read are counted per queue, and the whole count becomes valid when the oldest read retires, even if the later read has already retired. A first version of the protocol model promoted them only while the later read was still outstanding, and left a landed descriptor that never became valid.
+* A tag retires only on a beat with ``cpl_last``, and drained waits for the consumed head to reach the read pointer and for the last writeback to be taken.
+* ``cpl_ready`` is high only when every holding buffer is empty after the edge, and the buffers are three lanes deep. With two entries the model overflows a buffer.
+
+Every rule below was turned off in turn, the three ordering rules under the looser ready rule, and the model gave the counterexample listed. Each one is a testbench case.
+
+============================================  ====================================================  =================
+rule turned off                               counterexample                                        testbench run
+============================================  ====================================================  =================
+tag retires only on ``cpl_last``              a read of 3 fails on its first beat and its second    ``bad_beats``,
+                                              beat arrives for a retired tag                        ``reconfigure``
+drained waits for the head and writeback      a descriptor handed out, the queue disabled and       ``reconfigure``
+                                              reconfigured before its transmit-done
+lane mask from start, length and beat count   a read of 1 at index 0 writes lane 1 into a slot      ``bad_beats``
+                                              that no read owns
+count only after earlier reads return         the later of two reads returns first and its          ``random``
+                                              descriptor is counted ahead of a gap
+landed count per queue                        the later read retires first and its landed           ``random``
+                                              descriptor is never counted
+parked lanes drain in order                   old and new lap of one word parked, newest drains     ``bank_hammer``
+                                              first and the old lane lands on it
+new lanes park behind parked ones             a parked lane is read by bypass, its slot refetched   ``bank_hammer``
+                                              at once, the new lane written, the old lane lands on
+                                              it
+bypass takes the newest match                 both laps parked, the bypass returns the old lane     ``bank_hammer``
+holding buffer of 3                           with 2 entries, beats to a bank that the scheduler    ``bank_hammer``
+                                              reads in every cycle overflow it
+count within 4 edges                          a bound of 2 edges fails, 3 holds                     ``fill``
+============================================  ====================================================  =================
