@@ -222,7 +222,7 @@ begin
 end;
 
 -- one completion beat, as the engine takes it
-procedure take_beat(q: queue_t; e: entry_t; beat: beat_t; last: boolean; failed: boolean; gen: gen_t);
+procedure take_beat(q: queue_t; e: entry_t; last: boolean; failed: boolean; gen: gen_t);
 var
   n: beat_t;
   lane: index_t;
@@ -420,7 +420,7 @@ ruleset q: queue_t; e: entry_t; fault: fault_t do
         faults := faults + 1;
       end;
 
-      take_beat(q, e, read.next, last, failed, read.gen);
+      take_beat(q, e, last, failed, read.gen);
 
       if last then
         read.busy := false;
