@@ -237,7 +237,8 @@ Protocol models
 
 The fetch and completion protocol and the two pipelines that read and write its state were model-checked with two Murphi models, run by ``make model`` outside CI. Each one runs in under five minutes on two threads. ``make model-faults`` turns off, one at a time, each rule that the design depends on and requires the model to fail with the matching message.
 
-The protocol model (``model/protocol.m``) holds one queue with a ring of 8 descriptors, 4 cache slots, two lanes per beat, bursts of 1 to 4 and two tag entries. It carries the engine, the DMA engine, the scheduler, the transmit-done source, the head writeback and software. The DMA engine returns the beats of each read in order and reads in any order, and may once put ``cpl_error`` on a beat, end a read early or withhold ``cpl_last`` for one extra beat. Software posts, disables, waits for drained and reconfigures with a new ring. A beat for a tag with no read outstanding, a transmit-done past the read pointer, and a drained queue whose descriptors the scheduler still holds are errors. The model checks that a slot has one owner, that every descriptor handed out is the ring's at its index and of the current ring, that descriptors leave in index order, that the head written back never moves back or passes the consumed head, and that from every state every queue can come back to rest with its posted work handed out. 
+The protocol model (``model/protocol.m``) holds one queue with a ring of 8 descriptors, 4 cache slots, two lanes per beat, bursts of 1 to 4 and two tag entries. It carries the engine, the DMA engine, the scheduler, the transmit-done source, the head writeback and software. The DMA engine returns the beats of each read in order and reads in any order, and may once put ``cpl_error`` on a beat, end a read early or withhold ``cpl_last`` for one extra beat. Software posts, disables, waits for drained and reconfigures with a new ring. A beat for a tag with no read outstanding, a transmit-done past the read pointer, and a drained queue whose descriptors the scheduler still holds are errors. The model checks that a slot has one owner, that every descriptor handed out is the ring's at its index and of the current ring, that descriptors leave in index order, that the head written back never moves back or passes the consumed head, and that from every state every queue can come back to rest with its posted work handed out.
+
 The pipeline model (``model/pipeline.m``) steps one edge per rule through the completion and scheduler paths of the tables above, with the tag table, the valid and landed counts, two banks, the holding buffers, ``cpl_ready``, drain and bypass. It holds one queue with 4 slots, two lanes per beat, bursts of 1 to 2 and two tag entries. The other queues appear only as scheduler reads and completion beats that take a bank in any cycle. The DMA engine may return a beat in the cycle after the grant, which is earlier than the design allows. The model checks that every descriptor read comes from the bank or the bypass with the current lap's content, that no write lands on a word that still holds a descriptor not yet read, and that a holding buffer never overflows. A second run adds a probe that follows one beat and checks that a request taken four edges or more after it (its earlier reads back) receives the descriptor. A third run loosens ``cpl_ready`` to stay high while each buffer holds at most one lane, with four entries, where the drain order, parking behind parked lanes and the newest bypass are each needed.
 
 With the design's ``cpl_ready``, which is high only when every holding buffer is empty, a beat taken after a lane parks cannot reach the banks before that lane has drained. The refetch of a slot read through the bypass therefore never meets the old lane, and the hazard of R2 in the Design review cannot arise. The three ordering rules are kept all the same, so that the ready rule can be relaxed for throughput without losing them.
