@@ -66,7 +66,7 @@ Links
 
 Every link is valid/ready. A transfer happens at a rising edge of the link's clock at which both valid and ready are high. The sender holds valid and the payload unchanged until the transfer. The block drives every output from a register, and no output valid depends on the ready of the same link in the same cycle. The block never takes a transfer while the logic behind the port is in reset (ready is low).
 
-``sreq_ready`` falls only when the descriptor output buffer may fill, which happens only while ``desc_ready`` is low. ``txd_ready`` is low only in reset. ``cpl_ready`` can fall at any time, and stays high while the scheduler reads no bank.
+``sreq_ready`` falls only when the descriptor output buffer may fill, which happens only while ``desc_ready`` is low. ``txd_ready`` is low only in reset. ``cpl_ready`` is low while any bank holds a parked lane (one that met a scheduler read of its bank) and high again once every parked lane has landed. With the scheduler idle no lane parks, so it stays high.
 
 Resets
 ------
