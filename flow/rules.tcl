@@ -63,6 +63,16 @@ proc rules_block_reserved_tracks {} {
 }
 rules_block_reserved_tracks
 
+proc rules_release_reserved_tracks {} {
+  set block [ord::get_db_block]
+  set layer [[[ord::get_db] getTech] findLayer M7]
+  foreach obstruction [$block getObstructions] {
+    if {[[$obstruction getBBox] getTechLayer] eq $layer} {
+      odb::dbObstruction_destroy $obstruction
+    }
+  }
+}
+
 # signals on M1 to M7, clock nets above the leaf drivers on M6 and M7
 set_routing_layers -signal M2-M7 -clock M6-M7
 
