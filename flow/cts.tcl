@@ -18,10 +18,16 @@ puts "cts: $gates clock gates on SLVT"
 
 # trunks are estimated on the layers they will take
 set_wire_rc -clock -layers {M6 M7}
+
+# the tree builder sizes the gates too, so it gets their SLVT cells alone
 unset_dont_use {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
+unset_dont_use {ICG*_ASAP7_75t_SL}
+set_dont_use {ICG*_ASAP7_75t_R ICG*_ASAP7_75t_L}
+# No net of the tree gets the doubled spacing of a non-default rule. Between the reserved
+# M7 tracks it left a trunk no room to change tracks on M7, and the router jogged on M4 and M5.
 clock_tree_synthesis -root_buf BUFx16f_ASAP7_75t_SL \
   -buf_list {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL} \
-  -max_skew 60
+  -max_skew 60 -apply_ndr none
 set_dont_use {*_ASAP7_75t_SL}
 rules_confine_clock_nets
 

@@ -5,7 +5,7 @@ read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
 source $platform/setRC.tcl
 source $::env(FLOW_DIR)/rules.tcl
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* *_ASAP7_75t_SL DFF* DHL* DLL* *ASRHQN*}
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* *_ASAP7_75t_SL DFF* DHL* DLL* *ASRHQN* ICG*}
 rules_confine_clock_nets
 
 # global route, repair on its parasitics, route again where cells moved
@@ -16,10 +16,13 @@ estimate_parasitics -global_routing
 repair_timing -setup -hold
 detailed_placement
 check_placement
-rules_confine_clock_nets
+set trunks [rules_confine_clock_nets]
 global_route -end_incremental
 
-detailed_route -output_drc $report_dir/route_drc.rpt
+# trunks are routed first and give way last, so that no other net pushes them off M6 and M7
+detailed_route -output_drc $report_dir/route_drc.rpt -first_nets $trunks
+check_antennas -report_file $report_dir/route_antenna.txt
+
 # fill of each threshold voltage, since a row's implant follows its cells
 set fill_masters {}
 foreach vt {R L SL} {
