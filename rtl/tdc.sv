@@ -245,6 +245,7 @@ module tdc #(
   logic [NUM_QUEUES-1:0]       grant_q;
   logic                        request_room;
   logic [NUM_QUEUES-1:0]       access_select;
+  logic [NUM_QUEUES-1:0]       slot_select;
   logic                        sched_valid;
   logic [6:0]                  sched_queue;
   logic                        sched_consume;
@@ -253,7 +254,8 @@ module tdc #(
   logic                        read_update_valid;
   logic [6:0]                  read_update_queue;
   logic [15:0]                 read_update_value;
-  logic [6:0]                  lookup_queue;
+  logic [7:0]                  lookup_upper;
+  logic [15:0]                 lookup_lower;
   logic [1:0]                  lookup_busy;
   logic [1:0]                  lookup_discarding;
   logic [1:0][3:0]             lookup_start;
@@ -289,6 +291,7 @@ module tdc #(
     .grant_q(grant_q),
     .request_room(request_room),
     .access_select(access_select),
+    .slot_select(slot_select),
     .access_slot(access_slot),
     .access_doorbell(access_doorbell),
     .access_enable(access_enable),
@@ -314,7 +317,8 @@ module tdc #(
     .read_update_valid(read_update_valid),
     .read_update_queue(read_update_queue),
     .read_update_value(read_update_value),
-    .lookup_queue(lookup_queue),
+    .lookup_upper(lookup_upper),
+    .lookup_lower(lookup_lower),
     .lookup_busy(lookup_busy),
     .lookup_discarding(lookup_discarding),
     .lookup_start(lookup_start),
@@ -372,6 +376,7 @@ module tdc #(
     .grant_q(grant_q),
     .request_room(request_room),
     .access_select(access_select),
+    .slot_select(slot_select),
     .access_fetch(access_fetch),
     .access_mask(access_mask),
     .access_length(access_length),
@@ -430,7 +435,8 @@ module tdc #(
     .cpl_data(cpl_data),
     .cpl_last(cpl_last),
     .cpl_error(cpl_error),
-    .lookup_queue(lookup_queue),
+    .lookup_upper(lookup_upper),
+    .lookup_lower(lookup_lower),
     .lookup_busy(lookup_busy),
     .lookup_discarding(lookup_discarding),
     .lookup_start(lookup_start),

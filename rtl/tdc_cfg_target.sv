@@ -205,12 +205,30 @@ module tdc_cfg_target #(
   logic        count_malformed;
   logic        count_out_of_range;
   logic        clear_counter;
+  logic        unknown_tag_add_q;
+  logic [1:0]  out_of_range_add_q;
+  logic        malformed_add_q;
 
   function automatic logic [15:0] saturate(input logic [15:0] count, input logic [1:0] increment);
     logic [16:0] sum;
     sum = {1'b0, count} + {15'd0, increment};
     return sum[16] ? 16'hffff : sum[15:0];
   endfunction
+
+  // Increments are registered before the adders and land a cycle late. A clear comes at least two
+  // cycles after the decode that counted, so it never drops one.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      unknown_tag_add_q <= 1'b0;
+      out_of_range_add_q <= 2'd0;
+      malformed_add_q <= 1'b0;
+    end
+    else begin
+      unknown_tag_add_q <= unknown_tag;
+      out_of_range_add_q <= 2'(out_of_range) + 2'(count_out_of_range);
+      malformed_add_q <= count_malformed;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -223,19 +241,19 @@ module tdc_cfg_target #(
         unknown_tag_q <= 16'd0;
       end
       else begin
-        unknown_tag_q <= saturate(unknown_tag_q, {1'b0, unknown_tag});
+        unknown_tag_q <= saturate(unknown_tag_q, {1'b0, unknown_tag_add_q});
       end
       if (clear_counter && register_q == REG_OUT_OF_RANGE) begin
         out_of_range_q <= 16'd0;
       end
       else begin
-        out_of_range_q <= saturate(out_of_range_q, 2'(out_of_range) + 2'(count_out_of_range));
+        out_of_range_q <= saturate(out_of_range_q, out_of_range_add_q);
       end
       if (clear_counter && register_q == REG_MALFORMED) begin
         malformed_q <= 16'd0;
       end
       else begin
-        malformed_q <= saturate(malformed_q, {1'b0, count_malformed});
+        malformed_q <= saturate(malformed_q, {1'b0, malformed_add_q});
       end
     end
   end

@@ -12,7 +12,8 @@ module tdc_completion #(
   input  logic                                        cpl_last,
   input  logic                                        cpl_error,
 
-  output logic [6:0]                                  lookup_queue,
+  output logic [7:0]                                  lookup_upper,
+  output logic [15:0]                                 lookup_lower,
   input  logic [1:0]                                  lookup_busy,
   input  logic [1:0]                                  lookup_discarding,
   input  logic [1:0][3:0]                             lookup_start,
@@ -51,6 +52,8 @@ module tdc_completion #(
   logic         c0_last_q;
   logic         c0_error_q;
   logic [511:0] c0_data_q;
+  logic [7:0]   c0_upper_q;
+  logic [15:0]  c0_lower_q;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -66,6 +69,12 @@ module tdc_completion #(
   always_ff @(posedge clk) begin
     if (ready_q) begin
       c0_tag_q <= cpl_tag;
+      for (int index = 0; index < 8; index++) begin
+        c0_upper_q[index] <= cpl_tag[7:5] == 3'(index);
+      end
+      for (int index = 0; index < 16; index++) begin
+        c0_lower_q[index] <= cpl_tag[4:1] == 4'(index);
+      end
       c0_last_q <= cpl_last;
       c0_error_q <= cpl_error;
       c0_data_q <= cpl_data;
@@ -92,7 +101,9 @@ module tdc_completion #(
   assign queue = c0_tag_q[7:1];
   assign entry = c0_tag_q[0];
   assign in_range = 8'(queue) < 8'(NUM_QUEUES);
-  assign lookup_queue = queue;
+  // the queue number is predecoded at the pins, so the lookup select is a single gate
+  assign lookup_upper = c0_upper_q;
+  assign lookup_lower = c0_lower_q;
 
   always_comb begin
     busy = lookup_busy;
@@ -283,9 +294,14 @@ module tdc_completion #(
       logic [7:0]   slot_word_q;
       logic [127:0] slot_data_q;
 
+      // A slot that takes a new lane while draining has an empty slot above it, so the shift
+      // select needs only the drain and the valid bit above, not the append.
       if (slot + 1 < HOLD_DEPTH) begin : g_shift
-        assign next_word = append[slot] ? word : word_q[slot + 1];
-        assign next_data = append[slot] ? data : data_q[slot + 1];
+        logic shift;
+
+        assign shift = drain && valid_q[(slot + 1) % HOLD_DEPTH];
+        assign next_word = shift ? word_q[slot + 1] : word;
+        assign next_data = shift ? data_q[slot + 1] : data;
       end
       else begin : g_top
         assign next_word = word;

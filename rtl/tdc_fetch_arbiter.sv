@@ -10,30 +10,32 @@ module tdc_fetch_arbiter #(
 );
 
   // queues after the last winner
-  logic [NUM_QUEUES-1:0] after_winner_q;
+  logic [NUM_QUEUES-1:0]   after_winner_q;
 
-  logic [NUM_QUEUES-1:0] upper;
-  logic [NUM_QUEUES-1:0] upper_before;
-  logic [NUM_QUEUES-1:0] request_before;
-  logic                  upper_any;
+  // The queues after the last winner come first and then every queue, in one doubled vector with
+  // a single parallel prefix, so that no wide select waits for the upper half.
+  logic [2*NUM_QUEUES-1:0] ordered;
+  logic [2*NUM_QUEUES-1:0] ahead;
+  logic [2*NUM_QUEUES-1:0] leading;
 
-  // exclusive prefix or, doubling spans
   always_comb begin
-    upper = request & after_winner_q;
-    upper_before = upper << 1;
-    request_before = request << 1;
-    for (int span = 1; span < NUM_QUEUES; span = span * 2) begin
-      upper_before = upper_before | (upper_before << span);
-      request_before = request_before | (request_before << span);
+    ordered = {request, request & after_winner_q};
+    ahead = ordered << 1;
+    for (int span = 1; span < 2 * NUM_QUEUES; span = span * 2) begin
+      ahead = ahead | (ahead << span);
     end
   end
 
-  assign upper_any = |upper;
+  assign leading = ordered & ~ahead;
+  assign grant = leading[NUM_QUEUES-1:0] | leading[2*NUM_QUEUES-1:NUM_QUEUES];
   assign grant_any = |request;
 
-  // a bit of the prefix is set exactly where the queue lies after the first request, which is
-  // the next round-robin mask
-  assign grant = upper_any ? (upper & ~upper_before) : (request & ~request_before);
+  // the next mask holds the queues after this winner, found in the half that it came from
+  logic                  upper_any;
+  logic [NUM_QUEUES-1:0] after_grant;
+
+  assign upper_any = ahead[NUM_QUEUES];
+  assign after_grant = upper_any ? ahead[NUM_QUEUES-1:0] : ahead[2*NUM_QUEUES-1:NUM_QUEUES];
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -43,7 +45,7 @@ module tdc_fetch_arbiter #(
     else begin
       grant_q <= grant;
       if (grant_any) begin
-        after_winner_q <= upper_any ? upper_before : request_before;
+        after_winner_q <= after_grant;
       end
     end
   end

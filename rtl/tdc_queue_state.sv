@@ -11,6 +11,7 @@ module tdc_queue_state #(
   input  logic                         request_room,
 
   input  logic [NUM_QUEUES-1:0]        access_select,
+  input  logic [NUM_QUEUES-1:0]        slot_select,
   input  logic                         access_slot,
   input  logic                         access_doorbell,
   input  logic                         access_enable,
@@ -38,7 +39,10 @@ module tdc_queue_state #(
   input  logic [6:0]                   read_update_queue,
   input  logic [15:0]                  read_update_value,
 
-  input  logic [6:0]                   lookup_queue,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [7:0]                   lookup_upper,
+  /* verilator lint_on UNUSEDSIGNAL */
+  input  logic [15:0]                  lookup_lower,
   output logic [1:0]                   lookup_busy,
   output logic [1:0]                   lookup_discarding,
   output logic [1:0][3:0]              lookup_start,
@@ -138,7 +142,9 @@ module tdc_queue_state #(
   assign sched_lookup = decode(sched_queue);
   assign sched_select = sched_valid ? sched_lookup : '0;
   assign read_select = read_update_valid ? decode(read_update_queue) : '0;
-  assign lookup_select = decode(lookup_queue);
+  for (genvar q = 0; q < NUM_QUEUES; q++) begin : g_lookup
+    assign lookup_select[q] = lookup_upper[q / 16] && lookup_lower[q % 16];
+  end
 
   // configuration kinds
   logic config_enable;
@@ -169,6 +175,7 @@ module tdc_queue_state #(
   logic [NUM_QUEUES-1:0] refresh_select_q;
   logic [15:0]           refresh_tail_q;
   logic [3:0]            refresh_fetchable_q;
+  logic                  refresh_nonzero_q;
 
   // an enable that the configuration target will apply clears the tail and the limit here
   assign doorbell_slot = access_slot && access_doorbell && access_enabled;
@@ -210,14 +217,17 @@ module tdc_queue_state #(
   );
 
   // these registers drive every queue's tail and limit inputs directly
+  // The limit is never zero while anything is posted, because the wrap limit is at least one.
   always_ff @(posedge refresh_clk) begin
     if (rst || enable_slot) begin
       refresh_tail_q <= 16'd0;
       refresh_fetchable_q <= 4'd0;
+      refresh_nonzero_q <= 1'b0;
     end
     else begin
       refresh_tail_q <= refresh_tail;
       refresh_fetchable_q <= smaller(posted_limit, wrap_limit);
+      refresh_nonzero_q <= posted != 16'd0;
     end
   end
 
@@ -236,6 +246,7 @@ module tdc_queue_state #(
     logic [15:0]     fetch_q;
     logic [15:0]     read_q;
     logic [4:0]      free_q;
+    logic            free_nonzero_q;
     logic [4:0]      valid_q;
     logic [4:0]      pending_q;
     logic [1:0]      busy_q;
@@ -246,6 +257,7 @@ module tdc_queue_state #(
     logic            older_q;
     logic [3:0]      flags_q;
     logic [3:0]      fetchable_q;
+    logic            fetchable_nonzero_q;
 
     // events for this queue
     logic config_hit;
@@ -277,7 +289,7 @@ module tdc_queue_state #(
     assign refresh_hit = refresh_valid_q && refresh_select_q[q];
 
     // eligibility from the queue's own registers; refresh_select_q covers the second sit-out cycle
-    assign request[q] = enabled_q && !stopped_q && fetchable_q != 4'd0 && free_q != 5'd0 && !(&busy_q) && !grant_q[q] && !refresh_select_q[q] && request_room;
+    assign request[q] = enabled_q && !stopped_q && fetchable_nonzero_q && free_nonzero_q && !(&busy_q) && !grant_q[q] && !refresh_select_q[q] && request_room;
 
     // granted outcome
     logic [3:0]  grant_length;
@@ -287,7 +299,13 @@ module tdc_queue_state #(
 
     assign grant_length = (free_q < {1'b0, fetchable_q}) ? free_q[3:0] : fetchable_q;
     assign full_mask = {mask_q, 4'hf};
-    assign fetch_granted = (fetch_q + {12'd0, grant_length}) & full_mask;
+    // the upper bits only increment, which keeps them off the length compare
+    logic [4:0]  fetch_low_sum;
+    logic [15:4] fetch_upper_next;
+
+    assign fetch_low_sum = {1'b0, fetch_q[3:0]} + {1'b0, grant_length};
+    assign fetch_upper_next = fetch_q[15:4] + 12'd1;
+    assign fetch_granted = {fetch_low_sum[4] ? fetch_upper_next : fetch_q[15:4], fetch_low_sum[3:0]} & full_mask;
     assign new_entry = busy_q[0];
 
     // control and counts
@@ -295,6 +313,7 @@ module tdc_queue_state #(
     logic            stopped_next;
     logic [15:0]     fetch_next;
     logic [4:0]      free_next;
+    logic            free_nonzero_next;
     logic [4:0]      free_held;
     logic [4:0]      free_granted;
     logic [4:0]      valid_next;
@@ -324,10 +343,13 @@ module tdc_queue_state #(
         stopped_next = 1'b0;
       end
 
-      fetch_next = grant[q] ? fetch_granted : fetch_q;
+      // Both outcomes come from registers alone and the grant picks one through an and-or, so
+      // that synthesis cannot move the grant in front of the adders.
       free_held = free_q + {4'd0, consume};
       free_granted = free_held - {1'b0, grant_length};
-      free_next = grant[q] ? free_granted : free_held;
+      fetch_next = ({16{grant[q]}} & fetch_granted) | ({16{!grant[q]}} & fetch_q);
+      free_next = ({5{grant[q]}} & free_granted) | ({5{!grant[q]}} & free_held);
+      free_nonzero_next = (grant[q] && free_granted != 5'd0) || (!grant[q] && free_held != 5'd0);
 
       // landings count at once for the oldest read and wait in pending otherwise
       counts = event_hit && enabled_q && !stopped_q && !event_stop;
@@ -399,6 +421,7 @@ module tdc_queue_state #(
       if (enable_event) begin
         fetch_next = 16'd0;
         free_next = 5'd16;
+        free_nonzero_next = 1'b1;
         valid_next = 5'd0;
         pending_next = 5'd0;
         busy_next = 2'b00;
@@ -420,6 +443,7 @@ module tdc_queue_state #(
         stopped_q <= 1'b0;
         fetch_q <= 16'd0;
         free_q <= 5'd16;
+        free_nonzero_q <= 1'b1;
         valid_q <= 5'd0;
         pending_q <= 5'd0;
         busy_q <= 2'b00;
@@ -431,6 +455,7 @@ module tdc_queue_state #(
         stopped_q <= stopped_next;
         fetch_q <= fetch_next;
         free_q <= free_next;
+        free_nonzero_q <= free_nonzero_next;
         valid_q <= valid_next;
         pending_q <= pending_next;
         busy_q <= busy_next;
@@ -512,6 +537,7 @@ module tdc_queue_state #(
 
     always_ff @(posedge fetchable_clk) begin
       fetchable_q <= refresh_fetchable_q;
+      fetchable_nonzero_q <= refresh_nonzero_q;
     end
 
     // the youngest busy entry is the one the last grant took
@@ -543,7 +569,8 @@ module tdc_queue_state #(
     assign clear_queue[q] = enable_event;
   end
 
-  // access mux, one-hot select from the grant or from configuration
+  // access muxes, one-hot selects from the grant, the configuration slot or either
+  // Each field group has its own select, to keep the load on any one select low.
   always_comb begin
     access_fetch = '0;
     access_tail = '0;
@@ -561,17 +588,17 @@ module tdc_queue_state #(
     for (int q = 0; q < NUM_QUEUES; q++) begin
       access_fetch = access_fetch | (fetch_all[q] & {16{access_select[q]}});
       access_tail = access_tail | (tail_all[q] & {16{access_select[q]}});
-      access_read = access_read | (read_all[q] & {16{access_select[q]}});
       access_mask = access_mask | (mask_all[q] & {12{access_select[q]}});
-      access_length = access_length | (young_length_all[q] & {4{access_select[q]}});
-      access_entry = access_entry | (young_entry_all[q] & access_select[q]);
-      access_enabled = access_enabled | (enabled[q] & access_select[q]);
-      access_stopped = access_stopped | (stopped_all[q] & access_select[q]);
-      access_idle = access_idle | (writeback_idle[q] & access_select[q]);
-      access_flags = access_flags | (flags_all[q] & {4{access_select[q]}});
-      access_valid = access_valid | (valid_all[q] & {5{access_select[q]}});
-      access_free = access_free | (free_all[q] & {5{access_select[q]}});
-      access_busy = access_busy | (busy_all[q] & {2{access_select[q]}});
+      access_length = access_length | (young_length_all[q] & {4{grant_q[q]}});
+      access_entry = access_entry | (young_entry_all[q] & grant_q[q]);
+      access_read = access_read | (read_all[q] & {16{slot_select[q]}});
+      access_enabled = access_enabled | (enabled[q] & slot_select[q]);
+      access_stopped = access_stopped | (stopped_all[q] & slot_select[q]);
+      access_idle = access_idle | (writeback_idle[q] & slot_select[q]);
+      access_flags = access_flags | (flags_all[q] & {4{slot_select[q]}});
+      access_valid = access_valid | (valid_all[q] & {5{slot_select[q]}});
+      access_free = access_free | (free_all[q] & {5{slot_select[q]}});
+      access_busy = access_busy | (busy_all[q] & {2{slot_select[q]}});
     end
   end
 

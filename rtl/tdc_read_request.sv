@@ -10,6 +10,7 @@ module tdc_read_request #(
   output logic                  request_room,
 
   output logic [NUM_QUEUES-1:0] access_select,
+  output logic [NUM_QUEUES-1:0] slot_select,
   input  logic [15:0]           access_fetch,
   input  logic [15:4]           access_mask,
   input  logic [3:0]            access_length,
@@ -61,8 +62,24 @@ module tdc_read_request #(
   assign request_room = room_q;
   assign access_slot = slot_state_q == SLOT_SELECT;
 
+  // the slot's queue is predecoded in the hold cycle, so every select is a gate on registers
+  localparam int UPPER = (NUM_QUEUES + 15) / 16;
+
+  logic [UPPER-1:0] slot_upper_q;
+  logic [15:0]      slot_lower_q;
+
+  always_ff @(posedge clk) begin
+    for (int index = 0; index < UPPER; index++) begin
+      slot_upper_q[index] <= !rst && slot_state_q == SLOT_HOLD && access_queue[6:4] == 3'(index);
+    end
+    for (int index = 0; index < 16; index++) begin
+      slot_lower_q[index] <= access_queue[3:0] == 4'(index);
+    end
+  end
+
   for (genvar q = 0; q < NUM_QUEUES; q++) begin : g_select
-    assign access_select[q] = grant_q[q] || (access_slot && access_queue == 7'(q));
+    assign slot_select[q] = slot_upper_q[q / 16] && slot_lower_q[q % 16];
+    assign access_select[q] = grant_q[q] || slot_select[q];
   end
 
   // winner index
@@ -156,10 +173,46 @@ module tdc_read_request #(
     b_written_q <= ctx_write;
   end
 
+  // stage c: the ring base leaves the RAM into a register before the add
+  logic        c_grant_q;
+  logic [63:6] c_base_q;
+  logic [15:0] c_start_q;
+  logic [3:0]  c_length_q;
+  logic [7:0]  c_tag_q;
+  logic        c_clk;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      c_grant_q <= 1'b0;
+    end
+    else begin
+      c_grant_q <= b_grant_q;
+    end
+  end
+
+  tdc_clock_gate u_c_gate (
+    .clk(clk),
+    .enable(b_grant_q || rst),
+    .test_enable(scan_en),
+    .gated_clk(c_clk)
+  );
+
+  always_ff @(posedge c_clk) begin
+    c_base_q <= ctx_read_data[63:6];
+    c_start_q <= b_start_q;
+    c_length_q <= b_length_q;
+    c_tag_q <= b_tag_q;
+  end
+
   // host address and the request buffer
   logic [63:0] address;
 
-  assign address = {ctx_read_data[63:6], 6'd0} + {44'd0, b_start_q, 4'd0};
+  logic [14:0]  address_low;
+  logic [63:20] base_upper_next;
+
+  assign address_low = {1'b0, c_base_q[19:6]} + {1'b0, c_start_q[15:2]};
+  assign base_upper_next = c_base_q[63:20] + 44'd1;
+  assign address = {address_low[14] ? base_upper_next : c_base_q[63:20], address_low[13:0], c_start_q[1:0], 4'd0};
 
   tdc_output_fifo #(
     .WIDTH(76),
@@ -168,8 +221,8 @@ module tdc_read_request #(
     .clk(clk),
     .rst(rst),
     .scan_en(scan_en),
-    .in_valid(b_grant_q),
-    .in_data({address, b_length_q, b_tag_q}),
+    .in_valid(c_grant_q),
+    .in_data({address, c_length_q, c_tag_q}),
     .out_valid(rdreq_valid),
     .out_ready(rdreq_ready),
     .out_data({rdreq_addr, rdreq_len, rdreq_tag})

@@ -70,7 +70,8 @@ module tdc_sched_port #(
   logic [6:0]  s1_queue_q;
   logic [15:0] s1_index_q;
   logic [15:4] s1_mask_q;
-  logic [2:0]  s1_bank_q;
+  logic [2:0]       s1_bank_q;
+  logic [BANKS-1:0] s1_bank_select_q;
   logic [7:0]  s1_word_q;
   logic        s1_clk;
 
@@ -105,12 +106,15 @@ module tdc_sched_port #(
     s1_index_q <= in_range ? read_now : 16'd0;
     s1_mask_q <= sched_mask;
     s1_bank_q <= read_now[2:0] + s0_queue_q[2:0];
+    for (int bank = 0; bank < BANKS; bank++) begin
+      s1_bank_select_q[bank] <= read_now[2:0] + s0_queue_q[2:0] == 3'(bank);
+    end
     s1_word_q <= {s0_queue_q, read_now[3]};
   end
 
   // edge 2: the bank reads, parked lanes compared for bypass
   for (genvar bank = 0; bank < BANKS; bank++) begin : g_read
-    assign bank_read[bank] = read_update_valid && s1_bank_q == 3'(bank);
+    assign bank_read[bank] = read_update_valid && s1_bank_select_q[bank];
   end
 
   assign bank_read_word = s1_word_q;
