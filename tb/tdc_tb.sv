@@ -114,6 +114,9 @@ module tdc_tb;
   longint watchdog_cycles = 200000;
   int errors = 0;
   int trace_queue = -1;
+  int aborted_count = 0;
+  longint force_since = 0;
+  int lost_count = 0;
   longint unsigned rng_state = 64'h2545_f491_4f6c_dd1d;
 
   function automatic void fail(string message);
@@ -190,6 +193,7 @@ module tdc_tb;
   int written_mask [TAG_QUEUES];
   int planned_log2 [TAG_QUEUES];
   int reconfiguring [TAG_QUEUES];
+  int pointers_unsure [TAG_QUEUES];
   int size_log2 [TAG_QUEUES];
   int generation [TAG_QUEUES];
   logic [63:0] base [TAG_QUEUES];
@@ -429,6 +433,7 @@ module tdc_tb;
     reported[queue] = 0;
     pending_since[queue] = 0;
     head_unsure[queue] = 0;
+    pointers_unsure[queue] = 0;
     stopped[queue] = 0;
     clear_slots(queue);
   endfunction
@@ -522,6 +527,7 @@ module tdc_tb;
       int result;
       slot = (expect_first + number) % PACKETS;
       result = expect_seq[slot] % PACKETS;
+      lost_count++;
       result_status[result] = STATUS_LOST;
       result_done[result] = 1;
     end
@@ -732,7 +738,8 @@ module tdc_tb;
     record_taken[record] = 0;
     record_done[record] = 0;
     record_retired[record] = 0;
-    record_discarding[record] = mode[queue] == MODE_OFF;
+    // a read granted before its queue stopped or was disabled shows up with its tag already discarding
+    record_discarding[record] = mode[queue] == MODE_OFF || stopped[queue];
     record_last_time[record] = INFINITE;
     record_due[record] = cycle + between(latency_low, latency_high);
     record_serial[record] = serial++;
@@ -1494,6 +1501,8 @@ module tdc_tb;
             case (register)
               8'h00: start_enable(queue);
               8'h01: begin
+                // the old pointers are not read back against the new size until the next enable
+                pointers_unsure[queue] = 1;
                 unsettle_requests(queue);
                 size_log2[queue] = int'(value[4:0]);
                 written_mask[queue] |= 1;
@@ -1590,6 +1599,8 @@ module tdc_tb;
       fail($sformatf("read register %0h queue %0d value %0h, expected %0h under mask %0h", expect_register[entry],
                      expect_queue[entry], value, expect_value[entry], expect_mask[entry]));
     result = expect_seq[entry] % PACKETS;
+    if (status == 3)
+      aborted_count++;
     result_status[result] = status;
     result_value[result] = value;
     result_done[result] = 1;
@@ -1877,10 +1888,12 @@ module tdc_tb;
     size = ring_size(queue);
     word = expected_status(queue, mask);
     expect_register_value(queue, 8'h09, word, mask);
-    expect_register_value(queue, 8'h05, 64'(ring_index(queue, tail[queue])), 64'hffff);
-    expect_register_value(queue, 8'h06, 64'(ring_index(queue, fetch[queue])), 64'hffff);
-    expect_register_value(queue, 8'h07, 64'(ring_index(queue, read_pointer[queue])), 64'hffff);
-    if (!head_unsure[queue])
+    if (!pointers_unsure[queue]) begin
+      expect_register_value(queue, 8'h05, 64'(ring_index(queue, tail[queue])), 64'hffff);
+      expect_register_value(queue, 8'h06, 64'(ring_index(queue, fetch[queue])), 64'hffff);
+      expect_register_value(queue, 8'h07, 64'(ring_index(queue, read_pointer[queue])), 64'hffff);
+    end
+    if (!head_unsure[queue] && !pointers_unsure[queue])
       expect_register_value(queue, 8'h08, {32'h0, 16'(ring_index(queue, written[queue])), 16'(ring_index(queue, head[queue]))},
                             64'hffff_ffff);
     if (configured[queue]) begin
@@ -1905,9 +1918,31 @@ module tdc_tb;
   endfunction
 
   // waits until nothing is in flight for a while, with every ready held high
+  // a writeback is due once the pending count reaches the threshold, after the timeout, or when disabled
+  function automatic void check_coalescing();
+    for (int queue = 0; queue < QUEUES; queue++) begin
+      longint pending;
+      longint waited;
+      if (!configured[queue] || head_unsure[queue] || mode[queue] == MODE_CHANGING)
+        continue;
+      pending = head[queue] - written[queue];
+      waited = minimum(cycle - pending_since[queue], cycle - force_since);
+      if (pending == 0)
+        continue;
+      if (mode[queue] == MODE_ON && pending >= (threshold[queue] > 1 ? threshold[queue] : 1))
+        fail($sformatf("queue %0d holds %0d pending at threshold %0d with no writeback", queue, pending, threshold[queue]));
+      else if (mode[queue] == MODE_ON && timeout[queue] > 0 && waited > (timeout[queue] + 1) * 64 + 64)
+        fail($sformatf("queue %0d holds %0d pending for %0d cycles past timeout %0d", queue, pending, waited, timeout[queue]));
+      else if (mode[queue] == MODE_OFF && cycle - force_since > 200)
+        fail($sformatf("disabled queue %0d holds %0d pending with no writeback", queue, pending));
+    end
+  endfunction
+
   task automatic quiet(int idle);
     longint start;
     sched_mode = SCHED_OFF;
+    if (!force_ready)
+      force_since = cycle;
     post_auto = 0;
     force_ready = 1;
     start = cycle;
@@ -1922,7 +1957,22 @@ module tdc_tb;
     if (cycle - start >= 60000)
       fail("the block did not come to rest");
     sync_cfg();
+    check_coalescing();
     #(core_period * 0.1);
+  endtask
+
+  task automatic check_brief(int queue);
+    logic [63:0] mask;
+    logic [63:0] word;
+    word = expected_status(queue, mask);
+    expect_register_value(queue, 8'h09, word, mask);
+    if (!head_unsure[queue] && !pointers_unsure[queue])
+      expect_register_value(queue, 8'h08, {32'h0, 16'(ring_index(queue, written[queue])), 16'(ring_index(queue, head[queue]))},
+                            64'hffff_ffff);
+    if (configured[queue]) begin
+      expect_register_value(queue, 8'h01, 64'(size_log2[queue]), 64'h1f);
+      expect_register_value(queue, 8'h04, 64'(threshold[queue] | (timeout[queue] << 8)), 64'hfff);
+    end
   endtask
 
   task automatic settle_checks(int idle, int first, int count, int stride);
@@ -2116,10 +2166,13 @@ module tdc_tb;
     latency_low = 20;
     latency_high = 60;
     reset_all();
-    configure_range(0, QUEUES, 8, 8, 2, 255);
-    sync_cfg();
-    for (int queue = 0; queue < QUEUES; queue++)
+    for (int queue = 0; queue < QUEUES; queue++) begin
+      configure(queue, 4, 4, queue % 2 == 0 ? 0 : 2);
+      active[queue] = 1;
+      post(queue, 15);
       post_until[queue] = 64'd1 << 40;
+    end
+    sync_cfg();
     post_auto = 1;
     txd_auto = 1;
     txd_max = 4;
@@ -2131,7 +2184,19 @@ module tdc_tb;
     wait_cycles(2000);
     measure_window = 0;
     measure_latency = 0;
-    settle_checks(100, 0, 4, QUEUES / 4);
+    settle_checks(300, 0, 4, QUEUES / 4);
+
+    // one queue disabled and rewritten leaves every other queue as it was
+    disable_queue(0);
+    sync_cfg();
+    wait_drained(0, 2000);
+    send_write(0, 8'h01, 64'd5);
+    send_write(0, 8'h04, 64'h103);
+    quiet(100);
+    force_ready = 1;
+    for (int queue = 0; queue < QUEUES; queue++)
+      check_brief(queue);
+    wait_packets();
   endtask
 
   task automatic test_fill();
@@ -2204,7 +2269,11 @@ module tdc_tb;
     txd_flood = 1;
     txd_max = 1;
     set_schedule(SCHED_ROUND, 0, 8, 1);
-    wait_cycles(2500);
+    wait_cycles(2000);
+    hwb_percent = 15;
+    wait_cycles(600);
+    hwb_percent = 100;
+    wait_cycles(200);
     sched_mode = SCHED_OFF;
     wait_cycles(100);
     txd_flood = 0;
@@ -2317,6 +2386,26 @@ module tdc_tb;
       if (stopped[queue])
         recover(queue, 5, 4, 1);
     settle_checks(100, 8, 8, 1);
+
+    // every other queue stops on a fault of its own
+    sched_mode = SCHED_OFF;
+    post_auto = 0;
+    txd_auto = 0;
+    for (int queue = 16; queue < QUEUES; queue++) begin
+      configure(queue, 4, 1, 0);
+      fault_next[queue] = FAULT_ERROR_LAST + queue % 4;
+      post(queue, 12);
+    end
+    sync_cfg();
+    wait_dma_idle(8000);
+    quiet(100);
+    force_ready = 1;
+    for (int queue = 16; queue < QUEUES; queue++) begin
+      if (!stopped[queue])
+        fail($sformatf("queue %0d did not stop on its fault", queue));
+      check_brief(queue);
+    end
+    wait_packets();
   endtask
 
   task automatic follow_up(logic [63:0] value, output int seq);
@@ -2591,6 +2680,15 @@ module tdc_tb;
       inject_unknown = 2;
     end
 
+    // status reads pile up while cfg_out is held off
+    cfg_out_percent = 0;
+    for (int number = 0; number < 40; number++)
+      expect_register_value(number, number % 2 == 0 ? 8'h13 : 8'h01, number % 2 == 0 ? 64'(QUEUES) : 64'd6,
+                            number % 2 == 0 ? 64'hff : (number == 3 ? 64'h1f : 64'h0));
+    wait_cycles(600);
+    cfg_out_percent = 100;
+    wait_packets();
+
     // transmit-done past the read pointer
     take_valid(3, 4, 2000);
     report(3, 15);
@@ -2774,6 +2872,8 @@ module tdc_tb;
       ;
     if ($value$plusargs("trace_queue=%d", trace_queue))
       ;
+    if ($value$plusargs("reset_grace=%d", reset_grace))
+      ;
     rng_state = 64'h9e37_79b9_7f4a_7c15 ^ (64'(seed) * 64'hbf58_476d_1ce4_e5b9);
     for (int number = 0; number < 8; number++)
       void'(random32());
@@ -2800,8 +2900,9 @@ module tdc_tb;
       $display("FIGURE beats_per_kcycle %0d", beats_offered > 0 ? beats_taken * 1000 / beats_offered : 0);
       $display("FIGURE cpl_latency_max %0d", cpl_latency_max);
     end
-    $display("test %s: %0d cycles, %0d read requests, %0d beats, %0d descriptors, %0d transmit-dones, %0d writebacks, %0d reads",
-             test_name, cycle, rdreq_taken, beats_accepted, desc_taken, txd_taken, hwb_taken, read_seq);
+    $display("test %s: %0d cycles, %0d read requests, %0d beats, %0d descriptors, %0d transmit-dones, %0d writebacks, %0d reads (%0d aborted, %0d lost)",
+             test_name, cycle, rdreq_taken, beats_accepted, desc_taken, txd_taken, hwb_taken, read_seq, aborted_count,
+             lost_count);
     if (errors == 0)
       $display("BENCH PASS");
     else
