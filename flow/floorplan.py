@@ -5,6 +5,8 @@ import math
 import re
 import sys
 
+from pins import CLOCK_GAP, LONG_EDGE_STEP, NORTH_SOUTH, read_ports
+
 SITE_WIDTH = 0.054
 ROW_HEIGHT = 0.270
 UTILIZATION = 0.50
@@ -13,6 +15,8 @@ CORE_MARGIN = 1.08
 INGRESS_WIDTH = 30.0
 CHANNEL_WIDTH = 18.0
 MACRO_HALO = 1.08
+CONTEXT_GAP = 4.0
+NORTH_PREFIXES = ("cpl_", "rdreq_", "hwb_")
 
 
 def read_lef_sizes(paths):
@@ -60,6 +64,7 @@ def snap_down(value, step):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--netlist", required=True)
+    parser.add_argument("--top", default="tdc")
     parser.add_argument("--lef", action="append", required=True)
     parser.add_argument("--bank", default="fakeram_256x128")
     parser.add_argument("--context", default="fakeram7_128x64")
@@ -118,11 +123,18 @@ def main():
     centre_left = left[5] + bank_width
     centre_right = left[2]
 
+    # The context macros stand at the north edge on either side of the band of north pins.
+    # Under the band, the buses from the pins met the macros' supply stacks and did not route.
+    north = [p for p in read_ports(args.netlist, args.top) if p.startswith(NORTH_PREFIXES)]
+    band = len(north) / 2 * LONG_EDGE_STEP * NORTH_SOUTH[2] + 3 * LONG_EDGE_STEP * NORTH_SOUTH[2] + CLOCK_GAP
+    centre_x = (centre_left + centre_right) / 2
     context_y = round(y1 - context_height - 0.048, 4)
     contexts = {
-        0: (snap(centre_left + 0.25 * (centre_right - centre_left) - context_width / 2, SITE_WIDTH), context_y, "MY"),
-        1: (snap(centre_left + 0.75 * (centre_right - centre_left) - context_width / 2, SITE_WIDTH), context_y, "R0"),
+        0: (snap_down(centre_x - band - CONTEXT_GAP - context_width, SITE_WIDTH), context_y, "MY"),
+        1: (snap_up(centre_x + band + CONTEXT_GAP, SITE_WIDTH), context_y, "R0"),
     }
+    if contexts[0][0] < centre_left + CHANNEL_WIDTH or contexts[1][0] + context_width > centre_right - CHANNEL_WIDTH:
+        sys.exit(f"floorplan: the north pin band of {2 * band:.1f} um leaves no room for the context macros")
 
     plan = {
         "die": [0.0, 0.0, round(x1 + CORE_MARGIN, 4), round(y1 + CORE_MARGIN, 4)],
