@@ -272,6 +272,7 @@ module tdc #(
   logic                        event_bad_beat;
   logic [2:0]                  event_landed;
   logic                        event_oldest;
+  logic                        event_count;
   logic [NUM_QUEUES-1:0][15:0] read_pointer;
   logic [NUM_QUEUES-1:0][15:0] size_mask;
   logic [NUM_QUEUES-1:0]       enabled;
@@ -335,6 +336,7 @@ module tdc #(
     .event_bad_beat(event_bad_beat),
     .event_landed(event_landed),
     .event_oldest(event_oldest),
+    .event_count(event_count),
     .config_valid(config_valid),
     .config_queue(config_queue),
     .config_kind(config_kind),
@@ -453,6 +455,7 @@ module tdc #(
     .event_bad_beat(event_bad_beat),
     .event_landed(event_landed),
     .event_oldest(event_oldest),
+    .event_count(event_count),
     .unknown_tag(unknown_tag),
     .bank_read(bank_read),
     .bank_write(bank_write),

@@ -31,6 +31,7 @@ module tdc_completion #(
   output logic                                        event_bad_beat,
   output logic [2:0]                                  event_landed,
   output logic                                        event_oldest,
+  output logic                                        event_count,
   output logic                                        unknown_tag,
 
   input  logic [tdc_pkg::BANKS-1:0]                            bank_read,
@@ -180,15 +181,18 @@ module tdc_completion #(
   logic       c1_read_error_q;
   logic       c1_bad_beat_q;
   logic       unknown_q;
+  logic       c1_count_q;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       c1_valid_q <= 1'b0;
+      c1_count_q <= 1'b0;
       c1_lanes_q <= 4'd0;
       unknown_q <= 1'b0;
     end
     else begin
       c1_valid_q <= known;
+      c1_count_q <= known && !stop;
       c1_lanes_q <= (known && good) ? lanes : 4'd0;
       unknown_q <= c0_valid_q && !known;
     end
@@ -228,6 +232,7 @@ module tdc_completion #(
   assign event_bad_beat = c1_bad_beat_q;
   assign event_landed = c1_landed_q;
   assign event_oldest = c1_oldest_q;
+  assign event_count = c1_count_q;
   assign unknown_tag = unknown_q;
 
   // edge 2: each bank takes its lane, or parks it behind earlier parked lanes

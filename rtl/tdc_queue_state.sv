@@ -60,6 +60,7 @@ module tdc_queue_state #(
   input  logic                         event_bad_beat,
   input  logic [2:0]                   event_landed,
   input  logic                         event_oldest,
+  input  logic                         event_count,
 
   input  logic                         config_valid,
   input  logic [6:0]                   config_queue,
@@ -305,7 +306,7 @@ module tdc_queue_state #(
 
     assign fetch_low_sum = {1'b0, fetch_q[3:0]} + {1'b0, grant_length};
     assign fetch_upper_next = fetch_q[15:4] + 12'd1;
-    assign fetch_granted = {fetch_low_sum[4] ? fetch_upper_next : fetch_q[15:4], fetch_low_sum[3:0]} & full_mask;
+    assign fetch_granted = {({12{fetch_low_sum[4]}} & fetch_upper_next) | ({12{!fetch_low_sum[4]}} & fetch_q[15:4]), fetch_low_sum[3:0]} & full_mask;
     assign new_entry = busy_q[0];
 
     // control and counts
@@ -352,7 +353,7 @@ module tdc_queue_state #(
       free_nonzero_next = (grant[q] && free_granted != 5'd0) || (!grant[q] && free_held != 5'd0);
 
       // landings count at once for the oldest read and wait in pending otherwise
-      counts = event_hit && enabled_q && !stopped_q && !event_stop;
+      counts = event_hit && event_count && enabled_q && !stopped_q;
       added = 5'd0;
       if (counts && event_oldest) begin
         added = {2'd0, event_landed} + (event_retire ? pending_q : 5'd0);

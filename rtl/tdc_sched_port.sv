@@ -69,6 +69,7 @@ module tdc_sched_port #(
   logic        s1_empty_q;
   logic [6:0]  s1_queue_q;
   logic [15:0] s1_index_q;
+  logic [15:0] s1_forward_q;
   logic [15:4] s1_mask_q;
   logic [2:0]       s1_bank_q;
   logic [BANKS-1:0] s1_bank_select_q;
@@ -77,12 +78,16 @@ module tdc_sched_port #(
 
   logic        in_range;
   logic [15:0] read_now;
+  logic [15:0] forward_value;
 
   assign in_range = 8'(s0_queue_q) < 8'(NUM_QUEUES);
   assign read_update_valid = s1_valid_q && !s1_empty_q;
   assign read_update_queue = s1_queue_q;
   assign read_update_value = (s1_index_q + 16'd1) & {s1_mask_q, 4'hf};
-  assign read_now = (read_update_valid && s1_queue_q == s0_queue_q) ? read_update_value : sched_read;
+  // The forwarded index has a register of its own, because the one above also drives every
+  // queue's read pointer.
+  assign forward_value = (s1_forward_q + 16'd1) & {s1_mask_q, 4'hf};
+  assign read_now = (read_update_valid && s1_queue_q == s0_queue_q) ? forward_value : sched_read;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -104,6 +109,7 @@ module tdc_sched_port #(
     s1_empty_q <= !sched_consume;
     s1_queue_q <= s0_queue_q;
     s1_index_q <= in_range ? read_now : 16'd0;
+    s1_forward_q <= in_range ? read_now : 16'd0;
     s1_mask_q <= sched_mask;
     s1_bank_q <= read_now[2:0] + s0_queue_q[2:0];
     for (int bank = 0; bank < BANKS; bank++) begin
