@@ -96,7 +96,7 @@ route: $(LAYOUT_DIR)/5_route.odb
 # final timing on extracted wires, the GDS with the cells' layouts, and the rule counts
 LAYOUT_GDS_DIR = $(FLOW_HOME)/platforms/asap7/gds
 FINISH_INPUTS = $(LAYOUT_DIR)/5_route.odb $(LAYOUT_COMMON) $(wildcard constraints/*.sdc) flow/finish.tcl \
-  flow/gds_merge.py flow/compliance.tcl
+  flow/gds_merge.py flow/compliance.tcl flow/ir.tcl flow/picture.tcl
 
 $(LAYOUT_DIR)/stamps/finish: $(LAYOUT_DIR)/5_route.odb FORCE
 	$(call layout_stamp,$(FINISH_INPUTS),$(LAYOUT_THREADS) $(LAYOUT_SDC))
@@ -111,5 +111,13 @@ $(LAYOUT_DIR)/6_final.odb: $(LAYOUT_DIR)/stamps/finish
 	COMPLIANCE_DEF=$(LAYOUT_DIR)/6_final.def COMPLIANCE_REPORT=$(LAYOUT_DIR)/reports/compliance.txt \
 	  COMPLIANCE_CLOCKS="core_clk cfg_clk" $(LAYOUT_OPENROAD) -exit flow/compliance.tcl \
 	  > $(LAYOUT_DIR)/logs/6_final_compliance.log 2>&1 || { tail $(LAYOUT_DIR)/logs/6_final_compliance.log; rm -f $@; exit 1; }
+	$(LAYOUT_ENV) IR_DB=$(LAYOUT_DIR)/6_final.odb IR_SPEF=$(LAYOUT_DIR)/6_final.spef $(PNR) -exit flow/ir.tcl \
+	  > $(LAYOUT_DIR)/logs/6_final_ir.log 2>&1 || { tail $(LAYOUT_DIR)/logs/6_final_ir.log; rm -f $@; exit 1; }
+	grep -E "^(Net|Total power|Supply voltage|Worstcase IR drop|Percentage drop) *:" $(LAYOUT_DIR)/logs/6_final_ir.log \
+	  > $(LAYOUT_DIR)/reports/ir.txt
+	@test $$(grep -c "^Percentage drop" $(LAYOUT_DIR)/reports/ir.txt) -eq 2 || { echo "layout: no drop for both nets"; rm -f $@; exit 1; }
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(LAYOUT_DIR)/6_final.def PICTURE=$(LAYOUT_DIR)/6_final.png PICTURE_WIDTH=1200 \
+	  $(LAYOUT_OPENROAD) -exit flow/picture.tcl > $(LAYOUT_DIR)/logs/6_final_picture.log 2>&1
+	@test -s $(LAYOUT_DIR)/6_final.png || { echo "layout: no picture"; rm -f $@; exit 1; }
 
 finish: $(LAYOUT_DIR)/6_final.odb

@@ -9,4 +9,8 @@ foreach macro {fakeram_256x128 fakeram7_128x64} {
 read_def $::env(PICTURE_DEF)
 
 # cells and macros, without supply straps and routes
-save_image -width 3200 -display_option {Layers/* false} -display_option {Nets/* false} $::env(PICTURE)
+set width 3200
+if {[info exists ::env(PICTURE_WIDTH)]} {
+  set width $::env(PICTURE_WIDTH)
+}
+save_image -width $width -display_option {Layers/* false} -display_option {Nets/* false} $::env(PICTURE)
