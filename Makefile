@@ -37,6 +37,7 @@ include flow/flow.mk
 
 $(LAYOUT_DIR)/stamps/floorplan: $(SYNTH_NETLIST)
 $(PLACED_DEF) $(FLOORPLAN_PLAN): $(PLACED_DB)
+$(FINAL_DEF): $(LAYOUT_DIR)/6_final.odb
 
 synth: $(SYNTH_NETLIST)
 
@@ -76,6 +77,6 @@ ci-placed: $(PLACED_DEF) $(FLOORPLAN_PLAN)
 
 # protocol models, outside CI
 model:
-	$(MAKE) -f model/model.mk
+	$(MAKE) -f model/model.mk model
 
 FORCE:
