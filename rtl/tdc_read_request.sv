@@ -173,10 +173,12 @@ module tdc_read_request #(
     b_written_q <= ctx_write;
   end
 
-  // stage c: the ring base leaves the RAM into a register before the add
-  logic        c_grant_q;
-  logic [63:6] c_base_q;
-  logic [15:0] c_start_q;
+  // stage c: the low part of the address is added straight out of the RAM, the carry into the
+  // upper part after the register
+  logic         c_grant_q;
+  logic [14:0]  c_low_q;
+  logic [63:20] c_upper_q;
+  logic [1:0]   c_start_q;
   logic [3:0]  c_length_q;
   logic [7:0]  c_tag_q;
   logic        c_clk;
@@ -198,8 +200,9 @@ module tdc_read_request #(
   );
 
   always_ff @(posedge c_clk) begin
-    c_base_q <= ctx_read_data[63:6];
-    c_start_q <= b_start_q;
+    c_low_q <= {1'b0, ctx_read_data[19:6]} + {1'b0, b_start_q[15:2]};
+    c_upper_q <= ctx_read_data[63:20];
+    c_start_q <= b_start_q[1:0];
     c_length_q <= b_length_q;
     c_tag_q <= b_tag_q;
   end
@@ -207,12 +210,10 @@ module tdc_read_request #(
   // host address and the request buffer
   logic [63:0] address;
 
-  logic [14:0]  address_low;
-  logic [63:20] base_upper_next;
+  logic [63:20] upper_next;
 
-  assign address_low = {1'b0, c_base_q[19:6]} + {1'b0, c_start_q[15:2]};
-  assign base_upper_next = c_base_q[63:20] + 44'd1;
-  assign address = {address_low[14] ? base_upper_next : c_base_q[63:20], address_low[13:0], c_start_q[1:0], 4'd0};
+  assign upper_next = c_upper_q + 44'd1;
+  assign address = {c_low_q[14] ? upper_next : c_upper_q, c_low_q[13:0], c_start_q, 4'd0};
 
   tdc_output_fifo #(
     .WIDTH(76),

@@ -83,7 +83,16 @@ module tdc_sched_port #(
   assign in_range = 8'(s0_queue_q) < 8'(NUM_QUEUES);
   assign read_update_valid = s1_valid_q && !s1_empty_q;
   assign read_update_queue = s1_queue_q;
-  assign read_update_value = (s1_index_q + 16'd1) & {s1_mask_q, 4'hf};
+  // each carry is a reduction of the bits below, which synthesis keeps as a tree and not a chain
+  function automatic logic [15:0] increment(input logic [15:0] value);
+    logic [15:0] result;
+    for (int bit_index = 0; bit_index < 16; bit_index++) begin
+      result[bit_index] = value[bit_index] ^ (&(value | ~((16'd1 << bit_index) - 16'd1)));
+    end
+    return result;
+  endfunction
+
+  assign read_update_value = increment(s1_index_q) & {s1_mask_q, 4'hf};
   // The forwarded index has a register of its own, because the one above also drives every
   // queue's read pointer.
   assign forward_value = (s1_forward_q + 16'd1) & {s1_mask_q, 4'hf};
