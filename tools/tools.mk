@@ -50,3 +50,6 @@ $(SYNTH_DIR)/placed/inputs.sha256: $(PLACED_DB) FORCE
 
 $(PLACED_NETLIST): $(SYNTH_DIR)/placed/inputs.sha256
 	DATABASE=$(PLACED_DB) NETLIST=$@ $(PNR) -exit tools/write_netlist.tcl > $(@D)/write_netlist.log 2>&1 || { tail -20 $(@D)/write_netlist.log; exit 1; }
+
+# simulation for the project's own checks: $(SIMULATE) TOP FILELIST
+SIMULATE := tools/simulate.sh
