@@ -1,0 +1,40 @@
+import os
+import subprocess
+import sys
+from pathlib import Path
+
+ROOT = Path(__file__).resolve().parent.parent
+CASES = ROOT / "tests" / "cases"
+LIBERTY_DIR = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms" / "asap7" / "lib" / "NLDM"
+SIMULATE = str(ROOT / "tools" / "simulate.sh")
+
+
+def run(*arguments):
+    result = subprocess.run([sys.executable, *map(str, arguments)], cwd=ROOT, capture_output=True, text=True, timeout=300)
+    return result.returncode, result.stdout + result.stderr
+
+
+def test_scan_shift_finds_a_short_chain(tmp_path):
+    case = CASES / "checks_scan_shift"
+    status, output = run("checks/scan_shift.py", "--netlist", case / "short_chain.v", "--chains", case / "chains.txt",
+                         "--liberty-dir", LIBERTY_DIR, "--simulate", SIMULATE, "--work", tmp_path)
+    assert status == 1, output
+    assert "FAIL chain 5:" in output
+    assert "PASS chain 4:" in output
+
+
+def test_scan_shift_counts_and_balances_chains(tmp_path):
+    case = CASES / "checks_scan_shift"
+    status, output = run("checks/scan_shift.py", "--netlist", case / "short_chain.v", "--chains", case / "eleven_chains.txt",
+                         "--liberty-dir", LIBERTY_DIR, "--simulate", SIMULATE, "--work", tmp_path)
+    assert status == 1, output
+    assert "11 chains, not 12" in output
+    assert "more than 10%" in output
+
+
+def test_reset_x_finds_an_unknown_valid(tmp_path):
+    status, output = run("checks/reset_x.py", "--files", CASES / "checks_reset_x" / "tdc.sv", "--simulate", SIMULATE,
+                         "--work", tmp_path)
+    assert status == 1, output
+    assert "FAIL rdreq_valid:" in output
+    assert "PASS cpl_ready:" in output
