@@ -1,4 +1,5 @@
 import os
+import re
 import subprocess
 import sys
 from pathlib import Path
@@ -6,7 +7,15 @@ from pathlib import Path
 ROOT = Path(__file__).resolve().parent.parent
 CASES = ROOT / "tests" / "cases"
 LIBERTY_DIR = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms" / "asap7" / "lib" / "NLDM"
-SIMULATE = str(ROOT / "tools" / "simulate.sh")
+
+
+def tool(variable):
+    text = (ROOT / "tools" / "tools.mk").read_text()
+    return re.search(rf"^{variable} :?= (.+)$", text, re.M).group(1)
+
+
+SIMULATE = str(ROOT / tool("SIMULATE"))
+ROUTER = tool("PNR")
 
 
 def run(*arguments):
@@ -38,3 +47,13 @@ def test_reset_x_finds_an_unknown_valid(tmp_path):
     assert status == 1, output
     assert "FAIL rdreq_valid:" in output
     assert "PASS cpl_ready:" in output
+
+
+def test_clock_tree_finds_a_late_branch(tmp_path):
+    case = CASES / "checks_clock_tree"
+    status, output = run("checks/clock_tree.py", "--db", case / "late_branch.def", "--spef", case / "late_branch.spef",
+                         "--sdc", case / "late_branch.sdc", "--router", ROUTER, "--work", tmp_path)
+    assert status == 1, output
+    assert re.search(r"^core_clk +SS +2 .* FAIL$", output, re.M)
+    assert "FAIL clock_tree: core_clk SS skew" in output
+    assert re.search(r"^cfg_clk +FF +1 .* PASS$", output, re.M)
