@@ -263,7 +263,8 @@ module tdc #(
   logic [1:0][1:0]             lookup_beats;
   logic                        lookup_older;
   logic                        event_valid;
-  logic [6:0]                  event_queue;
+  logic [7:0]                  event_upper;
+  logic [15:0]                 event_lower;
   logic                        event_entry;
   logic                        event_retire;
   logic [1:0]                  event_beats;
@@ -327,7 +328,8 @@ module tdc #(
     .lookup_beats(lookup_beats),
     .lookup_older(lookup_older),
     .event_valid(event_valid),
-    .event_queue(event_queue),
+    .event_upper(event_upper),
+    .event_lower(event_lower),
     .event_entry(event_entry),
     .event_retire(event_retire),
     .event_beats(event_beats),
@@ -446,7 +448,8 @@ module tdc #(
     .lookup_beats(lookup_beats),
     .lookup_older(lookup_older),
     .event_valid(event_valid),
-    .event_queue(event_queue),
+    .event_upper(event_upper),
+    .event_lower(event_lower),
     .event_entry(event_entry),
     .event_retire(event_retire),
     .event_beats(event_beats),

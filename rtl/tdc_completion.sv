@@ -22,7 +22,8 @@ module tdc_completion #(
   input  logic                                        lookup_older,
 
   output logic                                        event_valid,
-  output logic [6:0]                                  event_queue,
+  output logic [7:0]                                  event_upper,
+  output logic [15:0]                                 event_lower,
   output logic                                        event_entry,
   output logic                                        event_retire,
   output logic [1:0]                                  event_beats,
@@ -182,6 +183,8 @@ module tdc_completion #(
   logic       c1_bad_beat_q;
   logic       unknown_q;
   logic       c1_count_q;
+  logic [7:0]  c1_upper_q;
+  logic [15:0] c1_lower_q;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -210,6 +213,8 @@ module tdc_completion #(
 
   always_ff @(posedge c1_clk) begin
     c1_queue_q <= queue;
+    c1_upper_q <= c0_upper_q;
+    c1_lower_q <= c0_lower_q;
     c1_entry_q <= entry;
     c1_retire_q <= retire;
     c1_beats_q <= good ? beats_seen + 2'd1 : beats_seen;
@@ -223,7 +228,8 @@ module tdc_completion #(
   end
 
   assign event_valid = c1_valid_q;
-  assign event_queue = c1_queue_q;
+  assign event_upper = c1_upper_q;
+  assign event_lower = c1_lower_q;
   assign event_entry = c1_entry_q;
   assign event_retire = c1_retire_q;
   assign event_beats = c1_beats_q;

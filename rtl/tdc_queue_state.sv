@@ -51,7 +51,10 @@ module tdc_queue_state #(
   output logic                         lookup_older,
 
   input  logic                         event_valid,
-  input  logic [6:0]                   event_queue,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [7:0]                   event_upper,
+  /* verilator lint_on UNUSEDSIGNAL */
+  input  logic [15:0]                  event_lower,
   input  logic                         event_entry,
   input  logic                         event_retire,
   input  logic [1:0]                   event_beats,
@@ -138,13 +141,13 @@ module tdc_queue_state #(
   logic [NUM_QUEUES-1:0] lookup_select;
 
   assign config_select = config_valid ? decode(config_queue) : '0;
-  assign event_select = event_valid ? decode(event_queue) : '0;
   assign clamp_select = clamp_valid ? decode(clamp_queue) : '0;
   assign sched_lookup = decode(sched_queue);
   assign sched_select = sched_valid ? sched_lookup : '0;
   assign read_select = read_update_valid ? decode(read_update_queue) : '0;
   for (genvar q = 0; q < NUM_QUEUES; q++) begin : g_lookup
     assign lookup_select[q] = lookup_upper[q / 16] && lookup_lower[q % 16];
+    assign event_select[q] = event_valid && event_upper[q / 16] && event_lower[q % 16];
   end
 
   // configuration kinds
