@@ -88,3 +88,13 @@ set_input_delay -clock core_clk 0 [get_ports core_rst_n]
 set_input_delay -clock cfg_clk 0 [get_ports cfg_rst_n]
 
 source $constraints_dir/tdc_exceptions.sdc
+
+# scan lockup latches, present once the chains are stitched
+set scan_lockups [get_cells -quiet scan_lockup_*]
+if {[llength $scan_lockups] > 0} {
+  # With scan_en at 0 the flops after a lockup latch load D, so the latch's path to their SI pins carries no data.
+  # It still joins the two clocks, so it is bounded like the FIFO crossings instead of timed to the capture edge.
+  set_max_delay 1120 -ignore_clock_latency -from $scan_lockups
+  # No hold relation exists on a path that carries no data in this mode.
+  set_false_path -hold -from $scan_lockups
+}
