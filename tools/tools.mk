@@ -53,3 +53,18 @@ $(PLACED_NETLIST): $(SYNTH_DIR)/placed/inputs.sha256
 
 # simulation for the project's own checks: $(SIMULATE) TOP FILELIST
 SIMULATE := tools/simulate.sh
+
+# the final layout's netlist, without taps and fill, for the shift simulation and the hand-off
+$(FINAL_NETLIST): $(FINAL_DB)
+	@mkdir -p $(@D)
+	DATABASE=$(FINAL_DB) NETLIST=$@ $(PNR) -exit tools/write_netlist.tcl > $(@D)/write_netlist.log 2>&1 || { tail -20 $(@D)/write_netlist.log; exit 1; }
+
+# hand-off views of the final layout, one session a corner
+VIEWS_SDC := $(addprefix $(VIEWS_SDC_DIR)/,$(notdir $(wildcard constraints/*.sdc)))
+
+$(HANDOFF_DIR)/tdc_%.lib $(HANDOFF_DIR)/tdc_%.spef: $(HANDOFF_DIR)/stamps/views $(VIEWS_SDC)
+	VIEWS_CORNER=$* VIEWS_DIR=$(HANDOFF_DIR) VIEWS_DB=$(FINAL_DB) VIEWS_SDC=$(VIEWS_SDC_DIR)/tdc_func.sdc \
+	  $(PNR) -exit tools/write_views.tcl > $(HANDOFF_DIR)/views_$*.log 2>&1 || { tail -20 $(HANDOFF_DIR)/views_$*.log; exit 1; }
+
+$(HANDOFF_DIR)/tdc.lef: $(HANDOFF_DIR)/stamps/views
+	VIEWS_DB=$(FINAL_DB) VIEWS_LEF=$@ $(PNR) -exit tools/write_views.tcl > $(HANDOFF_DIR)/views_lef.log 2>&1 || { tail -20 $(HANDOFF_DIR)/views_lef.log; exit 1; }
