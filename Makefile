@@ -1,11 +1,14 @@
 SHELL := bash
 .SHELLFLAGS := -eo pipefail -c
 .DELETE_ON_ERROR:
-.PHONY: all synth eqcheck eqcheck-placed signoff own-checks ci ci-signoff ci-tests ci-early ci-placed model FORCE
+.PHONY: all synth eqcheck eqcheck-placed signoff own-checks handoff ci ci-signoff ci-tests ci-early ci-placed model FORCE \
+  check-floorplan check-vt-mix check-rules check-scan-shift check-reset-x check-clock-tree
 
 THREADS ?= 4
 export THREADS
 export FLOW_HOME ?= /opt/orfs/flow
+LIBERTY_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+MACRO_MODELS := $(shell python3 -c 'import json; print(*[m["model"] for m in json.load(open("design.json"))["macros"]])')
 
 RTL_FILES := $(shell python3 -c 'import json; print(*json.load(open("design.json"))["files"])')
 SYNTH_DIR := build/synth
@@ -31,13 +34,22 @@ PLACED_DB := $(LAYOUT_DIR)/3_place.odb
 PLACED_DEF := $(LAYOUT_DIR)/3_place.def
 FLOORPLAN_PLAN := $(LAYOUT_DIR)/floorplan.json
 FINAL_DEF := $(LAYOUT_DIR)/6_final.def
+FINAL_DB := $(LAYOUT_DIR)/6_final.odb
+FINAL_SPEF := $(LAYOUT_DIR)/6_final.spef
+FINAL_GDS := $(LAYOUT_DIR)/6_final.gds
+SCAN_CHAINS := $(LAYOUT_DIR)/scan_chains.txt
+CHECKS_DIR := build/checks
+FINAL_NETLIST := $(CHECKS_DIR)/tdc.v
+HANDOFF_DIR := build/handoff
+VIEWS_SDC_DIR := $(HANDOFF_DIR)/views_sdc
+VIEW_CORNERS := SS TT FF
 
 include tools/tools.mk
 include flow/flow.mk
 
 $(LAYOUT_DIR)/stamps/floorplan: $(SYNTH_NETLIST)
-$(PLACED_DEF) $(FLOORPLAN_PLAN): $(PLACED_DB)
-$(FINAL_DEF): $(LAYOUT_DIR)/6_final.odb
+$(PLACED_DEF) $(FLOORPLAN_PLAN) $(SCAN_CHAINS): $(PLACED_DB)
+$(FINAL_DEF) $(FINAL_SPEF) $(FINAL_GDS): $(FINAL_DB)
 
 synth: $(SYNTH_NETLIST)
 
@@ -45,16 +57,66 @@ eqcheck: $(SYNTH_DIR)/eqcheck-synth/passed
 
 eqcheck-placed: $(SYNTH_DIR)/eqcheck-placed/passed
 
-# sign-off, from a clean checkout to GDS, then the project's own checks
+# sign-off, from a clean checkout to GDS, then the project's own checks; both run, and either fails the target
 SIGNOFF_CONFIG := signoff/tdc.toml
 
-signoff: synth finish
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS)
-	$(MAKE) own-checks
+signoff: synth floorplan place cts route finish
+	status=0; \
+	signoff run $(SIGNOFF_CONFIG) --out build/signoff/tdc -j 8 || status=1; \
+	$(MAKE) -k own-checks || status=1; \
+	exit $$status
 
-own-checks: $(PLACED_DEF) $(FINAL_DEF)
+# the project's own checks, on what the sign-off command does not measure
+own-checks: check-floorplan check-vt-mix check-rules check-scan-shift check-reset-x check-clock-tree
+
+check-floorplan: $(PLACED_DEF) $(FLOORPLAN_PLAN)
 	python3 checks/placed_design.py --def $(PLACED_DEF) --plan $(FLOORPLAN_PLAN) --settings flow/rules.tcl
+
+check-vt-mix: $(FINAL_DEF)
 	python3 checks/vt_mix.py $(FINAL_DEF)
+
+# the flow's rule counts, on the routed block
+check-rules: $(FINAL_DEF)
+	python3 checks/rule_counts.py --def $(FINAL_DEF) --openroad $(LAYOUT_OPENROAD) --work $(CHECKS_DIR)/rules
+
+check-scan-shift: $(FINAL_NETLIST) $(SCAN_CHAINS)
+	python3 checks/scan_shift.py --netlist $(FINAL_NETLIST) --chains $(SCAN_CHAINS) \
+	  $(foreach macro,$(MACRO_MODELS),--macro-model $(macro)) --liberty-dir $(LIBERTY_DIR) \
+	  --simulate $(SIMULATE) --work $(CHECKS_DIR)/scan_shift
+
+check-reset-x:
+	python3 checks/reset_x.py --design design.json --simulate $(SIMULATE) --work $(CHECKS_DIR)/reset_x
+
+check-clock-tree: $(FINAL_DB) $(FINAL_SPEF)
+	python3 checks/clock_tree.py --db $(FINAL_DB) --spef $(FINAL_SPEF) --sdc constraints/tdc_func.sdc \
+	  --router $(PNR) --work $(CHECKS_DIR)/clock_tree --parallel $(THREADS)
+
+# hand-off views: GDS, LEF abstract, Liberty and SPEF per corner, netlist and constraints
+HANDOFF_VIEWS := $(HANDOFF_DIR)/tdc.gds $(HANDOFF_DIR)/tdc.v $(HANDOFF_DIR)/tdc.lef \
+  $(foreach corner,$(VIEW_CORNERS),$(HANDOFF_DIR)/tdc_$(corner).lib $(HANDOFF_DIR)/tdc_$(corner).spef) \
+  $(addprefix $(HANDOFF_DIR)/sdc/,$(notdir $(wildcard constraints/*.sdc)))
+
+handoff: $(HANDOFF_VIEWS)
+
+$(HANDOFF_DIR)/tdc.gds: $(FINAL_GDS)
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF_DIR)/tdc.v: $(FINAL_NETLIST)
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF_DIR)/sdc/%.sdc: constraints/%.sdc
+	@mkdir -p $(@D)
+	cp $< $@
+
+# The views are timed without the input driving cell, which the timing model would count into every arc.
+$(VIEWS_SDC_DIR)/%.sdc: constraints/%.sdc
+	@mkdir -p $(@D)
+	grep -v "^set_driving_cell" $< > $@
+
+$(HANDOFF_DIR)/stamps/views: FORCE
+	$(call content_stamp,$(FINAL_DB) $(wildcard constraints/*.sdc) tools/write_views.tcl,$(VIEW_CORNERS))
 
 # continuous integration; every step is a prerequisite, so make -k runs them all
 CI_SIGNOFF_CHECKS := lock,design,bench,mutants

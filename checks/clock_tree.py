@@ -32,7 +32,7 @@ def main():
     pending = list(CORNERS)
     results = {}
     while pending or sessions:
-        while pending and len(sessions) < args.parallel:
+        while pending and len(sessions) < max(1, args.parallel):
             corner = pending.pop(0)
             log = open(os.path.join(args.work, f"clock_tree_{corner}.log"), "w")
             environment = dict(os.environ, CLOCK_TREE_DB=args.db, CLOCK_TREE_SPEF=args.spef, CLOCK_TREE_SDC=args.sdc,

@@ -16,6 +16,7 @@ def tool(variable):
 
 SIMULATE = str(ROOT / tool("SIMULATE"))
 ROUTER = tool("PNR")
+OPENROAD = re.search(r"^LAYOUT_OPENROAD \?= (.+)$", (ROOT / "flow" / "flow.mk").read_text(), re.M).group(1)
 
 
 def run(*arguments):
@@ -57,3 +58,25 @@ def test_clock_tree_finds_a_late_branch(tmp_path):
     assert re.search(r"^core_clk +SS +2 .* FAIL$", output, re.M)
     assert "FAIL clock_tree: core_clk SS skew" in output
     assert re.search(r"^cfg_clk +FF +1 .* PASS$", output, re.M)
+
+
+def test_rule_counts_finds_each_rule_broken(tmp_path):
+    status, output = run("checks/rule_counts.py", "--def", CASES / "checks_rules" / "crowded.def", "--openroad", OPENROAD,
+                         "--work", tmp_path)
+    assert status == 1, output
+    for count in ("unpadded_pin_dense_cells", "reserved_m7_track_shapes", "clock_trunk_shapes_below_m6"):
+        assert f"FAIL {count}: 1" in output
+
+
+def test_vt_mix_finds_too_much_slvt():
+    status, output = run("checks/vt_mix.py", CASES / "vt_mix" / "slvt_heavy.v")
+    assert status == 1, output
+    assert "FAIL vt_mix" in output
+
+
+def test_placed_design_finds_a_broken_floorplan():
+    case = CASES / "placed_design"
+    status, output = run("checks/placed_design.py", "--def", case / "broken.def", "--plan", case / "plan.json",
+                         "--settings", case / "broken_settings.tcl")
+    assert status == 1, output
+    assert "FAIL " in output
