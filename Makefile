@@ -7,8 +7,6 @@ SHELL := bash
 THREADS ?= 4
 export THREADS
 export FLOW_HOME ?= /opt/orfs/flow
-LIBERTY_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
-MACRO_MODELS := $(shell python3 -c 'import json; print(*[m["model"] for m in json.load(open("design.json"))["macros"]])')
 
 RTL_FILES := $(shell python3 -c 'import json; print(*json.load(open("design.json"))["files"])')
 SYNTH_DIR := build/synth
@@ -78,6 +76,9 @@ check-vt-mix: $(FINAL_DEF)
 # the flow's rule counts, on the routed block
 check-rules: $(FINAL_DEF)
 	python3 checks/rule_counts.py --def $(FINAL_DEF) --openroad $(LAYOUT_OPENROAD) --work $(CHECKS_DIR)/rules
+
+LIBERTY_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+MACRO_MODELS := $(shell python3 -c 'import json; print(*[m["model"] for m in json.load(open("design.json"))["macros"]])')
 
 check-scan-shift: $(FINAL_NETLIST) $(SCAN_CHAINS)
 	python3 checks/scan_shift.py --netlist $(FINAL_NETLIST) --chains $(SCAN_CHAINS) \
