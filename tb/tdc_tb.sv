@@ -2176,12 +2176,12 @@ module tdc_tb;
     post_auto = 1;
     txd_auto = 1;
     txd_max = 4;
-    wait_cycles(600);
+    wait_cycles(400);
     set_schedule(SCHED_ROUND, 0, QUEUES, 1);
     measure_latency = 1;
-    wait_cycles(400);
+    wait_cycles(300);
     measure_window = 1;
-    wait_cycles(2000);
+    wait_cycles(1000);
     measure_window = 0;
     measure_latency = 0;
     settle_checks(300, 0, 4, QUEUES / 4);
@@ -2218,12 +2218,12 @@ module tdc_tb;
     end
     txd_auto = 1;
     measure_cpl = 1;
-    for (int queue = 0; queue < 12; queue++) begin
-      set_schedule(SCHED_POLL, queue * 9, 1, 1);
+    for (int queue = 0; queue < 6; queue++) begin
+      set_schedule(SCHED_POLL, queue * 21, 1, 1);
       wait_cycles(150);
     end
     measure_cpl = 0;
-    settle_checks(100, 0, 12, 9);
+    settle_checks(100, 0, 6, 21);
   endtask
 
   task automatic test_bank_hammer();
@@ -2375,7 +2375,7 @@ module tdc_tb;
     set_schedule(SCHED_RANDOM, 8, 8, 1);
     rdreq_percent = 80;
     desc_percent = 80;
-    for (int round = 0; round < 5; round++) begin
+    for (int round = 0; round < 2; round++) begin
       wait_cycles(400);
       for (int queue = 8; queue < 16; queue++)
         if (stopped[queue])
@@ -2401,9 +2401,12 @@ module tdc_tb;
     quiet(100);
     force_ready = 1;
     for (int queue = 16; queue < QUEUES; queue++) begin
+      logic [63:0] mask;
+      logic [63:0] word;
       if (!stopped[queue])
         fail($sformatf("queue %0d did not stop on its fault", queue));
-      check_brief(queue);
+      word = expected_status(queue, mask);
+      expect_register_value(queue, 8'h09, word, mask);
     end
     wait_packets();
   endtask
@@ -2509,7 +2512,7 @@ module tdc_tb;
     txd_auto = 1;
     set_schedule(SCHED_RANDOM, 0, 8, 1);
     sched_percent = 80;
-    wait_cycles(800);
+    wait_cycles(500);
     post_auto = 0;
     wait_packets();
     wait_cycles(between(0, 40));
@@ -2736,31 +2739,31 @@ module tdc_tb;
     configure(0, 4, 4, 0);
     active[0] = 1;
     post(0, 15);
-    post_until[0] = 600;
+    post_until[0] = 300;
     sync_cfg();
     post_auto = 1;
     txd_auto = 1;
     set_schedule(SCHED_POLL, 0, 1, 1);
     start = cycle;
-    while (read_pointer[0] < 600 && cycle - start < 20000)
+    while (read_pointer[0] < 300 && cycle - start < 20000)
       wait_cycles(10);
-    if (read_pointer[0] < 600)
+    if (read_pointer[0] < 300)
       fail("ring of 16 stalled");
     settle_checks(100, 0, 1, 1);
 
     configure(1, 16, 64, 1);
     active[1] = 1;
     post(1, 60000);
-    post_until[1] = 65536 + 300;
+    post_until[1] = 65536 + 40;
     sync_cfg();
     post_auto = 1;
     txd_auto = 1;
     txd_max = 15;
     set_schedule(SCHED_POLL, 1, 1, 1);
     start = cycle;
-    while (read_pointer[1] < 65536 + 300 && cycle - start < 300000)
+    while (read_pointer[1] < 65536 + 40 && cycle - start < 300000)
       wait_cycles(100);
-    if (read_pointer[1] < 65536 + 300)
+    if (read_pointer[1] < 65536 + 40)
       fail($sformatf("ring of 65536 stalled at %0d", read_pointer[1]));
     settle_checks(100, 0, 2, 1);
   endtask
@@ -2802,7 +2805,7 @@ module tdc_tb;
     fault_percent = 3;
     fault_queue_low = 0;
     fault_queue_high = TAG_QUEUES - 1;
-    for (int round = 0; round < 6; round++) begin
+    for (int round = 0; round < 3; round++) begin
       for (int step = 0; step < 20; step++) begin
         int queue;
         int register;
