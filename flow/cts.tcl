@@ -36,7 +36,7 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
-repair_timing -setup -hold
+repair_timing -setup -hold -hold_margin 2
 detailed_placement
 check_placement
 rules_confine_clock_nets

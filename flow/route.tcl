@@ -13,7 +13,7 @@ set report_dir $layout_dir/reports
 global_route -congestion_report_file $report_dir/route_congestion.rpt -verbose
 global_route -start_incremental
 estimate_parasitics -global_routing
-repair_timing -setup -hold
+repair_timing -setup -hold -hold_margin 2
 detailed_placement
 check_placement
 set trunks [rules_confine_clock_nets]
@@ -21,6 +21,18 @@ global_route -end_incremental
 
 # trunks are routed first and give way last, so that no other net pushes them off M6 and M7
 detailed_route -output_drc $report_dir/route_drc.rpt -first_nets $trunks
+
+# A route that does not close in one call gives up the layer ranges of some trunks. Their
+# wires are taken out, and a further call routes them again and clears what is left.
+set strays [rules_stray_clock_nets $trunks]
+if {[llength $strays] > 0 || [detailed_route_num_drvs] > 0} {
+  puts "route: [detailed_route_num_drvs] violations, [llength $strays] trunks off M6 and M7, routed again"
+  foreach name $strays {
+    odb::dbWire_destroy [[[ord::get_db_block] findNet $name] getWire]
+  }
+  detailed_route -output_drc $report_dir/route_drc.rpt -first_nets $trunks
+  puts "route: [detailed_route_num_drvs] violations, [llength [rules_stray_clock_nets $trunks]] trunks off M6 and M7"
+}
 check_antennas -report_file $report_dir/route_antenna.txt
 
 # fill of each threshold voltage, since a row's implant follows its cells

@@ -142,3 +142,52 @@ proc rules_confine_clock_nets {} {
   puts "rules: [llength $confined] of [dict size $seen] clock nets are above the leaf drivers, kept on M6 and M7"
   return $confined
 }
+
+# trunk nets whose routed wire leaves M6 and M7 more than 1 um away from the pins it serves
+proc rules_stray_clock_nets {names} {
+  set block [ord::get_db_block]
+  set reach [expr {[$block getDbUnitsPerMicron]}]
+  set strays {}
+  foreach name $names {
+    set net [$block findNet $name]
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+      continue
+    }
+    set zones {}
+    foreach term [concat [$net getITerms] [$net getBTerms]] {
+      set box [$term getBBox]
+      lappend zones [list [expr {[$box xMin] - $reach}] [expr {[$box yMin] - $reach}] [expr {[$box xMax] + $reach}] [expr {[$box yMax] + $reach}]]
+    }
+    set paths [odb::dbWirePathItr]
+    set path [odb::dbWirePath]
+    set path_shape [odb::dbWirePathShape]
+    set stray 0
+    $paths begin $wire
+    while {!$stray && [$paths getNextPath $path]} {
+      while {[$paths getNextShape $path_shape]} {
+        set shape [$path_shape cget -shape]
+        set layer [$shape getTechLayer]
+        if {$layer eq "NULL" || [$layer getRoutingLevel] >= 6 || [$layer getRoutingLevel] == 0} {
+          continue
+        }
+        set served 0
+        foreach zone $zones {
+          lassign $zone x0 y0 x1 y1
+          if {[$shape xMin] >= $x0 && [$shape yMin] >= $y0 && [$shape xMax] <= $x1 && [$shape yMax] <= $y1} {
+            set served 1
+            break
+          }
+        }
+        if {!$served} {
+          set stray 1
+          break
+        }
+      }
+    }
+    if {$stray} {
+      lappend strays $name
+    }
+  }
+  return $strays
+}

@@ -13,18 +13,22 @@ foreach macro {fakeram_256x128 fakeram7_128x64} {
   read_lef $lef_dir/$macro.lef
 }
 
-# slow corner libraries
-set corner_libs {}
-foreach vt {RVT LVT SLVT} {
-  foreach group {AO_%_SS_nldm_211120.lib.gz INVBUF_%_SS_nldm_220122.lib.gz OA_%_SS_nldm_211120.lib.gz SIMPLE_%_SS_nldm_211120.lib.gz SEQ_%_SS_nldm_220123.lib} {
-    lappend corner_libs $lib_dir/asap7sc7p5t_[string map [list % $vt] $group]
+# slow corner for setup, fast corner for hold; the macros have a typical view only
+define_corners ss ff
+foreach corner {ss ff} {
+  set kit_corner [string toupper $corner]
+  set corner_libs {}
+  foreach vt {RVT LVT SLVT} {
+    foreach group {AO_%_C_nldm_211120.lib.gz INVBUF_%_C_nldm_220122.lib.gz OA_%_C_nldm_211120.lib.gz SIMPLE_%_C_nldm_211120.lib.gz SEQ_%_C_nldm_220123.lib} {
+      lappend corner_libs $lib_dir/asap7sc7p5t_[string map [list % $vt C $kit_corner] $group]
+    }
   }
-}
-foreach macro {fakeram_256x128 fakeram7_128x64} {
-  lappend corner_libs $lib_dir/$macro.lib
-}
-foreach lib $corner_libs {
-  read_liberty $lib
+  foreach macro {fakeram_256x128 fakeram7_128x64} {
+    lappend corner_libs $lib_dir/$macro.lib
+  }
+  foreach lib $corner_libs {
+    read_liberty -corner $corner $lib
+  }
 }
 
 proc save_stage {name} {
