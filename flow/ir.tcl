@@ -29,9 +29,9 @@ if {$macros != 10} {
 }
 
 set report_dir $layout_dir/reports
-report_power > $report_dir/ir_power.txt
+report_power -corner ss > $report_dir/ir_power.txt
 
 # fed along every M9 strap, as the parent joins the block's pins
 foreach net {VDD VSS} {
-  analyze_power_grid -net $net -source_type FULL -voltage_file $report_dir/ir_${net}.csv
+  analyze_power_grid -net $net -corner ss -source_type FULL -voltage_file $report_dir/ir_${net}.csv
 }
