@@ -116,7 +116,7 @@ $(LAYOUT_DIR)/6_final.odb: $(LAYOUT_DIR)/stamps/finish
 	grep -E "^(Net|Total power|Supply voltage|Worstcase IR drop|Percentage drop) *:" $(LAYOUT_DIR)/logs/6_final_ir.log \
 	  > $(LAYOUT_DIR)/reports/ir.txt
 	@test $$(grep -c "^Percentage drop" $(LAYOUT_DIR)/reports/ir.txt) -eq 2 || { echo "layout: no drop for both nets"; rm -f $@; exit 1; }
-	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(LAYOUT_DIR)/6_final.def PICTURE=$(LAYOUT_DIR)/6_final.png PICTURE_WIDTH=1200 \
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(LAYOUT_DIR)/6_final.def PICTURE=$(LAYOUT_DIR)/6_final.png PICTURE_WIDTH=1000 PICTURE_LAYERS="M6 M7" \
 	  $(LAYOUT_OPENROAD) -exit flow/picture.tcl > $(LAYOUT_DIR)/logs/6_final_picture.log 2>&1
 	@test -s $(LAYOUT_DIR)/6_final.png || { echo "layout: no picture"; rm -f $@; exit 1; }
 

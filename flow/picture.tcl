@@ -8,9 +8,18 @@ foreach macro {fakeram_256x128 fakeram7_128x64} {
 }
 read_def $::env(PICTURE_DEF)
 
-# cells and macros, without supply straps and routes
 set width 3200
 if {[info exists ::env(PICTURE_WIDTH)]} {
   set width $::env(PICTURE_WIDTH)
 }
-save_image -width $width -display_option {Layers/* false} -display_option {Nets/* false} $::env(PICTURE)
+
+# cells and macros without supply straps and routes, or the routes of the layers asked for
+set options {}
+if {[info exists ::env(PICTURE_LAYERS)]} {
+  foreach layer {M1 M2 M3 M4 M5 M6 M7 M8 M9} {
+    lappend options -display_option [list Layers/$layer [expr {$layer in $::env(PICTURE_LAYERS)}]]
+  }
+} else {
+  lappend options -display_option {Layers/* false} -display_option {Nets/* false}
+}
+save_image -width $width {*}$options $::env(PICTURE)

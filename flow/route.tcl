@@ -22,16 +22,19 @@ global_route -end_incremental
 # trunks are routed first and give way last, so that no other net pushes them off M6 and M7
 detailed_route -output_drc $report_dir/route_drc.rpt -first_nets $trunks
 
-# A route that does not close in one call gives up the layer ranges of some trunks. Their
-# wires are taken out, and a further call routes them again and clears what is left.
-set strays [rules_stray_clock_nets $trunks]
-if {[llength $strays] > 0 || [detailed_route_num_drvs] > 0} {
-  puts "route: [detailed_route_num_drvs] violations, [llength $strays] trunks off M6 and M7, routed again"
+# The router gives up the layer range of a few trunks, more so in a route that does not close
+# in one call. Their wires are taken out, and further calls route them again and clear what
+# is left.
+for {set round 1} {$round <= 4} {incr round} {
+  set strays [rules_stray_clock_nets $trunks]
+  puts "route: [detailed_route_num_drvs] violations, [llength $strays] trunks off M6 and M7"
+  if {[llength $strays] == 0 && [detailed_route_num_drvs] == 0} {
+    break
+  }
   foreach name $strays {
     odb::dbWire_destroy [[[ord::get_db_block] findNet $name] getWire]
   }
   detailed_route -output_drc $report_dir/route_drc.rpt -first_nets $trunks
-  puts "route: [detailed_route_num_drvs] violations, [llength [rules_stray_clock_nets $trunks]] trunks off M6 and M7"
 }
 check_antennas -report_file $report_dir/route_antenna.txt
 
