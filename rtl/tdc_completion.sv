@@ -287,7 +287,7 @@ module tdc_completion #(
       valid_next = shifted | append;
     end
 
-    assert property (@(posedge clk) disable iff (rst) !(park && !drain && (&valid_q)));
+    assert property (@(posedge clk) disable iff (rst !== 1'b0) !(park && !drain && (&valid_q)));
 
     always_ff @(posedge clk) begin
       if (rst) begin

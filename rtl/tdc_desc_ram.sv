@@ -9,7 +9,7 @@ module tdc_desc_ram (
 );
 
   // the scheduler read has the port, the completion side parks its lane instead
-  assert property (@(posedge clk) !(read_enable && write_enable));
+  assert property (@(posedge clk) !(read_enable === 1'b1 && write_enable === 1'b1));
 
   logic [7:0] address;
 

@@ -641,9 +641,9 @@ module tdc_head_writeback #(
       end
     end
 
-    assert property (@(posedge clk) disable iff (rst)
+    assert property (@(posedge clk) disable iff (rst !== 1'b0)
       $past(clear_queue[queue]) |-> read_pointer[queue] == 16'd0);
-    assert property (@(posedge clk) disable iff (rst)
+    assert property (@(posedge clk) disable iff (rst !== 1'b0)
       !$past(clear_queue[queue] || rst) && read_pointer[queue][0] == $past(read_pointer[queue][0])
         |-> read_pointer[queue] == $past(read_pointer[queue]));
 

@@ -45,7 +45,7 @@ module tdc_output_fifo #(
   assign load_out = out_free && (in_valid || !store_empty);
   assign push_store = in_valid && !(out_free && store_empty);
 
-  assert property (@(posedge clk) disable iff (rst) !(push_store && !take_store && count_q == (POINTER_BITS + 1)'(STORE)));
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) !(push_store && !take_store && count_q == (POINTER_BITS + 1)'(STORE)));
 
   // output register
   logic out_clk;

@@ -279,6 +279,6 @@ module tdc_read_request #(
   assign access_written = b_written_q;
   assign access_read_data = {ctx_read_data[63:6], 6'd0};
 
-  assert property (@(posedge clk) disable iff (rst) !(access_slot && (|grant_q)));
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) !(access_slot && (|grant_q)));
 
 endmodule
