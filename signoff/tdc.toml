@@ -63,3 +63,8 @@ reason = "FIFO words, read into the far side's output register only once its syn
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches where a scan chain passes from one clock's flops to the other's; they are transparent only while the launching clock is low"
+
+[[allow]]
+what = "constant_output"
+names = ["hwb_addr[0]", "hwb_addr[1]", "hwb_addr[2]"]
+reason = "the head writeback address is 8-byte aligned, so its three low bits are always zero"
