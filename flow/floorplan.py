@@ -16,6 +16,7 @@ INGRESS_WIDTH = 30.0
 CHANNEL_WIDTH = 18.0
 MACRO_HALO = 1.08
 CONTEXT_GAP = 4.0
+CONTEXT_DROP = 12.0
 NORTH_PREFIXES = ("cpl_", "rdreq_", "hwb_")
 
 
@@ -123,12 +124,14 @@ def main():
     centre_left = left[5] + bank_width
     centre_right = left[2]
 
-    # The context macros stand at the north edge on either side of the band of north pins.
-    # Under the band, the buses from the pins met the macros' supply stacks and did not route.
+    # The context macros stand near the north edge on either side of the band of north pins.
+    # Under the band, the buses from the pins met the macros' supply stacks and did not route,
+    # and the rows left above them carry the buses that run along the edge toward the banks.
     north = [p for p in read_ports(args.netlist, args.top) if p.startswith(NORTH_PREFIXES)]
     band = len(north) / 2 * LONG_EDGE_STEP * NORTH_SOUTH[2] + 3 * LONG_EDGE_STEP * NORTH_SOUTH[2] + CLOCK_GAP
     centre_x = (centre_left + centre_right) / 2
-    context_y = round(y1 - context_height - 0.048, 4)
+    context_y = snap_down(y1 - context_height - CONTEXT_DROP - y0, ROW_HEIGHT) + y0
+    context_y = round(context_y, 4)
     contexts = {
         0: (snap_down(centre_x - band - CONTEXT_GAP - context_width, SITE_WIDTH), context_y, "MY"),
         1: (snap_up(centre_x + band + CONTEXT_GAP, SITE_WIDTH), context_y, "R0"),

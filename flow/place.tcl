@@ -11,6 +11,9 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* *_ASAP7_75t_SL DFF* DHL* DLL* ICG* *ASRHQ
 global_placement -timing_driven -density 0.65
 source $::env(FLOW_DIR)/scan_stitch.tcl
 
+# the constraints are read again, since some of them name the lockup latches that stitching adds
+read_sdc $::env(SDC)
+
 # new cells legalized, slews and fanout repaired, scan_en buffered as a tree
 estimate_parasitics -placement
 repair_design
