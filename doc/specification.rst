@@ -11,12 +11,13 @@ Parameters
 =============================  ============================  ===============================================
 name                           value                         note
 =============================  ============================  ===============================================
-``NUM_QUEUES``                 128, 96 to 128 allowed        ``tdc_pkg::NUM_QUEUES``, fixed after the first
-                                                             synthesis and placement
+``NUM_QUEUES``                 96, 96 to 128 allowed         ``tdc_pkg::NUM_QUEUES``, set to the smallest
+                                                             count after the first synthesis
 cache slots per queue          16                            slot = ring index [3:0]
 banks                          8                             bank = (index + queue) mod 8
 bank word                      {queue, index[3]}             256 words per bank
-burst                          1 to 8 descriptors            min(free slots, posted work, 8, to the wrap)
+burst                          1 to 8 descriptors            min(free slots, burst limit)
+burst limit                    4 bits per queue, registered  min(posted work, 8, to the wrap)
 outstanding reads per queue    2                             tag = {queue[6:0], entry}
 descriptor                     128 bits
 ring size                      2^k, k = 4 to 16              16-bit ring index
@@ -38,8 +39,10 @@ configuration ingress              ``tdc_cfg_ingress``                          
 configuration target               ``tdc_cfg_target``                           ``core_clk``  applies doorbells and writes, returns reads in order,
                                                                                               keeps the block counters
 queue state and fetch arbiter      ``tdc_queue_state``, ``tdc_fetch_arbiter``   ``core_clk``  per-queue registers, eligibility, round-robin grant
-                                                                                              with slot reservation, tag table, valid counts
-read request generator             ``tdc_read_request``                         ``core_clk``  reads the ring base from ``u_ctx0``, drives ``rdreq_*``
+                                                                                              with slot reservation, shared burst limit refresh,
+                                                                                              tag table, valid counts
+read request generator             ``tdc_read_request``                         ``core_clk``  reads the ring base from ``u_ctx0``, adds it to the
+                                                                                              start index, drives ``rdreq_*``
 completion steering                ``tdc_completion``                           ``core_clk``  tag lookup, lane masks, bank writes, holding buffers
 scheduler read port                ``tdc_sched_port``                           ``core_clk``  lookup, bank read and bypass, final mux, output buffer
 head writeback coalescer           ``tdc_head_writeback``                       ``core_clk``  transmit-done, threshold and timeout, reads ``u_ctx1``,
@@ -61,7 +64,7 @@ instances                    macro                words x     content           
 ``u_ctx1``                   ``fakeram7_128x64``  128 x 64    head writeback address [63:3]          coalescer, configuration
 ===========================  ===================  ==========  =====================================  ======================================
 
-The macros are single-port and have no write mask, so a context word is written whole and only by configuration. Everything that the fetch loop compares in each cycle is a register: tail, fetch pointer, read pointer, ring size, slot and valid counts. The consumed head, the pending writeback count, the threshold and the timeout are registers too, because a transmit-done can arrive in every cycle. The context RAMs hold what is read once per event, the ring base at each grant and the writeback address at each writeback. The head written back is not stored, since it equals the consumed head minus the pending count. A configuration access to a context RAM takes one cycle from the unit that owns the RAM, which stalls for that cycle.
+The macros are single-port and have no write mask, so a context word is written whole and only by configuration. Everything that the fetch loop compares in each cycle is a register: tail, fetch pointer, read pointer, ring size, burst limit, slot and valid counts. The consumed head, the pending writeback count, the threshold and the timeout are registers too, because a transmit-done can arrive in every cycle. The context RAMs hold what is read once per event, the ring base at each grant and the writeback address at each writeback. The head written back is not stored, since it equals the consumed head minus the pending count. A configuration access to a context RAM takes one cycle from the unit that owns the RAM, which stalls for that cycle.
 
 Clocks and resets
 -----------------
@@ -117,9 +120,15 @@ The scan ports keep 60% of the period of the mode, less the uncertainty. The int
 Fetch loop
 ----------
 
-Each queue computes its own eligibility and burst length from its own registers. It is eligible when it is enabled and not stopped, has posted work ((tail - fetch) mod size above zero), has a free slot, has fewer than two reads outstanding and there is room in the request buffer. It also computes its next state for both outcomes, granted or not. The arbiter grants one eligible queue per cycle, round-robin from the last winner, and the one-hot grant only selects each queue's next state at its flop inputs. The grant never drives a clock gate enable, whose setup is earlier. Each queue captures its start index, length and tag entry at the grant. The grant is registered, and the winner's fields are encoded and muxed in the next cycle, so no 128-to-1 mux lies on the loop and back-to-back grants see current counts. The read request generator then reads the ring base from ``u_ctx0`` and presents ``rdreq_*`` two cycles later.
+Each queue keeps a registered 4-bit burst limit, the number of descriptors that its next read may fetch: the smallest of its posted work ((tail - fetch) mod size), the distance to the wrap and 8. One shared unit in the queue state computes the limit. After a grant it works from the winner's fields, which are muxed in the cycle after the grant, and in the access slot of a doorbell or an enable it works from that queue's fields. The new limit, its non-zero bit and the tail are registered and written into the queue one cycle later. An enable clears the tail and the limit. No grant is taken in an access slot or in the cycle before it, so the access mux is free for the slot.
 
-The loop (registers, eligibility, arbitration and next-state select) is about 11 loaded stages and is the longest control path. It is timed at the placed slow corner before anything else.
+Each queue then computes only its burst length, min(free slots, limit), and its eligibility, both from its own registers. It is eligible when it is enabled and not stopped, the registered non-zero bits of its limit and of its free slots are set, it has fewer than two reads outstanding, there is room in the request buffer and it was not granted in either of the two cycles before. Its next state for both outcomes, granted or not, is formed from registers alone. The arbiter grants one eligible queue per cycle, round-robin from the last winner, through one parallel prefix over the queues. The one-hot grant selects each queue's next state at its flop inputs through an and-or, so the grant and the reservation of its slots close in one cycle. The grant never drives a clock gate enable, whose setup is earlier.
+
+A granted queue sits out the next two cycles, because its limit is stale until the refresh has written it back. This costs no throughput. A queue has at most two reads outstanding, and one grant in three cycles of up to 8 descriptors is well above the one descriptor per cycle that the scheduler takes. Other queues can be granted in the cycles between.
+
+The grant is registered, and the winner's fields are encoded and muxed in the next cycle, so no 96-to-1 mux lies on the loop. The read request generator then reads the ring base from ``u_ctx0`` and adds it in two steps. The low bits of the base are added to the start index as they leave the RAM, and the carry into the upper bits is resolved after that register. This puts ``rdreq_*`` one cycle later than a single add would, a latency that the Interface document does not fix. The request buffer holds 5 entries.
+
+The loop (registers, eligibility, arbitration and next-state select) is the longest control path and was timed at the placed slow corner before anything else. On the routed 96-queue block its worst endpoint at SS is a queue's fetch pointer, with 25.8 ps of slack.
 
 A queue's base, size and enable are written only while it is disabled and drained. Disabling marks its outstanding tags as discarding. Their beats are dropped and the tags retire on their last beat. Enabling loads the pointers from the configured ring.
 
@@ -132,15 +141,15 @@ edge  step
 0     beat taken at the mid-north pins into the input register
 1     tag lookup gives queue, entry, 64-byte group and the lane mask from the entry's start, length and beat count
 2     each bank's 4-to-1 lane mux, steered by (index + queue) mod 8, writes the masked lane at word
-      {queue, index[3]} or parks it in the bank's holding buffer, and the queue state records the landing
-3     the landed descriptors are counted as valid if every earlier read of the queue has returned
+      {queue, index[3]} or parks it in the bank's holding buffer, and the queue state counts the landed
+      descriptors as valid if every earlier read of the queue has returned
 ====  ==========================================================================================================
 
-A beat is counted three edges after it is taken, within the limit of four. Because the bank is skewed by queue, queues that run in step read eight different banks. A lane parks only when the scheduler reads its bank at that edge or the bank already holds parked lanes. Parked lanes drain in order, ahead of new lanes, whenever their bank is free. The scheduler bypass takes the newest match, so an old lane never lands over a newer descriptor. A descriptor counts as valid whether it is in the bank or parked.
+A beat is counted two edges after it is taken, within the limit of four. Because the bank is skewed by queue, queues that run in step read eight different banks. A lane parks only when the scheduler reads its bank at that edge or the bank already holds parked lanes. Parked lanes drain in order, ahead of new lanes, whenever their bank is free. The scheduler bypass takes the newest match, so an old lane never lands over a newer descriptor. A descriptor counts as valid whether it is in the bank or parked.
 
 Descriptors that land while an earlier read of the queue is still outstanding are held in one count per queue, not per tag. When the oldest read retires, that whole count is added to the valid count, including lanes of a later read that has already retired and whose tag entry may already be reused.
 
-The holding buffer depth follows from the pipeline depth. ``cpl_ready`` is a register that is high only when every holding buffer is empty after the edge. When it falls, three beats can still reach the banks: the one in the input register, the one in the tag-lookup register and the one taken at the edge at which ``cpl_ready`` was last high. Each beat puts at most one lane into a given bank, so three entries per bank are enough and a taken beat never stalls.
+The holding buffer depth follows from the pipeline depth. ``cpl_ready`` is a register. It is low while any bank holds a parked lane and high again once every parked lane has landed, as the Interface document states in Links. With the scheduler idle no lane parks, so it stays high. When it falls, three beats can still reach the banks: the one in the input register, the one in the tag-lookup register and the one taken at the edge at which ``cpl_ready`` was last high. Each beat puts at most one lane into a given bank, so three entries per bank are enough and a taken beat never stalls.
 
 A beat for a tag with no outstanding read, a beat past the read's count, a ``cpl_last`` on the wrong beat or a beat with ``cpl_error`` is dropped and recorded, as the Interface document states in Completions. A tag retires only on a beat with ``cpl_last``. An errored read stops the queue until it is reconfigured.
 
@@ -169,16 +178,38 @@ A transmit-done adds ``txd_count`` to the queue's consumed head and pending coun
 Scan and clock gating
 ---------------------
 
-Full scan runs in 12 chains whose lengths are within 10% of each other, stitched by location after the first global placement. Shift runs at 100 MHz on both clocks, in phase, so a chain may change domain through a lockup latch (``DLLx1``). No chain ends on the first stage of a synchronizer. Clock gating uses ``ICGx*`` cells behind ``tdc_clock_gate``, with the test enable tied to ``scan_en``, on every register group that has an enable (per-queue fields, holding buffers and pipeline stages). The modes are ``func`` (``scan_en`` = 0) and ``shift`` (``scan_en`` = 1).
+Full scan runs in 12 chains whose lengths are within 10% of each other, stitched by location after the first global placement. At 96 queues the chains hold 2,160 or 2,161 flops each. Shift runs at 100 MHz on both clocks, in phase, so a chain may change domain through a lockup latch (``DLLx1``). No chain ends on the first stage of a synchronizer. Clock gating uses ``ICGx*`` cells behind ``tdc_clock_gate``, with the test enable tied to ``scan_en``, on every register group that has an enable (per-queue fields, holding buffers and pipeline stages). The modes are ``func`` (``scan_en`` = 0) and ``shift`` (``scan_en`` = 1).
 
-The clock tree is built of SLVT buffers and clock gates. Its budget is 350 ps of insertion delay and 80 ps of skew per clock at every corner, SS being the worst. From the mid-north pin the far corners are about 330 um away in the first estimate and about 390 um in the first placement. The trunk is on M6 and M7 with about four repeaters, and below it three levels of distribution, the clock gate and the leaf driver follow. About nine SLVT stages of 30 to 40 ps at SS give roughly 300 ps, inside the budget, while RVT stages were estimated at about 430 ps. The skew of 80 ps is 7% of the core period. These are estimates until the routed block is measured.
+The clock tree is built of SLVT buffers and clock gates. Its budget is 350 ps of insertion delay and 80 ps of skew per clock at every corner, SS being the worst. The skew of 80 ps is 7% of the core period. From the mid-north pin the far corners are about 330 um away in the first estimate. The trunk is on M6 and M7, and below it the distribution levels, the clock gate and the leaf driver follow. About nine SLVT stages of 30 to 40 ps at SS were estimated at roughly 300 ps, and RVT stages at about 430 ps.
+
+The tree is built without non-default rules. With doubled spacing a trunk found no free M7 track beside the reserved ones to change tracks, and jogged down to M5. The trunk nets are routed first and give way last, and a trunk that is still left below M6 has its wires taken out and is routed again, for up to four rounds. The tree of the routed 96-queue block has 1,961 clock buffers and 1,035 clock gates. The project's clock tree check reads the clock arrival at every register clock pin on the extracted wires, without the OCV derates:
+
+===============  ===========  ===============
+clock (SS)       skew         insertion delay
+===============  ===========  ===============
+``core_clk``     52.1 ps      308.0 ps
+``cfg_clk``      12.1 ps      205.7 ps
+===============  ===========  ===============
 
 Floorplan
 ---------
 
-The core is sized from the first synthesis so that cells and macros fill 50% of it, at a 4:1 aspect ratio. The first estimate was about 440 x 110 um. The first synthesis at 128 queues gave 32,720 um2 of cells and macros, hence a core of about 65,400 um2. The first placement has a die of 519.48 x 129.87 um and a core of 517.32 x 127.71 um at 49.9% (the First placement of the full netlist record, Floorplan).
+The core is sized from synthesis so that cells and macros fill 50% of it, at a 4:1 aspect ratio. The first estimate was about 440 x 110 um. The first synthesis at 128 queues gave 32,720 um2 of cells and macros and a die of 519.48 x 129.87 um. The 96-queue netlist has 26,664 um2 of cells and macros, and its routed block has these figures (runs records "Placement of the 96-queue netlist" and "Routing of the 96-queue netlist"):
 
-A bank is 16.72 x 84.0 um and a context RAM 16.72 x 21.6 um. The banks are strung along the long axis in four pairs. Each pair puts bank j mirrored (``MY``, pins east) and bank j+4 unmirrored (``R0``, pins west) around a channel of about 18 um, wide enough for tapped rows, so a pair is about 51.4 um wide. Macros stand upright, since their M4 pins lose access when turned. A bank's write data pins lie in its upper half and its read data pins in its lower half. Completion data fan out from the registers at mid-north along the long axis over the macros on M6 and come down each channel into the write pins. Read data leave from the bottom of each channel toward the final mux at mid-south. The 512-bit fan-out and the read buses share M6 with the clock trunks, so the first global route is judged on its M6 usage.
+=====================================  ======================
+figure                                 96 queues, routed
+=====================================  ======================
+die                                    469.80 x 117.45 um
+core                                   467.64 x 115.29 um
+centre between the bank groups         231.8 um wide
+north pin band                         182 to 318 um
+context macros (x from the west edge)  160.2 um and 322.9 um
+placed utilization                     55% (29,844 um2)
+=====================================  ======================
+
+A bank is 16.72 x 84.0 um and a context RAM 16.72 x 21.6 um. The banks are strung along the long axis in four pairs. Each pair puts bank j mirrored (``MY``, pins east) and bank j+4 unmirrored (``R0``, pins west) around a channel of 18 um, wide enough for tapped rows, so a pair is 51.4 um wide. Macros stand upright, since their M4 pins lose access when turned. A bank's write data pins lie in its upper half and its read data pins in its lower half. Completion data fan out from the registers at mid-north along the long axis over the macros on M6 and come down each channel into the write pins. Read data leave from the bottom of each channel toward the final mux at mid-south. The 512-bit fan-out and the read buses share M6 with the clock trunks, so the first global route is judged on its M6 usage. On the 96-queue netlist it has no overflow, with M6 at 33.5% and M4 at 37.2%.
+
+The context macros stand at the north edge on either side of the band of north pins, 4 um clear of it. Under the band, the buses from the pins came down onto the macros, where only M5 to M7 are free and the supply stacks stand in columns, and the first route of the 96-queue netlist ended with 92 violations over them. Beside the band the route closes with none.
 
 ==========================  ===============================================================================
 x from the west edge        content
@@ -186,10 +217,10 @@ x from the west edge        content
 0 to about 30 um            configuration ingress, ``cfg_*`` and ``cfg_rst_n`` pins on the west edge
 next two pairs              banks 0 and 4, banks 1 and 5
 centre                      completion input registers and tag lookup, queue state and arbiter, read request
-                            generator with ``u_ctx0``, coalescer with ``u_ctx1`` toward the north edge, scheduler
-                            port and final read mux toward the south edge. ``cpl_*``, ``rdreq_*``, ``hwb_*``
-                            and the clocks at mid-north, ``sreq_*``, ``desc_*`` and ``txd_*`` at mid-south.
-                            The width is from the first placement (281 um).
+                            generator and coalescer toward the north edge, with ``u_ctx0`` west and ``u_ctx1``
+                            east of the north pin band, scheduler port and final read mux toward the south
+                            edge. ``cpl_*``, ``rdreq_*``, ``hwb_*`` and the clocks at mid-north, ``sreq_*``,
+                            ``desc_*`` and ``txd_*`` at mid-south.
 last two pairs              banks 2 and 6, banks 3 and 7
 east edge                   ``scan_*`` pins
 ==========================  ===============================================================================
@@ -197,11 +228,15 @@ east edge                   ``scan_*`` pins
 Layers, power and the manufacturability rules
 ---------------------------------------------
 
-Signals and clocks route on M1 to M7. The power grid uses M8 and M9 above the M1 and M2 rails, and the block's supply pins are on M9. One M7 track in four (tracks 0, 4, 8 and so on, counted from the die's west edge at the PDK's M7 offset and its pitch of 0.064 um) is reserved for the chip's host-to-port fabric, and no net of the block, supply nets included, has a shape on it. The power via stacks land on M7 between the reserved tracks.
+Signals and clocks route on M1 to M7. One M7 track in four (tracks 0, 4, 8 and so on, counted from the die's west edge at the PDK's M7 offset and its pitch of 0.064 um) is reserved for the chip's host-to-port fabric, and no net of the block, supply nets included, has a shape on it.
+
+The power grid is on M8 and M9 only, above the M1 and M2 rails, and the block's supply pins are on M9. Supply shapes on M3 to M7 are only the landing pads of via stacks. The rails run horizontally, and the vertical M9 straps cross them. Each M9 strap is 0.8 um wide and centred on the middle track between two reserved M7 tracks. The straps of one net are 5.12 um apart, which is 20 reserved pitches, so every strap stays on such a track. Every crossing of an M9 strap with a rail or with a macro's M4 supply pin gets one via stack with a single cut per layer, whose M7 pad sits 96 nm from the reserved tracks on both sides. The M8 straps (0.12 um, one pair every eight rows) run midway between two rails and join the M9 straps. An M8 strap over a rail left the nearby rails unconnected in the grid builder, so none is placed there. Where a macro's edge cuts a strap, a stack can fall on or beside a reserved track, and every stack within one spacing of a reserved track is left out (220 on the 96-queue block).
 
 Every clock net above the leaf drivers is on M6 or M7, except pin-access stubs (via stacks, and wire within 1 um of the pin that they serve). Every cell with six or more signal pins has one site of padding on each side. The rule script applies these rules by query on the installed PDK. They only tighten it, so its rule decks still hold. The compliance script counts on the routed block the unpadded pin-dense cells, the wire in reserved tracks and the clock trunk wire below M6 beyond pin access, and each count must be zero.
 
-SLVT cells are at most 25% of instances. Static IR drop is at most 2% per rail, with 3 mW per descriptor macro and 1.5 mW per context macro.
+On the routed 96-queue block all three counts are zero.
+
+SLVT cells are at most 25% of instances, and the routed 96-queue block has 2.6%. Static IR drop is at most 2% per rail, with 3 mW per descriptor macro and 1.5 mW per context macro. The routed 96-queue block is estimated at 1.13% on VDD and 0.97% on VSS at SS, with vectorless activity and every M9 strap fed along its length.
 
 Sign-off set-up
 ---------------
@@ -225,12 +260,38 @@ figure                   meaning                                                
                          receives its descriptor
 =======================  ==================================================================  ============
 
-With ``desc_ready`` high a response is offered four edges after its request and taken at the fifth, so the design gives 5 for ``sched_latency_max``. It counts a beat three edges after it is taken, so it gives 3 for ``cpl_latency_max``.
+With ``desc_ready`` high a response is offered four edges after its request and taken at the fifth, so the design gives 5 for ``sched_latency_max``. It counts a beat two edges after it is taken, so it gives 2 for ``cpl_latency_max``. All twelve testbench runs pass in the sign-off bench check, with these results:
+
+=======================  ==========  ===========
+figure                   bound       measured
+=======================  ==========  ===========
+``desc_per_kcycle``      1000        1000
+``beats_per_kcycle``     1000        1000
+``sched_latency_max``    6           5
+``cpl_latency_max``      4           2
+=======================  ==========  ===========
 
 Size
 ----
 
-The per-queue registers and their update logic dominate, so the instance count scales with ``NUM_QUEUES``. Placed instances are counted as the sign-off's ``placed_cells`` (standard cells after routing, without fill, decap and tap cells), so scan, the clock tree, repair buffers and the reset and ``scan_en`` trees count. The first estimate at 128 queues was 55,000 to 65,000 placed instances with about 23,000 flops. The first synthesis at 128 queues gave 148,715 cells and 30,421 registers, above the plan and above the locked ceiling of 100,000, so the queue count and the per-queue logic are set again from that run.
+The per-queue registers and their update logic dominate, so the instance count scales with ``NUM_QUEUES``. Placed instances are counted as the sign-off's ``placed_cells`` (standard cells after routing, without fill, decap and tap cells), so scan, the clock tree, repair buffers and the reset and ``scan_en`` trees count. The plan was about 50,000 placed instances, and the first estimate at 128 queues was 55,000 to 65,000 with about 23,000 flops.
+
+The first synthesis at 128 queues gave 147,513 cells, of them 30,377 flops and 28,796 inverters, above the specification's ceiling of 100,000. Two causes account for most of the excess. Every ASAP7 flop that has a scan twin has only a QN output, and synthesis keeps each register's polarity so that equivalence can be proved register by register, so nearly every flop is followed by an inverter. The per-queue state and its logic also cost far more than the 130 bits and their update logic that the estimate assumed: the queue state alone synthesized to about 450 cells a queue. ``NUM_QUEUES`` was therefore set to 96, the smallest count allowed, and the per-queue logic was reduced (the shared burst limit under Fetch loop is one of these changes).
+
+The routed 96-queue block still has 114,952 placed cells:
+
+==================================  ===========
+placed cells, routed 96 queues      count
+==================================  ===========
+from the netlist                    94,701
+repair buffers                      10,375
+hold buffers                        6,423
+clock buffers                       1,961
+gates remapped in layout            1,129
+total                               114,952
+==================================  ===========
+
+The count is more than twice the plan and over the specification's ceiling, and this miss is open. Most repair buffers sit on high-fanout nets that synthesis leaves to layout, and most hold buffers at the macro inputs at FF. The netlist has to shrink further, and an earlier clock at the macros could save part of the hold buffers.
 
 Protocol models
 ---------------
@@ -240,6 +301,8 @@ The fetch and completion protocol and the two pipelines that read and write its 
 The protocol model (``model/protocol.m``) holds one queue with a ring of 8 descriptors, 4 cache slots, two lanes per beat, bursts of 1 to 4 and two tag entries. It carries the engine, the DMA engine, the scheduler, the transmit-done source, the head writeback and software. The DMA engine returns the beats of each read in order and reads in any order, and may once put ``cpl_error`` on a beat, end a read early or withhold ``cpl_last`` for one extra beat. Software posts, disables, waits for drained and reconfigures with a new ring. A beat for a tag with no read outstanding, a transmit-done past the read pointer, and a drained queue whose descriptors the scheduler still holds are errors. The model checks that a slot has one owner, that every descriptor handed out is the ring's at its index and of the current ring, that descriptors leave in index order, that the head written back never moves back or passes the consumed head, and that from every state every queue can come back to rest with its posted work handed out.
 
 The pipeline model (``model/pipeline.m``) steps one edge per rule through the completion and scheduler paths of the tables above, with the tag table, the valid and landed counts, two banks, the holding buffers, ``cpl_ready``, drain and bypass. It holds one queue with 4 slots, two lanes per beat, bursts of 1 to 2 and two tag entries. The other queues appear only as scheduler reads and completion beats that take a bank in any cycle. The DMA engine may return a beat in the cycle after the grant, which is earlier than the design allows. The model checks that every descriptor read comes from the bank or the bypass with the current lap's content, that no write lands on a word that still holds a descriptor not yet read, and that a holding buffer never overflows. A second run adds a probe that follows one beat and checks that a request taken four edges or more after it (its earlier reads back) receives the descriptor. A third run loosens ``cpl_ready`` to stay high while each buffer holds at most one lane, with four entries, where the drain order, parking behind parked lanes and the newest bypass are each needed.
+
+The pipeline model follows the completion path as first specified, which counted a beat three edges after it was taken, one edge later than the design. Neither model holds the shared burst limit. The protocol model grants in any state from the current counts and has no sit-out after a grant, so the refresh and the sit-out are covered by testbench runs only (Design review, Changes after the first synthesis).
 
 With the design's ``cpl_ready``, which is high only when every holding buffer is empty, a beat taken after a lane parks cannot reach the banks before that lane has drained. The refetch of a slot read through the bypass therefore never meets the old lane, and the hazard of R2 in the Design review cannot arise. The three ordering rules are kept all the same, so that the ready rule can be relaxed for throughput without losing them.
 
