@@ -1,9 +1,9 @@
 Design review
 =============
 
-The design was reviewed against the requirements before the RTL was written, by working concrete cases through it: area and pin counts against the floorplan, timing budgets across boundaries and corners, the clock and power plans, and the design's own hazards. A second review covered the interface rules for drain, completions, resets and configuration packets. Every finding below has its fix in the Specification or the Interface document.
+The design was reviewed against the requirements before the RTL was written, by working concrete cases through it: area and pin counts against the floorplan, timing budgets across boundaries and corners, the clock and power plans, and the design's own hazards. A second review covered the interface rules for drain, completions, resets and configuration packets. Changes after the first synthesis takes the shared burst limit, which replaced each queue's own burst computation, through the same kind of case. Every finding below has its fix in the Specification or the Interface document.
 
-The last column names the testbench run, model or layout run that covers the finding. Testbench runs are selected with ``+test=NAME``. No testbench run has yet passed on the full RTL, and the layout runs named here have reached placement only, so every entry is marked with its state.
+The last column names the testbench run, model or layout run that covers the finding. Testbench runs are selected with ``+test=NAME``. All twelve runs pass on the full RTL in the sign-off bench check, with ``desc_per_kcycle`` 1000, ``beats_per_kcycle`` 1000, ``sched_latency_max`` 5 and ``cpl_latency_max`` 2. The layout figures are those of the routed 96-queue block, and they rest on the typical-only SRAM views, so they are estimates.
 
 First review
 ------------
@@ -11,65 +11,74 @@ First review
 ====  ========  ============================================  ============================================  ====================================
 id    severity  failing case                                  fix                                           covered by
 ====  ========  ============================================  ============================================  ====================================
-R1    serious   Queues that start at ring index 0 and are     Bank = (index + queue) mod 8, with a 4-to-1   ``workload`` (``desc_per_kcycle``
-                served round-robin in step read one bank for  lane mux at each bank and the completion      at least 1000), not yet run
+R1    serious   Queues that start at ring index 0 and are     Bank = (index + queue) mod 8, with a 4-to-1   ``workload``, passed
+                served round-robin in step read one bank for  lane mux at each bank and the completion      (``desc_per_kcycle`` 1000)
                 128 cycles when bank = index[2:0]. Parked     data fanned out from mid-north.
                 lanes fill, ``cpl_ready`` stays low and
                 about 890 descriptors leave per 1,000.
 R2    serious   A lane parks, its slot is consumed through    Parked lanes drain in order ahead of new      pipeline model, passed;
-                the bypass, reserved again and refetched.     lanes, a lane for a bank with parked lanes    ``bank_hammer``, not yet run
+                the bypass, reserved again and refetched.     lanes, a lane for a bank with parked lanes    ``bank_hammer``, passed
                 The new lane is written at the first free     parks too, and the bypass takes the newest
                 edge and the old lane then drains over it,    match.
                 so the new index returns the old descriptor.
 R3    serious   Context RAM 1 read at every transmit-done     Threshold, timeout and consumed head are      ``txd_flood`` (threshold 1,
-                and written at every writeback needs two      registers. The head written back is the       ``txd_ready`` held high),
-                accesses a cycle at a threshold of 1, and a   consumed head minus the pending count.        not yet run
+                and written at every writeback needs two      registers. The head written back is the       ``txd_ready`` held high), passed
+                accesses a cycle at a threshold of 1, and a   consumed head minus the pending count.
                 threshold write without a write mask          Context RAM 1 holds only the writeback
                 clobbers the stored head.                     address, written whole by configuration.
 R4    serious   Address-aligned beats carry lanes outside     The lane mask from the tag entry's start,     protocol model, passed;
-                the read. A read of 0 to 2 returning after a  length and beat count gates write, park and   ``bad_beats``, not yet run
+                the read. A read of 0 to 2 returning after a  length and beat count gates write, park and   ``bad_beats``, passed
                 read of 3 to 10 writes stale lane 3 over the  count. Extra beats and a misplaced
                 later read's descriptor. An extra beat or a   ``cpl_last`` are error beats.
                 late ``cpl_last`` does the same.
-R5    serious   A status read in flight across a reset of     The responder is cleared by either reset.     ``status_reset``, not yet run
+R5    serious   A status read in flight across a reset of     The responder is cleared by either reset.     ``status_reset``, passed
                 one domain. After a configuration reset the   Every status read gets exactly one response,
                 old answer is taken for the next read. After  and one lost to a core reset is answered
                 a core reset a read already sent to the core  ``ABORTED``.
                 is never answered.
-R6    serious   Synchronous reset behind clock gates. A       Every clock gate's enable is ORed with its    four-state reset simulation and
-                queue idle during a core reset keeps its      domain's synchronized reset.                  ``core_reset``, not yet run
-                pointers and tags, and at power-up gated
+R6    serious   Synchronous reset behind clock gates. A       Every clock gate's enable is ORed with its    four-state reset simulation of the
+                queue idle during a core reset keeps its      domain's synchronized reset.                  RTL at the minimum reset lengths,
+                pointers and tags, and at power-up gated                                                    passed; ``core_reset``, passed
                 registers stay X, so ``rdreq_valid`` and
                 ``hwb_valid`` are X after reset.
 R7    serious   A tag is reused while its old read is still   Base, size and enable are written only while  protocol model, passed;
-                at the DMA engine after an error or a         disabled and drained. Disable marks the       ``reconfigure``, not yet run
+                at the DMA engine after an error or a         disabled and drained. Disable marks the       ``reconfigure``, passed
                 reconfiguration, so the old ring's beats      outstanding tags as discarding until their
                 land in the new read's slots. A size change   last beat. The DMA engine's read tracking
                 while enabled sends a read outside the ring.  shares ``core_rst_n``.
-R8    serious   The grant cycle misses at SS. Eligibility,    The one-hot grant selects each queue's        placed timing at SS with scan, clock
-                the 128-way round-robin, a 128-to-1 winner    precomputed next state and is registered.     gates, OCV and uncertainty, the
-                mux and its wire add to about 1,420 ps        The winner is encoded and muxed in the next   loop's worst path reported. The
-                against about 854 ps, and the grant into      cycle, and the grant never drives a clock     first placement misses by 120 ps,
-                clock gate enables costs another 70 ps.       gate enable.                                  open
-R9    serious   Clock insertion from the mid-north pin to     SLVT clock buffers and clock gates, with      skew and insertion script at every
-                the far corners, about 330 um with about      skew and insertion held at every corner.      corner on the routed block, Vt mix
-                1,100 clock gates, is about 430 ps at SS      script, not yet run
-                with RVT stages, against 350 ps.
-R10   minor     Requests for a queue beyond ``NUM_QUEUES``    Out-of-range scheduler requests are answered  ``out_of_range``, not yet run
+R8    serious   The grant cycle misses at SS. Eligibility,    The one-hot grant selects each queue's        placed and routed timing at SS with
+                the 128-way round-robin, a 128-to-1 winner    precomputed next state and is registered.     scan, clock gates, OCV and
+                mux and its wire add to about 1,420 ps        The winner is encoded and muxed in the next   uncertainty. The first placement
+                against about 854 ps, and the grant into      cycle, and the grant never drives a clock     missed by 120 ps. The routed
+                clock gate enables costs another 70 ps.       gate enable. Eligibility reads registered     96-queue block has +25.8 ps at SS (a
+                                                              non-zero bits, and the burst limit is         queue's fetch pointer), +225.8 ps at
+                                                              refreshed by one shared unit (R14).           TT and +319.2 ps at FF, and slack
+                                                                                                            passed at every corner in the whole
+                                                                                                            sign-off run, closed
+R9    serious   Clock insertion from the mid-north pin to     SLVT clock buffers and clock gates, with      the project's clock tree check on
+                the far corners, about 330 um with about      skew and insertion held at every corner.      the routed 96-queue block, without
+                1,100 clock gates, is about 430 ps at SS                                                    OCV derates, worst at SS:
+                with RVT stages, against 350 ps.                                                            ``core_clk`` 52.1 ps of skew and
+                                                                                                            308.0 ps of insertion, ``cfg_clk``
+                                                                                                            12.1 and 205.7 ps. SLVT cells are
+                                                                                                            2.6% of placed cells, closed
+R10   minor     Requests for a queue beyond ``NUM_QUEUES``    Out-of-range scheduler requests are answered  ``out_of_range``, passed
                 and transmit-done counts past the             empty, other out-of-range inputs are dropped
-                descriptors handed out index past the         and counted, and the consumed head is
-                tables or post a head beyond the tail.        clamped at the read pointer and flagged.
-R11   minor     A core reset of three core cycles can be      Each reset's minimum length is given in both  ``reset_min``, not yet run
+                descriptors handed out index past the tables  and counted, and the consumed head is
+                or post a head beyond the tail.               clamped at the read pointer and flagged.
+R11   minor     A core reset of three core cycles can be      Each reset's minimum length is given in both  ``reset_min``, passed
                 missed by a ``cfg_clk`` edge, which leaves    clocks, at least three ``cfg_clk`` periods
                 the two sides of a FIFO out of step and       plus the clearing depth.
                 replays stale commands.
-R12   minor     ``beats_per_kcycle`` cannot reach 1000 over   It is measured per 1,000 cycles in which a    ``fill``, not yet run
-                a fixed window with the scheduler idle,       beat is offered, during the fill.
+R12   minor     ``beats_per_kcycle`` cannot reach 1000 over   It is measured per 1,000 cycles in which a    ``fill``, passed
+                a fixed window with the scheduler idle,       beat is offered, during the fill.             (``beats_per_kcycle`` 1000)
                 since the caches hold at most 2,048
                 descriptors.
-R13   minor     The instance estimate left out taps,          Placed instances are counted as the           first synthesis and placement
-                endcaps and trees, so the sizing rule could   sign-off's ``placed_cells``, and only         counts, run. The count is far above
-                miss 50,000 at any queue count.               control fields are reset.                     the plan, open
+R13   minor     The instance estimate left out taps, endcaps  Placed instances are counted as the           first synthesis, placement and
+                and trees, so the sizing rule could miss      sign-off's ``placed_cells``, and only         routing counts, run. The routed
+                50,000 at any queue count.                    control fields are reset.                     96-queue block has 114,952 placed
+                                                                                                            cells against about 50,000 planned,
+                                                                                                            open
 ====  ========  ============================================  ============================================  ====================================
 
 Second review
@@ -79,18 +88,38 @@ Second review
 id    severity  failing case                                  fix                                           covered by
 ====  ========  ============================================  ============================================  ====================================
 S1    serious   A queue counts as drained once its tags are   Drained also needs the consumed head at the   protocol model, passed;
-                free, while transmit-dones or a writeback     read pointer, no pending count and the last   ``reconfigure``, not yet run
+                free, while transmit-dones or a writeback     read pointer, no pending count and the last   ``reconfigure``, passed
                 are still outstanding. They then land on the  writeback taken (Interface, Disable and
                 reconfigured ring.                            drain).
 S2    serious   A tag retired on its error beat is reused     A tag retires only on a beat with             protocol model, passed;
-                while beats of the failed read are still to   ``cpl_last``, with or without ``cpl_error``   ``bad_beats``, not yet run
+                while beats of the failed read are still to   ``cpl_last``, with or without ``cpl_error``   ``bad_beats``, passed
                 come, and they land in the new read's slots.  (Interface, Completions).
-S3    minor     A configuration reset loses doorbells that    The loss is specified. Software reads the     ``status_reset``, not yet run
+S3    minor     A configuration reset loses doorbells that    The loss is specified. Software reads the     ``status_reset``, passed
                 were accepted and not yet applied, and        queue state back after a configuration reset
                 software cannot tell.                         and repeats what it cannot see applied
                                                               (Interface, Resets).
-S4    minor     A status read for a queue beyond              Such a read is answered with                  ``out_of_range``, not yet run
+S4    minor     A status read for a queue beyond              Such a read is answered with                  ``out_of_range``, passed
                 ``NUM_QUEUES`` is both dropped as out of      ``INVALID_QUEUE`` and is not counted in
                 range and owed a response.                    ``OUT_OF_RANGE`` (Interface, Configuration
                                                               packets).
+====  ========  ============================================  ============================================  ====================================
+
+Changes after the first synthesis
+---------------------------------
+
+====  ========  ============================================  ============================================  ====================================
+id    severity  failing case                                  fix                                           covered by
+====  ========  ============================================  ============================================  ====================================
+R14   serious   The burst limit is a register that one        The limit depends only on the tail, the       ``workload``, ``wrap`` and
+                shared unit recomputes. A queue granted and   fetch pointer and the ring size. It is        ``random``, passed. The protocol
+                then granted again before its limit is        recomputed at every grant from the winner's   model grants from current counts and
+                refreshed fetches past its posted work or     fields and at every doorbell and enable in    does not model the sit-out or the
+                across the wrap. A doorbell or a consume in   the access slot, and no grant is taken in     shared limit
+                the cycles after a grant meets the refresh    that slot or the cycle before it. A consume
+                and is lost or counted twice, and one queue   changes only the free slots, which each
+                fetching alone is held back by its own        queue keeps in its own register. A granted
+                refresh.                                      queue sits out the two cycles until its new
+                                                              limit is written, and with at most two reads
+                                                              outstanding a queue loses no throughput to
+                                                              it.
 ====  ========  ============================================  ============================================  ====================================
