@@ -1,7 +1,7 @@
 Integration
 ===========
 
-BASANITE-TDC is placed as a 4:1 strip between the DMA engine, which abuts its north long edge, and the transmit scheduler, which abuts its south long edge. The PCIe controller connects on the west short edge and the scan chains on the east short edge. The block is one hard macro, ``tdc``, with its supply pins on M9. The port behaviour that the neighbours must keep is in the Interface document, and this document lists what the chip needs to do around it.
+BASANITE-TDC is placed as a 4:1 strip between the DMA engine, which abuts its north long edge, and the transmit scheduler, which abuts its south long edge. The PCIe controller connects on the west short edge and the scan chains on the east short edge. The block is one hard macro, ``tdc``, of 469.80 x 117.45 um at 96 queues, with its supply pins on M9. The port behaviour that the neighbours must keep is in the Interface document, and this document lists what the chip needs to do around it.
 
 Hand-off
 --------
@@ -12,8 +12,8 @@ view                               content
 GDS                                the routed block with the macros merged
 LEF abstract                       outline, pins on their edges, obstructions, M7 reserved tracks left
                                    free
-Liberty timing model               one per corner (SS 0.63 V 100 C, TT, FF), functional and shift
-                                   modes
+Liberty timing model               one per corner (SS 0.63 V 100 C, TT, FF), from the functional
+                                   constraints without the input driving cell
 netlist                            the routed netlist, with scan stitched
 SPEF                               parasitics of the routed block per corner
 SDC                                the block's constraints by mode (``func``, ``shift``)
@@ -22,7 +22,7 @@ compliance counts                  unpadded pin-dense cells, wire in reserved M7
                                    wire below M6 beyond pin access, each required to be zero
 =================================  ==================================================================
 
-The SRAM macros have typical-only views, so timing and power figures that rest on them are estimates. The sign-off status of the hand-off is stated in the README, and the open items are listed in ``signoff/pending``.
+The views are built from the routed block by ``make handoff``. The SRAM macros have typical-only views, so timing and power figures that rest on them are estimates. The sign-off status of the hand-off is stated in the README, and the open items are listed in ``signoff/pending``.
 
 Pins and edges
 --------------
@@ -42,12 +42,12 @@ The neighbours must meet the external delays of the Interface budgets in the Spe
 Routing over the block
 ----------------------
 
-One M7 track in four is reserved for the chip's host-to-port fabric: tracks 0, 4, 8 and so on, counted from the block's west edge at the PDK's M7 offset and pitch of 0.064 um. The block has no shape on them, supply nets included, so the fabric can route across the whole block on those tracks. M8 and M9 carry the block's power grid. The block uses no layer above M9.
+One M7 track in four is reserved for the chip's host-to-port fabric: tracks 0, 4, 8 and so on, counted from the block's west edge at the PDK's M7 offset and pitch of 0.064 um. The block has no shape on them, supply nets included, so the fabric can route across the whole block on those tracks. M8 and M9 carry the block's power grid, and the block uses no layer above M9. The supply pins are the vertical M9 straps, 0.8 um wide, with the straps of one net 5.12 um apart, each centred on the middle track between two reserved M7 tracks. The chip must join every strap along its length. The block's static drop estimate (1.13% on VDD and 0.97% on VSS at SS) assumes this feed, and drop fed from bumps has not been analysed.
 
 Clocks and resets
 -----------------
 
-``core_clk`` runs at 893 MHz (1.120 ns) and ``cfg_clk`` at 500 MHz (2.000 ns), asynchronous to each other, with setup uncertainties of 34 ps and 60 ps. In shift mode both run at 100 MHz, in phase. The block builds its own clock trees from the mid-north pins, so the chip delivers each clock to its pin with the chip's own skew budget only.
+``core_clk`` runs at 893 MHz (1.120 ns) and ``cfg_clk`` at 500 MHz (2.000 ns), asynchronous to each other, with setup uncertainties of 34 ps and 60 ps. In shift mode both run at 100 MHz, in phase, and the 12 scan chains hold 2,160 or 2,161 flops each. The block builds its own clock trees from the mid-north pins, so the chip delivers each clock to its pin with the chip's own skew budget only. Inside the block the insertion delay at SS is at most 308.0 ps on ``core_clk`` and 205.7 ps on ``cfg_clk``.
 
 ``core_rst_n`` and ``cfg_rst_n`` are asynchronous and active low. Each must be held low for at least 16 ``core_clk`` periods and 8 ``cfg_clk`` periods, with both clocks running, in both modes. Either may be asserted alone.
 
