@@ -28,13 +28,6 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and the chains are stitched by location after the first global placement"
 
-# shift mode first, since it leaves out the main mode
-[[crossing]]
-scheme = "other"
-from = ["core_rst_n", "cfg_rst_n"]
-modes = ["shift"]
-reason = "in shift the reset synchronizers are plain scan cells and the raw resets are held still by the tester"
-
 [[crossing]]
 scheme = "reset"
 from = ["core_rst_n", "cfg_rst_n"]
