@@ -130,7 +130,7 @@ The grant is registered, and the winner's fields are encoded and muxed in the ne
 
 The loop (registers, eligibility, arbitration and next-state select) is the longest control path and was timed at the placed slow corner before anything else. On the routed 96-queue block its worst endpoint at SS is a queue's fetch pointer, with 25.8 ps of slack.
 
-A queue's base, size and enable are written only while it is disabled and drained. Disabling marks its outstanding tags as discarding. Their beats are dropped and the tags retire on their last beat. Enabling loads the pointers from the configured ring.
+A queue's base, size and enable are written only while it is disabled and drained. Disabling marks its outstanding tags as discarding. Their beats are dropped and the tags retire on their last beat. Enabling sets the tail, fetch, read and consumed head pointers and the pending writeback count to zero.
 
 Completion path
 ---------------
