@@ -4,8 +4,8 @@ Runs
 Each run that decided something has a record in this folder. Timing is at SS
 with 5% OCV from the flow's own timer (ideal clocks at placement, extracted
 wires after routing). Hold is at SS up to the second route and the worse of SS
-and FF after it, and the sixth route's setup is that of SS timed alone, as
-sign-off times it. Overflow is that of the first global route of the stage,
+and FF after it. From the sixth route on, setup and hold are those of each
+corner timed alone, as sign-off times it. Overflow is that of the first global route of the stage,
 DRC the count that the detailed router leaves, area the standard-cell area and
 cells the placed cells without taps, fill and decap.
 
@@ -20,10 +20,13 @@ route-96, third                  finish      -174.9     -276.4     +5.5      0  
 route-96, fourth                 finish      -183.3     -260.4     -1.1      0         0      30,970     116,539
 route-96, fifth                  finish      0          0          +2.0      0         0      30,864     114,952
 route-96, sixth                  finish      +25.8      0          +2.0      0         0      30,864     114,952
+resynthesized, placement         place       -40.6      -40.6      -9.8      0                29,683
+resynthesized, first             route                                                 29
+resynthesized, second            finish      +50.8      0          -2.0      0         0      30,590     112,221
 ===============================  ==========  =========  =========  ========  ========  =====  =========  =======
 
 The records are "First synthesis and the queue count", "First placement of the
 full netlist", "Placement of the 96-queue netlist", "Power grid on M8 and M9",
 "Clock trunks below M6" and "Routing of the 96-queue netlist". The picture
-``layout.png`` shows the M6 routes (blue) and M7 routes (pink) of the sixth route of
-the 96-queue netlist.
+``layout.png`` shows the M6 routes (blue) and M7 routes (pink) of the last
+route of the resynthesized netlist.

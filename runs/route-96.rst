@@ -2,8 +2,8 @@ Routing of the 96-queue netlist
 ===============================
 
 The placed 96-queue netlist (see "Placement of the 96-queue netlist") was taken
-through the clock tree, routing and finish six times. Each run changed what
-the run before it had shown.
+through the clock tree, routing and finish six times, and a resynthesized
+netlist twice more. Each run changed what the run before it had shown.
 
 First route: context macros under the north pins
 ------------------------------------------------
@@ -103,11 +103,41 @@ on VDD and 0.97% on VSS at 138 mW (see "Power grid on M8 and M9"). Stage times
 on 8 threads: floorplan 9 s, placement 27 s, clock tree 47 s, routing 129 s,
 finish 9 s, then about two minutes each for the GDS merge and the rule counts.
 
+Resynthesized netlist
+---------------------
+
+A new synthesis at the same queue count (94,358 cells, 26,094 registers) was
+taken through the same flow. With the context macros at the north edge, the
+first routing call left 65 violations over the first context macro and a
+further call 29, after eight minutes, and the run was stopped. The buses that
+run along the north edge from the pin band toward the banks crossed the macro,
+where only M5 to M7 are free. The context macros now stand 12 um below the
+north edge (at 82.08 um), and the route closed in one call with no violation
+and no trunk off M6 and M7. Every rule count is zero, and the drop estimate is
+0.73% on VDD and 1.00% on VSS at 136 mW.
+
+===========  ===========  ===========  ===================  ===================
+corner       setup WNS    hold WNS     core_clk insertion   cfg_clk insertion
+===========  ===========  ===========  ===================  ===================
+SS           +50.8 ps     +14.6 ps     228 to 292 ps        171 to 196 ps
+TT           +226.3 ps    +5.4 ps      178 to 232 ps        134 to 154 ps
+FF           +315.6 ps    -2.0 ps      151 to 200 ps        115 to 133 ps
+===========  ===========  ===========  ===================  ===================
+
+The skew without derates is 64 ps for ``core_clk`` at SS (90 ps with the OCV
+derates on both ends) and 25 ps for ``cfg_clk``. One endpoint misses hold at
+FF, ``u_cfg_ingress.head_word_q[18]/D`` from ``cfg_in_data[18]`` by 2.0 ps,
+since the last hold repair ran on global-route parasitics with a margin of
+2 ps. The block has 112,221 placed cells, 2,936 of them SLVT (2.6%), with 1,900
+clock buffers, 1,036 clock gates, 10,081 repair buffers and 6,428 hold
+buffers. Stage times: floorplan 15 s, placement 29 s, clock tree 61 s, routing
+188 s, finish 11 s.
+
 What failed or was not checked
 ------------------------------
 
 The placed cell count is over the specification's ceiling of 100,000 in every
-run. Of the 114,952 cells, 94,701 come from the netlist, 10,375 are repair
+run, 112,221 on the resynthesized netlist. Of the sixth run's 114,952 cells, 94,701 come from the netlist, 10,375 are repair
 buffers (most on the high-fanout nets that synthesis leaves to layout), 6,423
 hold buffers (most at the macro inputs at FF), 1,961 clock buffers and 1,129
 remapped gates. The netlist has to shrink, and an earlier clock at the macros
