@@ -36,6 +36,9 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+
+# the tree's cells push the scan_en tree's loads apart, and its branches to the clock gates' SE pins grew past the slew limit
+repair_design
 repair_timing -setup -hold -hold_margin 2
 detailed_placement
 check_placement

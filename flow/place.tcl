@@ -14,6 +14,9 @@ source $::env(FLOW_DIR)/scan_stitch.tcl
 # the constraints are read again, since some of them name the lockup latches that stitching adds
 read_sdc $::env(SDC)
 
+# every switching port gets a buffer of its own, so that no pin of the block's logic sits on a port
+buffer_ports -inputs -outputs
+
 # new cells legalized, slews and fanout repaired, scan_en buffered as a tree
 estimate_parasitics -placement
 repair_design

@@ -114,6 +114,43 @@ dict for {prefix members} $groups {
 }
 puts "scan stitch: [llength $flops] scan flops, [llength $first_stages] synchronizer first stages in [dict size $groups] synchronizers"
 
+# the stage that each first stage feeds, found by tracing the group's D pins back through buffers and inverters
+set follower [dict create]
+dict for {prefix members} $groups {
+  foreach inst $members {
+    if {[lsearch -exact $first_stages [$inst getName]] >= 0} {
+      continue
+    }
+    set net [[$inst findITerm D] getNet]
+    for {set depth 0} {$depth < 4 && $net ne "NULL"} {incr depth} {
+      set driver ""
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver [$iterm getInst]
+        }
+      }
+      if {$driver eq ""} {
+        break
+      }
+      if {[lsearch -exact $members $driver] >= 0} {
+        if {[lsearch -exact $first_stages [$driver getName]] >= 0} {
+          dict set follower [$driver getName] $inst
+        }
+        break
+      }
+      set inputs [lmap i [$driver getITerms] {expr {[$i isInputSignal] ? $i : [continue]}}]
+      if {[llength $inputs] != 1} {
+        break
+      }
+      set net [[lindex $inputs 0] getNet]
+    }
+  }
+}
+if {[dict size $follower] != [llength $first_stages]} {
+  error "scan stitch: [dict size $follower] of [llength $first_stages] synchronizer first stages have a second stage"
+}
+set followers [lmap name [dict keys $follower] {[dict get $follower $name] getName}]
+
 # chains by location: clock domains from west to east, cut into equal slices along x,
 # each slice walked in columns, so that few chains change clock
 set roots [lsort -unique [lmap flop $flops {lindex $flop 3}]]
@@ -141,6 +178,7 @@ foreach root $roots {
 set total [llength $flops]
 set column_width 10000
 set chains {}
+set slices {}
 for {set chain 0} {$chain < $chain_count} {incr chain} {
   set from [expr {$chain * $total / $chain_count}]
   set to [expr {($chain + 1) * $total / $chain_count - 1}]
@@ -165,6 +203,38 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     }
   }
   lappend ordered {*}[lrange $main $half end]
+  lappend slices $ordered
+}
+
+# each first stage is followed in its chain by its own second stage, so that it feeds that flop alone
+set placed_followers {}
+set paired {}
+foreach ordered $slices {
+  set kept {}
+  foreach flop $ordered {
+    set name [[lindex $flop 0] getName]
+    if {[lsearch -exact $followers $name] >= 0} {
+      continue
+    }
+    lappend kept $flop
+    if {[dict exists $follower $name]} {
+      set next [dict get $follower $name]
+      set entry [lsearch -inline -index 0 $flops $next]
+      if {[lindex $entry 3] ne [lindex $flop 3]} {
+        error "scan stitch: $name and its second stage are on different clocks"
+      }
+      lappend kept $entry
+      lappend placed_followers [$next getName]
+    }
+  }
+  lappend paired $kept
+}
+if {[llength $placed_followers] != [llength $followers]} {
+  error "scan stitch: [llength $placed_followers] of [llength $followers] second stages placed after their first stage"
+}
+
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+  set ordered [lindex $paired $chain]
   set chain_roots [lsort -unique [lmap flop $ordered {lindex $flop 3}]]
 
   if {[llength $chain_roots] > 2 || [lindex $ordered 0 3] ne $port_root} {
