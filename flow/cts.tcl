@@ -1,6 +1,8 @@
 source $::env(FLOW_DIR)/setup.tcl
 read_db $layout_dir/3_place.odb
 read_sdc $::env(SDC)
+# the flow leaves scan_en free, so that its tree is repaired for slew and the shift paths for hold; sign-off holds it by mode
+unset_case_analysis [get_ports scan_en]
 source $platform/setRC.tcl
 source $::env(FLOW_DIR)/rules.tcl
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* *_ASAP7_75t_SL DFF* DHL* DLL* *ASRHQN*}
@@ -34,12 +36,14 @@ rules_confine_clock_nets
 # port budgets follow the tree from here on
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
+# the flow leaves scan_en free, so that its tree is repaired for slew and the shift paths for hold; sign-off holds it by mode
+unset_case_analysis [get_ports scan_en]
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # the tree's cells push the scan_en tree's loads apart, and its branches to the clock gates' SE pins grew past the slew limit
 repair_design
-repair_timing -setup -hold -hold_margin 2
+repair_timing -setup -hold -hold_margin 5
 detailed_placement
 check_placement
 rules_confine_clock_nets

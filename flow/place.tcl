@@ -1,6 +1,8 @@
 source $::env(FLOW_DIR)/setup.tcl
 read_db $layout_dir/2_floorplan.odb
 read_sdc $::env(SDC)
+# the flow leaves scan_en free, so that its tree is repaired for slew and the shift paths for hold; sign-off holds it by mode
+unset_case_analysis [get_ports scan_en]
 source $platform/setRC.tcl
 source $::env(FLOW_DIR)/rules.tcl
 
@@ -13,9 +15,17 @@ source $::env(FLOW_DIR)/scan_stitch.tcl
 
 # the constraints are read again, since some of them name the lockup latches that stitching adds
 read_sdc $::env(SDC)
+# the flow leaves scan_en free, so that its tree is repaired for slew and the shift paths for hold; sign-off holds it by mode
+unset_case_analysis [get_ports scan_en]
 
 # every switching port gets a buffer of its own, so that no pin of the block's logic sits on a port
 buffer_ports -inputs -outputs
+
+# port buffering leaves out the core reset, so it gets a buffer by name
+set reset_loads [[[ord::get_db_block] findNet core_rst_n] getITerms]
+if {[llength $reset_loads] != 1 || ![string match BUF* [[[[lindex $reset_loads 0] getInst] getMaster] getName]]} {
+  insert_buffer -net core_rst_n -buffer_cell BUFx2_ASAP7_75t_R -buffer_name core_rst_n_port -net_name core_rst_n_port
+}
 
 # new cells legalized, slews and fanout repaired, scan_en buffered as a tree
 estimate_parasitics -placement

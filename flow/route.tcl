@@ -2,6 +2,8 @@ source $::env(FLOW_DIR)/setup.tcl
 read_db $layout_dir/4_cts.odb
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
+# the flow leaves scan_en free, so that its tree is repaired for slew and the shift paths for hold; sign-off holds it by mode
+unset_case_analysis [get_ports scan_en]
 set_propagated_clock [all_clocks]
 source $platform/setRC.tcl
 source $::env(FLOW_DIR)/rules.tcl
@@ -13,7 +15,7 @@ set report_dir $layout_dir/reports
 global_route -congestion_report_file $report_dir/route_congestion.rpt -verbose
 global_route -start_incremental
 estimate_parasitics -global_routing
-repair_timing -setup -hold -hold_margin 2
+repair_timing -setup -hold -hold_margin 5
 detailed_placement
 check_placement
 set trunks [rules_confine_clock_nets]
