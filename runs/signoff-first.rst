@@ -35,14 +35,31 @@ Causes and fixes:
   after a QN flop had no buffer of their own. The placement stage now buffers
   every switching port.
 
-==========================  =====================  =====================
-figure                      run on d500e08         run on bcd31d9
-==========================  =====================  =====================
-structure                   fail (3 outputs)       see runs table
-crossings                   fail (2 items)         see runs table
-electrical                  fail (5 items)         see runs table
-slack                       pass, 36 items         see runs table
-==========================  =====================  =====================
+The second whole run, on commit bcd31d9, passed structure, crossings,
+equivalence, the RTL comparison, coverage, LVS, power and the drop, and was
+stopped after them, since two checks had failed::
 
-The second whole run, on commit bcd31d9, is recorded in the runs table and in
-``runs/signoff.csv``.
+  FAIL  electrical   fail slew/func/SS: 30 pins over; worst
+                     u_completion.g_bank[4].g_slot[2].u_slot_gate.u_icg/SE 0.5053 ns (at most 0.32)
+                     fail port_buffers: 1 ports meet logic with no buffer or pad between: core_rst_n
+  FAIL  slack        fail hold/func/FF: -0.001383 ns (at least 0),
+                     u_sched_port.u_buffer.g_store[3].entry_q[41]$_SDFF_PP0_/QN to
+                     u_queue_state.g_queue[85].fetch_q[9]$_SDFF_PP0_/SI; 3 of 54433 endpoints miss
+
+The slew repair after the tree had not touched the scan enable tree, because
+the flow read scan_en as a constant from the functional constraints, and the
+port buffering leaves constant ports and the core reset out. The layout stages
+now leave scan_en free (sign-off still holds it by mode), buffer the core reset
+by name, and repair hold with 5 ps of margin in place of 2.
+
+==================================  ==============  ==============  ==============
+check                               d500e08         bcd31d9         f968f23
+==================================  ==============  ==============  ==============
+structure                           fail            pass            pass
+crossings                           fail            pass            pass
+electrical                          fail            fail            pass
+slack                               pass            fail (-1.4 ps)  pass
+==================================  ==============  ==============  ==============
+
+The third whole run, on commit f968f23, is the one recorded in
+``runs/signoff.csv``; its excerpt is ``runs/signoff-f968f23.txt``.
