@@ -23,10 +23,11 @@ route-96, sixth                  finish      +25.8      0          +2.0      0  
 resynthesized, placement         place       -40.6      -40.6      -9.8      0                29,683
 resynthesized, first             route                                                 29
 resynthesized, second            finish      +50.8      0          -2.0      0         0      30,590     112,221
+signoff f968f23 (whole run)      finish      +61.3      0          +3.9      0         0      30,874     113,641
 ===============================  ==========  =========  =========  ========  ========  =====  =========  =======
 
 The records are "First synthesis and the queue count", "First placement of the
 full netlist", "Placement of the 96-queue netlist", "Power grid on M8 and M9",
-"Clock trunks below M6" and "Routing of the 96-queue netlist". The picture
+"Clock trunks below M6", "Routing of the 96-queue netlist" and "First whole sign-off runs". The last row is the whole sign-off run on commit f968f23 (SIGNOFF PASS, excerpt ``signoff-f968f23.txt``), with its slack from sign-off's own timing, one corner at a time. The picture
 ``layout.png`` shows the M6 routes (blue) and M7 routes (pink) of the last
 route of the resynthesized netlist.
