@@ -40,7 +40,10 @@ Open:
 - The mutant draw passed its bars (sign-off's mutants check), but six mutants survived and have no better test yet: a stuck bit of a response FIFO read pointer synchronizer, a stuck tail bit of queue 41, and four in the head writeback coalescer's per-queue idle and clear logic (`read_moved`, `clear_hit`). They are listed in the excerpt of the run.
 - The protocol models leave out the configuration crossing, resets, out-of-range queues and the shared burst limit with its two-cycle sit-out (see the specification, Protocol models). The pipeline model counts a beat at three edges while the design counts it at two.
 
-The RTL is frozen from commit f968f23: later RTL changes need a reason from a report, a review finding or a failing test.
+
+## RTL freeze
+
+The RTL is frozen at commit f968f23, the commit of the whole sign-off run above. A later RTL change needs a reason from a report, a review finding or a failing test, and a new whole run.
 
 ## Building and testing
 
