@@ -1,7 +1,7 @@
 kind = "block"
 kit = "asap7"
 
-# planned size about 50,000 placed instances; ceiling at twice that
+# ceiling on synthesized cells, twice the estimate of about 50,000 instances
 cells = 100000
 
 [limits]
@@ -130,3 +130,8 @@ max = 6
 [[goal]]
 figure = "bench_cpl_latency_max"
 max = 4
+
+# outline at RTL freeze: 4:1 strip, cells and macros at 50% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 54700
