@@ -27,6 +27,8 @@ $(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha256
 
 # equivalence, NETLIST against the RTL; a placed netlist is compared with scan held off
 EQCHECK_COMMAND = tools/eqcheck.sh
+EQUIVALENCE_SYNTH := $(SYNTH_DIR)/eqcheck-synth/passed
+EQUIVALENCE_PLACED := $(SYNTH_DIR)/eqcheck-placed/passed
 PLACED_NETLIST := $(SYNTH_DIR)/placed/3_place.v
 
 $(SYNTH_DIR)/eqcheck-synth/inputs.sha256: $(SYNTH_NETLIST) FORCE
