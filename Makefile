@@ -1,7 +1,7 @@
 SHELL := bash
 .SHELLFLAGS := -eo pipefail -c
 .DELETE_ON_ERROR:
-.PHONY: all synth eqcheck eqcheck-placed signoff own-checks handoff ci ci-signoff ci-tests ci-early ci-placed model FORCE \
+.PHONY: all synth equivalence equivalence-placed signoff own-checks handoff ci ci-signoff ci-tests ci-early ci-placed model FORCE \
   check-floorplan check-vt-mix check-rules check-scan-shift check-reset-x check-clock-tree
 
 THREADS ?= 4
@@ -44,6 +44,7 @@ VIEW_CORNERS := SS TT FF
 
 include tools/tools.mk
 include flow/flow.mk
+include flow/handoff.mk
 
 $(LAYOUT_DIR)/stamps/floorplan: $(SYNTH_NETLIST)
 $(PLACED_DEF) $(FLOORPLAN_PLAN) $(SCAN_CHAINS): $(PLACED_DB)
@@ -51,9 +52,9 @@ $(FINAL_DEF) $(FINAL_SPEF) $(FINAL_GDS): $(FINAL_DB)
 
 synth: $(SYNTH_NETLIST)
 
-eqcheck: $(SYNTH_DIR)/eqcheck-synth/passed
+equivalence: $(EQUIVALENCE_SYNTH)
 
-eqcheck-placed: $(SYNTH_DIR)/eqcheck-placed/passed
+equivalence-placed: $(EQUIVALENCE_PLACED)
 
 # sign-off, from a clean checkout to GDS, then the project's own checks; both run, and either fails the target
 SIGNOFF_CONFIG := signoff/tdc.toml
@@ -92,38 +93,11 @@ check-clock-tree: $(FINAL_DB) $(FINAL_SPEF)
 	python3 checks/clock_tree.py --db $(FINAL_DB) --spef $(FINAL_SPEF) --sdc constraints/tdc_func.sdc \
 	  --router $(PNR) --work $(CHECKS_DIR)/clock_tree --parallel $(THREADS)
 
-# hand-off views: GDS, LEF abstract, Liberty and SPEF per corner, netlist and constraints
-HANDOFF_VIEWS := $(HANDOFF_DIR)/tdc.gds $(HANDOFF_DIR)/tdc.v $(HANDOFF_DIR)/tdc.lef \
-  $(foreach corner,$(VIEW_CORNERS),$(HANDOFF_DIR)/tdc_$(corner).lib $(HANDOFF_DIR)/tdc_$(corner).spef) \
-  $(addprefix $(HANDOFF_DIR)/sdc/,$(notdir $(wildcard constraints/*.sdc)))
-
-handoff: $(HANDOFF_VIEWS)
-
-$(HANDOFF_DIR)/tdc.gds: $(FINAL_GDS)
-	@mkdir -p $(@D)
-	cp $< $@
-
-$(HANDOFF_DIR)/tdc.v: $(FINAL_NETLIST)
-	@mkdir -p $(@D)
-	cp $< $@
-
-$(HANDOFF_DIR)/sdc/%.sdc: constraints/%.sdc
-	@mkdir -p $(@D)
-	cp $< $@
-
-# The views are timed without the input driving cell, which the timing model would count into every arc.
-$(VIEWS_SDC_DIR)/%.sdc: constraints/%.sdc
-	@mkdir -p $(@D)
-	grep -v "^set_driving_cell" $< > $@
-
-$(HANDOFF_DIR)/stamps/views: FORCE
-	$(call content_stamp,$(FINAL_DB) $(wildcard constraints/*.sdc) tools/write_views.tcl,$(VIEW_CORNERS))
-
 # continuous integration; every step is a prerequisite, so make -k runs them all
 CI_SIGNOFF_CHECKS := lock,design,bench,mutants
 PYTEST := $(shell python3 -m pytest --version >/dev/null 2>&1 && echo python3 -m pytest || echo /usr/bin/python3 -m pytest)
 
-ci: ci-signoff ci-tests eqcheck-placed ci-early ci-placed
+ci: ci-signoff ci-tests equivalence-placed ci-early ci-placed
 
 ci-signoff:
 	signoff run $(SIGNOFF_CONFIG) --only $(CI_SIGNOFF_CHECKS) --out build/signoff-ci -j $(THREADS)
