@@ -55,6 +55,7 @@ $(PLACED_NETLIST): $(SYNTH_DIR)/placed/inputs.sha256
 
 # simulation for the project's own checks: $(SIMULATE) TOP FILELIST
 SIMULATE := tools/simulate.sh
+CELL_MODELS := tools/cell_models.sh
 
 # the final layout's netlist, without taps and fill, for the shift simulation and the hand-off
 $(FINAL_NETLIST): $(FINAL_DB)
