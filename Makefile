@@ -83,7 +83,7 @@ MACRO_MODELS := $(shell python3 -c 'import json; print(*[m["model"] for m in jso
 
 check-scan-shift: $(FINAL_NETLIST) $(SCAN_CHAINS)
 	python3 checks/scan_shift.py --netlist $(FINAL_NETLIST) --chains $(SCAN_CHAINS) \
-	  $(foreach macro,$(MACRO_MODELS),--macro-model $(macro)) --liberty-dir $(LIBERTY_DIR) \
+	  $(foreach macro,$(MACRO_MODELS),--macro-model $(macro)) --liberty-dir $(LIBERTY_DIR) --cell-models $(CELL_MODELS) \
 	  --simulate $(SIMULATE) --work $(CHECKS_DIR)/scan_shift
 
 check-reset-x:

@@ -28,8 +28,8 @@ def write_clock_gates(path, names):
     return path
 
 
-def write_cells(liberty_dir, work, masters):
-    """Write models of every master in masters, or stop naming the ones without."""
+def write_cells(liberty_dir, work, masters, command):
+    """Write models of every master in masters with COMMAND OUT LIBERTY..., or stop naming the ones without."""
     models = os.path.join(work, "cells.v")
     libraries = []
     for flavour in FLAVOURS:
@@ -38,16 +38,14 @@ def write_cells(liberty_dir, work, masters):
             if len(found) != 1:
                 raise SystemExit(f"cell models: expected one {group} {flavour} TT library in {liberty_dir}, found {len(found)}")
             libraries.append(found[0])
-    script = os.path.join(work, "cells.ys")
-    with open(script, "w") as handle:
-        handle.write("".join(f"read_liberty -ignore_miss_func {path}\n" for path in libraries))
-        handle.write(f"write_verilog -noattr {models}\n")
-    result = subprocess.run(["yosys", "-q", "-s", script], capture_output=True, text=True,
+    if os.path.exists(models):
+        os.remove(models)
+    result = subprocess.run([command, models, *libraries], capture_output=True, text=True,
                             env=dict(os.environ, TMPDIR="/tmp"))
-    if result.returncode != 0:
-        raise SystemExit(f"cell models: the Liberty reader failed\n{result.stderr[-2000:]}")
+    if result.returncode != 0 or not os.path.exists(models):
+        raise SystemExit(f"cell models: the model writer failed\n{(result.stdout + result.stderr)[-2000:]}")
 
-    # Liberty describes the clock gates by a state table, which the reader skips
+    # Liberty describes the clock gates by a state table, which the model writer skips
     with open(models) as handle:
         defined = set(re.findall(r"^module\s+(\w+)", handle.read(), re.M))
     gates = {master for master in masters if master.startswith("ICG") and master not in defined}

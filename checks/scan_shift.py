@@ -130,6 +130,7 @@ def main():
     parser.add_argument("--chains", required=True, help="chain order written by the stitch step")
     parser.add_argument("--macro-model", action="append", default=[], help="simulation model of a macro")
     parser.add_argument("--liberty-dir", required=True, help="folder of the cells' Liberty files")
+    parser.add_argument("--cell-models", required=True, help="command that writes cell models: COMMAND OUT LIBERTY...")
     parser.add_argument("--simulate", required=True, help="command that runs a bench: SIMULATE TOP FILELIST")
     parser.add_argument("--work", required=True)
     parser.add_argument("--top", default="tdc")
@@ -162,7 +163,7 @@ def main():
     for name in ("core_clk", "cfg_clk", "scan_en", "scan_in", "scan_out"):
         if name not in ports:
             raise SystemExit(f"scan_shift: the netlist's {args.top} has no port {name}")
-    models = cell_models.write_cells(args.liberty_dir, args.work, masters)
+    models = cell_models.write_cells(args.liberty_dir, args.work, masters, args.cell_models)
     cycles = 2 * max(lengths) + 16
     bench = os.path.join(args.work, "scan_shift_tb.sv")
     write_bench(bench, args.top, ports, chains, cycles)

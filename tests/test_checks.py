@@ -15,6 +15,7 @@ def tool(variable):
 
 
 SIMULATE = str(ROOT / tool("SIMULATE"))
+CELL_MODELS = str(ROOT / tool("CELL_MODELS"))
 ROUTER = tool("PNR")
 OPENROAD = re.search(r"^LAYOUT_OPENROAD \?= (.+)$", (ROOT / "flow" / "flow.mk").read_text(), re.M).group(1)
 
@@ -27,7 +28,7 @@ def run(*arguments):
 def test_scan_shift_finds_a_short_chain(tmp_path):
     case = CASES / "checks_scan_shift"
     status, output = run("checks/scan_shift.py", "--netlist", case / "short_chain.v", "--chains", case / "chains.txt",
-                         "--liberty-dir", LIBERTY_DIR, "--simulate", SIMULATE, "--work", tmp_path)
+                         "--liberty-dir", LIBERTY_DIR, "--cell-models", CELL_MODELS, "--simulate", SIMULATE, "--work", tmp_path)
     assert status == 1, output
     assert "FAIL chain 5:" in output
     assert "PASS chain 4:" in output
@@ -36,7 +37,7 @@ def test_scan_shift_finds_a_short_chain(tmp_path):
 def test_scan_shift_counts_and_balances_chains(tmp_path):
     case = CASES / "checks_scan_shift"
     status, output = run("checks/scan_shift.py", "--netlist", case / "short_chain.v", "--chains", case / "eleven_chains.txt",
-                         "--liberty-dir", LIBERTY_DIR, "--simulate", SIMULATE, "--work", tmp_path)
+                         "--liberty-dir", LIBERTY_DIR, "--cell-models", CELL_MODELS, "--simulate", SIMULATE, "--work", tmp_path)
     assert status == 1, output
     assert "11 chains, not 12" in output
     assert "more than 10%" in output
