@@ -1,7 +1,7 @@
 SHELL := bash
 .SHELLFLAGS := -eo pipefail -c
 .DELETE_ON_ERROR:
-.PHONY: all synth equivalence equivalence-placed signoff own-checks handoff ci ci-signoff ci-tests ci-early ci-placed model FORCE \
+.PHONY: all synth equivalence equivalence-placed signoff own-checks cell-breakdown handoff ci ci-signoff ci-tests ci-early ci-placed model FORCE \
   check-floorplan check-vt-mix check-rules check-scan-shift check-reset-x check-clock-tree
 
 THREADS ?= 4
@@ -58,12 +58,21 @@ equivalence-placed: $(EQUIVALENCE_PLACED)
 
 # sign-off, from a clean checkout to GDS, then the project's own checks; both run, and either fails the target
 SIGNOFF_CONFIG := signoff/tdc.toml
+SIGNOFF_FLAGS ?=
 
 signoff: synth floorplan place cts route finish
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) --out build/signoff/tdc -j 8 || status=1; \
+	signoff run $(SIGNOFF_CONFIG) --out build/signoff/tdc -j 8 $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) -k own-checks || status=1; \
 	exit $$status
+
+# where the cells go, in the synthesized and the routed netlist
+NUM_QUEUES := $(shell sed -n 's/.*NUM_QUEUES = \([0-9]*\);.*/\1/p' rtl/tdc_pkg.sv)
+
+cell-breakdown: $(SYNTH_NETLIST) $(FINAL_NETLIST)
+	python3 flow/cell_breakdown.py $(SYNTH_NETLIST) --queues $(NUM_QUEUES) > $(CHECKS_DIR)/cells_synthesized.txt
+	python3 flow/cell_breakdown.py $(FINAL_NETLIST) --queues $(NUM_QUEUES) > $(CHECKS_DIR)/cells_placed.txt
+	head -16 $(CHECKS_DIR)/cells_synthesized.txt $(CHECKS_DIR)/cells_placed.txt
 
 # the project's own checks, on what the sign-off command does not measure
 own-checks: check-floorplan check-vt-mix check-rules check-scan-shift check-reset-x check-clock-tree
