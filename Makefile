@@ -45,6 +45,7 @@ VIEW_CORNERS := SS TT FF
 include tools/tools.mk
 include flow/flow.mk
 include flow/handoff.mk
+include flow/picture.mk
 
 $(LAYOUT_DIR)/stamps/floorplan: $(SYNTH_NETLIST)
 $(PLACED_DEF) $(FLOORPLAN_PLAN) $(SCAN_CHAINS): $(PLACED_DB)
