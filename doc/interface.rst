@@ -183,14 +183,14 @@ A packet of the wrong length or with an unknown opcode is dropped and counted in
 
 Every read gets exactly one response packet of two words on ``cfg_out_*``, in request order (except after a configuration reset, see Resets). The first word is a header with opcode ``0x80``, the request's id, register and queue in the header positions above, and a status code in bits [7:0]. The second word is the value, zero unless the status is ``OK``.
 
-=======  ==================  ===========================================================
-code     status              meaning
-=======  ==================  ===========================================================
-0x00     ``OK``              value is the register's content
-0x01     ``INVALID_QUEUE``   per-queue register of a queue beyond ``NUM_QUEUES``
+=======  ====================  ===========================================================
+code     status                meaning
+=======  ====================  ===========================================================
+0x00     ``OK``                value is the register's content
+0x01     ``INVALID_QUEUE``     per-queue register of a queue beyond ``NUM_QUEUES``
 0x02     ``INVALID_REGISTER``  no such register
-0x03     ``ABORTED``         the read was lost to a core reset
-=======  ==================  ===========================================================
+0x03     ``ABORTED``           the read was lost to a core reset
+=======  ====================  ===========================================================
 
 Registers
 ---------
