@@ -197,24 +197,24 @@ Registers
 
 Per-queue registers (numbers 0x00 to 0x09):
 
-======  ============  ======  ==========================================================
-number  name          access  content
-======  ============  ======  ==========================================================
-0x00    ``CONTROL``   RW      [0] enable
-0x01    ``RING_SIZE`` RW      [4:0] k, the log2 of the ring size, 4 to 16 (another value
-                              is rejected with ``CONFIG_REJECTED`` and the old one kept)
-0x02    ``RING_BASE`` RW      [63:6] ring base address, [5:0] read as zero
-0x03    ``WB_ADDR``   RW      [63:3] head writeback address, [2:0] read as zero
-0x04    ``COALESCE``  RW      [7:0] threshold (0 acts as 1), [11:8] timeout in ticks
-                              (0: none)
-0x05    ``TAIL``      R       [15:0] tail
-0x06    ``FETCH``     R       [15:0] fetch pointer
-0x07    ``READ``      R       [15:0] read pointer
-0x08    ``HEAD``      R       [15:0] consumed head, [31:16] head written back (consumed
-                              head minus pending count)
-0x09    ``STATUS``    R, W1C  flags below; a write clears the sticky flags (bits 3 to 6)
-                              whose bits are 1, and the other bits are read-only
-======  ============  ======  ==========================================================
+======  ==============  ======  ==========================================================
+number  name            access  content
+======  ==============  ======  ==========================================================
+0x00    ``CONTROL``     RW      [0] enable
+0x01    ``RING_SIZE``   RW      [4:0] k, the log2 of the ring size, 4 to 16 (another value
+                                is rejected with ``CONFIG_REJECTED`` and the old one kept)
+0x02    ``RING_BASE``   RW      [63:6] ring base address, [5:0] read as zero
+0x03    ``WB_ADDR``     RW      [63:3] head writeback address, [2:0] read as zero
+0x04    ``COALESCE``    RW      [7:0] threshold (0 acts as 1), [11:8] timeout in ticks
+                                (0: none)
+0x05    ``TAIL``        R       [15:0] tail
+0x06    ``FETCH``       R       [15:0] fetch pointer
+0x07    ``READ``        R       [15:0] read pointer
+0x08    ``HEAD``        R       [15:0] consumed head, [31:16] head written back (consumed
+                                head minus pending count)
+0x09    ``STATUS``      R, W1C  flags below; a write clears the sticky flags (bits 3 to 6)
+                                whose bits are 1, and the other bits are read-only
+======  ==============  ======  ==========================================================
 
 ``STATUS`` bits:
 
