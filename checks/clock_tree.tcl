@@ -1,34 +1,9 @@
-set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
 set corner $::env(CLOCK_TREE_CORNER)
 
-if {[file extension $::env(CLOCK_TREE_DB)] eq ".def"} {
-  set lef_dir $::env(FLOW_HOME)/platforms/asap7/lef
-  read_lef $lef_dir/asap7_tech_1x_201209.lef
-  foreach vt {R L SL} {
-    read_lef $lef_dir/asap7sc7p5t_28_${vt}_1x_220121a.lef
-  }
-  foreach macro {fakeram_256x128 fakeram7_128x64} {
-    read_lef $lef_dir/$macro.lef
-  }
-  read_def $::env(CLOCK_TREE_DB)
-} else {
-  read_db $::env(CLOCK_TREE_DB)
-}
-
-# one corner a session; the macros have a typical view only
-foreach vt {RVT LVT SLVT} {
-  foreach group {AO_%_C_nldm_211120.lib.gz INVBUF_%_C_nldm_220122.lib.gz OA_%_C_nldm_211120.lib.gz SIMPLE_%_C_nldm_211120.lib.gz SEQ_%_C_nldm_220123.lib} {
-    read_liberty $lib_dir/asap7sc7p5t_[string map [list % $vt C $corner] $group]
-  }
-}
-foreach macro {fakeram_256x128 fakeram7_128x64} {
-  read_liberty $lib_dir/$macro.lib
-}
-
-set ::clock_tree_built 1
-read_sdc $::env(CLOCK_TREE_SDC)
-set_propagated_clock [all_clocks]
-read_spef $::env(CLOCK_TREE_SPEF)
+set database $::env(CLOCK_TREE_DB)
+set sdc $::env(CLOCK_TREE_SDC)
+set spef $::env(CLOCK_TREE_SPEF)
+source [file join [file dirname [info script]] timed_block.tcl]
 
 # Skew and insertion are read without the on-chip variation derates, which belong to the timing checks.
 unset_timing_derate

@@ -1,7 +1,12 @@
-# hand-off views: GDS, LEF abstract, Liberty and SPEF per corner, netlist and constraints
+# hand-off views: GDS, LEF abstract, Liberty and SPEF per corner, netlist, constraints, rules and rule counts
+PIN_PLAN ?= $(LAYOUT_DIR)/pins.tcl
+
 HANDOFF_VIEWS := $(HANDOFF_DIR)/tdc.gds $(HANDOFF_DIR)/tdc.v $(HANDOFF_DIR)/tdc.lef \
   $(foreach corner,$(VIEW_CORNERS),$(HANDOFF_DIR)/tdc_$(corner).lib $(HANDOFF_DIR)/tdc_$(corner).spef) \
-  $(addprefix $(HANDOFF_DIR)/sdc/,$(notdir $(wildcard constraints/*.sdc)))
+  $(addprefix $(HANDOFF_DIR)/sdc/,$(notdir $(wildcard constraints/*.sdc))) \
+  $(HANDOFF_DIR)/rules.tcl $(HANDOFF_DIR)/compliance.txt
+
+.PHONY: handoff-checks
 
 handoff: $(HANDOFF_VIEWS)
 
@@ -17,6 +22,18 @@ $(HANDOFF_DIR)/sdc/%.sdc: constraints/%.sdc
 	@mkdir -p $(@D)
 	cp $< $@
 
+$(HANDOFF_DIR)/rules.tcl: flow/rules.tcl
+	@mkdir -p $(@D)
+	cp $< $@
+
+# the three rule counts, taken again on the final DEF so that they belong to this layout
+$(HANDOFF_DIR)/compliance.txt: $(FINAL_DEF) flow/compliance.tcl
+	@mkdir -p $(@D)
+	COMPLIANCE_DEF=$(FINAL_DEF) COMPLIANCE_REPORT=$@.new COMPLIANCE_CLOCKS="core_clk cfg_clk" \
+	  $(LAYOUT_OPENROAD) -exit flow/compliance.tcl > $(HANDOFF_DIR)/compliance.log 2>&1 || \
+	  { tail -25 $(HANDOFF_DIR)/compliance.log; rm -f $@.new; exit 1; }
+	mv $@.new $@
+
 # The views are timed without the input driving cell, which the timing model would count into every arc.
 $(VIEWS_SDC_DIR)/%.sdc: constraints/%.sdc
 	@mkdir -p $(@D)
@@ -24,3 +41,16 @@ $(VIEWS_SDC_DIR)/%.sdc: constraints/%.sdc
 
 $(HANDOFF_DIR)/stamps/views: FORCE
 	$(call content_stamp,$(FINAL_DB) $(wildcard constraints/*.sdc) tools/write_views.tcl,$(VIEW_CORNERS))
+
+# checks of the views; each one runs, and any miss fails the target
+handoff-checks: $(HANDOFF_VIEWS) $(PIN_PLAN)
+	status=0; \
+	python3 checks/lef_reserved_tracks.py --lef $(HANDOFF_DIR)/tdc.lef || status=1; \
+	python3 checks/lef_abstract.py --lef $(HANDOFF_DIR)/tdc.lef --def $(FINAL_DEF) --pins $(PIN_PLAN) \
+	  --netlist $(HANDOFF_DIR)/tdc.v || status=1; \
+	python3 checks/liberty_arcs.py --db $(FINAL_DB) --sdc $(VIEWS_SDC_DIR)/tdc_func.sdc --views $(HANDOFF_DIR) \
+	  --corners $(VIEW_CORNERS) --router $(PNR) --work $(CHECKS_DIR)/liberty_arcs --threads $(THREADS) || status=1; \
+	python3 checks/handoff_views.py --netlist $(HANDOFF_DIR)/tdc.v --gds $(HANDOFF_DIR)/tdc.gds --lef $(HANDOFF_DIR)/tdc.lef \
+	  $(foreach corner,$(VIEW_CORNERS),--liberty $(HANDOFF_DIR)/tdc_$(corner).lib --spef $(HANDOFF_DIR)/tdc_$(corner).spef) \
+	  --router $(PNR) --work $(CHECKS_DIR)/handoff_views || status=1; \
+	exit $$status
