@@ -1,53 +1,56 @@
 Integration
 ===========
 
-BASANITE-TDC is placed as a 4:1 strip between the DMA engine, which abuts its north long edge, and the transmit scheduler, which abuts its south long edge. The PCIe controller connects on the west short edge and the scan chains on the east short edge. The block is one hard macro, ``tdc``, of 469.80 x 117.45 um at 96 queues, with its supply pins on M9. The port behaviour that the neighbours must keep is in the Interface document, and this document lists what the chip needs to do around it.
-
-Hand-off
---------
-
-=================================  ==================================================================
-view                               content
-=================================  ==================================================================
-GDS                                the routed block with the macros merged
-LEF abstract                       outline, pins on their edges, obstructions, M7 reserved tracks left
-                                   free
-Liberty timing model               one per corner (SS 0.63 V 100 C, TT, FF), from the functional
-                                   constraints without the input driving cell
-netlist                            the routed netlist, with scan stitched
-SPEF                               parasitics of the routed block per corner
-SDC                                the block's constraints by mode (``func``, ``shift``)
-rule script                        the manufacturability rules applied by query on the PDK
-compliance counts                  unpadded pin-dense cells, wire in reserved M7 tracks, clock trunk
-                                   wire below M6 beyond pin access, each required to be zero
-=================================  ==================================================================
-
-The views are built from the routed block by ``make handoff``. The SRAM macros have typical-only views, so timing and power figures that rest on them are estimates. The sign-off status of the hand-off is stated in the README, and the open items are listed in ``signoff/pending``.
+BASANITE-TDC is placed as a 4:1 strip between the DMA engine, which abuts its north long edge, and the transmit scheduler, which abuts its south long edge. The PCIe controller connects on the west short edge and the scan chains on the east short edge. The block is one hard macro, ``tdc``, of 467.64 x 116.91 um at 96 queues, with its supply pins on M9. The port behaviour that the neighbours must keep is in the Interface document, and this document lists what the chip needs to do around it. Every figure here comes from the routed block of the release run named in the README, unless another run is named.
 
 Pins and edges
 --------------
 
-==========  =========================================================================================
-edge        ports
-==========  =========================================================================================
-north       ``cpl_*``, ``rdreq_*``, ``hwb_*``, grouped about the centre
-mid-north   ``core_clk``, ``cfg_clk``, ``core_rst_n``
-south       ``sreq_*``, ``desc_*``, ``txd_*``, grouped about the centre
-west        ``cfg_in_*``, ``cfg_out_*``, ``cfg_rst_n``
-east        ``scan_en``, ``scan_in[11:0]``, ``scan_out[11:0]``
-==========  =========================================================================================
+==========  =====  =====  =================  =============================================================
+edge        layer  pins   span (um)          ports
+==========  =====  =====  =================  =============================================================
+north       M5     694    x 181.2 to 318.6   ``cpl_*``, ``rdreq_*``, ``hwb_*``, with ``core_clk``,
+                                             ``cfg_clk`` and ``core_rst_n`` at mid-north
+south       M5     176    x 232.0 to 265.6   ``sreq_*``, ``desc_*``, ``txd_*``
+west        M4     135    y 7.0 to 109.9     ``cfg_in_*``, ``cfg_out_*``, ``cfg_rst_n``
+east        M4     25     y 8.4 to 108.6     ``scan_en``, ``scan_in[11:0]``, ``scan_out[11:0]``
+==========  =====  =====  =================  =============================================================
 
-The neighbours must meet the external delays of the Interface budgets in the Specification at their side of the pins, against the same clock. Each port is registered inside the block next to its pins.
+The neighbours must meet the external delays of the Interface budgets in the Specification at their side of the pins, against the same clock. Each port is registered inside the block next to its pins, and the timing models give the arcs at the pins.
 
-Routing over the block
-----------------------
+Routing over the block and power
+--------------------------------
 
-One M7 track in four is reserved for the chip's host-to-port fabric: tracks 0, 4, 8 and so on, counted from the block's west edge at the PDK's M7 offset and pitch of 0.064 um. The block has no shape on them, supply nets included, so the fabric can route across the whole block on those tracks. M8 and M9 carry the block's power grid, and the block uses no layer above M9. The supply pins are the vertical M9 straps, 0.8 um wide, with the straps of one net 5.12 um apart, each centred on the middle track between two reserved M7 tracks. The chip must join every strap along its length. The block's static drop estimate (1.13% on VDD and 0.97% on VSS at SS) assumes this feed, and drop fed from bumps has not been analysed.
+One M7 track in four is reserved for the chip's host-to-port fabric: tracks 0, 4, 8 and so on, counted from the block's west edge at the PDK's M7 offset and pitch of 0.064 um, 1,827 tracks in all. The block has no shape on them, supply nets included, so the fabric can route across the whole block on those tracks. The LEF abstract keeps them free of obstructions (Views below). M8 and M9 carry the block's power grid, and the block uses no layer above M9.
+
+The supply pins are the vertical M9 straps, 91 for ``VDD`` and 90 for ``VSS``. Each is 0.8 um wide and spans the core, the straps of one net are 5.12 um apart, and each is centred on the middle track between two reserved M7 tracks. The chip must join every strap along its length. Both drop figures of the block assume that feed, with every strap an ideal source:
+
+=====================================================  ==========  ==========
+static drop, routed block                              ``VDD``     ``VSS``
+=====================================================  ==========  ==========
+sign-off, power of the workload run at TT (62.9 mW)    0.64%       0.71%
+flow's own estimate, vectorless at SS (140 mW)         0.93%       0.90%
+=====================================================  ==========  ==========
+
+The limit of 2% per rail applies to the sign-off figure. Both rest on the typical-only SRAM views and the assumed macro power (3 mW per descriptor bank, 1.5 mW per context RAM), so they are estimates, and drop fed from the chip's bumps has not been analysed. The chip's own drop to the straps comes on top.
 
 Clocks and resets
 -----------------
 
-``core_clk`` runs at 893 MHz (1.120 ns) and ``cfg_clk`` at 500 MHz (2.000 ns), asynchronous to each other, with setup uncertainties of 34 ps and 60 ps. In shift mode both run at 100 MHz, in phase, and the 12 scan chains hold 2,160 or 2,161 flops each. The block builds its own clock trees from the mid-north pins, so the chip delivers each clock to its pin with the chip's own skew budget only. Inside the block the insertion delay at SS is at most 308.0 ps on ``core_clk`` and 205.7 ps on ``cfg_clk``.
+``core_clk`` runs at 893 MHz (1.120 ns) and ``cfg_clk`` at 500 MHz (2.000 ns), asynchronous to each other, with setup uncertainties of 34 ps and 60 ps. The block builds its own clock trees from the mid-north pins, so the chip delivers each clock to its pin with the chip's own skew budget only. The project's clock tree check reads the arrival at every register clock pin on the extracted wires, with the input driving cell of the block's constraints and without OCV derates:
+
+==========  ======  ===========  ===========  ========
+clock       corner  earliest ps  latest ps    skew ps
+==========  ======  ===========  ===========  ========
+core_clk    SS      228.6        283.0        54.4
+core_clk    TT      172.8        220.5        47.7
+core_clk    FF      143.9        187.9        44.0
+cfg_clk     SS      180.5        189.3        8.8
+cfg_clk     TT      142.7        150.4        7.7
+cfg_clk     FF      122.6        131.0        8.4
+==========  ======  ===========  ===========  ========
+
+The timing models give the insertion without the driving cell, which is 10 to 35 ps less (Timing models below).
 
 ``core_rst_n`` and ``cfg_rst_n`` are asynchronous and active low. Each must be held low for at least 16 ``core_clk`` periods and 8 ``cfg_clk`` periods, with both clocks running, in both modes. Either may be asserted alone.
 
@@ -72,3 +75,108 @@ To reconfigure, software disables and waits for drained as above, writes the new
 A queue stops after a read fails (``STATUS`` bit ``STOPPED``, with ``READ_ERROR`` or ``BAD_BEAT``). Descriptors already valid are still handed out. Software recovers it with the same disable, drain, configure and enable sequence, and clears the sticky flags by writing them to ``STATUS``.
 
 After a configuration reset, packets that the block had taken and not yet applied are lost, doorbells and writes included, and status reads not yet answered get no response. Software must read back ``TAIL``, ``STATUS`` and the registers it had written for every active queue and repeat what it cannot see applied. A doorbell may be repeated safely, since it sets the tail and does not add to it. After a core reset every queue is disabled and every read that had been taken is answered ``ABORTED``. Software writes the ring base and writeback address again before enabling a queue, since the context RAMs keep their contents but are treated as unknown.
+
+Scan
+----
+
+The block has full scan in 12 chains of 2,174 or 2,175 flops, from ``scan_in[i]`` to ``scan_out[i]`` on the east edge, with ``scan_en`` common to all. In shift mode both clocks run at 100 MHz, in phase. Chain 0 changes clock domain twice and has a lockup latch (``DLLx1``) at each change, ``scan_lockup_0_0`` on ``core_clk`` and ``scan_lockup_0_1`` on ``cfg_clk``. Every other chain stays in one domain. The scan flops store the complement (``SDFHx*`` has only QN), so a chain inverts between flops in the order of the stitch. The order is in ``scan_chains.txt`` of the layout, and the project's shift simulation of the routed netlist passes every chain with no wrong or unknown bit. ``tdc_shift.sdc`` constrains shift mode, and ``scan_en`` must be held at 0 in functional operation, where the timing models treat it as a constant.
+
+Views
+-----
+
+The views are written by ``make handoff`` into ``build/handoff`` from the final routed database of the block, with the PDK and the block's constraints as the only other inputs. ``make handoff-checks`` then checks them against the database, the pin plan of the floorplan and the block's own timer. Every check runs, and the target fails if any of them finds a miss or cannot read its input.
+
+================================================  ====================================================
+file                                              content
+================================================  ====================================================
+``tdc.gds``                                       the routed block with the layouts of the cells
+                                                  merged, the SRAM macros as empty cells
+``tdc.lef``                                       abstract of the block: outline, signal pins,
+                                                  supply pins on M9 and obstructions
+``tdc_SS.lib``, ``tdc_TT.lib``, ``tdc_FF.lib``    timing model at each corner
+``tdc_SS.spef`` and the same for TT and FF        parasitics of the routed block at each corner
+``tdc.v``                                         routed netlist with the scan chains stitched,
+                                                  without tap, fill and decap cells
+``sdc/``                                          ``tdc_func.sdc`` and ``tdc_shift.sdc``, with
+                                                  ``tdc_boundary.sdc`` and ``tdc_exceptions.sdc``,
+                                                  which both of them source
+``rules.tcl``                                     the rule script
+``compliance.txt``                                the three rule counts, taken again on the final DEF
+================================================  ====================================================
+
+The PDK has no layout for the two SRAM macros, so ``tdc.gds`` holds ``fakeram_256x128`` and ``fakeram7_128x64`` as empty cells under their own names. The chip must place the memory layouts in those cells before its own GDS is checked.
+
+LEF abstract
+~~~~~~~~~~~~
+
+The outline is the die, 467.64 x 116.91 um, with the origin at its lower left corner. Every signal pin is one rectangle of 0.024 by 0.192 um, its long side across the die edge, on the layer and at the position that the pin plan of the floorplan gives it, as Pins and edges lists.
+
+The supply pins are the M9 straps, 91 for ``VDD`` and 90 for ``VSS``. Each is 0.8 um wide, spans the height of the core and is centred midway between two reserved M7 tracks, and the straps of one net are 5.12 um apart.
+
+The obstructions on M1 to M6, M8 and M9 are those of the abstract writer, which grows the block's shapes until they merge. The M7 obstructions are drawn again from the block's M7 metal, because every option of the writer covers the reserved tracks. By default it writes one M7 rectangle over the whole block, and with finer merging it still writes the block's own reservations as obstructions on the tracks. The 218,288 M7 shapes of the routed block (wires, via pads and supply pads) are written as drawn, merged along their column into 71,058 rectangles. None of them overlaps the wire of any of the 1,827 reserved tracks. The obstructions are the metal itself, so the chip's router keeps its M7 spacing from them as from any shape, and a wire on a reserved track then keeps exactly that spacing from the block's metal. Obstructions grown by the spacing would have ended on the edges of the reserved wires, and a router that adds the spacing again would have found the tracks blocked.
+
+Timing models
+~~~~~~~~~~~~~
+
+Each corner's model and SPEF are written in a session of their own, because with several corners loaded the fast model takes the slow clock-to-output. The session reads the final database, the cell Liberty files of that corner and the SRAM views, and the functional constraints without ``set_driving_cell``, which the model would otherwise count into every arc. It then extracts the parasitics, writes the SPEF and writes the model.
+
+Every data input has setup and hold arcs to its clock, every output has a late and an early clock-to-output arc, and each clock pin has its minimum pulse width, minimum period and earliest and latest insertion. The setup and hold values include the block's on-chip derates and leave out the clock uncertainty, which the chip applies on its side. The clock-to-output delays are written without derates, so the chip's cell-delay derates apply to them as to any cell (1.05 late and 0.95 early in the block's constraints). Their load index is the load at the port plus the model's pin capacitance, which the timer adds to the net.
+
+A chip timer with propagated clocks reads the arcs as written. On a wrapper of the block at SS, with the derates of the block's constraints, it gave ``sreq_ready`` 560.6 ps after ``core_clk``, against 560.2 ps in the block's own timer. With ideal clocks the timer moves the block's clock edge earlier by the model's insertion instead, by the latest insertion for a clock-to-output delay and by the earliest for a setup check, as if the ideal clock reached the block's registers.
+
+The insertion at the registers, without the input driving cell and without derates, is:
+
+==========  ======  ===========  ===========
+clock       corner  earliest ps  latest ps
+==========  ======  ===========  ===========
+core_clk    SS      193.9        260.3
+core_clk    TT      150.3        206.9
+core_clk    FF      126.9        178.6
+cfg_clk     SS      160.5        179.6
+cfg_clk     TT      128.8        144.4
+cfg_clk     FF      112.0        126.4
+==========  ======  ===========  ===========
+
+``scan_en`` has no arcs, because the functional mode holds it at 0 by case analysis, and ``hwb_addr[2:0]`` have none, because they are tied low. ``core_rst_n`` and ``cfg_rst_n`` have setup arcs to both clocks and no hold arcs. The block bounds these two pins by ``set_max_delay 1120 -ignore_clock_latency`` instead, which the model cannot carry, so the chip must bound its reset paths to the pins on its own side. There is no model of the shift mode.
+
+No arc at a port passes through an SRAM, so none rests on the typical-only SRAM views. The minimum period of each clock also covers the block's internal paths, among them those through the SRAMs, and is therefore an estimate.
+
+Netlist and parasitics
+~~~~~~~~~~~~~~~~~~~~~~
+
+The netlist holds 113,651 instances of 191 masters and links on the LEF views of the cells and the SRAM macros. The GDS places 293,922 cells in ``tdc``, and apart from the 94,846 decap, 78,596 fill and 6,829 tap cells, which the netlist leaves out because they carry no function, they match the netlist master by master. The 1,714,146 via instances of the GDS are not cells and are not counted. Each SPEF holds 116,819 nets, which are exactly the nets of the netlist with a driver and a load. The remaining 113 nets of the netlist have one pin each. The PDK has one set of extraction rules, so the three SPEF files differ only in the rounding of a few hundred values.
+
+Constraints
+~~~~~~~~~~~
+
+``tdc_func.sdc`` and ``tdc_shift.sdc`` set the port budgets against the mean clock arrival at the block's registers through the sign-off tool's SDC helper (``sdc.tcl``), which they source by its installed path. The chip must provide that helper, or replace the port budgets with fixed delays, before it reads these files.
+
+Checks
+~~~~~~
+
+==============================  ==========================================================  ===============================
+check                           compares                                                    routed block
+==============================  ==========================================================  ===============================
+``checks/lef_reserved_tracks``  every M7 shape of the abstract, obstruction or pin, with    all 1,827 tracks free
+                                the wire of every reserved track (track 0, 4, 8 and so on
+                                from the die's west edge, 0.016 um offset, 0.064 um pitch)
+``checks/lef_abstract``         the outline with the die of the final DEF, each pin with    pass
+                                the netlist's port, the pin plan and its interface's edge,
+                                and the M9 straps with their width, pitch and position
+``checks/liberty_arcs``         every arc of every model with the block's own timer at      12,276 arcs, largest difference
+                                that corner (final database, that corner's SPEF, the same   0.94 ps
+                                constraints), allowing 2 ps
+``checks/handoff_views``        the netlist on the LEF views, a wrapper that places the     pass
+                                block by its abstract and its three models with every
+                                port connected, the GDS's instances by master, and the
+                                nets of every SPEF
+``flow/compliance.tcl``         unpadded pin-dense cells, wire in reserved M7 tracks and    0, 0 and 0
+                                clock trunk wire below M6 beyond pin access
+==============================  ==========================================================  ===============================
+
+The timer reads input paths with the clock uncertainty taken out and output paths without derates, as the model holds them. Each check was seen to fail on a small bad input in the project's tests, and the reserved-track check also fails on the abstract that the writer gives by default.
+
+Estimates
+---------
+
+The SRAM macros have typical-only timing views, which the block's constraints derate by 10% at every corner, and no layout in the PDK. Every figure that rests on them is an estimate: the timing of the paths through the macros (among them each clock's minimum period in the models), power and both drop figures. No arc of the timing models at a port passes through a macro.
