@@ -1961,6 +1961,13 @@ module tdc_tb;
     #(core_period * 0.1);
   endtask
 
+  task automatic check_status(int queue);
+    logic [63:0] mask;
+    logic [63:0] word;
+    word = expected_status(queue, mask);
+    expect_register_value(queue, 8'h09, word, mask);
+  endtask
+
   task automatic check_brief(int queue);
     logic [63:0] mask;
     logic [63:0] word;
@@ -2630,6 +2637,71 @@ module tdc_tb;
     take_valid(1, 10, 2000);
     report_all(1);
     settle_checks(100, 0, 4, 1);
+
+    // queues 4 and up from enable to drained, on a ring of 65536
+    for (int queue = 4; queue < QUEUES; queue++) begin
+      configure(queue, 16, 200, 2);
+      post(queue, 16'h5555);
+    end
+
+    // each tail bit set and clear
+    for (int queue = 4; queue < QUEUES; queue++)
+      expect_register_value(queue, 8'h05, 64'h5555, 64'hffff);
+    for (int queue = 4; queue < QUEUES; queue++)
+      post(queue, 16'haaaa);
+    for (int queue = 4; queue < QUEUES; queue++)
+      expect_register_value(queue, 8'h05, 64'haaaa, 64'hffff);
+    wait_packets();
+    wait_dma_idle(4000);
+
+    // a timeout of two ticks with the threshold out of reach
+    for (int queue = 4; queue < QUEUES; queue++)
+      schedule(queue);
+    wait_requests();
+    // Four cycles apart, at most 16 queues time out at one tick, so the round robin serves each
+    // well inside the bound.
+    for (int queue = 4; queue < QUEUES; queue++) begin
+      report(queue, 1);
+      wait_cycles(4);
+    end
+    wait_cycles(4 * 64);
+    for (int queue = 4; queue < QUEUES; queue++) begin
+      longint delay;
+      delay = last_writeback[queue] - pending_since[queue];
+      if (writebacks[queue] != 1)
+        fail($sformatf("queue %0d gave %0d writebacks for one timeout", queue, writebacks[queue]));
+      else if (delay < (timeout[queue] - 1) * 64 || delay > (timeout[queue] + 1) * 64 + 16)
+        fail($sformatf("queue %0d timeout of %0d ticks wrote back after %0d cycles", queue, timeout[queue], delay));
+    end
+
+    // taken past the head and disabled, drained only after the last transmit-done
+    for (int queue = 4; queue < QUEUES; queue++)
+      repeat (1 + queue % 4) schedule(queue);
+    wait_requests();
+    wait_dma_idle(4000);
+    for (int queue = 4; queue < QUEUES; queue++)
+      disable_queue(queue);
+    sync_cfg();
+    for (int queue = 4; queue < QUEUES; queue++)
+      check_status(queue);
+    wait_packets();
+    for (int queue = 4; queue < QUEUES; queue++)
+      if (read_pointer[queue] - reported[queue] > 1)
+        report(queue, int'(read_pointer[queue] - reported[queue]) - 1);
+    wait_cycles(200);
+    for (int queue = 4; queue < QUEUES; queue++)
+      check_status(queue);
+    wait_packets();
+    for (int queue = 4; queue < QUEUES; queue++)
+      report_all(queue);
+    quiet(100);
+    force_ready = 1;
+    for (int queue = 4; queue < QUEUES; queue++) begin
+      check_status(queue);
+      expect_register_value(queue, 8'h08, {32'h0, 16'(ring_index(queue, written[queue])), 16'(ring_index(queue, head[queue]))},
+                            64'hffff_ffff);
+    end
+    wait_packets();
   endtask
 
   task automatic test_out_of_range();
