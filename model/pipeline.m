@@ -9,7 +9,7 @@ const
   READY_LIMIT: 0;
   OTHERS: true;
   PROBE: false;
-  COUNT_AGE: 4;
+  COUNT_AGE: 2;
 
 -- the queues not modelled appear only as traffic on the banks, under this word
 const
@@ -82,14 +82,7 @@ type
     group: group_t;
     mask: array [lane_t] of boolean;
     last: boolean;
-  end;
-
-  landing_rec: record
-    valid: boolean;
-    queue: queue_t;
-    entry: entry_t;
-    lanes: 0..LANES;
-    last: boolean;
+    oldest: boolean;
   end;
 
   -- scheduler stages
@@ -123,7 +116,6 @@ var
   cpl_ready: boolean;
   taken: taken_rec;
   steer: steer_rec;
-  landing: landing_rec;
   request: request_rec;
   lookup: lookup_rec;
   probe: probe_rec;
@@ -199,12 +191,14 @@ begin
   end;
 end;
 
-procedure retire(q: queue_t; e: entry_t);
+procedure retire(q: queue_t; e: entry_t; oldest: boolean);
 begin
   alias queue: engine[q] do
-    if queue.oldest = e then
+    if oldest then
       queue.valid := queue.valid + queue.landed;
       queue.landed := 0;
+    end;
+    if queue.oldest = e then
       if queue.tags[1 - e].busy then
         queue.oldest := 1 - e;
       else
@@ -245,12 +239,10 @@ begin
   cpl_ready := true;
   undefine taken;
   undefine steer;
-  undefine landing;
   undefine request;
   undefine lookup;
   taken.valid := false;
   steer.valid := false;
-  landing.valid := false;
   request.valid := false;
   lookup.valid := false;
   probe.armed := false;
@@ -261,13 +253,14 @@ end;
 
 -- beat: 0 none, 2*QUEUES+1 a beat of another queue, else a read of queue (beat - 1) / 2, entry (beat - 1) % 2
 -- ask: 0 none, above QUEUES another queue's read of bank ask - QUEUES - 1, else a request for queue ask - 1
--- grant: 0 none, else a grant to queue grant - 1
+-- grant: 0 none, else a grant to queue grant - 1, whose burst limit from posted work and the wrap is burst
 -- arm: follow the first lane of a beat of queue 0 taken at this edge
-ruleset beat: 0..2*QUEUES+1; ask: 0..QUEUES+BANKS; grant: 0..QUEUES; arm: boolean do
+ruleset beat: 0..2*QUEUES+1; ask: 0..QUEUES+BANKS; grant: 0..QUEUES; burst: 1..MAX_BURST; arm: boolean do
   rule "edge"
     (beat = 0 | (cpl_ready & (beat = 2*QUEUES+1 | dma[(beat - 1) / 2][(beat - 1) % 2].busy)))
     & (OTHERS | (beat != 2*QUEUES+1 & ask <= QUEUES))
     & (grant = 0 | may_grant(grant - 1))
+    & (grant != 0 | burst = MAX_BURST)
     & (ask = 0 | ask > QUEUES | PROBE | engine[ask - 1].valid > 0)
     & (!arm | (PROBE & beat != 0 & beat != 2*QUEUES+1 & (beat - 1) / 2 = 0 & !probe.armed))
   ==>
@@ -331,21 +324,7 @@ ruleset beat: 0..2*QUEUES+1; ask: 0..QUEUES+BANKS; grant: 0..QUEUES; arm: boolea
       assert data = lookup.expected "scheduler receives a stale descriptor";
     end;
 
-    -- completion edge 3: count the landed lanes
-    if landing.valid then
-      q := landing.queue;
-      e := landing.entry;
-      if engine[q].oldest = e then
-        engine[q].valid := engine[q].valid + landing.lanes;
-      else
-        engine[q].landed := engine[q].landed + landing.lanes;
-      end;
-      if landing.last then
-        retire(q, e);
-      end;
-    end;
-
-    -- completion edge 2: lanes to their banks
+    -- completion edge 2: lanes to their banks, counted at the same edge
     for i: bank_t do
       incoming[i] := false;
     end;
@@ -393,17 +372,16 @@ ruleset beat: 0..2*QUEUES+1; ask: 0..QUEUES+BANKS; grant: 0..QUEUES; arm: boolea
     end;
 
     if steer.valid & !steer.other then
-      landing.valid := true;
-      landing.queue := steer.queue;
-      landing.entry := steer.entry;
-      landing.lanes := lanes;
-      landing.last := steer.last;
-    else
-      landing.valid := false;
-      undefine landing.queue;
-      undefine landing.entry;
-      undefine landing.lanes;
-      undefine landing.last;
+      q := steer.queue;
+      e := steer.entry;
+      if steer.oldest then
+        engine[q].valid := engine[q].valid + lanes;
+      else
+        engine[q].landed := engine[q].landed + lanes;
+      end;
+      if steer.last then
+        retire(q, e, steer.oldest);
+      end;
     end;
 
     -- scheduler edge 1: read pointer, valid count, consume
@@ -454,6 +432,7 @@ ruleset beat: 0..2*QUEUES+1; ask: 0..QUEUES+BANKS; grant: 0..QUEUES; arm: boolea
       undefine steer.group;
       undefine steer.mask;
       undefine steer.last;
+      undefine steer.oldest;
     elsif taken.valid then
       q := taken.queue;
       e := taken.entry;
@@ -471,6 +450,8 @@ ruleset beat: 0..2*QUEUES+1; ask: 0..QUEUES+BANKS; grant: 0..QUEUES; arm: boolea
         steer.last := tag.beats = n - 1;
         tag.beats := tag.beats + 1;
       end;
+      -- the beat ahead has already retired above, as the design forwards its event to this lookup
+      steer.oldest := !engine[q].tags[1 - e].busy | engine[q].oldest = e;
     else
       steer.valid := false;
       undefine steer.other;
@@ -479,6 +460,7 @@ ruleset beat: 0..2*QUEUES+1; ask: 0..QUEUES+BANKS; grant: 0..QUEUES; arm: boolea
       undefine steer.group;
       undefine steer.mask;
       undefine steer.last;
+      undefine steer.oldest;
     end;
 
     -- edge 0: beat and request taken at the pins
@@ -552,8 +534,8 @@ ruleset beat: 0..2*QUEUES+1; ask: 0..QUEUES+BANKS; grant: 0..QUEUES; arm: boolea
             e := 1;
           end;
           len := SLOTS - (queue.fetch + 2*SLOTS - read_before[q]) % (2*SLOTS);
-          if MAX_BURST < len then
-            len := MAX_BURST;
+          if burst < len then
+            len := burst;
           end;
           if !queue.tags[1 - e].busy then
             queue.oldest := e;
