@@ -114,11 +114,11 @@ Changes after the first synthesis
 ====  ========  ============================================  ============================================  ====================================
 id    severity  failing case                                  fix                                           covered by
 ====  ========  ============================================  ============================================  ====================================
-R14   serious   The burst limit is a register that one        The limit depends only on the tail, the       ``workload``, ``wrap`` and
-                shared unit recomputes. A queue granted and   fetch pointer and the ring size. It is        ``random``, passed. The protocol
-                then granted again before its limit is        recomputed at every grant from the winner's   model grants from current counts and
-                refreshed fetches past its posted work or     fields and at every doorbell and enable in    does not model the sit-out or the
-                across the wrap. A doorbell or a consume in   the access slot, and no grant is taken in     shared limit
+R14   serious   The burst limit is a register that one        The limit depends only on the tail, the       ``workload``, ``wrap``, ``fill``,
+                shared unit recomputes. A queue granted and   fetch pointer and the ring size. It is        ``bank_hammer`` and ``random``,
+                then granted again before its limit is        recomputed at every grant from the winner's   passed; burst limit model, passed
+                refreshed fetches past its posted work or     fields and at every doorbell and enable in
+                across the wrap. A doorbell or a consume in   the access slot, and no grant is taken in
                 the cycles after a grant meets the refresh    that slot or the cycle before it. A consume
                 and is lost or counted twice, and one queue   changes only the free slots, which each
                 fetching alone is held back by its own        queue keeps in its own register. A granted

@@ -314,28 +314,29 @@ The queue state and the coalescer's per-queue part, together about 550 cells a q
 Protocol models
 ---------------
 
-The fetch and completion protocol and the two pipelines that read and write its state were model-checked with two Murphi models, run by ``make model`` outside CI. Each one runs in under five minutes on two threads. ``make model-faults`` turns off, one at a time, each rule that the design depends on and requires the model to fail with the matching message.
+The fetch and completion protocol, the two pipelines that read and write its state and the shared burst limit were model-checked with three Murphi models, run by ``make model`` outside CI. Each one runs in under five minutes on two threads. ``make model-faults`` turns off, one at a time, each rule that the design depends on and requires the model to fail with the matching message.
 
 The protocol model (``model/protocol.m``) holds one queue with a ring of 8 descriptors, 4 cache slots, two lanes per beat, bursts of 1 to 4 and two tag entries. It carries the engine, the DMA engine, the scheduler, the transmit-done source, the head writeback and software. The DMA engine returns the beats of each read in order and reads in any order, and may once put ``cpl_error`` on a beat, end a read early or withhold ``cpl_last`` for one extra beat. Software posts, disables, waits for drained and reconfigures with a new ring. A beat for a tag with no read outstanding, a transmit-done past the read pointer, and a drained queue whose descriptors the scheduler still holds are errors. The model checks that a slot has one owner, that every descriptor handed out is the ring's at its index and of the current ring, that descriptors leave in index order, that the head written back never moves back or passes the consumed head, and that from every state every queue can come back to rest with its posted work handed out.
 
-The pipeline model (``model/pipeline.m``) steps one edge per rule through the completion and scheduler paths of the tables above, with the tag table, the valid and landed counts, two banks, the holding buffers, ``cpl_ready``, drain and bypass. It holds one queue with 4 slots, two lanes per beat, bursts of 1 to 2 and two tag entries. The other queues appear only as scheduler reads and completion beats that take a bank in any cycle. The DMA engine may return a beat in the cycle after the grant, which is earlier than the design allows. The model checks that every descriptor read comes from the bank or the bypass with the current lap's content, that no write lands on a word that still holds a descriptor not yet read, and that a holding buffer never overflows. A second run adds a probe that follows one beat and checks that a request taken four edges or more after it (its earlier reads back) receives the descriptor. A third run loosens ``cpl_ready`` to stay high while each buffer holds at most one lane, with four entries, where the drain order, parking behind parked lanes and the newest bypass are each needed.
+The pipeline model (``model/pipeline.m``) steps one edge per rule through the completion and scheduler paths of the tables above, with the tag table, the valid and landed counts, two banks, the holding buffers, ``cpl_ready``, drain and bypass. It holds one queue with 4 slots, two lanes per beat, bursts of 1 to 2 and two tag entries. As in the design, the tag lookup registers whether the read is the oldest, and the lanes of a beat are written or parked and counted at the same edge, two edges after the beat is taken. The other queues appear only as scheduler reads and completion beats that take a bank in any cycle. A grant may come in any cycle and take any burst from one descriptor up to the free slots, which stands for every limit that posted work and the wrap can give. The DMA engine may return a beat in the cycle after the grant, which is earlier than the design allows. The model checks that every descriptor read comes from the bank or the bypass with the current lap's content, that no write lands on a word that still holds a descriptor not yet read, and that a holding buffer never overflows. A second run adds a probe that follows one beat and checks that a request taken two edges or more after it (its earlier reads back) receives the descriptor. A third run loosens ``cpl_ready`` to stay high while each buffer holds at most one lane, with four entries, where the drain order, parking behind parked lanes and the newest bypass are each needed.
 
-The pipeline model follows the completion path as first specified, which counted a beat three edges after it was taken, one edge later than the design. Neither model holds the shared burst limit. The protocol model grants in any state from the current counts and has no sit-out after a grant, so the refresh and the sit-out are covered by testbench runs only (Design review, Changes after the first synthesis).
+The burst limit model (``model/burst_limit.m``) steps one cycle per rule through the fetch loop of one queue with 4 slots, a ring of 8 descriptors, a limit of 0 to 2 and two tag entries. It carries the queue's tail and fetch pointer, its free slots and their non-zero bit, its registered limit and non-zero bit, the registered grant, the shared refresh unit with its select, the configuration slot and the room in the request buffer. The slot runs through hold, select and two wait cycles, and the next access can start three cycles after it ends. The other queues appear only as requests, which are placed ahead of or behind the queue in the round-robin order, and as doorbells that take the slot. In every cycle the scheduler may consume a descriptor, a read may retire, the request buffer may leave no room, and software may ring the queue with up to 7 more descriptors within the ring. The model checks that every read request stays within the queue's tail, the wrap and the free slots, that the free count follows the fetch and read pointers when a grant and a consume fall on the same edge, that a grant's refresh never meets the access slot at the access mux, and that once software stops ringing, every descriptor that it posted is fetched. Each run must also reach four cases: a grant, a consume and a doorbell of the queue at one edge, a doorbell's limit written while another queue is granted and the queue consumes, a burst held to the free slots and a burst held to the wrap.
 
 With the design's ``cpl_ready``, which is high only when every holding buffer is empty, a beat taken after a lane parks cannot reach the banks before that lane has drained. The refetch of a slot read through the bypass therefore never meets the old lane, and the hazard of R2 in the Design review cannot arise. The three ordering rules are kept all the same, so that the ready rule can be relaxed for throughput without losing them.
 
 ==========================  ==========  ========
 run                         states      time
 ==========================  ==========  ========
-protocol                    2,685,440   105 s
-pipeline                    987,612     23 s
-pipeline, looser ready      3,796,124   114 s
-pipeline, latency probe     73,168      1 s
+protocol                    2,685,440   95 s
+pipeline                    719,728     19 s
+pipeline, looser ready      2,927,176   101 s
+pipeline, latency probe     35,808      1 s
+burst limit                 259,120     38 s
 ==========================  ==========  ========
 
-Every run ended with no error, on two threads.
+Every run ended with no error, on two threads. The models found no counterexample against the design.
 
-The models leave out the configuration crossing, resets, out-of-range queue numbers, ring size changes, the coalescing threshold (the timeout is allowed to expire at any time) and the descriptor output buffer. The protocol model keeps one queue, since queues share no state at that level apart from the links. Transmit-done and writeback are modelled as atomic steps, so their same-cycle meeting is not checked there.
+The models leave out the configuration crossing, resets, out-of-range queue numbers, ring size changes, the coalescing threshold (the timeout is allowed to expire at any time) and the descriptor output buffer. The protocol model keeps one queue, since queues share no state at that level apart from the links. Transmit-done and writeback are modelled as atomic steps, so their same-cycle meeting is not checked there. The protocol and pipeline models grant more often than the design, without the sit-out, so the burst limit is checked in its own model only. That model replaces the completion path by a retire in any cycle after the grant and lets the scheduler take a reserved descriptor before its read has returned, so it checks the free count but not the valid count. It leaves out enable, disable and stop, whose refresh clears the tail and the limit, and the configuration accesses other than doorbells, which take the slot without a refresh. It does not check the round-robin's fairness among many queues. Its liveness check asks that the posted work can still be fetched from every state, not that every schedule fetches it, because that is what a Murphi liveness property states.
 
 The decisions that the models forced are now part of this specification:
 
@@ -343,11 +344,11 @@ The decisions that the models forced are now part of this specification:
 * A tag retires only on a beat with ``cpl_last``, and drained waits for the consumed head to reach the read pointer and for the last writeback to be taken.
 * ``cpl_ready`` is high only when every holding buffer is empty after the edge, and the buffers are three lanes deep. With two entries the model overflows a buffer.
 
-Every rule below was turned off in turn, the three ordering rules under the looser ready rule, and the model gave the counterexample listed. Each one is a testbench case.
+Every rule below was turned off in turn, the three ordering rules under the looser ready rule, and the model gave the counterexample listed. Each one is a testbench case. The three sit-out and refresh rules guard the same property, so they fail with the same message.
 
-============================================  ====================================================  =================
+============================================  ====================================================  ==================
 rule turned off                               counterexample                                        testbench run
-============================================  ====================================================  =================
+============================================  ====================================================  ==================
 tag retires only on ``cpl_last``              a read of 3 fails on its first beat and its second    ``bad_beats``,
                                               beat arrives for a retired tag                        ``reconfigure``
 drained waits for the head and writeback      a descriptor handed out, the queue disabled and       ``reconfigure``
@@ -366,5 +367,28 @@ new lanes park behind parked ones             a parked lane is read by bypass, i
 bypass takes the newest match                 both laps parked, the bypass returns the old lane     ``bank_hammer``
 holding buffer of 3                           with 2 entries, beats to a bank that the scheduler    ``bank_hammer``
                                               reads in every cycle overflow it
-count within 4 edges                          a bound of 2 edges fails, 3 holds                     ``fill``
-============================================  ====================================================  =================
+count within 2 edges                          a request taken one edge after the beat finds the     ``fill``
+                                              queue empty, a bound of 1 edge fails and 2 holds
+sit-out in the cycle after a grant            a doorbell posts 1, the queue is granted a read of 1  ``wrap``
+                                              and again in the next cycle with its old limit of 1,
+                                              past the tail
+sit-out in the second cycle after a grant     the same doorbell, the second grant two cycles after  ``wrap``
+                                              the first
+limit written two cycles after the grant      the limit written one cycle late, the second grant    ``wrap``
+                                              three cycles after the first
+no grant in the cycle before the access slot  another queue is granted in the hold cycle of a       ``bank_hammer``
+                                              doorbell, and its refresh meets the slot at the
+                                              access mux
+no grant in the access slot                   the queue is granted up to its old tail in the        ``bank_hammer``
+                                              select cycle of its own doorbell, the refresh of
+                                              that grant is written after the doorbell's, and the
+                                              new descriptors are never fetched
+limit held to the wrap                        with the fetch pointer at the last index of the ring  ``wrap``
+                                              and 2 posted, a read of 2 crosses the wrap
+burst held to the free slots                  with 1 slot free and 2 posted, a read of 2 is         ``wrap``
+                                              granted
+grant keeps the consume of its edge           a consume at the edge of a grant is lost, and the     ``fill``
+                                              free count falls behind the pointers
+============================================  ====================================================  ==================
+
+

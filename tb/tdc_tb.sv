@@ -267,6 +267,15 @@ module tdc_tb;
   int record_pointer = 0;
   longint serial = 0;
 
+  // every read request taken, for the cases that check order and spacing
+  localparam int READ_LOG = 4096;
+  longint read_log_cycle [READ_LOG];
+  int read_log_queue [READ_LOG];
+  longint read_log_start [READ_LOG];
+  int read_log_index [READ_LOG];
+  int read_log_length [READ_LOG];
+  int read_log_count = 0;
+
   int dma_list [RECORDS];
   int dma_count = 0;
 
@@ -323,6 +332,8 @@ module tdc_tb;
   int result_done [PACKETS];
   int result_status [PACKETS];
   logic [63:0] result_value [PACKETS];
+  longint result_cycle [PACKETS];
+  longint doorbell_word_cycle = 0;
   int read_seq = 0;
   int response_word = 0;
   logic [63:0] response_header;
@@ -770,6 +781,12 @@ module tdc_tb;
     if (queue == trace_queue)
       $display("trace %0d: read %0d entry %0d start %0d length %0d fault %0d", cycle, record, entry, fetch[queue], length,
                record_fault[record]);
+    read_log_cycle[read_log_count % READ_LOG] = cycle;
+    read_log_queue[read_log_count % READ_LOG] = queue;
+    read_log_start[read_log_count % READ_LOG] = fetch[queue];
+    read_log_index[read_log_count % READ_LOG] = index;
+    read_log_length[read_log_count % READ_LOG] = length;
+    read_log_count++;
     fetch[queue] += length;
     dma_list[dma_count] = record;
     dma_count++;
@@ -1549,6 +1566,8 @@ module tdc_tb;
     end
     word_index++;
     if (word_index == packet_length[slot]) begin
+      if (packet_kind[slot] == KIND_DOORBELL)
+        doorbell_word_cycle = cycle;
       if (core_rst_n && cfg_rst_n)
         apply_packet(slot);
       packet_first = (packet_first + 1) % PACKETS;
@@ -1603,6 +1622,7 @@ module tdc_tb;
       aborted_count++;
     result_status[result] = status;
     result_value[result] = value;
+    result_cycle[result] = cycle;
     result_done[result] = 1;
   endfunction
 
@@ -2167,6 +2187,278 @@ module tdc_tb;
     cpl_gap_percent = between(0, 30);
   endtask
 
+  // burst-limit cases
+
+  // the reads of one queue logged since mark, against up to two expected ones
+  function automatic void expect_reads(string name, int queue, int mark, int count, int index0, int length0,
+                                       int index1, int length1);
+    int found;
+    longint first_cycle;
+    found = 0;
+    first_cycle = 0;
+    for (int entry = mark; entry < read_log_count; entry++) begin
+      int slot;
+      int index;
+      int length;
+      slot = entry % READ_LOG;
+      if (read_log_queue[slot] != queue)
+        continue;
+      index = found == 0 ? index0 : index1;
+      length = found == 0 ? length0 : length1;
+      if (found < count && (read_log_index[slot] != index || read_log_length[slot] != length))
+        fail($sformatf("%s: read %0d of queue %0d is %0d at %0d, expected %0d at %0d", name, found + 1, queue,
+                       read_log_length[slot], read_log_index[slot], length, index));
+      if (found == 0)
+        first_cycle = read_log_cycle[slot];
+      else if (found == 1 && read_log_cycle[slot] - first_cycle < 3)
+        fail($sformatf("%s: queue %0d read again %0d cycles after its first, inside the sit-out", name, queue,
+                       read_log_cycle[slot] - first_cycle));
+      found++;
+    end
+    if (found != count)
+      fail($sformatf("%s: queue %0d gave %0d reads, expected %0d", name, queue, found, count));
+  endfunction
+
+  // Completions are held back, so the second tag entry is free and only the sit-out and the
+  // refreshed limit keep a second grant from passing the tail.
+  task automatic single_post_case();
+    int mark;
+    int saved_low;
+    int saved_high;
+    saved_low = latency_low;
+    saved_high = latency_high;
+    latency_low = 200;
+    latency_high = 200;
+    configure(0, 4, 4, 0);
+    sync_cfg();
+    mark = read_log_count;
+    post(0, 1);
+    wait_cycles(150);
+    expect_reads("single post", 0, mark, 1, 0, 1, 0, 0);
+    wait_dma_idle(1000);
+    take_valid(0, 1, 500);
+
+    reset_all();
+    configure(0, 4, 4, 0);
+    sync_cfg();
+    mark = read_log_count;
+    post(0, 9);
+    wait_cycles(150);
+    expect_reads("post of 9", 0, mark, 2, 0, 8, 8, 1);
+    wait_dma_idle(1000);
+    take_valid(0, 9, 500);
+    latency_low = saved_low;
+    latency_high = saved_high;
+  endtask
+
+  task automatic burst_limit_cases();
+    int mark;
+    bit unsure;
+    reset_all();
+
+    // limit held to the wrap
+    configure(2, 4, 4, 0);
+    sync_cfg();
+    post(2, 14);
+    wait_until_fetched(2, 14, 500);
+    take_valid(2, 14, 1000);
+    report_all(2);
+    wait_cycles(20);
+    mark = read_log_count;
+    post(2, 18);
+    wait_cycles(100);
+    expect_reads("wrap limit", 2, mark, 2, 14, 2, 0, 2);
+    take_valid(2, 4, 500);
+    report_all(2);
+
+    // burst held to the free slots
+    configure(3, 5, 4, 0);
+    sync_cfg();
+    post(3, 24);
+    wait_until_fetched(3, 16, 500);
+    wait_dma_idle(500);
+    wait_cycles(20);
+    if (valid_count(3, unsure) != 16)
+      fail($sformatf("queue 3 holds %0d descriptors, expected a full cache", valid_count(3, unsure)));
+    mark = read_log_count;
+    take(3, 1);
+    wait_cycles(60);
+    expect_reads("free slots", 3, mark, 1, 16, 1, 0, 0);
+    take_valid(3, 23, 2000);
+    report_all(3);
+    settle_checks(100, 2, 2, 1);
+  endtask
+
+  // queue 0 is granted every third cycle while doorbells and status reads take the access slot
+  task automatic slot_sweep_grants();
+    int seqs [16];
+    longint pushed [16];
+    longint lower [16];
+    longint taken [32];
+    longint final_grant;
+    int reads;
+    int doorbells;
+    int during_fetch;
+    int mark;
+    reset_all();
+    mark = read_log_count;
+    latency_low = 1;
+    latency_high = 3;
+    out_of_order = 0;
+    configure(0, 8, 16, 0);
+    configure(1, 4, 4, 0);
+    sync_cfg();
+    active[0] = 1;
+    active[1] = 1;
+    txd_auto = 1;
+    post(0, 200);
+    set_schedule(SCHED_POLL, 0, 1, 1);
+    wait_cycles(20);
+
+    // gaps of 0 to 6 cycles move each access against the grant pattern
+    reads = 0;
+    doorbells = 0;
+    for (int number = 0; number < 30; number++) begin
+      if (number % 2 == 0) begin
+        doorbells++;
+        post(1, doorbells);
+      end
+      else begin
+        send_read(0, 8'h06, CHECK_ANY, '0, '0, 0, seqs[reads]);
+        pushed[reads] = cycle;
+        lower[reads] = fetch[0];
+        reads++;
+      end
+      while (packet_count > 0)
+        @(posedge core_clk);
+      taken[number] = cycle;
+      wait_cycles(number % 7);
+    end
+    wait_until_fetched(0, 200, 2000);
+    wait_until_fetched(1, doorbells, 500);
+    final_grant = 0;
+    for (int entry = mark; entry < read_log_count; entry++)
+      if (read_log_queue[entry % READ_LOG] == 0)
+        final_grant = read_log_cycle[entry % READ_LOG];
+    during_fetch = 0;
+    for (int number = 0; number < 30; number++)
+      if (taken[number] < final_grant)
+        during_fetch++;
+    if (during_fetch < 24)
+      fail($sformatf("slot sweep: only %0d accesses while queue 0 was fetching", during_fetch));
+
+    // each fetch pointer read is one that the reads logged around it passed through
+    for (int number = 0; number < reads; number++) begin
+      int status;
+      logic [63:0] value;
+      bit seen;
+      wait_result(seqs[number], status, value);
+      seen = value == 64'(lower[number]);
+      for (int entry = mark; entry < read_log_count; entry++) begin
+        int slot;
+        slot = entry % READ_LOG;
+        if (read_log_queue[slot] == 0 && read_log_cycle[slot] >= pushed[number]
+            && read_log_cycle[slot] <= result_cycle[seqs[number] % PACKETS] + 8
+            && value == 64'(read_log_start[slot] + read_log_length[slot]))
+          seen = 1;
+      end
+      if (status != 0 || !seen)
+        fail($sformatf("slot sweep: queue 0 fetch read %0d gave %0d with status %0d, not a pointer of its window",
+                       number, value, status));
+    end
+    while (read_pointer[0] < 200 && cycle - final_grant < 2000)
+      wait_cycles(10);
+    if (read_pointer[0] < 200)
+      fail($sformatf("slot sweep: queue 0 handed out %0d of 200", read_pointer[0]));
+    sched_mode = SCHED_OFF;
+    take_valid(1, doorbells, 1000);
+    settle_checks(100, 0, 2, 1);
+    $display("slot sweep: %0d of 30 accesses while queue 0 was fetching", during_fetch);
+  endtask
+
+  // a doorbell to a queue with a full cache, and one scheduler request k cycles from its word
+  task automatic slot_sweep_doorbells();
+    int covered [51];
+    int offset;
+    int lag;
+    int queue;
+    int last;
+    reset_all();
+    latency_low = 1;
+    latency_high = 3;
+    out_of_order = 0;
+    txd_auto = 0;
+    last = QUEUES;
+    for (queue = 2; queue < last; queue++) begin
+      configure(queue, 5, 4, 0);
+      post(queue, 17);
+    end
+    sync_cfg();
+    for (queue = 2; queue < last; queue++)
+      wait_until_fetched(queue, 16, 3000);
+    wait_dma_idle(2000);
+    wait_cycles(20);
+    for (int number = 0; number < 51; number++)
+      covered[number] = 0;
+
+    // From 4 cycles on, the request is timed from the doorbell's word as seen. Before that it is
+    // timed from the push, whose crossing delay varies by a cycle with the clock phase, so each
+    // trial aims at the first k not yet covered from the delay that the last such trial showed.
+    offset = -4;
+    lag = 2;
+    for (queue = 2; queue < last; queue++) begin
+      int target;
+      int delay;
+      int achieved;
+      longint pushed_at;
+      longint scheduled_at;
+      target = 100;
+      for (int number = 50; number >= 0; number--)
+        if (!covered[number])
+          target = number - 10;
+      if (target == 100)
+        break;
+      delay = target - offset;
+      pushed_at = cycle;
+      if (target >= 4) begin
+        post(queue, 20);
+        while (doorbell_word_cycle < pushed_at)
+          wait_cycles(1);
+        while (cycle < doorbell_word_cycle + target - lag)
+          wait_cycles(1);
+        scheduled_at = cycle;
+        schedule(queue);
+      end
+      else if (delay >= 0) begin
+        post(queue, 20);
+        wait_cycles(delay);
+        scheduled_at = cycle;
+        schedule(queue);
+      end
+      else begin
+        scheduled_at = cycle;
+        schedule(queue);
+        wait_cycles(-delay);
+        post(queue, 20);
+      end
+      wait_requests();
+      wait_packets();
+      achieved = int'(last_request[queue] - doorbell_word_cycle);
+      lag = int'(last_request[queue] - scheduled_at);
+      if (target < 4)
+        offset = achieved - delay;
+      if (achieved >= -10 && achieved <= 40)
+        covered[achieved + 10] = 1;
+      take(queue, 3);
+      wait_until_fetched(queue, 20, 100);
+    end
+    for (int number = 0; number < 51; number++)
+      if (!covered[number])
+        fail($sformatf("slot sweep: no request placed %0d cycles from the doorbell", number - 10));
+    $display("slot sweep: k from -10 to 40 in %0d trials", queue - 2);
+    settle_checks(100, 2, 4, 1);
+  endtask
+
   task automatic test_workload();
     print_desc = 1;
     watchdog_cycles = 30000;
@@ -2230,11 +2522,14 @@ module tdc_tb;
       wait_cycles(150);
     end
     measure_cpl = 0;
+    for (int queue = 0; queue < QUEUES; queue += 21)
+      if (read_pointer[queue] != 40)
+        fail($sformatf("queue %0d handed out %0d of 40 under the poll", queue, read_pointer[queue]));
     settle_checks(100, 0, 6, 21);
   endtask
 
   task automatic test_bank_hammer();
-    watchdog_cycles = 30000;
+    watchdog_cycles = 40000;
     latency_low = 1;
     latency_high = 3;
     out_of_order = 0;
@@ -2260,6 +2555,9 @@ module tdc_tb;
     wait_cycles(1500);
     desc_percent = 100;
     settle_checks(100, 0, 8, 8);
+
+    slot_sweep_grants();
+    slot_sweep_doorbells();
   endtask
 
   task automatic test_txd_flood();
@@ -2807,6 +3105,10 @@ module tdc_tb;
     latency_low = 1;
     latency_high = 2;
     out_of_order = 0;
+    reset_all();
+    single_post_case();
+    burst_limit_cases();
+
     reset_all();
     configure(0, 4, 4, 0);
     active[0] = 1;
