@@ -1,0 +1,63 @@
+"""Which 10 um windows of the die the sign-off drc draws checked, from the window GDS files of each run."""
+import argparse
+import collections
+import glob
+import json
+import math
+import os
+import sys
+
+
+def window_of(path):
+    import klayout.db as db
+
+    layout = db.Layout()
+    layout.read(path)
+    top = layout.top_cell()
+    votes = collections.Counter()
+    for index in layout.layer_indexes():
+        box = top.dbbox_per_layer(index)
+        if box.empty() or not (8 < box.width() < 14 and 8 < box.height() < 14):
+            continue
+        votes[(math.floor(box.center().x / 10), math.floor(box.center().y / 10))] += 1
+    if not votes:
+        sys.exit(f"drc coverage: no window found in {path}")
+    return votes.most_common(1)[0][0]
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--run", action="append", nargs=2, metavar=("NAME", "DRC_DIR"), default=[],
+                        help="a drc run's name and its folder of window*.gds")
+    parser.add_argument("--saved", action="append", default=[], help="windows written earlier by --save")
+    parser.add_argument("--save", help="write the windows of the --run folders here")
+    parser.add_argument("--die", nargs=2, type=float, required=True, metavar=("WIDTH", "HEIGHT"))
+    args = parser.parse_args()
+
+    runs = []
+    for path in args.saved:
+        runs.extend(json.load(open(path)))
+    for name, folder in args.run:
+        files = sorted(glob.glob(os.path.join(folder, "window*.gds")))
+        if not files:
+            sys.exit(f"drc coverage: no window GDS in {folder}")
+        runs.append([name, sorted(set(window_of(path) for path in files))])
+    if args.save:
+        json.dump(runs[len(runs) - len(args.run):], open(args.save, "w"))
+
+    columns, rows = math.ceil(args.die[0] / 10), math.ceil(args.die[1] / 10)
+    seen = set()
+    print(f"{'run':24} {'windows':>8} {'new':>5} {'covered':>8} of {columns * rows}")
+    for name, windows in runs:
+        windows = set(map(tuple, windows))
+        new = windows - seen
+        seen |= windows
+        print(f"{name:24} {len(windows):8} {len(new):5} {len(seen):8}")
+    print()
+    print("windows checked (#) and never checked (.), north at the top, west at the left")
+    for row in range(rows - 1, -1, -1):
+        print("".join("#" if (column, row) in seen else "." for column in range(columns)))
+
+
+if __name__ == "__main__":
+    main()
