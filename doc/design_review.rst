@@ -50,7 +50,7 @@ R8    serious   The grant cycle misses at SS. Eligibility,    The one-hot grant 
                 the 128-way round-robin, a 128-to-1 winner    precomputed next state and is registered.     scan, clock gates, OCV and
                 mux and its wire add to about 1,420 ps        The winner is encoded and muxed in the next   uncertainty. The first placement
                 against about 854 ps, and the grant into      cycle, and the grant never drives a clock     missed by 120 ps. On the routed
-                clock gate enables costs another 70 ps.       gate enable. Eligibility reads registered     block of whole run f968f23 a queue's
+                clock gate enables costs another 70 ps.       gate enable. Eligibility reads registered     block of whole run 6bbd79d a queue's
                                                               non-zero bits, and the burst limit is         fetch pointer has +72.8 ps at SS in
                                                               refreshed by one shared unit (R14).           the router's timer, and sign-off's
                                                                                                             worst setup slack is +61.3 ps at SS,
@@ -58,7 +58,7 @@ R8    serious   The grant cycle misses at SS. Eligibility,    The one-hot grant 
                                                                                                             closed
 R9    serious   Clock insertion from the mid-north pin to     SLVT clock buffers and clock gates, with      the project's clock tree check on
                 the far corners, about 330 um with about      skew and insertion held at every corner.      the routed block of whole run
-                1,100 clock gates, is about 430 ps at SS                                                    f968f23, without OCV derates, worst
+                1,100 clock gates, is about 430 ps at SS                                                    6bbd79d, without OCV derates, worst
                 with RVT stages, against 350 ps.                                                            at SS: ``core_clk`` 54.4 ps of skew
                                                                                                             and 283.0 ps of insertion,
                                                                                                             ``cfg_clk`` 8.8 and 189.3 ps. SLVT
@@ -78,7 +78,7 @@ R12   minor     ``beats_per_kcycle`` cannot reach 1000 over   It is measured per
                 descriptors.
 R13   minor     The instance estimate left out taps, endcaps  Placed instances are counted as the           first synthesis, placement and
                 and trees, so the sizing rule could miss      sign-off's ``placed_cells``, and only         routing counts, run. The routed
-                50,000 at any queue count.                    control fields are reset.                     block of whole run f968f23 has
+                50,000 at any queue count.                    control fields are reset.                     block of whole run 6bbd79d has
                                                                                                             113,641 placed cells and 94,348
                                                                                                             synthesized. The estimate of about
                                                                                                             50,000 is corrected to the built

@@ -1,7 +1,7 @@
 Integration
 ===========
 
-BASANITE-TDC is placed as a 4:1 strip between the DMA engine, which abuts its north long edge, and the transmit scheduler, which abuts its south long edge. The PCIe controller connects on the west short edge and the scan chains on the east short edge. The block is one hard macro, ``tdc``, of 467.64 x 116.91 um at 96 queues, with its supply pins on M9. The port behaviour that the neighbours must keep is in the Interface document, and this document lists what the chip needs to do around it. Every figure here comes from the routed block of the release run named in the README, unless another run is named.
+BASANITE-TDC is placed as a 4:1 strip between the DMA engine, which abuts its north long edge, and the transmit scheduler, which abuts its south long edge. The PCIe controller connects on the west short edge and the scan chains on the east short edge. The block is one hard macro, ``tdc``, of 467.64 x 116.91 um at 96 queues, with its supply pins on M9. The port behaviour that the neighbours must keep is in the Interface document, and this document lists what the chip needs to do around it. Every figure here comes from the routed block of release 1.0, commit 6bbd79d (its release run, and ``make signoff`` and ``make handoff-checks`` from a clean checkout, runs record "Closure and release 1.0"), unless another run is named.
 
 Pins and edges
 --------------

@@ -128,7 +128,7 @@ A granted queue sits out the next two cycles, because its limit is stale until t
 
 The grant is registered, and the winner's fields are encoded and muxed in the next cycle, so no 96-to-1 mux lies on the loop. The read request generator then reads the ring base from ``u_ctx0`` and adds it in two steps. The low bits of the base are added to the start index as they leave the RAM, and the carry into the upper bits is resolved after that register. This puts ``rdreq_*`` one cycle later than a single add would, a latency that the Interface document does not fix. The request buffer holds 5 entries.
 
-The loop (registers, eligibility, arbitration and next-state select) is the longest control path and was timed at the placed slow corner before anything else. On the routed block of whole run f968f23 its worst endpoint at SS is a queue's fetch pointer, with 72.8 ps of slack in the router's timer on the flow's extraction. Sign-off's worst setup slack at SS, on another path, is 61.3 ps.
+The loop (registers, eligibility, arbitration and next-state select) is the longest control path and was timed at the placed slow corner before anything else. On the routed block of whole run 6bbd79d its worst endpoint at SS is a queue's fetch pointer, with 72.8 ps of slack in the router's timer on the flow's extraction. Sign-off's worst setup slack at SS, on another path, is 61.3 ps.
 
 A queue's base, size and enable are written only while it is disabled and drained. Disabling marks its outstanding tags as discarding. Their beats are dropped and the tags retire on their last beat. Enabling sets the tail, fetch, read and consumed head pointers and the pending writeback count to zero.
 
@@ -178,11 +178,11 @@ A transmit-done adds ``txd_count`` to the queue's consumed head and pending coun
 Scan and clock gating
 ---------------------
 
-Full scan runs in 12 chains whose lengths are within 10% of each other, stitched by location after the first global placement. At 96 queues the chains hold 2,174 or 2,175 flops each (whole run f968f23). Shift runs at 100 MHz on both clocks, in phase, so a chain may change domain through a lockup latch (``DLLx1``). No chain ends on the first stage of a synchronizer. Clock gating uses ``ICGx*`` cells behind ``tdc_clock_gate``, with the test enable tied to ``scan_en``, on every register group that has an enable (per-queue fields, holding buffers and pipeline stages). The modes are ``func`` (``scan_en`` = 0) and ``shift`` (``scan_en`` = 1).
+Full scan runs in 12 chains whose lengths are within 10% of each other, stitched by location after the first global placement. At 96 queues the chains hold 2,174 or 2,175 flops each (whole run 6bbd79d). Shift runs at 100 MHz on both clocks, in phase, so a chain may change domain through a lockup latch (``DLLx1``). No chain ends on the first stage of a synchronizer. Clock gating uses ``ICGx*`` cells behind ``tdc_clock_gate``, with the test enable tied to ``scan_en``, on every register group that has an enable (per-queue fields, holding buffers and pipeline stages). The modes are ``func`` (``scan_en`` = 0) and ``shift`` (``scan_en`` = 1).
 
 The clock tree is built of SLVT buffers and clock gates. Its budget is 350 ps of insertion delay and 80 ps of skew per clock at every corner, SS being the worst. The skew of 80 ps is 7% of the core period. From the mid-north pin the far corners are about 330 um away in the first estimate. The trunk is on M6 and M7, and below it the distribution levels, the clock gate and the leaf driver follow. About nine SLVT stages of 30 to 40 ps at SS were estimated at roughly 300 ps, and RVT stages at about 430 ps.
 
-The tree is built without non-default rules. With doubled spacing a trunk found no free M7 track beside the reserved ones to change tracks, and jogged down to M5. The trunk nets are routed first and give way last, and a trunk that is still left below M6 has its wires taken out and is routed again, for up to four rounds. The tree of the routed block of whole run f968f23 has 1,971 clock buffers and 1,036 clock gates. The project's clock tree check reads the clock arrival at every register clock pin on the extracted wires, without the OCV derates:
+The tree is built without non-default rules. With doubled spacing a trunk found no free M7 track beside the reserved ones to change tracks, and jogged down to M5. The trunk nets are routed first and give way last, and a trunk that is still left below M6 has its wires taken out and is routed again, for up to four rounds. The tree of the routed block of whole run 6bbd79d has 1,971 clock buffers and 1,036 clock gates. The project's clock tree check reads the clock arrival at every register clock pin on the extracted wires, without the OCV derates:
 
 ===============  ===========  ===============
 clock (SS)       skew         insertion delay
@@ -194,7 +194,7 @@ clock (SS)       skew         insertion delay
 Floorplan
 ---------
 
-The core is sized from synthesis so that cells and macros fill 50% of it, at a 4:1 aspect ratio. The first estimate was about 440 x 110 um. The first synthesis at 128 queues gave 32,720 um2 of cells and macros and a die of 519.48 x 129.87 um. The 96-queue netlist has 26,708 um2 of cells and macros (14,750 um2 of cells and 11,958 um2 of macros), and the routed block of whole run f968f23 has these figures:
+The core is sized from synthesis so that cells and macros fill 50% of it, at a 4:1 aspect ratio. The first estimate was about 440 x 110 um. The first synthesis at 128 queues gave 32,720 um2 of cells and macros and a die of 519.48 x 129.87 um. The 96-queue netlist has 26,708 um2 of cells and macros (14,750 um2 of cells and 11,958 um2 of macros), and the routed block of whole run 6bbd79d has these figures:
 
 =====================================  ======================
 figure                                 96 queues, routed
@@ -230,13 +230,13 @@ Layers, power and the manufacturability rules
 
 Signals and clocks route on M1 to M7. One M7 track in four (tracks 0, 4, 8 and so on, counted from the die's west edge at the PDK's M7 offset and its pitch of 0.064 um) is reserved for the chip's host-to-port fabric, and no net of the block, supply nets included, has a shape on it.
 
-The power grid is on M8 and M9 only, above the M1 and M2 rails, and the block's supply pins are on M9. Supply shapes on M3 to M7 are only the landing pads of via stacks. The rails run horizontally, and the vertical M9 straps cross them. Each M9 strap is 0.8 um wide and centred on the middle track between two reserved M7 tracks. The straps of one net are 5.12 um apart, which is 20 reserved pitches, so every strap stays on such a track. Every crossing of an M9 strap with a rail or with a macro's M4 supply pin gets one via stack with a single cut per layer, whose M7 pad sits 96 nm from the reserved tracks on both sides. The M8 straps (0.12 um, one pair every eight rows) run midway between two rails and join the M9 straps. An M8 strap over a rail left the nearby rails unconnected in the grid builder, so none is placed there. Where a macro's edge cuts a strap, a stack can fall on or beside a reserved track, and every stack within one spacing of a reserved track is left out (468 on the block of whole run f968f23).
+The power grid is on M8 and M9 only, above the M1 and M2 rails, and the block's supply pins are on M9. Supply shapes on M3 to M7 are only the landing pads of via stacks. The rails run horizontally, and the vertical M9 straps cross them. Each M9 strap is 0.8 um wide and centred on the middle track between two reserved M7 tracks. The straps of one net are 5.12 um apart, which is 20 reserved pitches, so every strap stays on such a track. Every crossing of an M9 strap with a rail or with a macro's M4 supply pin gets one via stack with a single cut per layer, whose M7 pad sits 96 nm from the reserved tracks on both sides. The M8 straps (0.12 um, one pair every eight rows) run midway between two rails and join the M9 straps. An M8 strap over a rail left the nearby rails unconnected in the grid builder, so none is placed there. Where a macro's edge cuts a strap, a stack can fall on or beside a reserved track, and every stack within one spacing of a reserved track is left out (468 on the block of whole run 6bbd79d).
 
 Every clock net above the leaf drivers is on M6 or M7, except pin-access stubs (via stacks, and wire within 1 um of the pin that they serve). Every cell with six or more signal pins has one site of padding on each side. The rule script applies these rules by query on the installed PDK. They only tighten it, so its rule decks still hold. The compliance script counts on the routed block the unpadded pin-dense cells, the wire in reserved tracks and the clock trunk wire below M6 beyond pin access, and each count must be zero.
 
-On the routed block of whole run f968f23 all three counts are zero.
+On the routed block of whole run 6bbd79d all three counts are zero.
 
-SLVT cells are at most 25% of instances, and the routed block of whole run f968f23 has 2.6%. Static IR drop is at most 2% per rail, with 3 mW per descriptor macro and 1.5 mW per context macro. Two estimates of the drop stand for that block, and both feed every M9 strap along its length. The sign-off drop, which the limit applies to, is 0.64% on VDD and 0.71% (4.94 mV) on VSS, from the power of the workload run at TT (62.9 mW). The flow's own estimate, made in the finish stage with vectorless activity at SS (140 mW), is 0.93% on VDD and 0.90% on VSS.
+SLVT cells are at most 25% of instances, and the routed block of whole run 6bbd79d has 2.6%. Static IR drop is at most 2% per rail, with 3 mW per descriptor macro and 1.5 mW per context macro. Two estimates of the drop stand for that block, and both feed every M9 strap along its length. The sign-off drop, which the limit applies to, is 0.64% on VDD and 0.71% (4.94 mV) on VSS, from the power of the workload run at TT (62.9 mW). The flow's own estimate, made in the finish stage with vectorless activity at SS (140 mW), is 0.93% on VDD and 0.90% on VSS.
 
 Sign-off set-up
 ---------------
@@ -278,7 +278,7 @@ The per-queue registers and their update logic dominate, so the instance count s
 
 Two causes account for most of the difference from the estimate. Every ASAP7 flop that has a scan twin has only a QN output, and synthesis keeps each register's polarity so that equivalence can be proved register by register, so most flops are followed by an inverter. The per-queue state and its logic also cost far more than the 130 bits and their update logic that the estimate assumed. The first synthesis at 128 queues gave 147,513 cells, of them 30,377 flops and 28,796 inverters, so ``NUM_QUEUES`` was set to 96 and the per-queue logic was reduced (the shared burst limit under Fetch loop is one of these changes).
 
-The tables below come from ``flow/cell_breakdown.py`` (``make cell-breakdown``) on the synthesized netlist and on the netlist of the routed block, both of whole run f968f23 (runs record "Whole sign-off run on f968f23"). Cells that the layout adds are told apart by the names that the layout steps give them. Unnamed logic is counted in the module of the nearest named register or macro that it feeds.
+The tables below come from ``flow/cell_breakdown.py`` (``make cell-breakdown``) on the synthesized netlist and on the netlist of the routed block, both of whole run 6bbd79d (runs record "Closure and release 1.0", excerpt in ``runs/cells.txt``). Cells that the layout adds are told apart by the names that the layout steps give them. Unnamed logic is counted in the module of the nearest named register or macro that it feeds.
 
 ==================================  ===========  ===========
 cells by kind                       synthesized  placed
