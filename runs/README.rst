@@ -24,10 +24,10 @@ resynthesized, placement         place       -40.6      -40.6      -9.8      0  
 resynthesized, first             route                                                 29
 resynthesized, second            finish      +50.8      0          -2.0      0         0      30,590     112,221
 signoff f968f23 (whole run)      finish      +61.3      0          +3.9      0         0      30,874     113,641
+make signoff 6bbd79d             finish      +61.3      0          +3.9      0         0      30,874     113,641
+signoff release 6bbd79d          finish      +61.3      0          +3.9      0         0      30,874     113,641
 ===============================  ==========  =========  =========  ========  ========  =====  =========  =======
 
 The records are "First synthesis and the queue count", "First placement of the
 full netlist", "Placement of the 96-queue netlist", "Power grid on M8 and M9",
-"Clock trunks below M6", "Routing of the 96-queue netlist" and "First whole sign-off runs". The last row is the whole sign-off run on commit f968f23 (SIGNOFF PASS, excerpt ``signoff-f968f23.txt``), with its slack from sign-off's own timing, one corner at a time. The picture
-``layout.png`` shows the M6 routes (blue) and M7 routes (pink) of the last
-route of the resynthesized netlist.
+"Clock trunks below M6", "Routing of the 96-queue netlist", "First whole sign-off runs" and "Closure and release 1.0". The row of f968f23 is the whole sign-off run on that commit (SIGNOFF PASS, excerpt ``signoff-f968f23.txt``). The last two rows are release 1.0: ``make signoff`` from a clean checkout of commit 6bbd79d and the release run on its layout (excerpt ``signoff-release-6bbd79d.txt``), whose routed DEF is byte for byte that of f968f23. Their slack is sign-off's own, one corner at a time. The picture ``floorplan.png`` (``make floorplan-picture``) shows the routed block of release 1.0 with its macros, rows, dimmed routing, clock trunks and pins, and ``layout.png`` its M6 routes (blue) and M7 routes (pink).

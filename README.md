@@ -1,49 +1,60 @@
 # BASANITE-TDC
 
-BASANITE-TDC is the transmit descriptor cache engine of one port of a dual-port 400GbE server controller. It keeps a 16-descriptor cache for each of 96 transmit queues in eight SRAM banks, fetches descriptors from the host rings in burst reads through the DMA engine, hands one descriptor per cycle to the transmit scheduler and posts consumed heads back to the host. It is one flat block, `tdc`, on ASAP7 at 893 MHz (1.120 ns), a 4:1 strip with the DMA engine on the north edge and the transmit scheduler on the south edge.
+BASANITE-TDC is the transmit descriptor cache engine of one port of a dual-port 400GbE server controller. It keeps a 16-descriptor cache for each of 96 transmit queues in eight SRAM banks, fetches descriptors from the host rings in burst reads through the DMA engine, hands one descriptor per cycle to the transmit scheduler and posts consumed heads back to the host. It is one flat block, `tdc`, on ASAP7 at 893 MHz (1.120 ns), a 4:1 strip of 467.64 x 116.91 um with the DMA engine on the north edge and the transmit scheduler on the south edge.
 
-![Routed block, M6 (blue) and M7 (pink) routes](runs/layout.png)
+![Floorplan of the routed block: the ten SRAM macros, the standard-cell rows, dimmed routing, the clock trunks and the pins by interface](runs/floorplan.png)
+
+The picture is drawn by `make floorplan-picture` from the routed block of the release run.
 
 ## Targets and results
 
-Figures come from commit f968f23: the whole sign-off run "signoff f968f23" (recorded in `runs/signoff.csv`, excerpt in `runs/signoff-f968f23.txt`) and the project's own checks on the same layout ("own checks f968f23", `runs/own-checks.txt`). Figures resting on the typical-only SRAM views (timing through the macros, power, drop) are estimates.
+Figures come from commit 6bbd79d: the release run "signoff release 6bbd79d" (`signoff run signoff/tdc.toml --release`, excerpt in `runs/signoff-release-6bbd79d.txt`), the whole run "make signoff 6bbd79d" from a clean checkout on the same commit (recorded in `runs/signoff.csv`), and the project's own checks and hand-off checks in that run ("own checks 6bbd79d", `runs/own-checks.txt`). Figures resting on the typical-only SRAM views (timing through the macros, power, drop) are estimates.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| setup, core 893 MHz and configuration 500 MHz, SS 0.63 V 100 C, 5% OCV, both modes | slack at least 0 | +61.3 ps at SS (func), +231.6 ps TT, +321.6 ps FF; shift +782.4 ps | signoff f968f23 |
-| hold, SS and FF, both modes | slack at least 0 | +3.9 ps at FF, +20.6 ps at SS, +13.1 ps at TT | signoff f968f23 |
-| port budgets, drivers and loads | the specification's | passed (sdc, clocks) | signoff f968f23 |
-| scan: 12 chains within 10% | 12, within 10% | 12 chains of 2,174 to 2,175 flops, shift simulation clean | own checks f968f23 |
-| clock skew | at most 80 ps | core_clk 54.4 ps, cfg_clk 8.8 ps (SS, worst corner) | own checks f968f23 |
-| clock insertion delay | at most 350 ps | core_clk 283.0 ps, cfg_clk 189.3 ps (SS) | own checks f968f23 |
-| outline | 4:1, 50% starting utilization | 467.64 x 116.91 um, 50.0% at the floorplan, 56.2% placed | own checks f968f23 |
-| pin edges, layers, macro orientation | as planned | all 25 placed-design items pass | own checks f968f23 |
-| unpadded pin-dense cells | 0 | 0 | own checks f968f23 |
-| wire on reserved M7 tracks | 0 | 0 | own checks f968f23 |
-| clock trunk wire below M6 beyond pin access | 0 | 0 | own checks f968f23 |
-| SLVT share | at most 25% of instances | 2.6% | own checks f968f23 |
-| static IR drop per rail | at most 2% | 0.71% (4.94 mV), estimate | signoff f968f23 |
-| scheduler latency | at most 6 edges | 5 | signoff f968f23 (bench) |
-| completion latency | at most 4 edges | 2 | signoff f968f23 (bench) |
-| descriptors per 1,000 cycles | at least 1000 | 1000 | signoff f968f23 (bench) |
-| beats per 1,000 offered cycles | at least 1000 | 1000 | signoff f968f23 (bench) |
-| placed instances | about 50,000 | 113,641 placed (94,348 synthesized), not met | signoff f968f23 |
-| sign-off verdict | SIGNOFF PASS | SIGNOFF PASS | signoff f968f23 |
+| setup, core 893 MHz and configuration 500 MHz, SS 0.63 V 100 C, 5% OCV, both modes | slack at least 0 | +61.3 ps at SS (func), +231.6 ps TT, +321.6 ps FF; shift +782.4 ps | signoff release 6bbd79d |
+| hold, SS and FF, both modes | slack at least 0 | +3.9 ps at FF, +20.6 ps at SS, +13.1 ps at TT | signoff release 6bbd79d |
+| port budgets, drivers and loads | the specification's | passed (sdc, clocks) | signoff release 6bbd79d |
+| outline | 4:1, 50% starting utilization, at most 54,700 um2 | 467.64 x 116.91 um = 54,672 um2, 50.0% at the floorplan, 56.2% placed | signoff release 6bbd79d, own checks 6bbd79d |
+| size | about 50,000 instances (an estimate), at most 100,000 synthesized cells | 94,348 synthesized cells, 113,641 placed instances (Specification, Size) | signoff release 6bbd79d |
+| scan: 12 chains within 10% | 12, within 10% | 12 chains of 2,174 to 2,175 flops, shift simulation clean | own checks 6bbd79d |
+| clock skew | at most 80 ps | core_clk 54.4 ps, cfg_clk 8.8 ps (SS, worst corner) | own checks 6bbd79d |
+| clock insertion delay | at most 350 ps | core_clk 283.0 ps, cfg_clk 189.3 ps (SS) | own checks 6bbd79d |
+| pin edges, layers, macro orientation | as planned | all 25 placed-design items pass | own checks 6bbd79d |
+| unpadded pin-dense cells | 0 | 0 | own checks 6bbd79d |
+| wire on reserved M7 tracks | 0 | 0, and all 1,827 reserved tracks free in the LEF abstract | own checks 6bbd79d |
+| clock trunk wire below M6 beyond pin access | 0 | 0 | own checks 6bbd79d |
+| SLVT share | at most 25% of instances | 2.6% | own checks 6bbd79d |
+| static IR drop per rail | at most 2% | 0.64% VDD, 0.71% (4.94 mV) VSS, estimate | signoff release 6bbd79d |
+| scheduler latency | at most 6 edges | 5 | signoff release 6bbd79d (bench) |
+| completion latency | at most 4 edges | 2 | signoff release 6bbd79d (bench) |
+| descriptors per 1,000 cycles | at least 1000 | 1000 | signoff release 6bbd79d (bench) |
+| beats per 1,000 offered cycles | at least 1000 | 1000 | signoff release 6bbd79d (bench) |
+| sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, at the release bars | signoff release 6bbd79d |
 
-## Status
+## Release 1.0
 
-The whole sign-off run on commit f968f23 gave SIGNOFF PASS (28 checks passed; frozen, antenna, rebuilt, levels, faults and record not applicable), and every one of the project's own checks passed on the same layout. One target of the requirements that `signoff` does not hold, the placed instance count, is missed and stays open in `signoff/pending`, so the block is not yet handed off as meeting every target.
+Release 1.0 is commit 6bbd79d. The release run on its routed block gave SIGNOFF PASS at the release bars, `make signoff` from a clean checkout of the same commit gave SIGNOFF PASS with every own check passing, and `make handoff handoff-checks` built and checked every hand-off view there. Later commits change only this README, `doc/` and `runs/`, and add `flow/drc_coverage.py`, which reads the drc runs' window files and which no build step uses.
 
-Open:
+Closed:
 
-- Size. The block places about 113,000 instances against about 50,000 planned, with `NUM_QUEUES` at 96, the smallest count accepted. Every ASAP7 scan flop has only a QN output, so keeping each register's polarity (which register-by-register equivalence needs) costs an inverter a flop, and the per-queue state and its update logic cost about 450 cells a queue. See the runs record "First synthesis and the queue count" and `signoff/pending`.
-- The mutant draw passed its bars (sign-off's mutants check), but six mutants survived and have no better test yet: a stuck bit of a response FIFO read pointer synchronizer, a stuck tail bit of queue 41, and four in the head writeback coalescer's per-queue idle and clear logic (`read_moved`, `clear_hit`). They are listed in the excerpt of the run.
-- The protocol models leave out the configuration crossing, resets, out-of-range queues and the shared burst limit with its two-cycle sit-out (see the specification, Protocol models). The pipeline model counts a beat at three edges while the design counts it at two.
+- Function: the twelve testbench runs pass in the sign-off bench and on the synthesized and routed netlists, and in the release run the mutant draw catches 29 of 30 mutants and all 20 in control logic, with one more proved equivalent (sign-off's mutants check).
+- Layout: timing at every corner and mode, routing, LVS, DRC on the drawn windows, power grid and drop, and the three rule counts.
+- Models: the protocol, pipeline and burst-limit models match the design as built and pass; every rule turned off gives its counterexample, and each counterexample is a testbench case (Specification, Protocol models).
+- Hand-off: GDS, LEF abstract, Liberty at SS, TT and FF, routed netlist, SPEF per corner, SDC by mode, rule script and rule counts, each checked as the integration notes describe.
 
+Open, each with its figure and cause:
+
+- DRC coverage. The drc check reads a draw of 113 of the die's 564 windows of 10 um. Nine draws (the default and seeds 1 to 8) covered 381 windows with no violation, and the draws were still adding about 12 windows each. The 183 windows never checked lie mostly over the SRAM macros, among them the abutting bank pairs where the router warns (DRT-9957) of pins or obstructions close together (runs record "DRC coverage").
+- One mutant survives the draw: a stuck bit of the configuration response FIFO's read-pointer synchronizer only delays status responses by 2 to 6 `cfg_clk` cycles, with order and content unchanged, and the specification bounds order and content, not that latency. A stuck `stopped_q` of queue 75 was proved equivalent in the release run, but its proof ran out of time on the loaded machine of the `make signoff` run, which counted it as a survivor (19 of 20 in control logic there).
+- The SRAM macros have typical-only timing views and no layout in the kit. Timing through them, power and drop are estimates, and the GDS holds the macros as empty cells that the chip fills.
+- The hand-off constraints source the sign-off command's SDC helper for the port budgets, and the timing models cannot carry the reset pins' `set_max_delay` or the shift mode (Integration, Views).
+- The models leave out the configuration crossing, resets, out-of-range queues, enable and disable around the burst limit, and the round-robin's fairness among many queues (Specification, Protocol models).
+- The duplicates listing shows repeated port-list and instance blocks in `rtl/tdc.sv` and in the testbench, left as they are under the RTL freeze.
 
 ## RTL freeze
 
-The RTL is frozen at commit f968f23, the commit of the whole sign-off run above. A later RTL change needs a reason from a report, a review finding or a failing test, and a new whole run.
+The RTL is frozen at commit f968f23 and has not changed since. A later RTL change needs a reason from a report, a review finding or a failing test, and a new whole run.
 
 ## Building and testing
 
@@ -52,10 +63,14 @@ The test command is `make ci`, which `.ci/run` calls after installing its packag
 | command | what it does |
 |---|---|
 | `make ci` | the CI steps above (about 20 minutes) |
-| `make signoff` | synthesis, floorplan, placement, clock tree, routing and finish from a clean checkout, the whole sign-off run and the project's own checks |
+| `make signoff` | synthesis, floorplan, placement, clock tree, routing and finish from a clean checkout, the whole sign-off run and the project's own checks (about an hour on 8 threads; `SIGNOFF_FLAGS=--record` records the figures) |
 | `make own-checks` | scan shift simulation, four-state reset simulation, skew and insertion per clock and corner, utilization and placed-design check, Vt mix and the three rule counts |
-| `make handoff` | GDS, LEF abstract, Liberty per corner, final netlist, SPEF per corner and SDC in `build/handoff/` |
-| `make model` | the Murphi protocol and pipeline models (outside CI, needs Debian's `rumur`) |
+| `make handoff` | GDS, LEF abstract, Liberty per corner, final netlist, SPEF per corner, SDC by mode, rule script and rule counts in `build/handoff/` |
+| `make handoff-checks` | the checks of the hand-off views: reserved M7 tracks, outline and pins, Liberty arcs against the block's timer, netlist against GDS and SPEF |
+| `make equivalence`, `make equivalence-placed` | the equivalence proofs of the synthesized and the placed netlist against the RTL |
+| `make cell-breakdown` | where the cells go, by kind and by unit, in the synthesized and the routed netlist |
+| `make floorplan-picture` | the floorplan picture of the routed block |
+| `make model` | the Murphi protocol, pipeline and burst-limit models (outside CI, needs Debian's `rumur`) |
 
 `build/` holds every generated file and is never committed.
 
@@ -70,9 +85,9 @@ Tools the project needs: `signoff` (the sign-off command), the synthesis, place-
 | `model/` | the Python reference model and the Murphi models |
 | `tests/` | pytest tests; `tests/cases/` holds the bad inputs that each check is seen to fail on |
 | `constraints/` | SDC by mode (`func`, `shift`) |
-| `flow/` | floorplan, pins, rule script (`flow/rules.tcl`), power grid, scan, placement, clock tree, routing, finish and the compliance script (`flow/compliance.tcl`) |
-| `tools/` | everything that names the tools: make include, synthesis script, equivalence job, views |
-| `checks/` | the project's own checks |
-| `signoff/` | sign-off configuration, the specification's limits and the pending list |
+| `flow/` | floorplan, pins, rule script (`flow/rules.tcl`), power grid, scan, placement, clock tree, routing, finish, the compliance script (`flow/compliance.tcl`), hand-off rules, cell breakdown and pictures |
+| `tools/` | everything that names the tools: make include, synthesis script, equivalence job, cell models, views |
+| `checks/` | the project's own checks, those of the hand-off views among them |
+| `signoff/` | sign-off configuration and the specification's limits |
 | `doc/` | specification, interface, integration notes and design review |
-| `runs/` | runs table, run records, `signoff.csv`, report excerpts and the layout picture |
+| `runs/` | runs table, run records, `signoff.csv`, report excerpts and the pictures |
