@@ -92,27 +92,34 @@ violation::
   --seed 6                      113    15      356
   --seed 7                      113    13      369
   --seed 8                      113    12      381
+  --seed 9                      113     8      389
+  --seed 10                     113     5      394
+  --seed 11                     113     4      398
+  --seed 12                     113     2      400
+  --seed 13                     113     3      403
 
   windows checked (#) and never checked (.), north at the top, west at the left
-  .#######.####.######.############......#....#..
-  .#######.###########################.##...##...
-  .##.#..#####.###################..##..###..##..
-  ###..##...##.####################.##..##...##..
-  ###..##...##..#######################.##...##..
-  .....##..############################.###..#...
-  .....#....##.#######################..##...#...
-  ....#.#...##.############.###########.##...#...
-  ....###...##.########################.#....#...
-  .....##...##.######.############.#.##.###..##..
+  .#######.########################......#.#..#..
+  ####################################.##...##..#
+  .##.##.#####.###################..##..###..##..
+  ###..##...##.####################.##..##..###..
+  ###..##...##.########################.##...##..
+  ...#.##..############################.###..#...
+  .....#....##.########################.##...#...
+  ....###...##.########################.##...#...
+  ....###...##.########################.#...###..
+  .....##...##.########################.###..##..
   ......##########################.##...##.####..
-  .#.....#.##.####.######.#######...#.........#..
+  .#.....########################...#.........#..
 
 The draws favour windows with more shapes, so the windows over the SRAM banks
-(columns 3 to 9 and 37 to 46) are seldom drawn, and the draws were still adding
-about a dozen windows each when they were stopped for the release run. The
-windows never checked include the abutting bank pairs (x 82.5 um and 415.1 um),
-where the router warned (DRT-9957) of macro pins or obstructions close
-together. They stay open. The window lists are in ``drc-windows.json``.
+(columns 3 to 9 and 37 to 46) are seldom drawn. The last five draws added 8, 5,
+4, 2 and 3 windows, so the draws had nearly stopped adding windows, and 161
+windows were never checked. Most of those lie over the banks, among them most
+of the windows of the abutting bank pairs (x 82.5 um and 415.1 um), where the
+router warned (DRT-9957) of macro pins or obstructions close together. They
+stay open. The window lists are in ``drc-windows.json``, written by
+``flow/drc_coverage.py --save`` and drawn again with ``--saved``.
 
 Hand-off views
 --------------

@@ -45,7 +45,7 @@ Closed:
 
 Open, each with its figure and cause:
 
-- DRC coverage. The drc check reads a draw of 113 of the die's 564 windows of 10 um. Nine draws (the default and seeds 1 to 8) covered 381 windows with no violation, and the draws were still adding about 12 windows each. The 183 windows never checked lie mostly over the SRAM macros, among them the abutting bank pairs where the router warns (DRT-9957) of pins or obstructions close together (runs record "DRC coverage").
+- DRC coverage. The drc check reads a draw of 113 of the die's 564 windows of 10 um. Fourteen draws (the default and seeds 1 to 13) covered 403 windows with no violation, and the last five added 8, 5, 4, 2 and 3 windows, so the draws had nearly stopped adding windows. The 161 windows never checked lie mostly over the SRAM macros, among them most of the abutting bank pairs where the router warns (DRT-9957) of pins or obstructions close together (runs record "Closure and release 1.0").
 - One mutant survives the draw: a stuck bit of the configuration response FIFO's read-pointer synchronizer only delays status responses by 2 to 6 `cfg_clk` cycles, with order and content unchanged, and the specification bounds order and content, not that latency. A stuck `stopped_q` of queue 75 was proved equivalent in the release run, but its proof ran out of time on the loaded machine of the `make signoff` run, which counted it as a survivor (19 of 20 in control logic there).
 - The SRAM macros have typical-only timing views and no layout in the kit. Timing through them, power and drop are estimates, and the GDS holds the macros as empty cells that the chip fills.
 - The hand-off constraints source the sign-off command's SDC helper for the port budgets, and the timing models cannot carry the reset pins' `set_max_delay` or the shift mode (Integration, Views).
