@@ -23,7 +23,8 @@ run                                           commit    result                  
 Both clean checkouts were built with ``build/`` a link to an empty folder, the
 second with ``SIGNOFF_FLAGS=--record``.
 Synthesis and layout are repeatable at a fixed thread count: the routed DEF of
-both runs is byte for byte that of the f968f23 run, so the layout, its timing
+both runs is byte for byte that of the f968f23 run, and its GDS differs only in
+the date records, so the layout, its timing
 and the own checks did not move, and ``runs/signoff.csv`` kept its figures.
 The slack of the fetch loop in the specification was read on that same layout.
 
@@ -78,7 +79,8 @@ DRC coverage
 
 The drc check runs the deck on a draw of 113 of the die's 564 windows of 10 um.
 Each further draw was a ``signoff run --only drc --seed N`` with its own
-``--out`` on the same layout. ``flow/drc_coverage.py`` reads the window GDS
+``--out`` on the routed block of f968f23, whose GDS equals that of 6bbd79d but
+for its date records. ``flow/drc_coverage.py`` reads the window GDS
 files of each run and finds each window's place. Every draw passed with no
 violation::
 
