@@ -2,7 +2,8 @@ SHELL := bash
 .SHELLFLAGS := -eo pipefail -c
 .DELETE_ON_ERROR:
 .PHONY: all synth equivalence equivalence-placed signoff own-checks cell-breakdown handoff ci ci-signoff ci-tests ci-early ci-placed model FORCE \
-  check-floorplan check-vt-mix check-rules check-scan-shift check-reset-x check-clock-tree
+  check-floorplan check-vt-mix check-rules check-scan-shift check-reset-x check-clock-tree \
+  check-macro-spacing
 
 THREADS ?= 4
 export THREADS
@@ -76,10 +77,18 @@ cell-breakdown: $(SYNTH_NETLIST) $(FINAL_NETLIST)
 	head -16 $(CHECKS_DIR)/cells_synthesized.txt $(CHECKS_DIR)/cells_placed.txt
 
 # the project's own checks, on what the sign-off command does not measure
-own-checks: check-floorplan check-vt-mix check-rules check-scan-shift check-reset-x check-clock-tree
+own-checks: check-floorplan check-macro-spacing check-vt-mix check-rules check-scan-shift check-reset-x check-clock-tree
 
 check-floorplan: $(PLACED_DEF) $(FLOORPLAN_PLAN)
 	python3 checks/placed_design.py --def $(PLACED_DEF) --plan $(FLOORPLAN_PLAN) --settings flow/rules.tcl
+
+# neighbouring macros kept apart by the layers' spacing, since their views obstruct up to their edges
+MACRO_LEF_DIR := $(FLOW_HOME)/platforms/asap7/lef
+MACRO_SPACING = python3 checks/macro_spacing.py --tech-lef $(MACRO_LEF_DIR)/asap7_tech_1x_201209.lef \
+  --lef $(MACRO_LEF_DIR)/fakeram_256x128.lef --lef $(MACRO_LEF_DIR)/fakeram7_128x64.lef
+
+check-macro-spacing: $(FINAL_DEF)
+	$(MACRO_SPACING) --def $(FINAL_DEF)
 
 check-vt-mix: $(FINAL_DEF)
 	python3 checks/vt_mix.py $(FINAL_DEF)
@@ -121,6 +130,7 @@ ci-early: $(PLACED_DEF)
 ci-placed: $(PLACED_DEF) $(FLOORPLAN_PLAN)
 	python3 checks/placed_design.py --def $(PLACED_DEF) --plan $(FLOORPLAN_PLAN) --settings flow/rules.tcl
 	python3 checks/vt_mix.py $(PLACED_DEF)
+	$(MACRO_SPACING) --def $(PLACED_DEF)
 
 # protocol models, outside CI
 model:

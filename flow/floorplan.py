@@ -15,6 +15,9 @@ CORE_MARGIN = 1.08
 INGRESS_WIDTH = 30.0
 CHANNEL_WIDTH = 18.0
 MACRO_HALO = 1.08
+# The banks' views obstruct M1 to M4 up to their edges, so two banks side by side stand at least the
+# widest spacing on those layers apart, that of wide M4 metal (0.072 um).
+BANK_GAP = 0.072
 CONTEXT_GAP = 4.0
 CONTEXT_DROP = 12.0
 NORTH_PREFIXES = ("cpl_", "rdreq_", "hwb_")
@@ -109,16 +112,16 @@ def main():
     y1 = y0 + core_height
     bank_y = y0 + snap_down((core_height - bank_height) / 2, ROW_HEIGHT)
 
-    # pairs in the order bank j (pins east), channel, bank j+4 (pins west); the two pairs
-    # on each side abut exactly, since a sliver between their obstructions breaks M4 spacing
+    # pairs in the order bank j (pins east), channel, bank j+4 (pins west); the two pairs on each
+    # side stand back to back, their obstructions a gap of BANK_GAP or more apart on the site grid
     west = x0 + snap(INGRESS_WIDTH, SITE_WIDTH)
     left = {0: snap_up(west, SITE_WIDTH)}
     left[4] = snap_up(left[0] + bank_width + channel, SITE_WIDTH)
-    left[1] = round(left[4] + bank_width, 4)
+    left[1] = snap_up(left[4] + bank_width + BANK_GAP, SITE_WIDTH)
     left[5] = snap_up(left[1] + bank_width + channel, SITE_WIDTH)
     left[7] = snap_down(x1 - bank_width, SITE_WIDTH)
     left[3] = snap_down(left[7] - channel - bank_width, SITE_WIDTH)
-    left[6] = round(left[3] - bank_width, 4)
+    left[6] = snap_down(left[3] - bank_width - BANK_GAP, SITE_WIDTH)
     left[2] = snap_down(left[6] - channel - bank_width, SITE_WIDTH)
     banks = {index: (x, bank_y, "MY" if index < 4 else "R0") for index, x in left.items()}
     centre_left = left[5] + bank_width

@@ -32,7 +32,7 @@ define layout_run
 @! grep -n "WARNING STA.*not found" $(LAYOUT_DIR)/logs/$(2).log || { rm -f $(LAYOUT_DIR)/$(2).odb; exit 1; }
 endef
 
-.PHONY: floorplan place cts route finish layout-picture FORCE
+.PHONY: floorplan place cts route finish FORCE
 
 FLOORPLAN_INPUTS = $(LAYOUT_NETLIST) $(LAYOUT_COMMON) flow/floorplan.py flow/pins.py flow/floorplan.tcl \
   flow/pdn.tcl flow/scan_swap.tcl

@@ -81,3 +81,21 @@ def test_placed_design_finds_a_broken_floorplan():
                          "--settings", case / "broken_settings.tcl")
     assert status == 1, output
     assert "FAIL " in output
+
+
+def macro_spacing(case):
+    lef = LIBERTY_DIR.parent.parent / "lef"
+    return run("checks/macro_spacing.py", "--def", CASES / "macro_spacing" / case, "--tech-lef", lef / "asap7_tech_1x_201209.lef",
+               "--lef", lef / "fakeram_256x128.lef", "--lef", lef / "fakeram7_128x64.lef")
+
+
+def test_macro_spacing_fails_abutting_banks():
+    status, output = macro_spacing("abut.def")
+    assert status == 1, output
+    assert "MISS left obstruction and right obstruction on M4: 0.000 um, rule 0.072 um" in output
+
+
+def test_macro_spacing_passes_banks_a_wide_m4_space_apart():
+    status, output = macro_spacing("apart.def")
+    assert status == 0, output
+    assert "1 neighbouring pairs within 1.0 um, 0 below" in output
