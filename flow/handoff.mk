@@ -3,10 +3,28 @@ PIN_PLAN ?= $(LAYOUT_DIR)/pins.tcl
 
 HANDOFF_VIEWS := $(HANDOFF_DIR)/tdc.gds $(HANDOFF_DIR)/tdc.v $(HANDOFF_DIR)/tdc.lef \
   $(foreach corner,$(VIEW_CORNERS),$(HANDOFF_DIR)/tdc_$(corner).lib $(HANDOFF_DIR)/tdc_$(corner).spef) \
-  $(addprefix $(HANDOFF_DIR)/sdc/,$(notdir $(wildcard constraints/*.sdc))) \
+  $(HANDOFF_SDC) \
   $(HANDOFF_DIR)/rules.tcl $(HANDOFF_DIR)/compliance.txt
 
 .PHONY: handoff-checks
+
+# constraints by mode with the port budgets resolved, one corner a session, because the reference
+# register nearest the mean clock arrival differs between the corners
+HANDOFF_MODES := func shift
+HANDOFF_SDC := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(VIEW_CORNERS),$(HANDOFF_DIR)/sdc/tdc_$(mode)_$(corner).sdc)) \
+  $(HANDOFF_DIR)/sdc/tdc_boundary.sdc $(HANDOFF_DIR)/sdc/tdc_exceptions.sdc
+
+define handoff_sdc_rule
+$(HANDOFF_DIR)/sdc/tdc_$(1)_$(2).sdc: $(FINAL_DB) $(HANDOFF_DIR)/tdc_$(2).spef $(wildcard constraints/*.sdc) flow/handoff_sdc.tcl
+	@mkdir -p $$(@D)
+	rm -f $(HANDOFF_DIR)/sdc/tdc_$(1).sdc
+	HANDOFF_SDC_DB=$(FINAL_DB) HANDOFF_SDC_CORNER=$(2) HANDOFF_SDC_SPEF=$(HANDOFF_DIR)/tdc_$(2).spef \
+	  HANDOFF_SDC_SOURCE=constraints/tdc_$(1).sdc HANDOFF_SDC_OUT=$$@.new \
+	  $(PNR) -exit flow/handoff_sdc.tcl > $(HANDOFF_DIR)/sdc_$(1)_$(2).log 2>&1 || \
+	  { tail -20 $(HANDOFF_DIR)/sdc_$(1)_$(2).log; rm -f $$@.new; exit 1; }
+	mv $$@.new $$@
+endef
+$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(VIEW_CORNERS),$(eval $(call handoff_sdc_rule,$(mode),$(corner)))))
 
 handoff: $(HANDOFF_VIEWS)
 
@@ -53,4 +71,6 @@ handoff-checks: $(HANDOFF_VIEWS) $(PIN_PLAN)
 	python3 checks/handoff_views.py --netlist $(HANDOFF_DIR)/tdc.v --gds $(HANDOFF_DIR)/tdc.gds --lef $(HANDOFF_DIR)/tdc.lef \
 	  $(foreach corner,$(VIEW_CORNERS),--liberty $(HANDOFF_DIR)/tdc_$(corner).lib --spef $(HANDOFF_DIR)/tdc_$(corner).spef) \
 	  --router $(PNR) --work $(CHECKS_DIR)/handoff_views || status=1; \
+	python3 checks/handoff_sdc.py --sdc-dir $(HANDOFF_DIR)/sdc --netlist $(HANDOFF_DIR)/tdc.v --spef-dir $(HANDOFF_DIR) \
+	  --db $(FINAL_DB) --corners $(VIEW_CORNERS) --router $(PNR) --work $(CHECKS_DIR)/handoff_sdc --threads $(THREADS) || status=1; \
 	exit $$status
