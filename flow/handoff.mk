@@ -1,12 +1,20 @@
 # hand-off views: GDS, LEF abstract, Liberty and SPEF per corner, netlist, constraints, rules and rule counts
 PIN_PLAN ?= $(LAYOUT_DIR)/pins.tcl
 
-HANDOFF_VIEWS := $(HANDOFF_DIR)/tdc.gds $(HANDOFF_DIR)/tdc.v $(HANDOFF_DIR)/tdc.lef \
+HANDOFF_VIEWS = $(HANDOFF_DIR)/tdc.gds $(HANDOFF_DIR)/tdc.v $(HANDOFF_DIR)/tdc.lef \
   $(foreach corner,$(VIEW_CORNERS),$(HANDOFF_DIR)/tdc_$(corner).lib $(HANDOFF_DIR)/tdc_$(corner).spef) \
   $(HANDOFF_SDC) \
-  $(HANDOFF_DIR)/rules.tcl $(HANDOFF_DIR)/compliance.txt
+  $(HANDOFF_DIR)/rules.tcl $(HANDOFF_DIR)/compliance.txt $(SCAN_VIEWS)
 
 .PHONY: handoff-checks
+
+# scan description for the chip's test insertion
+SCAN_VIEWS := $(HANDOFF_DIR)/tdc_scan.def $(HANDOFF_DIR)/tdc_scan_chains.json
+
+$(SCAN_VIEWS) &: $(FINAL_DEF) $(SCAN_CHAINS) flow/scan_def.py
+	@mkdir -p $(HANDOFF_DIR)
+	python3 flow/scan_def.py --def $(FINAL_DEF) --chains $(SCAN_CHAINS) $(addprefix --lef ,$(LAYOUT_LEFS)) \
+	  --scan-def $(HANDOFF_DIR)/tdc_scan.def --chain-file $(HANDOFF_DIR)/tdc_scan_chains.json
 
 # constraints by mode with the port budgets resolved, one corner a session, because the reference
 # register nearest the mean clock arrival differs between the corners
@@ -61,7 +69,7 @@ $(HANDOFF_DIR)/stamps/views: FORCE
 	$(call content_stamp,$(FINAL_DB) $(wildcard constraints/*.sdc) tools/write_views.tcl,$(VIEW_CORNERS))
 
 # checks of the views; each one runs, and any miss fails the target
-handoff-checks: $(HANDOFF_VIEWS) $(PIN_PLAN)
+handoff-checks: $(HANDOFF_VIEWS) $(PIN_PLAN) $(FINAL_NETLIST)
 	status=0; \
 	python3 checks/lef_reserved_tracks.py --lef $(HANDOFF_DIR)/tdc.lef || status=1; \
 	python3 checks/lef_abstract.py --lef $(HANDOFF_DIR)/tdc.lef --def $(FINAL_DEF) --pins $(PIN_PLAN) \
@@ -71,6 +79,9 @@ handoff-checks: $(HANDOFF_VIEWS) $(PIN_PLAN)
 	python3 checks/handoff_views.py --netlist $(HANDOFF_DIR)/tdc.v --gds $(HANDOFF_DIR)/tdc.gds --lef $(HANDOFF_DIR)/tdc.lef \
 	  $(foreach corner,$(VIEW_CORNERS),--liberty $(HANDOFF_DIR)/tdc_$(corner).lib --spef $(HANDOFF_DIR)/tdc_$(corner).spef) \
 	  --router $(PNR) --work $(CHECKS_DIR)/handoff_views || status=1; \
+	python3 checks/scan_description.py --netlist $(FINAL_NETLIST) $(addprefix --lef ,$(LAYOUT_LEFS)) \
+	  --scan-def $(HANDOFF_DIR)/tdc_scan.def --chain-file $(HANDOFF_DIR)/tdc_scan_chains.json \
+	  --routed-def $(FINAL_DEF) || status=1; \
 	python3 checks/handoff_sdc.py --sdc-dir $(HANDOFF_DIR)/sdc --netlist $(HANDOFF_DIR)/tdc.v --spef-dir $(HANDOFF_DIR) \
 	  --db $(FINAL_DB) --corners $(VIEW_CORNERS) --router $(PNR) --work $(CHECKS_DIR)/handoff_sdc --threads $(THREADS) || status=1; \
 	exit $$status
