@@ -21,7 +21,8 @@ def window_of(path):
             continue
         votes[(math.floor(box.center().x / 10), math.floor(box.center().y / 10))] += 1
     if not votes:
-        sys.exit(f"drc coverage: no window found in {path}")
+        print(f"drc coverage: {path} holds no shape of a window's size, so its place is not known", file=sys.stderr)
+        return None
     return votes.most_common(1)[0][0]
 
 
@@ -41,7 +42,10 @@ def main():
         files = sorted(glob.glob(os.path.join(folder, "window*.gds")))
         if not files:
             sys.exit(f"drc coverage: no window GDS in {folder}")
-        runs.append([name, sorted(set(window_of(path) for path in files))])
+        located = [window_of(path) for path in files]
+        if None in located:
+            print(f"drc coverage: {located.count(None)} of {len(files)} windows of {name} not located", file=sys.stderr)
+        runs.append([name, sorted(set(window for window in located if window is not None))])
     if args.save:
         json.dump(runs[len(runs) - len(args.run):], open(args.save, "w"))
 
