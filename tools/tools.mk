@@ -71,3 +71,8 @@ $(HANDOFF_DIR)/tdc_%.lib $(HANDOFF_DIR)/tdc_%.spef: $(HANDOFF_DIR)/stamps/views 
 
 $(HANDOFF_DIR)/tdc.lef: $(HANDOFF_DIR)/stamps/views
 	VIEWS_DB=$(FINAL_DB) VIEWS_LEF=$@ $(PNR) -exit tools/write_views.tcl > $(HANDOFF_DIR)/views_lef.log 2>&1 || { tail -20 $(HANDOFF_DIR)/views_lef.log; exit 1; }
+
+# shift-mode timing model of each corner, without SPEF
+$(HANDOFF_DIR)/tdc_shift_%.lib: $(HANDOFF_DIR)/stamps/views $(VIEWS_SDC)
+	VIEWS_MODE=shift VIEWS_CORNER=$* VIEWS_DIR=$(HANDOFF_DIR) VIEWS_DB=$(FINAL_DB) VIEWS_SDC=$(VIEWS_SDC_DIR)/tdc_shift.sdc \
+	  $(PNR) -exit tools/write_views.tcl > $(HANDOFF_DIR)/views_shift_$*.log 2>&1 || { tail -20 $(HANDOFF_DIR)/views_shift_$*.log; exit 1; }

@@ -23,8 +23,14 @@ if {[info exists ::env(VIEWS_CORNER)]} {
 
   source $platform/setRC.tcl
   extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
-  write_spef $::env(VIEWS_DIR)/tdc_$corner.spef
-  write_timing_model -library_name tdc_$corner -cell_name tdc $::env(VIEWS_DIR)/tdc_$corner.lib
+  # the functional model comes with the SPEF, a model of another mode (shift) alone
+  if {[info exists ::env(VIEWS_MODE)]} {
+    set library tdc_$::env(VIEWS_MODE)_$corner
+  } else {
+    set library tdc_$corner
+    write_spef $::env(VIEWS_DIR)/tdc_$corner.spef
+  }
+  write_timing_model -library_name $library -cell_name tdc $::env(VIEWS_DIR)/$library.lib
 }
 
 if {[info exists ::env(VIEWS_LEF)]} {
@@ -35,17 +41,37 @@ if {[info exists ::env(VIEWS_LEF)]} {
 
   # Every option of the abstract writer covers the reserved M7 tracks: its merge joins the wires
   # across them, and the block's own reservations are written as obstructions. The other layers
-  # are kept as written, and the M7 obstructions are drawn again below from the metal alone.
+  # are kept as written, and M7 is closed below but for one channel along each reserved track.
   write_abstract_lef $::env(VIEWS_LEF).written
 
   # reserved tracks, every fourth from the die's west edge
   lassign [[$block findTrackGrid $m7] getGridPatternX 0] origin count pitch
   set first [expr {$origin + int(ceil(double([$die xMin] - $origin) / $pitch)) * $pitch}]
   set step [expr {4 * $pitch}]
-  set half [expr {[$m7 getWidth] / 2}]
-  # Obstructions are the metal as drawn: the chip's router keeps its own spacing from them, and
-  # metal grown by the spacing would end on the reserved wires and close them.
-  set bloat 0
+  set width [$m7 getWidth]
+  set tracks {}
+  for {set track $first} {$track - $width / 2 < [$die xMax]} {incr track $step} {
+    lappend tracks $track
+  }
+
+  # channel width from the rules for a default wire along the whole die
+  set spacing [$m7 getSpacing $width [$die dy]]
+  set tech_lef [expr {[info exists ::env(VIEWS_TECH_LEF)] ? $::env(VIEWS_TECH_LEF) : "$platform/lef/asap7_tech_1x_201209.lef"}]
+  set file [open $tech_lef]
+  set text [read $file]
+  close $file
+  if {![regexp {\nLAYER M7\s(.*?)\nEND M7\s} $text -> rules]} {
+    error "views: no layer M7 in $tech_lef"
+  }
+  # A block wire that ends on the next track has the chip wire within its end-of-line window.
+  foreach {-> eol_space eol_width eol_within} [regexp -all -inline {SPACING\s+([\d.]+)\s+ENDOFLINE\s+([\d.]+)\s+WITHIN\s+([\d.]+)} $rules] {
+    set eol_space [expr {round($eol_space * $dbu)}]
+    if {$eol_width * $dbu > $width && $eol_within * $dbu > $spacing} {
+      set spacing [expr {max($spacing, $eol_space)}]
+    }
+  }
+  set half [expr {$width / 2 + $spacing}]
+  puts "views: [llength $tracks] reserved M7 tracks, wire [expr {$width / double($dbu)}] um, spacing [expr {$spacing / double($dbu)}] um, channel [expr {2 * $half / double($dbu)}] um"
 
   # M7 metal of the routed nets, the supply pads and the pins
   set metal {}
@@ -95,78 +121,68 @@ if {[info exists ::env(VIEWS_LEF)]} {
       }
     }
   }
+  set pins 0
   foreach bterm [$block getBTerms] {
     foreach bpin [$bterm getBPins] {
       foreach box [$bpin getBoxes] {
         if {[$box getTechLayer] eq $m7} {
-          lappend metal [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+          incr pins
         }
       }
     }
   }
+  if {$pins} {
+    error "views: $pins pin shapes on M7, which the M7 obstructions would cover"
+  }
 
-  # A growth, if any, is cut back where it would reach a reserved wire. Metal that lies on a
-  # reserved track itself is kept whole, so that the track check of the abstract fails on it.
-  set columns [dict create]
-  set cut 0
-  set on_track 0
+  # Every block shape must lie outside the channels, and a wide one must keep its own wider
+  # spacing from the reserved wire, so that the chip wire sees the minimum spacing only.
+  set inside {}
+  set crowded {}
   foreach box $metal {
     lassign $box x0 y0 x1 y1
-    set metal_x0 $x0
-    set metal_x1 $x1
-    set x0 [expr {max([$die xMin], $x0 - $bloat)}]
-    set y0 [expr {max([$die yMin], $y0 - $bloat)}]
-    set x1 [expr {min([$die xMax], $x1 + $bloat)}]
-    set y1 [expr {min([$die yMax], $y1 + $bloat)}]
-    set pieces [list [list $x0 $x1]]
-    set k [expr {int(floor(double($x0 - $first + $half) / $step))}]
-    for {set track [expr {$first + max(0, $k) * $step}]} {$track - $half < $x1} {incr track $step} {
-      if {$track + $half <= $x0} {
+    set k [expr {max(0, int(floor(double($x0 - $first - $half) / $step)))}]
+    for {set track [expr {$first + $k * $step}]} {$track - $half < $x1 + $step} {incr track $step} {
+      if {$track + $half > $x0 && $track - $half < $x1} {
+        lappend inside [list [expr {($track - $first) / $step * 4}] $box]
         continue
       }
-      if {$track + $half > $metal_x0 && $track - $half < $metal_x1} {
-        incr on_track
-        continue
+      set shape_width [expr {min($x1 - $x0, $y1 - $y0)}]
+      set needed [$m7 getSpacing [expr {max($shape_width, $width)}] [expr {$y1 - $y0}]]
+      set gap [expr {max($x0 - $track - $width / 2, $track - $width / 2 - $x1)}]
+      if {$needed > $spacing && $gap < $needed} {
+        lappend crowded [list [expr {($track - $first) / $step * 4}] $box]
       }
-      incr cut
-      set kept {}
-      foreach piece $pieces {
-        lassign $piece a b
-        if {$a < $track - $half} {
-          lappend kept [list $a [expr {min($b, $track - $half)}]]
-        }
-        if {$b > $track + $half} {
-          lappend kept [list [expr {max($a, $track + $half)}] $b]
-        }
-      }
-      set pieces $kept
-    }
-    foreach piece $pieces {
-      dict lappend columns $piece [list $y0 $y1]
     }
   }
+  puts "views: [llength $metal] M7 shapes of the block, [llength $inside] inside a channel, [llength $crowded] wide ones closer to a reserved wire than their spacing"
+  foreach {kind found} [list "inside the channel of" $inside "too close to" $crowded] {
+    foreach item [lrange $found 0 9] {
+      lassign $item number box
+      puts "views: M7 shape [lmap value $box {expr {$value / double($dbu)}}] um $kind track $number"
+    }
+  }
+  if {[llength $inside] || [llength $crowded]} {
+    error "views: block M7 metal lies in the reserved channels"
+  }
 
-  # pieces of one column joined where they meet
+  # obstructions between the channels, the whole height of the die
   set obstructions {}
-  dict for {column spans} $columns {
-    lassign $column x0 x1
-    set spans [lsort -integer -index 0 $spans]
-    lassign [lindex $spans 0] low high
-    foreach span [lrange $spans 1 end] {
-      lassign $span y0 y1
-      if {$y0 <= $high} {
-        set high [expr {max($high, $y1)}]
-      } else {
-        lappend obstructions [list $x0 $low $x1 $high]
-        set low $y0
-        set high $y1
-      }
+  set west [$die xMin]
+  foreach track $tracks {
+    if {$track - $half > $west} {
+      lappend obstructions [list $west [$die yMin] [expr {$track - $half}] [$die yMax]]
     }
-    lappend obstructions [list $x0 $low $x1 $high]
+    set west [expr {$track + $half}]
   }
-  puts "views: [llength $metal] M7 shapes grown by [expr {$bloat / double($dbu)}] um into [llength $obstructions] obstructions, $cut cut back at a reserved track, $on_track on one"
+  if {$west < [$die xMax]} {
+    lappend obstructions [list $west [$die yMin] [$die xMax] [$die yMax]]
+  }
+  puts "views: [llength $obstructions] M7 obstructions"
 
-  # the written abstract with its M7 obstructions replaced
+  # The router reads the spacing to an obstruction from its width, and would keep the wide
+  # spacing from every channel edge. The metal beside a channel is of the default width (checked
+  # above), so the obstructions are given that width for their rules.
   set written [open $::env(VIEWS_LEF).written]
   set lef [open $::env(VIEWS_LEF) w]
   set in_obs 0
@@ -180,8 +196,10 @@ if {[info exists ::env(VIEWS_LEF)]} {
       set skipping [expr {[lindex $words 1] eq "M7"}]
       if {$skipping} {
         incr replaced
-        puts $lef "    LAYER M7 ;"
-        foreach box [lsort -integer -index 0 [lsort -integer -index 1 $obstructions]] {
+        puts $lef "    LAYER M7 DESIGNRULEWIDTH [expr {$width / double($dbu)}] ;"
+        foreach box $obstructions {
+          lassign $box x0 y0 x1 y1
+          set box [list [expr {$x0 - [$die xMin]}] [expr {$y0 - [$die yMin]}] [expr {$x1 - [$die xMin]}] [expr {$y1 - [$die yMin]}]]
           puts $lef [format "     RECT  %s %s %s %s ;" {*}[lmap value $box {expr {$value / double($dbu)}}]]
         }
         continue
