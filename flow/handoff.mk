@@ -3,6 +3,7 @@ PIN_PLAN ?= $(LAYOUT_DIR)/pins.tcl
 
 HANDOFF_VIEWS = $(HANDOFF_DIR)/tdc.gds $(HANDOFF_DIR)/tdc.v $(HANDOFF_DIR)/tdc.lef \
   $(foreach corner,$(VIEW_CORNERS),$(HANDOFF_DIR)/tdc_$(corner).lib $(HANDOFF_DIR)/tdc_$(corner).spef) \
+  $(foreach corner,$(VIEW_CORNERS),$(HANDOFF_DIR)/tdc_shift_$(corner).lib) \
   $(HANDOFF_SDC) \
   $(HANDOFF_DIR)/rules.tcl $(HANDOFF_DIR)/compliance.txt $(SCAN_VIEWS)
 
@@ -71,7 +72,9 @@ $(HANDOFF_DIR)/stamps/views: FORCE
 # checks of the views; each one runs, and any miss fails the target
 handoff-checks: $(HANDOFF_VIEWS) $(PIN_PLAN) $(FINAL_NETLIST)
 	status=0; \
-	python3 checks/lef_reserved_tracks.py --lef $(HANDOFF_DIR)/tdc.lef || status=1; \
+	python3 checks/lef_reserved_tracks.py --lef $(HANDOFF_DIR)/tdc.lef --closed || status=1; \
+	python3 checks/abstract_route.py --lef $(HANDOFF_DIR)/tdc.lef --router $(PNR) --work $(CHECKS_DIR)/abstract_route \
+	  --threads $(THREADS) || status=1; \
 	python3 checks/lef_abstract.py --lef $(HANDOFF_DIR)/tdc.lef --def $(FINAL_DEF) --pins $(PIN_PLAN) \
 	  --netlist $(HANDOFF_DIR)/tdc.v || status=1; \
 	python3 checks/liberty_arcs.py --db $(FINAL_DB) --sdc $(VIEWS_SDC_DIR)/tdc_func.sdc --views $(HANDOFF_DIR) \

@@ -1,3 +1,4 @@
+import os
 import re
 import subprocess
 import sys
@@ -112,3 +113,64 @@ def test_handoff_views(tmp_path, small_gds, netlist, lef, spef, miss):
     else:
         assert status == 1, output
         assert f"miss: {miss}" in output
+
+
+# closed M7 with a channel along each reserved track
+@pytest.mark.parametrize("lef, miss", [
+    ("handoff_lef_closed.lef", None),
+    ("handoff_lef_open.lef", "open at x 0.8320 to 0.9920, y 0.4000 to 0.6000, east of reserved track 12"),
+    ("handoff_lef_wide_rule.lef", "beside track 4: OBS RECT 0.32 0.0 0.48 1.0 (line 25) is 0.032 um from the wire, "
+                                  "the rules ask 0.072 um at width 0.160 um"),
+    ("handoff_lef_drawn.lef", "open at x 0.0640 to 0.2240, y 0.0000 to 1.0000, east of reserved track 0"),
+])
+def test_lef_reserved_tracks_closed(lef, miss):
+    status, output = run("checks/lef_reserved_tracks.py", "--lef", CASES / lef, "--closed")
+    if miss is None:
+        assert status == 0, output
+        assert "M7 is closed but for a channel of 0.096 um along each" in output
+    else:
+        assert status == 1, output
+        assert miss in output
+        assert "FAIL lef_reserved_tracks: M7 open off the reserved channels" in output
+
+
+def test_abstract_route_finds_a_net_across_the_block_off_the_tracks(tmp_path):
+    common = ["--router", ROUTER, "--reserved-nets", 4, "--off-track-groups", 2, "--threads", 2]
+    status, output = run("checks/abstract_route.py", "--lef", CASES / "handoff_lef_drawn.lef", "--work", tmp_path / "drawn", *common)
+    assert status == 1, output
+    assert "miss: off_track: net off_track_1 crosses the block on M7 track 1 (x 0.080 um) with no violation" in output
+    assert "FAIL abstract_route: 6 misses" in output
+
+    status, output = run("checks/abstract_route.py", "--lef", CASES / "handoff_lef_closed.lef", "--work", tmp_path / "closed", *common)
+    assert status == 0, output
+    assert "reserved: 4 nets, 4 routed, 4 across the block, 0 violations" in output
+    assert "off_track: 6 of 6 nets held off the block" in output
+
+
+def test_abstract_route_refuses_a_cut_report(tmp_path):
+    sys.path.insert(0, str(ROOT / "checks"))
+    import abstract_route
+
+    report = tmp_path / "reserved.txt"
+    report.write_text("DBU 1000\nBLOCK 0 500 2048 1500\nNET reserved_4 routed\nSHAPE reserved_4 M7 256 0 288 2000\n")
+    with pytest.raises(SystemExit) as stop:
+        abstract_route.read_route(report)
+    assert "FAIL abstract_route: route report" in str(stop.value) and "is incomplete" in str(stop.value)
+
+
+def test_views_writer_refuses_block_metal_in_a_channel(tmp_path):
+    database = tmp_path / "case.odb"
+    script = tmp_path / "db.tcl"
+    script.write_text("read_lef $::env(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef\n"
+                      "read_def $::env(CASE_DEF)\nwrite_db $::env(CASE_DB)\n")
+    environment = dict(os.environ, CASE_DEF=str(CASES / "handoff_lef_channel_wire.def"), CASE_DB=str(database))
+    subprocess.run([*ROUTER.split(), "-exit", str(script)], env=environment, check=True, capture_output=True, timeout=120)
+    environment.update(VIEWS_DB=str(database), VIEWS_LEF=str(tmp_path / "tdc.lef"), THREADS="1")
+    result = subprocess.run([*ROUTER.split(), "-exit", "tools/write_views.tcl"], cwd=ROOT, env=environment,
+                            capture_output=True, text=True, timeout=120)
+    output = result.stdout + result.stderr
+    assert result.returncode != 0, output
+    assert "views: 2 M7 shapes of the block, 1 inside a channel" in output
+    assert "views: M7 shape 0.296 0.184 0.328 0.816 um inside the channel of track 4" in output
+    assert "views: block M7 metal lies in the reserved channels" in output
+    assert not (tmp_path / "tdc.lef").exists()
