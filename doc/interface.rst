@@ -192,6 +192,49 @@ code     status                meaning
 0x03     ``ABORTED``           the read was lost to a core reset
 =======  ====================  ===========================================================
 
+Status response latency
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The latency of a status read is counted in ``cfg_clk`` cycles from the edge that takes its word on ``cfg_in_*`` to the edge that takes the header of its response on ``cfg_out_*``, with ``cfg_out_ready`` held high. It is derived at the nominal periods of 1,120 ps for ``core_clk`` and 2,000 ps for ``cfg_clk``.
+
+A read crosses to the core through the command FIFO, is served by the configuration target and returns through the response FIFO. Each FIFO pointer reaches the other clock through a two-flop synchronizer. The slowest reads are those served in the access slot (``CONTROL``, ``RING_SIZE``, ``RING_BASE``, ``TAIL``, ``FETCH``, ``READ`` and ``STATUS``). The slot has a fixed length, since no grant is taken in its hold and select cycles. A read of ``WB_ADDR``, ``COALESCE`` or ``HEAD`` is served by the head writeback unit, whose context RAM port may wait one cycle for a writeback grant already issued, and still answers at least a cycle before the slot would. Block registers and invalid reads are answered straight from decode. The stages of an access-slot read are:
+
+===================================================  ============  ============
+stage                                                ``core_clk``  ``cfg_clk``
+                                                     cycles        cycles
+===================================================  ============  ============
+input word register and parser, command FIFO write                 1
+first synchronizer flop, with one period for phase   1
+second synchronizer flop                             1
+command FIFO output register                         1
+command taken by the target                          1
+decode                                               1
+access slot hold and select                          2
+fields captured, context RAM read                    2
+finish, response register                            2
+response FIFO write                                  1
+core part of 12 cycles (13.44 ns), to the next edge                7
+second synchronizer flop                                           1
+response FIFO output register                                      1
+response formatter, ``cfg_out_valid`` rises                        1
+header taken                                                       1
+===================================================  ============  ============
+
+Rounding the core part up to the next ``cfg_clk`` edge also covers the phase at the first flop of the response synchronizer. Depending on the phase, the core part ends 12.32 ns to 13.44 ns after the command FIFO write, always between the same two ``cfg_clk`` edges, so the latency does not depend on the phase. The same holds for the burst below.
+
+The ingress holds at most four status reads that have not reached the response formatter, and four reads sent back to back are taken at consecutive edges. The target serves one command at a time, and an access-slot read occupies it for 9 ``core_clk`` cycles from one command to the next, so each read ahead adds 10.08 ns. The command FIFO has eight entries and the response FIFO four, so neither holds up a read. The fourth read of a burst sent from rest is the worst case. Its response is written 39 ``core_clk`` cycles (43.68 ns) after the first read's command FIFO write, which is 22 ``cfg_clk`` cycles when rounded up to the next edge, and its own word was taken 3 cycles after the first read's.
+
+============================================  ===============  ============
+situation                                     sum              bound in
+                                                               ``cfg_clk``
+                                                               cycles
+============================================  ===============  ============
+single read, no other command in flight       1 + 7 + 4        12
+read with other reads ahead                   1 + 22 + 4 - 3   24
+============================================  ===============  ============
+
+The bounds hold whatever the fetch, completion and writeback traffic. A doorbell or write taken ahead of a read is served first and adds its own service time, which these bounds leave out.
+
 Registers
 ---------
 

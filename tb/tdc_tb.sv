@@ -338,6 +338,19 @@ module tdc_tb;
   int response_word = 0;
   logic [63:0] response_header;
 
+  // status response latency; a read is timed only when nothing but reads was ahead of it and no
+  // reset or held response touched it or the reads ahead
+  longint expect_taken [PACKETS];
+  longint expect_since [PACKETS];
+  int expect_ahead [PACKETS];
+  int expect_settled [PACKETS];
+  longint command_word_cycle = -1;
+  int commands_settled = 0;
+  longint latency_disturbed = 0;
+  int latency_single_max = -1;
+  int latency_queued_max = -1;
+  int latency_timed = 0;
+
   localparam int KIND_OTHER = 0;
   localparam int KIND_DOORBELL = 1;
   localparam int KIND_WRITE = 2;
@@ -1557,12 +1570,20 @@ module tdc_tb;
       expect_check[entry] = !cfg_rst_n ? -1 : (!core_rst_n ? CHECK_OK_OR_ABORTED : packet_check[slot]);
       expect_value[entry] = packet_expect[slot];
       expect_mask[entry] = packet_mask[slot];
+      expect_taken[entry] = cfg_cycle;
+      expect_since[entry] = expect_count > 0 ? expect_taken[expect_first] : cfg_cycle;
+      expect_ahead[entry] = expect_count - response_word;
+      expect_settled[entry] = commands_settled;
       if (expect_check[entry] == -1) begin
         result_status[packet_seq[slot] % PACKETS] = STATUS_LOST;
         result_done[packet_seq[slot] % PACKETS] = 1;
       end
       else
         expect_count++;
+    end
+    if (packet_kind[slot] != KIND_READ) begin
+      command_word_cycle = cfg_cycle;
+      commands_settled = 0;
     end
     word_index++;
     if (word_index == packet_length[slot]) begin
@@ -1576,6 +1597,30 @@ module tdc_tb;
     end
   endfunction
 
+  function automatic void time_response(int entry);
+    longint latency;
+    int bound;
+    latency = cfg_cycle - expect_taken[entry];
+    if (expect_taken[entry] > command_word_cycle)
+      commands_settled = 1;
+    if (!expect_settled[entry] || expect_since[entry] <= latency_disturbed || response_header[7:0] == 8'h03)
+      return;
+    latency_timed++;
+    if (expect_ahead[entry] == 0) begin
+      bound = STATUS_LATENCY_SINGLE;
+      if (latency > latency_single_max)
+        latency_single_max = int'(latency);
+    end
+    else begin
+      bound = STATUS_LATENCY_QUEUED;
+      if (latency > latency_queued_max)
+        latency_queued_max = int'(latency);
+    end
+    if (latency > bound)
+      fail($sformatf("status response to read id %0h register %0h queue %0d took %0d cfg_clk cycles with %0d reads ahead, bound %0d",
+                     8'(expect_seq[entry]), expect_register[entry], expect_queue[entry], latency, expect_ahead[entry], bound));
+  endfunction
+
   function automatic void on_response_word();
     int entry;
     int status;
@@ -1586,6 +1631,8 @@ module tdc_tb;
       response_word = 1;
       if (cfg_out_last)
         fail("response header carries cfg_out_last");
+      if (expect_count > 0)
+        time_response(expect_first);
       return;
     end
     response_word = 0;
@@ -1679,6 +1726,8 @@ module tdc_tb;
       on_cfg_word();
       n_cfg_in_valid = 1'b0;
     end
+    if (!cfg_rst_n || !core_rst_n || (cfg_out_valid === 1'b1 && !cfg_out_ready))
+      latency_disturbed = cfg_cycle;
     if (cfg_rst_n && cfg_out_valid === 1'b1 && cfg_out_ready)
       on_response_word();
     post_doorbells();
@@ -2459,6 +2508,17 @@ module tdc_tb;
     settle_checks(100, 2, 4, 1);
   endtask
 
+  // The most status reads that the ingress holds, back to back from rest. A round moves the
+  // response FIFO pointers by five, so eight rounds start a burst at each of their positions.
+  task automatic status_bursts(int first);
+    for (int round = 0; round < 8; round++) begin
+      sync_cfg();
+      for (int number = 0; number < STATUS_READS_HELD; number++)
+        check_status(first + number);
+      wait_packets();
+    end
+  endtask
+
   task automatic test_workload();
     print_desc = 1;
     watchdog_cycles = 30000;
@@ -2496,6 +2556,7 @@ module tdc_tb;
     for (int queue = 0; queue < QUEUES; queue++)
       check_brief(queue);
     wait_packets();
+    status_bursts(1);
   endtask
 
   task automatic test_fill();
@@ -3277,6 +3338,10 @@ module tdc_tb;
       $display("FIGURE beats_per_kcycle %0d", beats_offered > 0 ? beats_taken * 1000 / beats_offered : 0);
       $display("FIGURE cpl_latency_max %0d", cpl_latency_max);
     end
+    if (read_seq > 0 && latency_timed == 0)
+      fail("no status response was timed against its bound");
+    $display("status latency: worst %0d cfg_clk cycles with no read ahead (bound %0d), %0d with reads ahead (bound %0d), %0d responses timed",
+             latency_single_max, STATUS_LATENCY_SINGLE, latency_queued_max, STATUS_LATENCY_QUEUED, latency_timed);
     $display("test %s: %0d cycles, %0d read requests, %0d beats, %0d descriptors, %0d transmit-dones, %0d writebacks, %0d reads (%0d aborted, %0d lost)",
              test_name, cycle, rdreq_taken, beats_accepted, desc_taken, txd_taken, hwb_taken, read_seq, aborted_count,
              lost_count);

@@ -8,6 +8,11 @@ package tdc_tb_pkg;
   localparam int MAX_READS = 512;
   localparam int PACKETS = 1024;
 
+  // status response bounds in cfg_clk cycles, from the read's word to its response header
+  localparam int STATUS_LATENCY_SINGLE = 12;
+  localparam int STATUS_LATENCY_QUEUED = 24;
+  localparam int STATUS_READS_HELD = 4;
+
   // slot states as the scoreboard sees them
   localparam int SLOT_FREE = 0;
   localparam int SLOT_RESERVED = 1;
