@@ -1,7 +1,7 @@
 Integration
 ===========
 
-BASANITE-TDC is placed as a 4:1 strip between the DMA engine, which abuts its north long edge, and the transmit scheduler, which abuts its south long edge. The PCIe controller connects on the west short edge and the scan chains on the east short edge. The block is one hard macro, ``tdc``, of 467.64 x 116.91 um at 96 queues, with its supply pins on M9. The port behaviour that the neighbours must keep is in the Interface document, and this document lists what the chip needs to do around it. Every figure here comes from the routed block of release 1.0, commit 6bbd79d (its release run, and ``make signoff`` and ``make handoff-checks`` from a clean checkout, runs record "Closure and release 1.0"), unless another run is named.
+BASANITE-TDC is placed as a 4:1 strip between the DMA engine, which abuts its north long edge, and the transmit scheduler, which abuts its south long edge. The PCIe controller connects on the west short edge and the scan chains on the east short edge. The block is one hard macro, ``tdc``, of 467.64 x 116.91 um at 96 queues, with its supply pins on M9. The port behaviour that the neighbours must keep is in the Interface document, and this document lists what the chip needs to do around it. Figures of the views and their checks come from ``make handoff handoff-checks`` on the routed block of release 1.1 (runs record "Bank spacing, hand-off corrections and release 1.1"). The pin, drop, clock and model figures come from the routed block of release 1.0, commit 6bbd79d (runs record "Closure and release 1.0"), whose layout differs from that of 1.1 only in two banks moved 0.074 um, and each names its run.
 
 Pins and edges
 --------------
@@ -21,7 +21,7 @@ The neighbours must meet the external delays of the Interface budgets in the Spe
 Routing over the block and power
 --------------------------------
 
-One M7 track in four is reserved for the chip's host-to-port fabric: tracks 0, 4, 8 and so on, counted from the block's west edge at the PDK's M7 offset and pitch of 0.064 um, 1,827 tracks in all. The block has no shape on them, supply nets included, so the fabric can route across the whole block on those tracks. The LEF abstract keeps them free of obstructions (Views below). M8 and M9 carry the block's power grid, and the block uses no layer above M9.
+One M7 track in four is reserved for the chip's host-to-port fabric: tracks 0, 4, 8 and so on, counted from the block's west edge at the PDK's M7 offset and pitch of 0.064 um, 1,827 tracks in all. The block has no shape on them, supply nets included, so the fabric can route across the whole block on those tracks. The LEF abstract opens a channel along each of them and closes the rest of M7 over the block (Views below). M8 and M9 carry the block's power grid, and the block uses no layer above M9.
 
 The supply pins are the vertical M9 straps, 91 for ``VDD`` and 90 for ``VSS``. Each is 0.8 um wide and spans the core, the straps of one net are 5.12 um apart, and each is centred on the middle track between two reserved M7 tracks. The chip must join every strap along its length. Both drop figures of the block assume that feed, with every strap an ideal source:
 
@@ -79,7 +79,9 @@ After a configuration reset, packets that the block had taken and not yet applie
 Scan
 ----
 
-The block has full scan in 12 chains of 2,174 or 2,175 flops, from ``scan_in[i]`` to ``scan_out[i]`` on the east edge, with ``scan_en`` common to all. In shift mode both clocks run at 100 MHz, in phase. Chain 0 changes clock domain twice and has a lockup latch (``DLLx1``) at each change, ``scan_lockup_0_0`` on ``core_clk`` and ``scan_lockup_0_1`` on ``cfg_clk``. Every other chain stays in one domain. The scan flops store the complement (``SDFHx*`` has only QN), so a chain inverts between flops in the order of the stitch. The order is in ``scan_chains.txt`` of the layout, and the project's shift simulation of the routed netlist passes every chain with no wrong or unknown bit. ``tdc_shift.sdc`` constrains shift mode, and ``scan_en`` must be held at 0 in functional operation, where the timing models treat it as a constant.
+The block has full scan in 12 chains of 2,174 or 2,175 flops, from ``scan_in[i]`` to ``scan_out[i]`` on the east edge, with ``scan_en`` common to all. In shift mode both clocks run at 100 MHz, in phase. Chain 0 changes clock domain twice and has a lockup latch (``DLLx1``) at each change, ``scan_lockup_0_0`` on ``core_clk`` and ``scan_lockup_0_1`` on ``cfg_clk``. Every other chain stays in one domain. The scan flops store the complement (``SDFHx*`` has only QN), so a chain inverts between flops in the order of the stitch. The hand-off describes the chains in ``tdc_scan.def``, a DEF with a SCANCHAINS section, and in ``tdc_scan_chains.json`` (Views below). The scan DEF has one ordered chain per clock segment, 14 for the 12 chains, since chain 0 ends and starts again at each lockup latch, with the clock and edge as its partition. The chain file gives each chain's ports, length, segments with their clocks, lockup latches and parity. Odd chains invert from ``scan_in`` to ``scan_out`` and even chains do not, because each flop passes on the complement and the inverters on the chains come in pairs. The project's shift simulation of the routed netlist passes every chain with no wrong or unknown bit.
+
+Shift mode is timed by the shift-mode models ``tdc_shift_SS.lib``, ``tdc_shift_TT.lib`` and ``tdc_shift_FF.lib``, or by ``tdc_shift_CORNER.sdc`` with the netlist and SPEF. The functional models cannot serve, since they hold ``scan_en`` at 0 and have no arcs on the scan pins. On the block of 1.0 at FF, a timer session of the routed netlist gave at least 22.9 ps of hold into the first flop of each chain with ``scan_in`` changing at the mean clock arrival, so the chip must not change ``scan_in`` earlier than that. ``scan_out`` can be sampled at the next shift edge with more than 5 ns to spare. ``scan_en`` must be held at 0 in functional operation, where the functional models treat it as a constant.
 
 Views
 -----
@@ -93,13 +95,15 @@ file                                              content
                                                   merged, the SRAM macros as empty cells
 ``tdc.lef``                                       abstract of the block: outline, signal pins,
                                                   supply pins on M9 and obstructions
-``tdc_SS.lib``, ``tdc_TT.lib``, ``tdc_FF.lib``    timing model at each corner
+``tdc_SS.lib``, ``tdc_TT.lib``, ``tdc_FF.lib``    timing model at each corner, functional mode
+``tdc_shift_SS.lib`` and the same for TT and FF   timing model at each corner, shift mode
 ``tdc_SS.spef`` and the same for TT and FF        parasitics of the routed block at each corner
 ``tdc.v``                                         routed netlist with the scan chains stitched,
                                                   without tap, fill and decap cells
-``sdc/``                                          ``tdc_func.sdc`` and ``tdc_shift.sdc``, with
-                                                  ``tdc_boundary.sdc`` and ``tdc_exceptions.sdc``,
-                                                  which both of them source
+``sdc/``                                          ``tdc_func_SS.sdc`` to ``tdc_shift_FF.sdc``, one
+                                                  by mode and corner, with ``tdc_boundary.sdc``
+                                                  and ``tdc_exceptions.sdc``, which they source
+``tdc_scan.def``, ``tdc_scan_chains.json``        scan chains of the routed block
 ``rules.tcl``                                     the rule script
 ``compliance.txt``                                the three rule counts, taken again on the final DEF
 ================================================  ====================================================
@@ -113,7 +117,7 @@ The outline is the die, 467.64 x 116.91 um, with the origin at its lower left co
 
 The supply pins are the M9 straps, 91 for ``VDD`` and 90 for ``VSS``. Each is 0.8 um wide, spans the height of the core and is centred midway between two reserved M7 tracks, and the straps of one net are 5.12 um apart.
 
-The obstructions on M1 to M6, M8 and M9 are those of the abstract writer, which grows the block's shapes until they merge. The M7 obstructions are drawn again from the block's M7 metal, because every option of the writer covers the reserved tracks. By default it writes one M7 rectangle over the whole block, and with finer merging it still writes the block's own reservations as obstructions on the tracks. The 218,288 M7 shapes of the routed block (wires, via pads and supply pads) are written as drawn, merged along their column into 71,058 rectangles. None of them overlaps the wire of any of the 1,827 reserved tracks. The obstructions are the metal itself, so the chip's router keeps its M7 spacing from them as from any shape, and a wire on a reserved track then keeps exactly that spacing from the block's metal. Obstructions grown by the spacing would have ended on the edges of the reserved wires, and a router that adds the spacing again would have found the tracks blocked.
+The obstructions on M1 to M6, M8 and M9 are those of the abstract writer, which grows the block's shapes until they merge. On M7 the views script closes the whole block except one channel along each of the 1,827 reserved tracks. A channel is 0.096 um wide, the M7 wire width (0.032 um) with the M7 spacing on each side, so a chip wire of default width on the track is legal and no other M7 track over the block is open. The obstructions carry the M7 minimum width as their design-rule width, because the 0.16 um strips between the channels would otherwise ask the wide-metal spacing of a wire on the track. The script stops if any M7 shape of the block lies in a channel or any wide one lies within its own spacing of a reserved wire. Every M8 and M9 shape of the block is covered by an obstruction or a supply pin. The writer's obstructions do not close M1 to M6 and M9 whole: about 16,600 um2 of M8 and the gaps between the M9 straps are open, and 63% of M5 is covered, so a chip router allowed those layers over the block can cross it there (a trial route outside the checks did, on M5 and M9).
 
 Timing models
 ~~~~~~~~~~~~~
@@ -137,7 +141,7 @@ cfg_clk     TT      128.8        144.4
 cfg_clk     FF      112.0        126.4
 ==========  ======  ===========  ===========
 
-``scan_en`` has no arcs, because the functional mode holds it at 0 by case analysis, and ``hwb_addr[2:0]`` have none, because they are tied low. ``core_rst_n`` and ``cfg_rst_n`` have setup arcs to both clocks and no hold arcs. The block bounds these two pins by ``set_max_delay 1120 -ignore_clock_latency`` instead, which the model cannot carry, so the chip must bound its reset paths to the pins on its own side. There is no model of the shift mode.
+``scan_en`` has no arcs, because the functional mode holds it at 0 by case analysis, and ``hwb_addr[2:0]`` have none, because they are tied low. ``core_rst_n`` and ``cfg_rst_n`` have setup arcs to both clocks and no hold arcs. The block bounds these two pins by ``set_max_delay 1120 -ignore_clock_latency`` instead, which the model cannot carry, so the chip must bound its reset paths to the pins on its own side. The shift-mode models are written the same way from the shift constraints, without SPEF, and have setup, hold and clock-to-output arcs on ``scan_in`` and ``scan_out``. No check compares them with the block's timer.
 
 No arc at a port passes through an SRAM, so none rests on the typical-only SRAM views. The minimum period of each clock also covers the block's internal paths, among them those through the SRAMs, and is therefore an estimate.
 
@@ -149,7 +153,7 @@ The netlist holds 113,651 instances of 191 masters and links on the LEF views of
 Constraints
 ~~~~~~~~~~~
 
-``tdc_func.sdc`` and ``tdc_shift.sdc`` set the port budgets against the mean clock arrival at the block's registers through the sign-off tool's SDC helper (``sdc.tcl``), which they source by its installed path. The chip must provide that helper, or replace the port budgets with fixed delays, before it reads these files.
+The block's own constraints set the port budgets against the mean clock arrival at the block's registers through the sign-off tool's SDC helper. The hand-off constraints are written from the block's timer with each budget resolved to the register that the helper picks, as ``-clock CLK -reference_pin [get_pins ...]``, and with ``set_propagated_clock [all_clocks]``. The helper picks a different register at each corner when the corner is timed alone, as sign-off times it, so there is one file by mode and corner. They source only ``tdc_boundary.sdc`` and ``tdc_exceptions.sdc`` in their own folder, which keep every exception with its reason. The block's timer picks its registers from the extracted wires, and sign-off picked others, whose latency lies up to about 3 ps (TT) from the mean, so a port's slack in a chip timer may differ from sign-off's by that much.
 
 Checks
 ~~~~~~
@@ -157,15 +161,24 @@ Checks
 ==============================  ==========================================================  ===============================
 check                           compares                                                    routed block
 ==============================  ==========================================================  ===============================
-``checks/lef_reserved_tracks``  every M7 shape of the abstract, obstruction or pin, with    all 1,827 tracks free
-                                the wire of every reserved track (track 0, 4, 8 and so on
-                                from the die's west edge, 0.016 um offset, 0.064 um pitch)
+``checks/lef_reserved_tracks``  every M7 shape of the abstract, obstruction or pin, with    all 1,827 tracks free, no
+                                the wire of every reserved track (track 0, 4, 8 and so on   opening off the channels
+                                from the die's west edge, 0.016 um offset, 0.064 um
+                                pitch), and every M7 opening with the channels
+``checks/abstract_route``       a wrapper that places the block by its abstract and routes  32 of 32 on their tracks
+                                32 nets on reserved tracks and 24 between them across it,   with 0 violations, 0 of 24
+                                detailed routing on M7 only                                 across clean
+``checks/handoff_sdc``          setup and hold slack at 36 ports of every interface, each   408 slacks, 0.000 ps
+                                hand-off SDC read alone with the netlist and SPEF, against
+                                the block's timer with its own constraints
+``checks/scan_description``     the scan DEF and the chain file with every chain traced     12 chains, 26,094 flops
+                                through the routed netlist
 ``checks/lef_abstract``         the outline with the die of the final DEF, each pin with    pass
                                 the netlist's port, the pin plan and its interface's edge,
                                 and the M9 straps with their width, pitch and position
-``checks/liberty_arcs``         every arc of every model with the block's own timer at      12,276 arcs, largest difference
-                                that corner (final database, that corner's SPEF, the same   0.94 ps
-                                constraints), allowing 2 ps
+``checks/liberty_arcs``         every functional arc of every model with the block's own    12,276 arcs, largest difference
+                                timer at that corner (final database, that corner's SPEF,   1.72 ps
+                                the same constraints), allowing 2 ps
 ``checks/handoff_views``        the netlist on the LEF views, a wrapper that places the     pass
                                 block by its abstract and its three models with every
                                 port connected, the GDS's instances by master, and the
@@ -174,7 +187,7 @@ check                           compares                                        
                                 clock trunk wire below M6 beyond pin access
 ==============================  ==========================================================  ===============================
 
-The timer reads input paths with the clock uncertainty taken out and output paths without derates, as the model holds them. Each check was seen to fail on a small bad input in the project's tests, and the reserved-track check also fails on the abstract that the writer gives by default.
+The timer reads input paths with the clock uncertainty taken out and output paths without derates, as the model holds them. Each check was seen to fail on a small bad input in the project's tests. The reserved-track check also fails on the abstract that the writer gives by default and, with the openings, on the abstract of release 1.0, the wrapper route lets 8 off-track nets cross that abstract clean, and the constraints check fails on the constraints of release 1.0, which source the helper. The figures in the last column are those of ``make handoff-checks`` on release 1.1 (``runs/handoff-checks.txt``).
 
 Estimates
 ---------

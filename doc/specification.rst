@@ -207,7 +207,7 @@ context macros (x from the west edge)  159.1 um and 321.8 um
 placed utilization                     56.2% (29,995 um2)
 =====================================  ======================
 
-A bank is 16.72 x 84.0 um and a context RAM 16.72 x 21.6 um. The banks are strung along the long axis in four pairs. Each pair puts bank j mirrored (``MY``, pins east) and bank j+4 unmirrored (``R0``, pins west) around a channel of 18 um, wide enough for tapped rows, so a pair is 51.4 um wide. Macros stand upright, since their M4 pins lose access when turned. A bank's write data pins lie in its upper half and its read data pins in its lower half. Completion data fan out from the registers at mid-north along the long axis over the macros on M6 and come down each channel into the write pins. Read data leave from the bottom of each channel toward the final mux at mid-south. The 512-bit fan-out and the read buses share M6 with the clock trunks, so the first global route is judged on its M6 usage. On the 96-queue netlist it has no overflow, with M6 at 33.5% and M4 at 37.2%.
+A bank is 16.72 x 84.0 um and a context RAM 16.72 x 21.6 um. The banks are strung along the long axis in four pairs. Each pair puts bank j mirrored (``MY``, pins east) and bank j+4 unmirrored (``R0``, pins west) around a channel of 18 um, wide enough for tapped rows, so a pair is 51.4 um wide. The two pairs on each side stand back to back, 0.074 um apart (banks 4 and 1, banks 6 and 3). The banks' views obstruct M1 to M4 up to their edges, and wide M4 metal needs 0.072 um, so abutting banks would break the M4 spacing, and the macro spacing check holds every two neighbouring macros to the widest spacing of each layer. Macros stand upright, since their M4 pins lose access when turned. A bank's write data pins lie in its upper half and its read data pins in its lower half. Completion data fan out from the registers at mid-north along the long axis over the macros on M6 and come down each channel into the write pins. Read data leave from the bottom of each channel toward the final mux at mid-south. The 512-bit fan-out and the read buses share M6 with the clock trunks, so the first global route is judged on its M6 usage. On the 96-queue netlist it has no overflow, with M6 at 33.5% and M4 at 37.2%.
 
 The context macros stand on either side of the band of north pins, 4 um clear of it. Under the band, the buses from the pins came down onto the macros, where only M5 to M7 are free and the supply stacks stand in columns, and the first route of the 96-queue netlist ended with 92 violations over them. Beside the band and at the north edge, the route of that netlist closed with none. The macros are now placed 12 um below the north edge, so that the buses along the edge run over rows rather than over the macros, because the later, smaller netlist left 65 and then 29 violations over the first context macro at the edge and closes in one call below it.
 
