@@ -26,8 +26,12 @@ resynthesized, second            finish      +50.8      0          -2.0      0  
 signoff f968f23 (whole run)      finish      +61.3      0          +3.9      0         0      30,874     113,641
 make signoff 6bbd79d             finish      +61.3      0          +3.9      0         0      30,874     113,641
 signoff release 6bbd79d          finish      +61.3      0          +3.9      0         0      30,874     113,641
+layout 1.1, 35e058c              finish      +80.9      0          +3.9      0         0      18,808     114,680
+make signoff 1.1, e00b859        finish      +80.9      0          +3.9      0         0      18,808     114,680
 ===============================  ==========  =========  =========  ========  ========  =====  =========  =======
 
 The records are "First synthesis and the queue count", "First placement of the
 full netlist", "Placement of the 96-queue netlist", "Power grid on M8 and M9",
-"Clock trunks below M6", "Routing of the 96-queue netlist", "First whole sign-off runs" and "Closure and release 1.0". The row of f968f23 is the whole sign-off run on that commit (SIGNOFF PASS, excerpt ``signoff-f968f23.txt``). The last two rows are release 1.0: ``make signoff`` from a clean checkout of commit 6bbd79d and the release run on its layout (excerpt ``signoff-release-6bbd79d.txt``), whose routed DEF is byte for byte that of f968f23. Their slack is sign-off's own, one corner at a time. The picture ``floorplan.png`` (``make floorplan-picture``) shows the routed block of release 1.0 with its macros, rows, dimmed routing, clock trunks and pins, and ``layout.png`` its M6 routes (blue) and M7 routes (pink).
+"Clock trunks below M6", "Routing of the 96-queue netlist", "First whole sign-off runs", "Closure and release 1.0" and "Bank spacing, hand-off corrections and release 1.1". The row of f968f23 is the whole sign-off run on that commit (SIGNOFF PASS, excerpt ``signoff-f968f23.txt``). The last two rows are release 1.0: ``make signoff`` from a clean checkout of commit 6bbd79d and the release run on its layout (excerpt ``signoff-release-6bbd79d.txt``), whose routed DEF is byte for byte that of f968f23. Their slack is sign-off's own, one corner at a time. The picture ``floorplan.png`` (``make floorplan-picture``) shows the routed block of release 1.0 with its macros, rows, dimmed routing, clock trunks and pins, and ``layout.png`` its M6 routes (blue) and M7 routes (pink).
+
+The last two rows are release 1.1: the layout with the back-to-back banks 0.074 um apart (``signoff run --only slack,electrical,macros,placement,clocks`` on commit 35e058c) and ``make signoff SIGNOFF_FLAGS=--release`` from a clean checkout of commit e00b859 (excerpt ``signoff-release-1.1.txt``), whose routed DEF is byte for byte that of 35e058c. ``drc-windows-1.1.json`` holds the windows of the drc draws on that layout and ``handoff-checks.txt`` the hand-off checks of release 1.1.
