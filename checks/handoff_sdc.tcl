@@ -2,31 +2,15 @@ set corner $::env(HANDOFF_SDC_CORNER)
 set platform $::env(HANDOFF_SDC_PLATFORM)
 set sdc $::env(HANDOFF_SDC_FILE)
 set_thread_count [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 1}]
+source [file join [file dirname [info script]] .. flow asap7_libs.tcl]
 set out [open $::env(HANDOFF_SDC_REPORT) w]
 
 # the block's timer reads the routed block, the hand-off's reads the netlist alone
 if {$::env(HANDOFF_SDC_SIDE) eq "block"} {
-  set database $::env(HANDOFF_SDC_DB)
-  if {[file extension $database] eq ".def"} {
-    read_lef $platform/lef/asap7_tech_1x_201209.lef
-    foreach vt {R L SL} {
-      read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
-    }
-    foreach macro {fakeram_256x128 fakeram7_128x64} {
-      read_lef $platform/lef/$macro.lef
-    }
-    read_def $database
-  } else {
-    read_db $database
-  }
+  read_block $platform $::env(HANDOFF_SDC_DB)
 }
-foreach vt {RVT LVT SLVT} {
-  foreach group {AO_%_C_nldm_211120.lib.gz INVBUF_%_C_nldm_220122.lib.gz OA_%_C_nldm_211120.lib.gz SIMPLE_%_C_nldm_211120.lib.gz SEQ_%_C_nldm_220123.lib} {
-    read_liberty $platform/lib/NLDM/asap7sc7p5t_[string map [list % $vt C $corner] $group]
-  }
-}
-foreach macro {fakeram_256x128 fakeram7_128x64} {
-  read_liberty $platform/lib/NLDM/$macro.lib
+foreach lib [asap7_libs $platform $corner] {
+  read_liberty $lib
 }
 if {$::env(HANDOFF_SDC_SIDE) eq "handoff"} {
   read_verilog $::env(HANDOFF_SDC_NETLIST)

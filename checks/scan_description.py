@@ -17,6 +17,8 @@ class CheckError(Exception):
     pass
 
 
+# The LEF and DEF files are read here with code of its own, not with the readers of flow/scan_def.py,
+# so that a misreading in the writer cannot pass the check by being repeated in it.
 def read_directions(paths):
     directions = {}
     for path in paths:

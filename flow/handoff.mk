@@ -24,7 +24,7 @@ HANDOFF_SDC := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(VIEW_CORNERS),
   $(HANDOFF_DIR)/sdc/tdc_boundary.sdc $(HANDOFF_DIR)/sdc/tdc_exceptions.sdc
 
 define handoff_sdc_rule
-$(HANDOFF_DIR)/sdc/tdc_$(1)_$(2).sdc: $(FINAL_DB) $(HANDOFF_DIR)/tdc_$(2).spef $(wildcard constraints/*.sdc) flow/handoff_sdc.tcl
+$(HANDOFF_DIR)/sdc/tdc_$(1)_$(2).sdc: $(FINAL_DB) $(HANDOFF_DIR)/tdc_$(2).spef $(wildcard constraints/*.sdc) flow/handoff_sdc.tcl flow/asap7_libs.tcl
 	@mkdir -p $$(@D)
 	rm -f $(HANDOFF_DIR)/sdc/tdc_$(1).sdc
 	HANDOFF_SDC_DB=$(FINAL_DB) HANDOFF_SDC_CORNER=$(2) HANDOFF_SDC_SPEF=$(HANDOFF_DIR)/tdc_$(2).spef \
