@@ -8,8 +8,12 @@ import subprocess
 import sys
 
 SCRIPT = os.path.join(os.path.dirname(os.path.abspath(__file__)), "liberty_arcs.tcl")
-INTERFACES = ("cpl_", "sreq_", "txd_", "cfg_in_", "rdreq_", "hwb_", "desc_", "cfg_out_")
+INTERFACES = ("cpl_", "sreq_", "txd_", "cfg_in_", "rdreq_", "hwb_", "desc_", "cfg_out_", "scan_in", "scan_out")
 TOLERANCE_PS = 2.0
+
+# Ports that must have arcs to these clocks in a mode. Shift mode times scan_en against both clocks,
+# and constraints that hold it leave it without arcs in the model and without paths in the timer alike.
+EXPECTED = {"func": {}, "shift": {"scan_en": ("core_clk", "cfg_clk")}}
 
 
 # liberty groups as (kind, arguments, attributes, children)
@@ -171,6 +175,14 @@ def model_value(pin, templates, scale, load_scale, kind, clock, edge, delay, loa
     return None
 
 
+def model_clocks(pin, kind, delay):
+    """The clocks that the model has this kind of arc to."""
+    wanted = {"setup": "setup_rising", "hold": "hold_rising", "output": "rising_edge"}[kind]
+    return {attributes.get("related_pin", "").strip('"') for name, arguments, attributes, children in pin[3]
+            if name == "timing" and attributes.get("timing_type") == wanted
+            and (kind != "output" or ("sdf_cond" in attributes) == (delay == "min"))}
+
+
 def read_reports(path):
     ports = {}
     reports = {}
@@ -228,9 +240,17 @@ def timer_value(body, direction, delay):
     return (capture.group(3), (required - edge_time) - path, through_sram, None)
 
 
+def timer_paths(body, direction, delay):
+    """Every path of one report, one for each path group, so a port timed against two clocks gives two."""
+    starts = [match.start() for match in re.finditer(r"^Startpoint:", body, re.M)]
+    paths = [timer_value(body[start:end], direction, delay) for start, end in zip(starts, starts[1:] + [len(body)])]
+    return [path for path in paths if path]
+
+
 def run_timer(args, corner, work):
-    report = os.path.join(work, f"arcs_{corner}.txt")
-    log = os.path.join(work, f"arcs_{corner}.log")
+    stem = f"arcs_{corner}" if args.mode == "func" else f"arcs_{args.mode}_{corner}"
+    report = os.path.join(work, f"{stem}.txt")
+    log = os.path.join(work, f"{stem}.log")
     environment = dict(os.environ, ARCS_DB=args.db, ARCS_SDC=args.sdc, ARCS_CORNER=corner,
                        ARCS_SPEF=os.path.join(args.spef_dir, f"{args.cell}_{corner}.spef"), ARCS_REPORT=report,
                        THREADS=str(args.threads))
@@ -244,14 +264,30 @@ def interface_of(name):
     return next((prefix for prefix in INTERFACES if name.startswith(prefix)), re.sub(r"\[\d+\]$", "", name))
 
 
+def expectations(mode, extra):
+    expected = {name: list(clocks) for name, clocks in EXPECTED[mode].items()}
+    for item in extra:
+        name, _, clocks = item.partition("=")
+        if not name or not clocks:
+            sys.exit(f"FAIL liberty_arcs: --expect {item} is not PORT=CLOCK[,CLOCK]")
+        expected.setdefault(name, [])
+        expected[name] += [clock for clock in clocks.split(",") if clock not in expected[name]]
+    return expected
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--db", required=True, help="routed database (or a DEF)")
     parser.add_argument("--sdc", required=True, help="the constraints the views were written from")
-    parser.add_argument("--views", required=True, help="folder of CELL_CORNER.lib and CELL_CORNER.spef")
+    parser.add_argument("--views", required=True, help="folder of the models, CELL_CORNER.lib or CELL_MODE_CORNER.lib")
+    parser.add_argument("--mode", choices=sorted(EXPECTED), default="func",
+                        help="mode of the models; the functional ones carry no mode in their name")
     parser.add_argument("--spef-dir", help="folder of CELL_CORNER.spef, if not that of the models")
     parser.add_argument("--cell", default="tdc")
     parser.add_argument("--corners", nargs="+", default=["SS", "TT", "FF"])
+    parser.add_argument("--expect", action="append", default=[], metavar="PORT=CLOCK[,CLOCK]",
+                        help="a port that must have its arcs to these clocks, in the model and in the timer, "
+                             "besides those of the mode")
     parser.add_argument("--router", required=True, help="command of the place-and-route shell")
     parser.add_argument("--work", required=True)
     parser.add_argument("--threads", type=int, default=1)
@@ -259,7 +295,13 @@ def main():
     args = parser.parse_args()
     os.makedirs(args.work, exist_ok=True)
     args.spef_dir = args.spef_dir or args.views
-    for path in [args.db, args.sdc] + [os.path.join(args.views, f"{args.cell}_{c}.lib") for c in args.corners] + \
+    expected = expectations(args.mode, args.expect)
+    model_stem = args.cell if args.mode == "func" else f"{args.cell}_{args.mode}"
+
+    def library(corner):
+        return f"{model_stem}_{corner}.lib"
+
+    for path in [args.db, args.sdc] + [os.path.join(args.views, library(c)) for c in args.corners] + \
             [os.path.join(args.spef_dir, f"{args.cell}_{c}.spef") for c in args.corners]:
         if not os.path.isfile(path):
             sys.exit(f"FAIL liberty_arcs: no file {path}")
@@ -270,11 +312,12 @@ def main():
     ratios = {}
     rows = []
     worst = {}
+    by_corner = {}
     for corner in args.corners:
         try:
-            pins, templates, scale, load_scale = read_model(os.path.join(args.views, f"{args.cell}_{corner}.lib"))
+            pins, templates, scale, load_scale = read_model(os.path.join(args.views, library(corner)))
         except (ValueError, IndexError, KeyError) as error:
-            sys.exit(f"FAIL liberty_arcs: {args.cell}_{corner}.lib is not read ({error})")
+            sys.exit(f"FAIL liberty_arcs: {library(corner)} is not read ({error})")
         status, report, log = run_timer(args, corner, args.work)
         if status != 0:
             print(open(log).read()[-2000:])
@@ -283,7 +326,7 @@ def main():
         if not ports:
             sys.exit(f"FAIL liberty_arcs: no ports in {report}")
         compared = 0
-        clocks = [name for name, (direction, role, load) in ports.items() if role == "clock"]
+        timed_arcs = set()
         for name, (direction, role, load) in sorted(ports.items()):
             pin = pins.get(name)
             if pin is None:
@@ -302,7 +345,7 @@ def main():
                     compared += 1
                     if abs(model - value) > TOLERANCE_PS:
                         misses.append(f"{corner} {name} insertion {side}: model {model:.1f} ps, timer {value:.1f} ps")
-                    rows.append((name, corner, f"insertion {side}", model, value, model - value, False))
+                    rows.append((name, corner, f"insertion {side}", name, model, value, model - value, False))
                 continue
             kinds = ("setup", "hold") if direction == "input" else ("output",)
             for edge in ("rise", "fall"):
@@ -313,56 +356,84 @@ def main():
                     if body is None:
                         sys.exit(f"FAIL liberty_arcs: no {edge} {delay} report for {name} in {report}")
                     try:
-                        timed = timer_value(body, direction, delay)
+                        timed = timer_paths(body, direction, delay)
                     except (AttributeError, ValueError) as error:
                         sys.exit(f"FAIL liberty_arcs: the {corner} report for {name} {edge} {delay} is not read ({error})")
                     arc = f"{kind} {edge}" if direction == "input" else f"{delay} {edge}"
-                    if timed is None:
-                        if any(model_value(pin, templates, scale, load_scale, kind, clock, edge, delay, load) is not None
-                               for clock in clocks):
+                    modeled = model_clocks(pin, kind, delay)
+                    if not timed:
+                        if modeled:
                             notes.append(f"{corner} {name} {arc}: an arc in the model, no path in the timer")
                         else:
                             untimed.setdefault(name, set()).add(arc)
                         continue
-                    clock, value, through_sram, exception = timed
-                    if exception:
-                        notes.append(f"{corner} {name} {arc}: bound by {clock} (a path exception), not compared")
-                        continue
-                    model = model_value(pin, templates, scale, load_scale, kind, clock, edge, delay, load)
-                    if model is None:
-                        misses.append(f"{corner} {name}: no {arc} arc to {clock} in the model, the timer has {value:.1f} ps")
-                        continue
-                    compared += 1
-                    difference = model - value
-                    key = (interface_of(name), corner)
-                    if key not in worst or abs(difference) > abs(worst[key][0]):
-                        worst[key] = (difference, name, arc)
-                    if abs(difference) > TOLERANCE_PS:
-                        misses.append(f"{corner} {name} {arc}: model {model:.1f} ps, timer {value:.1f} ps")
-                    rows.append((name, corner, arc, model, value, difference, through_sram))
-                    if direction == "output":
-                        derated = timer_value(reports[(name, edge, delay, "derated")], direction, delay)
-                        if derated and derated[1] and value:
-                            ratios.setdefault(delay, []).append(derated[1] / value)
+                    seen = set()
+                    for clock, value, through_sram, exception in timed:
+                        if exception:
+                            notes.append(f"{corner} {name} {arc}: bound by {clock} (a path exception), not compared")
+                            continue
+                        if clock in seen:
+                            continue
+                        seen.add(clock)
+                        timed_arcs.add((name, arc, clock))
+                        model = model_value(pin, templates, scale, load_scale, kind, clock, edge, delay, load)
+                        if model is None:
+                            misses.append(f"{corner} {name}: no {arc} arc to {clock} in the model, the timer has {value:.1f} ps")
+                            continue
+                        compared += 1
+                        difference = model - value
+                        key = (interface_of(name), corner)
+                        if key not in worst or abs(difference) > abs(worst[key][0]):
+                            worst[key] = (difference, name, arc, clock)
+                        if corner not in by_corner or abs(difference) > abs(by_corner[corner][0]):
+                            by_corner[corner] = (difference, name, arc, clock)
+                        if abs(difference) > TOLERANCE_PS:
+                            misses.append(f"{corner} {name} {arc}: model {model:.1f} ps, timer {value:.1f} ps, clock {clock}")
+                        rows.append((name, corner, arc, clock, model, value, difference, through_sram))
+                        if direction == "output":
+                            derated = [path for path in timer_paths(reports[(name, edge, delay, "derated")], direction, delay)
+                                       if path[0] == clock]
+                            if derated and derated[0][1] and value:
+                                ratios.setdefault(delay, []).append(derated[0][1] / value)
+                    if seen:
+                        for clock in sorted(modeled - seen):
+                            notes.append(f"{corner} {name} {arc}: an arc to {clock} in the model, no path to it in the timer")
         if compared == 0:
             misses.append(f"{corner}: no arc compared")
 
-    # the table: the first ports of each interface, then the worst difference of each interface and corner
-    shown = {row[0] for row in rows if row[2].startswith("insertion")}
+        # expected arcs
+        for name, clocks in sorted(expected.items()):
+            if name not in ports or name not in pins:
+                misses.append(f"{corner} {name}: an expected port, missing from the {'timer' if name not in ports else 'model'}")
+                continue
+            direction, role, load = ports[name]
+            for clock in clocks:
+                for edge in ("rise", "fall"):
+                    for delay in ("max", "min"):
+                        kind = ("setup" if delay == "max" else "hold") if direction == "input" else "output"
+                        arc = f"{kind} {edge}" if direction == "input" else f"{delay} {edge}"
+                        if (name, arc, clock) in timed_arcs:
+                            continue
+                        model = model_value(pins[name], templates, scale, load_scale, kind, clock, edge, delay, load)
+                        found = "no arc in the model either" if model is None else f"the model has {model:.1f} ps"
+                        misses.append(f"{corner} {name} {arc}: an expected arc to {clock}, no path in the timer, {found}")
+
+    # the table: the first ports of each interface and the expected ports, then the worst of each interface and corner
+    shown = {row[0] for row in rows if row[2].startswith("insertion")} | set(expected)
     for prefix in INTERFACES:
         for kinds in (("setup", "hold"), ("max", "min")):
             names = sorted({row[0] for row in rows if row[0].startswith(prefix) and row[2].startswith(kinds)},
                            key=lambda n: (len(n), n))
             shown.update(names[:args.per_interface])
-    print(f"{'port':18} {'corner':6} {'arc':12} {'model ps':>9} {'timer ps':>9} {'diff':>7}")
-    for name, corner, arc, model, value, difference, through_sram in sorted(
-            (row for row in rows if row[0] in shown), key=lambda row: (interface_of(row[0]), row[0], row[1], row[2])):
+    print(f"{'port':18} {'corner':6} {'arc':12} {'clock':9} {'model ps':>9} {'timer ps':>9} {'diff':>7}")
+    for name, corner, arc, clock, model, value, difference, through_sram in sorted(
+            (row for row in rows if row[0] in shown), key=lambda row: (interface_of(row[0]), row[0], row[1], row[2], row[3])):
         mark = "  estimate (SRAM typical view)" if through_sram else ""
-        print(f"{name:18} {corner:6} {arc:12} {model:9.2f} {value:9.2f} {difference:7.2f}{mark}")
+        print(f"{name:18} {corner:6} {arc:12} {clock:9} {model:9.2f} {value:9.2f} {difference:7.2f}{mark}")
     print("worst difference by interface and corner:")
-    for (prefix, corner), (difference, name, arc) in sorted(worst.items()):
-        print(f"  {prefix:9} {corner:3} {difference:7.2f} ps at {name} {arc}")
-    estimates = sorted({row[0] for row in rows if row[6]})
+    for (prefix, corner), (difference, name, arc, clock) in sorted(worst.items()):
+        print(f"  {prefix:9} {corner:3} {difference:7.2f} ps at {name} {arc} ({clock})")
+    estimates = sorted({row[0] for row in rows if row[7]})
     if estimates:
         print(f"{len(estimates)} ports have arcs through an SRAM, estimates from its typical view: {', '.join(estimates[:8])}")
     silent = sorted(name for name, arcs in untimed.items() if len(arcs) == 4)
@@ -378,13 +449,21 @@ def main():
     for delay, values in sorted(ratios.items()):
         print(f"output {delay} delays with the constraints' derates: {sum(values) / len(values):.4f} times those without "
               f"({min(values):.4f} to {max(values):.4f})")
-    print(f"{len(rows)} arcs compared at {', '.join(args.corners)}, allowed difference {TOLERANCE_PS:.0f} ps; "
+    for corner in args.corners:
+        count = sum(1 for row in rows if row[1] == corner)
+        if corner in by_corner:
+            difference, name, arc, clock = by_corner[corner]
+            print(f"{corner}: {count} arcs, largest difference {difference:.2f} ps at {name} {arc} ({clock})")
+    print(f"{len(rows)} {args.mode} arcs compared at {', '.join(args.corners)}, allowed difference {TOLERANCE_PS:.0f} ps; "
           f"output delays against the timer without on-chip derates")
     for reason in misses[:40]:
         print(f"miss: {reason}")
+    if len(misses) > 40:
+        print(f"miss: {len(misses) - 40} more")
     if misses:
         sys.exit(f"FAIL liberty_arcs: {len(misses)} misses")
-    print(f"PASS liberty_arcs: every timed port has its arcs, within the allowed difference of the timer")
+    described = "".join(f", and {name} its arcs to {' and '.join(clocks)}" for name, clocks in sorted(expected.items()))
+    print(f"PASS liberty_arcs: every timed port has its arcs, within the allowed difference of the timer{described}")
 
 
 if __name__ == "__main__":

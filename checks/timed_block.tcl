@@ -25,7 +25,9 @@ foreach macro {fakeram_256x128 fakeram7_128x64} {
   read_liberty $lib_dir/$macro.lib
 }
 
+# The parasitics are read before the constraints, because the SDC helper picks its reference
+# register from the arrivals it sees when they are read, and sign-off reads them on an extracted block.
+read_spef $spef
 set ::clock_tree_built 1
 read_sdc $sdc
 set_propagated_clock [all_clocks]
-read_spef $spef

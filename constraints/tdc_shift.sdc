@@ -9,9 +9,6 @@ create_clock -name cfg_clk -period 10000 -waveform {0 5000} [get_ports cfg_clk]
 set_clock_uncertainty -setup 60 [get_clocks cfg_clk]
 set_clock_uncertainty -hold 8 [get_clocks cfg_clk]
 
-# shift mode selects the scan inputs and opens every clock gate
-set_case_analysis 1 [get_ports scan_en]
-
 source $constraints_dir/tdc_boundary.sdc
 
 source /opt/signoff/sdc.tcl
@@ -37,6 +34,8 @@ set_output_delay {*}$cfg_outside -max 4000 $config_outputs
 set_output_delay {*}$cfg_outside -min 0 $config_outputs
 
 # scan, east
+# scan_en is left free here, so that its tree to every scan flop and clock gate is timed against
+# these clocks with the scan ports' budget, and a change of it settles within a shift cycle.
 set scan_inputs [get_ports {scan_en scan_in[*]}]
 set_input_delay {*}$core_outside -max 4000 $scan_inputs
 set_input_delay {*}$core_outside -min 0 $scan_inputs

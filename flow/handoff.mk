@@ -79,6 +79,8 @@ handoff-checks: $(HANDOFF_VIEWS) $(PIN_PLAN) $(FINAL_NETLIST)
 	  --netlist $(HANDOFF_DIR)/tdc.v || status=1; \
 	python3 checks/liberty_arcs.py --db $(FINAL_DB) --sdc $(VIEWS_SDC_DIR)/tdc_func.sdc --views $(HANDOFF_DIR) \
 	  --corners $(VIEW_CORNERS) --router $(PNR) --work $(CHECKS_DIR)/liberty_arcs --threads $(THREADS) || status=1; \
+	python3 checks/liberty_arcs.py --mode shift --db $(FINAL_DB) --sdc $(VIEWS_SDC_DIR)/tdc_shift.sdc --views $(HANDOFF_DIR) \
+	  --corners $(VIEW_CORNERS) --router $(PNR) --work $(CHECKS_DIR)/liberty_arcs_shift --threads $(THREADS) || status=1; \
 	python3 checks/handoff_views.py --netlist $(HANDOFF_DIR)/tdc.v --gds $(HANDOFF_DIR)/tdc.gds --lef $(HANDOFF_DIR)/tdc.lef \
 	  $(foreach corner,$(VIEW_CORNERS),--liberty $(HANDOFF_DIR)/tdc_$(corner).lib --spef $(HANDOFF_DIR)/tdc_$(corner).spef) \
 	  --router $(PNR) --work $(CHECKS_DIR)/handoff_views || status=1; \
