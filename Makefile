@@ -72,9 +72,11 @@ signoff: synth floorplan place cts route finish
 NUM_QUEUES := $(shell sed -n 's/.*NUM_QUEUES = \([0-9]*\);.*/\1/p' rtl/tdc_pkg.sv)
 
 cell-breakdown: $(SYNTH_NETLIST) $(FINAL_NETLIST)
-	python3 flow/cell_breakdown.py $(SYNTH_NETLIST) --queues $(NUM_QUEUES) > $(CHECKS_DIR)/cells_synthesized.txt
-	python3 flow/cell_breakdown.py $(FINAL_NETLIST) --queues $(NUM_QUEUES) > $(CHECKS_DIR)/cells_placed.txt
-	head -16 $(CHECKS_DIR)/cells_synthesized.txt $(CHECKS_DIR)/cells_placed.txt
+	python3 flow/cell_breakdown.py $(SYNTH_NETLIST) --queues $(NUM_QUEUES) $(addprefix --lef ,$(LAYOUT_LEFS)) \
+	  > $(CHECKS_DIR)/cells_synthesized.txt
+	python3 flow/cell_breakdown.py $(FINAL_NETLIST) --queues $(NUM_QUEUES) $(addprefix --lef ,$(LAYOUT_LEFS)) \
+	  > $(CHECKS_DIR)/cells_placed.txt
+	head -20 $(CHECKS_DIR)/cells_synthesized.txt $(CHECKS_DIR)/cells_placed.txt
 
 # the project's own checks, on what the sign-off command does not measure
 own-checks: check-floorplan check-macro-spacing check-vt-mix check-rules check-scan-shift check-reset-x check-clock-tree

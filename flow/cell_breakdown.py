@@ -38,6 +38,39 @@ def read_netlist(path):
     return cells
 
 
+def read_sizes(paths):
+    sizes = {}
+    for path in paths:
+        macro = None
+        try:
+            handle = open(path)
+        except OSError as error:
+            raise SystemExit(f"cell breakdown: cannot read {path}: {error.strerror}")
+        with handle:
+            for line in handle:
+                words = line.split()
+                if words[:1] == ["MACRO"] and len(words) > 1:
+                    macro = words[1]
+                elif words[:1] == ["END"] and macro is not None and words[1:2] == [macro]:
+                    macro = None
+                elif words[:1] == ["SIZE"] and macro is not None:
+                    try:
+                        if words[2] != "BY":
+                            raise ValueError
+                        sizes[macro] = float(words[1]) * float(words[3])
+                    except (IndexError, ValueError):
+                        raise SystemExit(f"cell breakdown: unparsed SIZE of {macro} in {path}")
+    if not sizes:
+        raise SystemExit("cell breakdown: no cell size read from the LEF files")
+    return sizes
+
+
+def prefix_of(name):
+    if not any(pattern.match(name) for _, pattern in ADDED):
+        return None
+    return re.match(r"[a-z]+(?:_[a-z]+)*", name).group(0)
+
+
 def module_of(name):
     """The RTL module path of a named cell, with generate indexes of queues folded."""
     if name.startswith("_") or "." not in name:
@@ -107,22 +140,65 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("netlist")
     parser.add_argument("--queues", type=int, required=True)
+    parser.add_argument("--lef", action="append", default=[],
+                        help="cell LEF for the area columns, repeated for each file")
     args = parser.parse_args()
 
     cells = read_netlist(args.netlist)
     kinds, modules, kind_of, owner = breakdown(cells)
     total = len(cells)
 
+    # area by kind, module and name prefix
+    sizes = read_sizes(args.lef) if args.lef else None
+    kind_area = collections.Counter()
+    module_area = collections.Counter()
+    prefixes = collections.Counter()
+    prefix_area = collections.Counter()
+    missing = set()
+    for (master, name, pins), kind, module in zip(cells, kind_of, owner):
+        prefix = prefix_of(name)
+        if prefix:
+            prefixes[prefix] += 1
+        if sizes is None:
+            continue
+        if master not in sizes:
+            missing.add(master)
+            continue
+        kind_area[kind] += sizes[master]
+        module_area[module or "top level (ports and unowned)"] += sizes[master]
+        if prefix:
+            prefix_area[prefix] += sizes[master]
+    if missing:
+        sys.exit(f"cell breakdown: no SIZE in the LEF files for {', '.join(sorted(missing))}")
+
+    def area(table, key):
+        return f" {table[key]:11,.1f}" if sizes is not None else ""
+
+    area_head = f" {'area um2':>11}" if sizes is not None else ""
     print(f"cells {total:,} in {args.netlist}")
     print()
-    print(f"{'kind':34} {'cells':>9} {'share':>7}")
+    print(f"{'kind':34} {'cells':>9} {'share':>7}{area_head}")
     for kind, count in kinds.most_common():
-        print(f"{kind:34} {count:9,} {100.0 * count / total:6.1f}%")
+        print(f"{kind:34} {count:9,} {100.0 * count / total:6.1f}%{area(kind_area, kind)}")
     print()
-    print(f"{'module':34} {'cells':>9} {'share':>7} {'per queue':>10}")
+    print(f"{'module':34} {'cells':>9} {'share':>7} {'per queue':>10}{area_head}")
     for module, count in modules.most_common():
-        per_queue = f"{count / args.queues:10.1f}" if "g_queue[*]" in module else ""
-        print(f"{module:34} {count:9,} {100.0 * count / total:6.1f}% {per_queue}")
+        per_queue = ""
+        if "g_queue[*]" in module:
+            per_queue = f"{count / args.queues:10.1f}"
+        elif sizes is not None:
+            per_queue = " " * 10
+        print(f"{module:34} {count:9,} {100.0 * count / total:6.1f}% {per_queue}{area(module_area, module)}")
+    print()
+    print(f"{'added by the layout, name':34} {'cells':>9} {'share':>7}{area_head}")
+    for prefix, count in sorted(prefixes.items(), key=lambda item: (-item[1], item[0])):
+        print(f"{prefix + '*':34} {count:9,} {100.0 * count / total:6.1f}%{area(prefix_area, prefix)}")
+    if sizes is not None:
+        standard = [kind for kind in kind_area if kind not in ("macros", "taps and fill")]
+        count = sum(kinds[kind] for kind in standard)
+        print()
+        print(f"standard cells without taps and fill: {count:,} cells, {sum(kind_area[kind] for kind in standard):,.1f} um2")
+        print(f"macros: {kinds['macros']:,} cells, {kind_area['macros']:,.1f} um2")
     if sum(modules.values()) != total or sum(kinds.values()) != total:
         sys.exit("cell breakdown: counts do not add up")
 
