@@ -10,52 +10,74 @@ if {$master eq "NULL"} {
   error "abstract_route: no macro $::env(ROUTE_MACRO) in $::env(ROUTE_LEF)"
 }
 
-# top die, the block's width and a margin on the north and south
+# top die and the block in it, both in dbu
 set chip [odb::dbChip_create $db]
 set block [odb::dbBlock_create $chip wrapper]
 $block setDefUnits [$tech getDbUnitsPerMicron]
 set dbu [$block getDbUnitsPerMicron]
-set margin [expr {round($::env(ROUTE_MARGIN) * $dbu)}]
-set width [$master getWidth]
-set height [expr {[$master getHeight] + 2 * $margin}]
+lassign $::env(ROUTE_DIE) width height
+lassign $::env(ROUTE_ORIGIN) origin_x origin_y
 $block setDieArea [odb::new_Rect 0 0 $width $height]
 source $::env(ROUTE_TRACKS)
 
 set inst [odb::dbInst_create $block $master u_block]
-$inst setLocation 0 $margin
+$inst setLocation $origin_x $origin_y
 $inst setPlacementStatus FIRM
 
-# one net a line: name and the centre x of its north and south pins in dbu
-set layer [$tech findLayer $::env(ROUTE_PIN_LAYER)]
-set pin_width [$layer getWidth]
-set pin_length [expr {round($::env(ROUTE_PIN_LENGTH) * $dbu)}]
+# blockages: layer and box a line
+if {$::env(ROUTE_BLOCKAGES) ne ""} {
+  set file [open $::env(ROUTE_BLOCKAGES)]
+  while {[gets $file line] >= 0} {
+    lassign $line name x0 y0 x1 y1
+    odb::dbObstruction_create $block [$tech findLayer $name] $x0 $y0 $x1 $y1
+  }
+  close $file
+}
+
+# nets: a "net NAME" line, then its terminals, "pin LAYER x0 y0 x1 y1" or "block PIN"
 set nets {}
-set plan [open $::env(ROUTE_NETS)]
-while {[gets $plan line] >= 0} {
-  lassign $line name north south
-  set net [odb::dbNet_create $block $name]
-  lappend nets $net
-  foreach {side x y0 y1 direction} [list n $north [expr {$height - $pin_length}] $height INPUT s $south 0 $pin_length OUTPUT] {
-    set bterm [odb::dbBTerm_create $net ${name}_$side]
-    $bterm setIoType $direction
-    set bpin [odb::dbBPin_create $bterm]
-    odb::dbBox_create $bpin $layer [expr {$x - $pin_width / 2}] $y0 [expr {$x + $pin_width / 2}] $y1
-    $bpin setPlacementStatus FIRM
+set net NULL
+set file [open $::env(ROUTE_NETS)]
+while {[gets $file line] >= 0} {
+  switch -- [lindex $line 0] {
+    net {
+      set net [odb::dbNet_create $block [lindex $line 1]]
+      lappend nets $net
+      set count 0
+    }
+    pin {
+      lassign $line - name x0 y0 x1 y1
+      set bterm [odb::dbBTerm_create $net [$net getName]_[incr count]]
+      $bterm setIoType [expr {$count == 1 ? "INPUT" : "OUTPUT"}]
+      set bpin [odb::dbBPin_create $bterm]
+      odb::dbBox_create $bpin [$tech findLayer $name] $x0 $y0 $x1 $y1
+      $bpin setPlacementStatus FIRM
+    }
+    block {
+      set iterm [$inst findITerm [lindex $line 1]]
+      if {$iterm eq "NULL"} {
+        error "abstract_route: no pin [lindex $line 1] on $::env(ROUTE_MACRO)"
+      }
+      $iterm connect $net
+    }
+    default {
+      error "abstract_route: unreadable line '$line' in $::env(ROUTE_NETS)"
+    }
   }
 }
-close $plan
+close $file
 
-# The global router needs a layer in each direction, so it gets the one above, and the detailed
-# route keeps to the wrapper's layer alone. A net can then change track nowhere.
+lassign [split $::env(ROUTE_LAYERS) -] bottom top
 set_routing_layers -signal $::env(ROUTE_LAYERS)
 global_route -allow_congestion
 detailed_route -output_drc $::env(ROUTE_DRC) -droute_end_iter $::env(ROUTE_ITERATIONS) \
-  -bottom_routing_layer $::env(ROUTE_PIN_LAYER) -top_routing_layer $::env(ROUTE_PIN_LAYER)
+  -bottom_routing_layer $bottom -top_routing_layer $top
 
-# every wire shape of the nets, vias by their boxes on routing layers
+# Every wire shape of the nets, vias by their boxes on routing layers. The check keeps its own
+# walk, as it keeps its own track count, so that it rests on nothing the views script computes.
 set out [open $::env(ROUTE_REPORT) w]
 puts $out "DBU $dbu"
-puts $out "BLOCK 0 $margin $width [expr {$margin + [$master getHeight]}]"
+puts $out "BLOCK $origin_x $origin_y [expr {$origin_x + [$master getWidth]}] [expr {$origin_y + [$master getHeight]}]"
 set paths [odb::dbWirePathItr]
 set path [odb::dbWirePath]
 set path_shape [odb::dbWirePathShape]

@@ -115,36 +115,57 @@ def test_handoff_views(tmp_path, small_gds, netlist, lef, spef, miss):
         assert f"miss: {miss}" in output
 
 
-# closed M7 with a channel along each reserved track
+# every layer closed but for the pins and a channel along each reserved track
 @pytest.mark.parametrize("lef, miss", [
     ("handoff_lef_closed.lef", None),
-    ("handoff_lef_open.lef", "open at x 0.8320 to 0.9920, y 0.4000 to 0.6000, east of reserved track 12"),
-    ("handoff_lef_wide_rule.lef", "beside track 4: OBS RECT 0.32 0.0 0.48 1.0 (line 25) is 0.032 um from the wire, "
+    ("handoff_lef_open.lef", "M7 open at x 0.8320 to 0.9920, y 0.4000 to 0.6000"),
+    ("handoff_lef_wide_rule.lef", "M7 beside track 4: OBS RECT 0.32 0.0 0.48 1.0 (line 75) is 0.032 um away, "
                                   "the rules ask 0.072 um at width 0.160 um"),
-    ("handoff_lef_drawn.lef", "open at x 0.0640 to 0.2240, y 0.0000 to 1.0000, east of reserved track 0"),
+    ("handoff_lef_drawn.lef", "M7 open at x 0.0640 to 0.2240, y 0.0000 to 1.0000"),
+    ("handoff_lef_layers.lef", "M5 open at x 0.9520 to 1.0880, y 0.0000 to 1.0000"),
+    ("handoff_lef_pin_covered.lef", "M4 OBS RECT 0.0 0.0 1.832 1.0 (line 60) covers pin cfg_in (line 17)"),
+    ("handoff_lef_pin_rule.lef", "M5 beside pin cpl_valid (line 33): OBS RECT 0.6 0.0 0.672 0.784 (line 67) is 0.024 um "
+                                 "away, the rules ask 0.072 um at width 0.072 um"),
 ])
 def test_lef_reserved_tracks_closed(lef, miss):
     status, output = run("checks/lef_reserved_tracks.py", "--lef", CASES / lef, "--closed")
     if miss is None:
         assert status == 0, output
-        assert "M7 is closed but for a channel of 0.096 um along each" in output
+        assert "M1 to M9 are closed over the block but for the pins and a channel of 0.096 um along each" in output
     else:
         assert status == 1, output
         assert miss in output
-        assert "FAIL lef_reserved_tracks: M7 open off the reserved channels" in output
+        assert "FAIL lef_reserved_tracks: not closed:" in output
 
 
-def test_abstract_route_finds_a_net_across_the_block_off_the_tracks(tmp_path):
-    common = ["--router", ROUTER, "--reserved-nets", 4, "--off-track-groups", 2, "--threads", 2]
-    status, output = run("checks/abstract_route.py", "--lef", CASES / "handoff_lef_drawn.lef", "--work", tmp_path / "drawn", *common)
+def test_lef_reserved_tracks_closed_refuses_an_abstract_without_supply_pins(tmp_path):
+    lef = tmp_path / "tdc.lef"
+    lef.write_text((CASES / "handoff_lef_closed.lef").read_text().replace("USE POWER", "USE SIGNAL"))
+    status, output = run("checks/lef_reserved_tracks.py", "--lef", lef, "--closed")
     assert status == 1, output
-    assert "miss: off_track: net off_track_1 crosses the block on M7 track 1 (x 0.080 um) with no violation" in output
-    assert "FAIL abstract_route: 6 misses" in output
+    assert "FAIL lef_reserved_tracks: no supply pin" in output
 
-    status, output = run("checks/abstract_route.py", "--lef", CASES / "handoff_lef_closed.lef", "--work", tmp_path / "closed", *common)
-    assert status == 0, output
-    assert "reserved: 4 nets, 4 routed, 4 across the block, 0 violations" in output
-    assert "off_track: 6 of 6 nets held off the block" in output
+
+@pytest.mark.parametrize("lef, misses", [
+    ("handoff_lef_closed.lef", None),
+    ("handoff_lef_drawn.lef", ["off_track: net off_track_1 crosses the block with no violation, on M7 (M7 at x 0.080 um)",
+                               "FAIL abstract_route: 6 misses"]),
+    ("handoff_lef_layers.lef", ["off_track: net off_track_2 crosses the block with no violation, on M5 (M5 at x 1.020 um)"]),
+    ("handoff_lef_pin_rule.lef", ["pins: Metal Spacing on M5 (cpl_valid)", "pins: Metal Spacing on M5 (sreq_valid)"]),
+])
+def test_abstract_route(tmp_path, lef, misses):
+    status, output = run("checks/abstract_route.py", "--lef", CASES / lef, "--work", tmp_path, "--router", ROUTER,
+                         "--reserved-nets", 4, "--off-track-groups", 2, "--threads", 2)
+    if misses is None:
+        assert status == 0, output
+        assert "reserved: 4 nets, 4 routed, 4 across the block, 0 violations (none), metal over the block on M7 (4)" in output
+        assert "off_track: 6 of 6 nets held off the block" in output
+        assert "pins: 4 of 4 signal pins reached from outside on their own layer with no violation" in output
+        assert "PASS abstract_route: on M1 to M9" in output
+    else:
+        assert status == 1, output
+        for miss in misses:
+            assert miss in output
 
 
 def test_abstract_route_refuses_a_cut_report(tmp_path):
@@ -158,19 +179,40 @@ def test_abstract_route_refuses_a_cut_report(tmp_path):
     assert "FAIL abstract_route: route report" in str(stop.value) and "is incomplete" in str(stop.value)
 
 
-def test_views_writer_refuses_block_metal_in_a_channel(tmp_path):
+def write_views(tmp_path, case):
     database = tmp_path / "case.odb"
     script = tmp_path / "db.tcl"
     script.write_text("read_lef $::env(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef\n"
                       "read_def $::env(CASE_DEF)\nwrite_db $::env(CASE_DB)\n")
-    environment = dict(os.environ, CASE_DEF=str(CASES / "handoff_lef_channel_wire.def"), CASE_DB=str(database))
+    environment = dict(os.environ, CASE_DEF=str(CASES / case), CASE_DB=str(database))
     subprocess.run([*ROUTER.split(), "-exit", str(script)], env=environment, check=True, capture_output=True, timeout=120)
     environment.update(VIEWS_DB=str(database), VIEWS_LEF=str(tmp_path / "tdc.lef"), THREADS="1")
     result = subprocess.run([*ROUTER.split(), "-exit", "tools/write_views.tcl"], cwd=ROOT, env=environment,
                             capture_output=True, text=True, timeout=120)
-    output = result.stdout + result.stderr
-    assert result.returncode != 0, output
+    return result.returncode, result.stdout + result.stderr, tmp_path / "tdc.lef"
+
+
+def test_views_writer_closes_every_layer(tmp_path):
+    status, output, lef = write_views(tmp_path, "handoff_lef_block.def")
+    assert status == 0, output
+    assert "views: M4 5 obstructions over 98.48% of the die, 2 openings" in output
+    assert "views: M9 4 obstructions over 62.19% of the die, 1 openings" in output
+    written = [line for line in lef.read_text().splitlines() if not line.startswith("#")]
+    assert written == (CASES / "handoff_lef_closed.lef").read_text().splitlines()
+
+
+def test_views_writer_refuses_block_metal_in_a_channel(tmp_path):
+    status, output, lef = write_views(tmp_path, "handoff_lef_channel_wire.def")
+    assert status != 0, output
     assert "views: 2 M7 shapes of the block, 1 inside a channel" in output
     assert "views: M7 shape 0.296 0.184 0.328 0.816 um inside the channel of track 4" in output
     assert "views: block M7 metal lies in the reserved channels" in output
-    assert not (tmp_path / "tdc.lef").exists()
+    assert not lef.exists()
+
+
+def test_views_writer_refuses_wide_metal_at_the_outline(tmp_path):
+    status, output, lef = write_views(tmp_path, "handoff_lef_outline_wire.def")
+    assert status != 0, output
+    assert "views: M4 shape 0.04 0.676 0.6 0.724 um is 0.04 um inside the outline" in output
+    assert "views: wide block metal lies too close to the outline for obstructions of minimum rule width" in output
+    assert not lef.exists()

@@ -8,8 +8,13 @@ TRACKS X 16 DO 32 STEP 64 LAYER M7 ;
 TRACKS Y 16 DO 16 STEP 64 LAYER M7 ;
 COMPONENTS 0 ;
 END COMPONENTS
-PINS 0 ;
+PINS 1 ;
+- VDD + NET VDD + SPECIAL + DIRECTION INOUT + USE POWER
+  + LAYER M9 ( -400 -400 ) ( 400 400 ) + FIXED ( 944 500 ) N ;
 END PINS
+SPECIALNETS 1 ;
+- VDD + ROUTED M9 800 + SHAPE STRIPE ( 944 100 ) ( * 900 ) + USE POWER ;
+END SPECIALNETS
 NETS 2 ;
 - beside_track_12 ( PIN beside_track_12 )
   + ROUTED M7 ( 880 200 ) ( * 800 ) ;
