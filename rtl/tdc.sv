@@ -409,6 +409,7 @@ module tdc #(
 
   tdc_ctx_ram u_ctx0 (
     .clk(core_clk),
+    .scan_en(scan_en),
     .enable(ctx0_enable),
     .write(ctx0_write),
     .address(ctx0_address),
@@ -472,6 +473,7 @@ module tdc #(
   // descriptor banks
   tdc_desc_ram u_bank0 (
     .clk(core_clk),
+    .scan_en(scan_en),
     .read_enable(bank_read[0]),
     .read_word(bank_read_word),
     .write_enable(bank_write[0]),
@@ -482,6 +484,7 @@ module tdc #(
 
   tdc_desc_ram u_bank1 (
     .clk(core_clk),
+    .scan_en(scan_en),
     .read_enable(bank_read[1]),
     .read_word(bank_read_word),
     .write_enable(bank_write[1]),
@@ -492,6 +495,7 @@ module tdc #(
 
   tdc_desc_ram u_bank2 (
     .clk(core_clk),
+    .scan_en(scan_en),
     .read_enable(bank_read[2]),
     .read_word(bank_read_word),
     .write_enable(bank_write[2]),
@@ -502,6 +506,7 @@ module tdc #(
 
   tdc_desc_ram u_bank3 (
     .clk(core_clk),
+    .scan_en(scan_en),
     .read_enable(bank_read[3]),
     .read_word(bank_read_word),
     .write_enable(bank_write[3]),
@@ -512,6 +517,7 @@ module tdc #(
 
   tdc_desc_ram u_bank4 (
     .clk(core_clk),
+    .scan_en(scan_en),
     .read_enable(bank_read[4]),
     .read_word(bank_read_word),
     .write_enable(bank_write[4]),
@@ -522,6 +528,7 @@ module tdc #(
 
   tdc_desc_ram u_bank5 (
     .clk(core_clk),
+    .scan_en(scan_en),
     .read_enable(bank_read[5]),
     .read_word(bank_read_word),
     .write_enable(bank_write[5]),
@@ -532,6 +539,7 @@ module tdc #(
 
   tdc_desc_ram u_bank6 (
     .clk(core_clk),
+    .scan_en(scan_en),
     .read_enable(bank_read[6]),
     .read_word(bank_read_word),
     .write_enable(bank_write[6]),
@@ -542,6 +550,7 @@ module tdc #(
 
   tdc_desc_ram u_bank7 (
     .clk(core_clk),
+    .scan_en(scan_en),
     .read_enable(bank_read[7]),
     .read_word(bank_read_word),
     .write_enable(bank_write[7]),
@@ -629,6 +638,7 @@ module tdc #(
 
   tdc_ctx_ram u_ctx1 (
     .clk(core_clk),
+    .scan_en(scan_en),
     .enable(ctx1_enable),
     .write(ctx1_write),
     .address(ctx1_address),

@@ -1,5 +1,6 @@
 module tdc_ctx_ram (
   input  logic        clk,
+  input  logic        scan_en,
   input  logic        enable,
   input  logic        write,
   input  logic [6:0]  address,
@@ -7,8 +8,18 @@ module tdc_ctx_ram (
   output logic [63:0] read_data
 );
 
-  fakeram7_128x64 u_ram (
+  logic ram_clk;
+
+  // clocked only in cycles that access it, as the descriptor banks are
+  tdc_clock_gate u_ram_gate (
     .clk(clk),
+    .enable(enable),
+    .test_enable(scan_en),
+    .gated_clk(ram_clk)
+  );
+
+  fakeram7_128x64 u_ram (
+    .clk(ram_clk),
     .ce_in(enable),
     .we_in(write),
     .addr_in(address),

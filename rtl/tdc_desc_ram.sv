@@ -1,5 +1,6 @@
 module tdc_desc_ram (
   input  logic         clk,
+  input  logic         scan_en,
   input  logic         read_enable,
   input  logic [7:0]   read_word,
   input  logic         write_enable,
@@ -12,12 +13,23 @@ module tdc_desc_ram (
   assert property (@(posedge clk) !(read_enable === 1'b1 && write_enable === 1'b1));
 
   logic [7:0] address;
+  logic       access;
+  logic       ram_clk;
 
   assign address = read_enable ? read_word : write_word;
+  assign access = read_enable || write_enable;
+
+  // the macro's clock pin draws its energy on every edge, so it is clocked only in cycles that access it
+  tdc_clock_gate u_ram_gate (
+    .clk(clk),
+    .enable(access),
+    .test_enable(scan_en),
+    .gated_clk(ram_clk)
+  );
 
   fakeram_256x128 u_ram (
-    .clk(clk),
-    .ce_in(read_enable || write_enable),
+    .clk(ram_clk),
+    .ce_in(access),
     .we_in(write_enable && !read_enable),
     .addr_in(address),
     .wd_in(write_data),
