@@ -1,8 +1,6 @@
 source $::env(FLOW_DIR)/setup.tcl
 read_db $layout_dir/3_place.odb
-read_sdc $::env(SDC)
-# the flow leaves scan_en free, so that its tree is repaired for slew and the shift paths for hold; sign-off holds it by mode
-unset_case_analysis [get_ports scan_en]
+read_modes
 source $platform/setRC.tcl
 source $::env(FLOW_DIR)/rules.tcl
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* *_ASAP7_75t_SL DFF* DHL* DLL* *ASRHQN*}
@@ -17,6 +15,40 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 puts "cts: $gates clock gates on SLVT"
+
+# Each clock gate moves to the middle of the pins that it clocks. Gates that share an enable
+# source were placed in a cluster far from their registers, and their long trunks crowded M6 and
+# M7 there. The enables have slack to spare for the longer wire.
+set moved 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set net [[$inst findITerm GCLK] getNet]
+  if {$net eq "NULL"} {
+    continue
+  }
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm getInst] ne $inst} {
+      set box [$iterm getBBox]
+      lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+      lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+  }
+  if {[llength $xs] == 0} {
+    continue
+  }
+  set x [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}]
+  set y [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  incr moved
+}
+detailed_placement
+check_placement
+puts "cts: $moved clock gates moved to their loads"
 
 # trunks are estimated on the layers they will take
 set_wire_rc -clock -layers {M6 M7}
@@ -35,14 +67,13 @@ rules_confine_clock_nets
 
 # port budgets follow the tree from here on
 set ::clock_tree_built 1
-read_sdc $::env(SDC)
-# the flow leaves scan_en free, so that its tree is repaired for slew and the shift paths for hold; sign-off holds it by mode
-unset_case_analysis [get_ports scan_en]
-set_propagated_clock [all_clocks]
+read_modes
 estimate_parasitics -placement
 
 # the tree's cells push the scan_en tree's loads apart, and its branches to the clock gates' SE pins grew past the slew limit
+set_mode shift
 repair_design
+set_mode func
 repair_timing -setup -hold -hold_margin 5
 detailed_placement
 check_placement

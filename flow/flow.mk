@@ -4,6 +4,7 @@ LAYOUT_THREADS ?= 8
 LAYOUT_NETLIST ?= build/synth/tdc.v
 LAYOUT_TOP ?= tdc
 LAYOUT_SDC ?= constraints/tdc_func.sdc
+LAYOUT_SHIFT_SDC ?= constraints/tdc_shift.sdc
 LAYOUT_RTL ?= $(wildcard rtl/*.sv)
 LAYOUT_OPENROAD ?= openroad
 LAYOUT_LEF_DIR = $(FLOW_HOME)/platforms/asap7/lef
@@ -11,7 +12,7 @@ LAYOUT_LEFS = $(foreach vt,R L SL,$(LAYOUT_LEF_DIR)/asap7sc7p5t_28_$(vt)_1x_2201
   $(LAYOUT_LEF_DIR)/fakeram_256x128.lef $(LAYOUT_LEF_DIR)/fakeram7_128x64.lef
 
 LAYOUT_ENV = FLOW_DIR=flow LAYOUT_DIR=$(LAYOUT_DIR) THREADS=$(LAYOUT_THREADS) NETLIST=$(LAYOUT_NETLIST) \
-  TOP=$(LAYOUT_TOP) SDC=$(LAYOUT_SDC) RTL_FILES="$(LAYOUT_RTL)"
+  TOP=$(LAYOUT_TOP) SDC=$(LAYOUT_SDC) SHIFT_SDC=$(LAYOUT_SHIFT_SDC) RTL_FILES="$(LAYOUT_RTL)"
 LAYOUT_COMMON = flow/flow.mk flow/setup.tcl flow/rules.tcl
 
 # a stamp is rewritten only when the content of its inputs changes
@@ -54,7 +55,7 @@ PLACE_INPUTS = $(LAYOUT_DIR)/2_floorplan.odb $(LAYOUT_COMMON) $(wildcard constra
   flow/place.tcl flow/scan_stitch.tcl
 
 $(LAYOUT_DIR)/stamps/place: $(LAYOUT_DIR)/2_floorplan.odb FORCE
-	$(call layout_stamp,$(PLACE_INPUTS),$(LAYOUT_THREADS) $(LAYOUT_SDC))
+	$(call layout_stamp,$(PLACE_INPUTS),$(LAYOUT_THREADS) $(LAYOUT_SDC) $(LAYOUT_SHIFT_SDC))
 
 $(LAYOUT_DIR)/3_place.odb: $(LAYOUT_DIR)/stamps/place
 	$(call layout_run,flow/place.tcl,3_place)
@@ -76,7 +77,7 @@ place: $(LAYOUT_DIR)/3_place.odb $(LAYOUT_DIR)/reports/place_congestion.txt $(LA
 CTS_INPUTS = $(LAYOUT_DIR)/3_place.odb $(LAYOUT_COMMON) $(wildcard constraints/*.sdc) flow/cts.tcl
 
 $(LAYOUT_DIR)/stamps/cts: $(LAYOUT_DIR)/3_place.odb FORCE
-	$(call layout_stamp,$(CTS_INPUTS),$(LAYOUT_THREADS) $(LAYOUT_SDC))
+	$(call layout_stamp,$(CTS_INPUTS),$(LAYOUT_THREADS) $(LAYOUT_SDC) $(LAYOUT_SHIFT_SDC))
 
 $(LAYOUT_DIR)/4_cts.odb: $(LAYOUT_DIR)/stamps/cts
 	$(call layout_run,flow/cts.tcl,4_cts)
@@ -86,7 +87,7 @@ cts: $(LAYOUT_DIR)/4_cts.odb
 ROUTE_INPUTS = $(LAYOUT_DIR)/4_cts.odb $(LAYOUT_COMMON) $(wildcard constraints/*.sdc) flow/route.tcl
 
 $(LAYOUT_DIR)/stamps/route: $(LAYOUT_DIR)/4_cts.odb FORCE
-	$(call layout_stamp,$(ROUTE_INPUTS),$(LAYOUT_THREADS) $(LAYOUT_SDC))
+	$(call layout_stamp,$(ROUTE_INPUTS),$(LAYOUT_THREADS) $(LAYOUT_SDC) $(LAYOUT_SHIFT_SDC))
 
 $(LAYOUT_DIR)/5_route.odb: $(LAYOUT_DIR)/stamps/route
 	$(call layout_run,flow/route.tcl,5_route)
@@ -99,7 +100,7 @@ FINISH_INPUTS = $(LAYOUT_DIR)/5_route.odb $(LAYOUT_COMMON) $(wildcard constraint
   flow/gds_merge.py flow/compliance.tcl flow/ir.tcl flow/picture.tcl
 
 $(LAYOUT_DIR)/stamps/finish: $(LAYOUT_DIR)/5_route.odb FORCE
-	$(call layout_stamp,$(FINISH_INPUTS),$(LAYOUT_THREADS) $(LAYOUT_SDC))
+	$(call layout_stamp,$(FINISH_INPUTS),$(LAYOUT_THREADS) $(LAYOUT_SDC) $(LAYOUT_SHIFT_SDC))
 
 $(LAYOUT_DIR)/6_final.odb: $(LAYOUT_DIR)/stamps/finish
 	$(call layout_run,flow/finish.tcl,6_final)

@@ -1,8 +1,6 @@
 source $::env(FLOW_DIR)/setup.tcl
 read_db $layout_dir/2_floorplan.odb
-read_sdc $::env(SDC)
-# the flow leaves scan_en free, so that its tree is repaired for slew and the shift paths for hold; sign-off holds it by mode
-unset_case_analysis [get_ports scan_en]
+read_modes
 source $platform/setRC.tcl
 source $::env(FLOW_DIR)/rules.tcl
 
@@ -10,15 +8,17 @@ source $::env(FLOW_DIR)/rules.tcl
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* *_ASAP7_75t_SL DFF* DHL* DLL* ICG* *ASRHQN*}
 
 # first placement, then the chains by location
-global_placement -timing_driven -density 0.65
+# Timing weights the nets, but the placer keeps none of its own buffers: it sizes them from the
+# wires of a half-spread placement, and repair later adds what the placed wires need.
+global_placement -timing_driven -keep_resize_below_overflow 0 -density 0.65
 source $::env(FLOW_DIR)/scan_stitch.tcl
 
 # the constraints are read again, since some of them name the lockup latches that stitching adds
-read_sdc $::env(SDC)
-# the flow leaves scan_en free, so that its tree is repaired for slew and the shift paths for hold; sign-off holds it by mode
-unset_case_analysis [get_ports scan_en]
+read_modes
 
-# every switching port gets a buffer of its own, so that no pin of the block's logic sits on a port
+# every switching port gets a buffer of its own, so that no pin of the block's logic sits on a port;
+# shift mode, where scan_en is no constant, gives scan_en its buffer and its tree
+set_mode shift
 buffer_ports -inputs -outputs
 
 # port buffering leaves out the core reset, so it gets a buffer by name
@@ -30,6 +30,7 @@ if {[llength $reset_loads] != 1 || ![string match BUF* [[[[lindex $reset_loads 0
 # new cells legalized, slews and fanout repaired, scan_en buffered as a tree
 estimate_parasitics -placement
 repair_design
+set_mode func
 detailed_placement
 check_placement -verbose
 

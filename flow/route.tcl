@@ -1,10 +1,7 @@
 source $::env(FLOW_DIR)/setup.tcl
 read_db $layout_dir/4_cts.odb
 set ::clock_tree_built 1
-read_sdc $::env(SDC)
-# the flow leaves scan_en free, so that its tree is repaired for slew and the shift paths for hold; sign-off holds it by mode
-unset_case_analysis [get_ports scan_en]
-set_propagated_clock [all_clocks]
+read_modes
 source $platform/setRC.tcl
 source $::env(FLOW_DIR)/rules.tcl
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* *_ASAP7_75t_SL DFF* DHL* DLL* *ASRHQN* ICG*}
@@ -27,7 +24,7 @@ detailed_route -output_drc $report_dir/route_drc.rpt -first_nets $trunks
 # The router gives up the layer range of a few trunks, more so in a route that does not close
 # in one call. Their wires are taken out, and further calls route them again and clear what
 # is left.
-for {set round 1} {$round <= 4} {incr round} {
+for {set round 1} {$round <= 8} {incr round} {
   set strays [rules_stray_clock_nets $trunks]
   puts "route: [detailed_route_num_drvs] violations, [llength $strays] trunks off M6 and M7"
   if {[llength $strays] == 0 && [detailed_route_num_drvs] == 0} {

@@ -183,12 +183,28 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   set from [expr {$chain * $total / $chain_count}]
   set to [expr {($chain + 1) * $total / $chain_count - 1}]
   set slice [lrange $flops $from $to]
+  # Within a column the flops of one clock gate follow each other, groups ordered by their mean
+  # height. A shift from one gated branch to another crosses the tree's skew and needs hold
+  # buffers; within one branch it needs none.
+  set group_sum [dict create]
+  set group_count [dict create]
+  foreach flop $slice {
+    set column [expr {[lindex $flop 1] / $column_width}]
+    set group [list $column [[[lindex $flop 0] findITerm CLK] getNet]]
+    dict incr group_sum $group [lindex $flop 2]
+    dict incr group_count $group
+  }
   set walked {}
   foreach flop $slice {
     set column [expr {[lindex $flop 1] / $column_width}]
-    set key [expr {$column % 2 ? -[lindex $flop 2] : [lindex $flop 2]}]
-    lappend walked [list {*}$flop $column $key]
+    set gate [[[lindex $flop 0] findITerm CLK] getNet]
+    set group [list $column $gate]
+    set height [expr {[dict get $group_sum $group] / [dict get $group_count $group]}]
+    set sign [expr {$column % 2 ? -1 : 1}]
+    lappend walked [list {*}$flop $column [expr {$sign * $height}] [$gate getName] [expr {$sign * [lindex $flop 2]}]]
   }
+  set walked [lsort -integer -index 7 $walked]
+  set walked [lsort -index 6 $walked]
   set walked [lsort -integer -index 5 $walked]
   set walked [lsort -integer -index 4 $walked]
 

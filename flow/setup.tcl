@@ -29,6 +29,27 @@ foreach corner {ss ff} {
   foreach lib $corner_libs {
     read_liberty -corner $corner $lib
   }
+  dict set ::scene_libs $corner $corner_libs
+}
+
+# both sign-off modes: functional paths with scan_en held at 0, and the shift paths with the
+# scan_en tree timed at the tester's clocks; each read adds to its mode as read_sdc does
+proc read_modes {} {
+  read_sdc -mode func $::env(SDC)
+  read_sdc -mode shift $::env(SHIFT_SDC)
+  if {![info exists ::shift_scenes]} {
+    dict for {corner libs} $::scene_libs {
+      define_scene shift_$corner -mode shift -liberty $libs
+    }
+    set ::shift_scenes 1
+  }
+  if {[info exists ::clock_tree_built]} {
+    foreach mode {func shift} {
+      set_mode $mode
+      set_propagated_clock [all_clocks]
+    }
+  }
+  set_mode func
 }
 
 proc save_stage {name} {

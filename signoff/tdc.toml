@@ -31,8 +31,8 @@ reason = "scan flops are swapped in after the floorplan and the chains are stitc
 [[crossing]]
 scheme = "reset"
 from = ["core_rst_n", "cfg_rst_n"]
-modes = ["func"]
-reason = "both resets are asynchronous at the pins and each reaches only two-flop synchronizers, one in each clock domain"
+modes = ["func", "shift"]
+reason = "both resets are asynchronous at the pins and each reaches only two-flop synchronizers, one in each clock domain; shift mode leaves scan_en free, so it reaches them there too"
 
 [[crossing]]
 scheme = "synchroniser"
