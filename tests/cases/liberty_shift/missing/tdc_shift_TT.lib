@@ -1,4 +1,4 @@
-/* test input: written by the router's write_timing_model from tdc.def, tdc_TT.spef and tdc_shift.sdc of this folder, then the scan_en arcs taken out *
+/* test input: written by the router's write_timing_model from tdc.def, tdc_TT.spef and tdc_shift.sdc of this folder, then the scan_en arcs taken out */
 library (tdc_shift_TT) {
   comment : "";
   /* Early times stand in the groups with an sdf_cond. */
