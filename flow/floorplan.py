@@ -9,8 +9,7 @@ from pins import CLOCK_GAP, LONG_EDGE_STEP, NORTH_SOUTH, read_ports
 
 SITE_WIDTH = 0.054
 ROW_HEIGHT = 0.270
-UTILIZATION = 0.50
-ASPECT = 4.0
+DIE = (467.64, 116.91)
 CORE_MARGIN = 1.08
 INGRESS_WIDTH = 30.0
 CHANNEL_WIDTH = 18.0
@@ -89,12 +88,10 @@ def main():
 
     cell_area = sum(n * sizes[m][0] * sizes[m][1] for m, n in counts.items() if classes.get(m) != "BLOCK")
     macro_area = sum(n * sizes[m][0] * sizes[m][1] for m, n in counts.items() if classes.get(m) == "BLOCK")
-    # the die is 4:1 and the core inside its margins holds the cells at 50%
-    core_area = (cell_area + macro_area) / UTILIZATION
-    margins = 2 * CORE_MARGIN
-    linear = margins * (ASPECT - 1)
-    core_height = snap((-linear + math.sqrt(linear ** 2 + 4 * ASPECT * core_area)) / (2 * ASPECT), ROW_HEIGHT)
-    core_width = snap(ASPECT * (core_height + margins) - margins, 2 * SITE_WIDTH)
+    # The outline was sized at the RTL freeze as a 4:1 die whose core held the cells at 50%, and it
+    # stays: later netlists of other size change the utilization, not the die.
+    core_width = round(DIE[0] - 2 * CORE_MARGIN, 4)
+    core_height = round(DIE[1] - 2 * CORE_MARGIN, 4)
 
     bank_width, bank_height = sizes[args.bank]
     context_width, context_height = sizes[args.context]
