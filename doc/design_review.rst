@@ -36,8 +36,8 @@ R5    serious   A status read in flight across a reset of     The responder is c
                 old answer is taken for the next read. After  and one lost to a core reset is answered
                 a core reset a read already sent to the core  ``ABORTED``.
                 is never answered.
-R6    serious   Synchronous reset behind clock gates. A       Every clock gate's enable is ORed with its    four-state reset simulation of the
-                queue idle during a core reset keeps its      domain's synchronized reset.                  RTL at the minimum reset lengths,
+R6    serious   Synchronous reset behind clock gates. A       Every register clock gate's enable is ORed    four-state reset simulation of the
+                queue idle during a core reset keeps its      with its domain's synchronized reset.         RTL at the minimum reset lengths,
                 pointers and tags, and at power-up gated                                                    passed; ``core_reset``, passed
                 registers stay X, so ``rdreq_valid`` and
                 ``hwb_valid`` are X after reset.
@@ -126,4 +126,20 @@ R14   serious   The burst limit is a register that one        The limit depends 
                                                               limit is written, and with at most two reads
                                                               outstanding a queue loses no throughput to
                                                               it.
+====  ========  ============================================  ============================================  ====================================
+
+SRAM clock gates and shift-mode timing
+--------------------------------------
+
+The changes of release 1.2 gate each SRAM clock with its access, time ``scan_en`` in mode ``shift`` and change the layout's timing, scan order and clock-gate placement. A review worked these cases through the RTL and the routed block and found no fault: a bank or context read followed by idle cycles (the read data is sampled at the next edge only, and now holds instead of going unknown), a write and a read in adjacent cycles in both orders, a read and a write colliding on one bank, the gate's enable against the gate's earlier clock, reset and power-up, ``scan_en`` toggling in shift and capture, the reset crossing in both modes, every synchronizer first stage followed by its own second stage with no chain ending on one, the two lockup latches, and the move of each gate to its loads (no gate drives another, and each macro gate lands beside its macro's clock pin). One hazard for timing scripts was noted: a session that reads parasitics before it defines the ``shift`` scenes times those scenes without wires, which showed false hold misses at the macro pins. The flow estimates or reads parasitics after both modes are defined.
+
+====  ========  ============================================  ============================================  ====================================
+id    severity  failing case                                  fix                                           covered by
+====  ========  ============================================  ============================================  ====================================
+R15   minor     A timing session reads the SPEF before        Both modes and their scenes are defined       the layout stages and the sign-off
+                ``read_modes`` defines the ``shift`` scenes,  before any parasitics are read or             run of release 1.2, both modes at
+                so those scenes carry no parasitics and       estimated.                                    SS and FF, passed
+                show false hold misses at the macro pins
+                (down to -30.5 ps where the wired path has
+                +126.8 ps).
 ====  ========  ============================================  ============================================  ====================================

@@ -8,7 +8,7 @@ Everything in this document is observable at the ports. A testbench that follows
 Ports
 -----
 
-All ports are synchronous to the clock named in the table, except the resets. Vectors are little-endian (bit 0 is the least significant).
+All ports are synchronous to the clock named in the table, except the resets and the scan ports. The scan ports shift with both clocks at 100 MHz, and the Specification gives their budget under Interfaces. Vectors are little-endian (bit 0 is the least significant).
 
 =================  ====  =====  ============  ==========================================
 port               dir   width  clock         meaning
@@ -54,7 +54,8 @@ port               dir   width  clock         meaning
 ``cfg_out_ready``  in    1      ``cfg_clk``   response word accepted
 ``cfg_out_data``   out   64     ``cfg_clk``   response word
 ``cfg_out_last``   out   1      ``cfg_clk``   last word of a response
-``scan_en``        in    1                    scan shift enable, 0 in functional mode
+``scan_en``        in    1                    scan shift enable, 0 in functional mode,
+                                              timed against both clocks in shift mode
 ``scan_in``        in    12                   scan chain inputs
 ``scan_out``       out   12                   scan chain outputs
 =================  ====  =====  ============  ==========================================

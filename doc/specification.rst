@@ -66,6 +66,10 @@ instances                    macro                words x     content           
 
 The macros are single-port and have no write mask, so a context word is written whole and only by configuration. Everything that the fetch loop compares in each cycle is a register: tail, fetch pointer, read pointer, ring size, burst limit, slot and valid counts. The consumed head, the pending writeback count, the threshold and the timeout are registers too, because a transmit-done can arrive in every cycle. The context RAMs hold what is read once per event, the ring base at each grant and the writeback address at each writeback. The head written back is not stored, since it equals the consumed head minus the pending count. A configuration access to a context RAM takes one cycle from the unit that owns the RAM, which stalls for that cycle.
 
+The clock pin of each macro is driven through a clock gate of its own in the wrapper (``u_ram_gate``). Its enable is the macro's ``ce_in``, high in a cycle with a read or a write, and its test enable is ``scan_en``. The gates are there for power. The fakeram views charge 1.345 pJ at every rising and every falling clock edge whatever ``ce_in`` holds, so an ungated macro draws 2.40 mW at 893 MHz. In the workload of release 1.1 the ten clock pins took 24.0 of the 35.8 mW measured for the cells and macros, while a bank was accessed in about 4% of the cycles, ``u_ctx0`` in 12.5% and ``u_ctx1`` in 5.4% (runs record "Power and area of release 1.1 by cause"). Gated, a clock pin takes 2.40 mW times its access duty. At those duties that is about 0.10 mW per bank, 0.30 mW for ``u_ctx0`` and 0.13 mW for ``u_ctx1``, or about 1.2 mW for the ten macros, to which the ten gates add their own clock power. Like every figure that rests on the typical-only SRAM views, this is an estimate.
+
+A macro clocked with ``ce_in`` low leaves its read data unknown after the edge, so the design never uses read data from a cycle without an access. Clocking an idle macro therefore changes nothing at the ports, and the gates leave the behaviour of the block as it was. In shift mode ``scan_en`` opens the ten gates with all the others.
+
 Clocks and resets
 -----------------
 
@@ -77,7 +81,7 @@ port             functional                    shift                source      
                  asynchronous to ``core_clk``  with ``core_clk``
 ===============  ============================  ===================  ========================  ==============
 
-``core_rst_n`` and ``cfg_rst_n`` are asynchronous and active low at the pins. Each is synchronized into both domains by ``tdc_reset_sync`` (``first_q``, ``second_q`` and an output register), so a reset is asserted and released in a domain three edges of that domain's clock after the pin. Flops use synchronous reset, since the ASAP7 scan flops have none. Only control fields are reset: valid, reserved and outstanding counts, enables, error flags and the pointer state of FIFOs and pipelines. Every clock gate's enable is ORed with its domain's synchronized reset, so a gated register still sees the reset edges and leaves X at power-up.
+``core_rst_n`` and ``cfg_rst_n`` are asynchronous and active low at the pins. Each is synchronized into both domains by ``tdc_reset_sync`` (``first_q``, ``second_q`` and an output register), so a reset is asserted and released in a domain three edges of that domain's clock after the pin. Flops use synchronous reset, since the ASAP7 scan flops have none. Only control fields are reset: valid, reserved and outstanding counts, enables, error flags and the pointer state of FIFOs and pipelines. The enable of every clock gate in front of registers is ORed with its domain's synchronized reset, so a gated register still sees the reset edges and leaves X at power-up. The gates in front of the SRAM macros follow the access alone, since the macros hold no reset state.
 
 A core reset clears every queue, both configuration FIFOs and the core's status responder. The ingress answers every status read that it has sent to the core and not had answered with ``ABORTED``. The DMA engine's read tracking shares ``core_rst_n``, so no completion from before the reset arrives after it. A configuration reset clears the packet parser, both FIFOs and the responder, and keeps queue state. While either side of a FIFO is in reset, the port in front of it holds ready low.
 
@@ -178,23 +182,27 @@ A transmit-done adds ``txd_count`` to the queue's consumed head and pending coun
 Scan and clock gating
 ---------------------
 
-Full scan runs in 12 chains whose lengths are within 10% of each other, stitched by location after the first global placement. At 96 queues the chains hold 2,174 or 2,175 flops each (whole run 6bbd79d). Shift runs at 100 MHz on both clocks, in phase, so a chain may change domain through a lockup latch (``DLLx1``). No chain ends on the first stage of a synchronizer. Clock gating uses ``ICGx*`` cells behind ``tdc_clock_gate``, with the test enable tied to ``scan_en``, on every register group that has an enable (per-queue fields, holding buffers and pipeline stages). The modes are ``func`` (``scan_en`` = 0) and ``shift`` (``scan_en`` = 1).
+Full scan runs in 12 chains whose lengths are within 10% of each other, stitched by location after the first global placement. At 96 queues the chains hold 2,174 or 2,175 flops each (whole run 6bbd79d). Shift runs at 100 MHz on both clocks, in phase, so a chain may change domain through a lockup latch (``DLLx1``). No chain ends on the first stage of a synchronizer. Clock gating uses ``ICGx*`` cells behind ``tdc_clock_gate``, with the test enable tied to ``scan_en``, on every register group that has an enable (per-queue fields, holding buffers and pipeline stages) and on the clock pin of every SRAM macro (Memories).
+
+A chain walks the block in columns 10 um wide, up one column and down the next. Within a column, the flops behind one clock gate follow each other, and these groups are ordered by their mean height. A shift from one gated branch to another crosses the skew of the tree and can need hold buffers on the scan link, while a shift within one branch needs none. On the routed block of release 1.1, whose chains were ordered by height alone, 4,162 of the 4,251 scan links with hold buffers crossed from one clock gate's branch to another's (runs record "Power and area of release 1.1 by cause").
+
+The modes are ``func`` and ``shift``. Mode ``func`` holds ``scan_en`` at 0. Mode ``shift`` runs both clocks at 100 MHz and leaves ``scan_en`` free, so its tree from the pin to the SE pin of every scan flop and clock gate is timed against both clocks with the budget of the scan ports, an input delay of 40% of the period (4 ns). Since ``scan_en`` may be 0 or 1 there, mode ``shift`` also times the functional paths at 100 MHz.
 
 The clock tree is built of SLVT buffers and clock gates. Its budget is 350 ps of insertion delay and 80 ps of skew per clock at every corner, SS being the worst. The skew of 80 ps is 7% of the core period. From the mid-north pin the far corners are about 330 um away in the first estimate. The trunk is on M6 and M7, and below it the distribution levels, the clock gate and the leaf driver follow. About nine SLVT stages of 30 to 40 ps at SS were estimated at roughly 300 ps, and RVT stages at about 430 ps.
 
-The tree is built without non-default rules. With doubled spacing a trunk found no free M7 track beside the reserved ones to change tracks, and jogged down to M5. The trunk nets are routed first and give way last, and a trunk that is still left below M6 has its wires taken out and is routed again, for up to four rounds. The tree of the routed block of whole run 6bbd79d has 1,971 clock buffers and 1,036 clock gates. The project's clock tree check reads the clock arrival at every register clock pin on the extracted wires, without the OCV derates:
+The tree is built without non-default rules. With doubled spacing a trunk found no free M7 track beside the reserved ones to change tracks, and jogged down to M5. Before the tree is built, each clock gate is moved to the middle of the clock pins that it drives. In release 1.1, gates that share an enable source were placed in a cluster far from their registers, with long trunks that crowded M6 and M7 there, and the enables have slack to spare for the longer wire. The trunk nets are routed first and give way last, and a trunk that is still left below M6 has its wires taken out and is routed again, for up to eight rounds. The tree of the routed block of release 1.2 (whole run with ``--record`` on 6b59a0a) has 1,822 clock buffers and 1,046 clock gates, ten of them in front of the SRAM macros. The project's clock tree check reads the clock arrival at every register clock pin on the extracted wires, without the OCV derates:
 
 ===============  ===========  ===============
 clock (SS)       skew         insertion delay
 ===============  ===========  ===============
-``core_clk``     54.4 ps      283.0 ps
-``cfg_clk``      8.8 ps       189.3 ps
+``core_clk``     49.6 ps      273.8 ps
+``cfg_clk``      10.5 ps      216.3 ps
 ===============  ===========  ===============
 
 Floorplan
 ---------
 
-The core is sized from synthesis so that cells and macros fill 50% of it, at a 4:1 aspect ratio. The first estimate was about 440 x 110 um. The first synthesis at 128 queues gave 32,720 um2 of cells and macros and a die of 519.48 x 129.87 um. The 96-queue netlist has 26,708 um2 of cells and macros (14,750 um2 of cells and 11,958 um2 of macros), and the routed block of whole run 6bbd79d has these figures:
+The core was sized from synthesis so that cells and macros fill 50% of it, at a 4:1 aspect ratio, and the die has stayed at that outline since the RTL freeze. The netlist of release 1.2 starts at 50.4% on it. The first estimate was about 440 x 110 um. The first synthesis at 128 queues gave 32,720 um2 of cells and macros and a die of 519.48 x 129.87 um. The 96-queue netlist has 26,708 um2 of cells and macros (14,750 um2 of cells and 11,958 um2 of macros), and the routed block of whole run 6bbd79d has these figures:
 
 =====================================  ======================
 figure                                 96 queues, routed
@@ -234,14 +242,21 @@ The power grid is on M8 and M9 only, above the M1 and M2 rails, and the block's 
 
 Every clock net above the leaf drivers is on M6 or M7, except pin-access stubs (via stacks, and wire within 1 um of the pin that they serve). Every cell with six or more signal pins has one site of padding on each side. The rule script applies these rules by query on the installed PDK. They only tighten it, so its rule decks still hold. The compliance script counts on the routed block the unpadded pin-dense cells, the wire in reserved tracks and the clock trunk wire below M6 beyond pin access, and each count must be zero.
 
-On the routed block of whole run 6bbd79d all three counts are zero.
+On the routed blocks of whole run 6bbd79d and of release 1.2 all three counts are zero.
 
-SLVT cells are at most 25% of instances, and the routed block of whole run 6bbd79d has 2.6%. Static IR drop is at most 2% per rail, with 3 mW per descriptor macro and 1.5 mW per context macro. Two estimates of the drop stand for that block, and both feed every M9 strap along its length. The sign-off drop, which the limit applies to, is 0.64% on VDD and 0.71% (4.94 mV) on VSS, from the power of the workload run at TT (62.9 mW). The flow's own estimate, made in the finish stage with vectorless activity at SS (140 mW), is 0.93% on VDD and 0.90% on VSS.
+SLVT cells are at most 25% of instances, and the routed block of release 1.2 has 2.6%. Static IR drop is at most 2% per rail, with 3 mW per descriptor macro and 1.5 mW per context macro. Sign-off adds these 27.0 mW for the ten macros to the power that it measures in the workload, whatever the macros draw, so the SRAM clock gates (Memories) lower only the measured part. Two estimates of the drop stand for the block of release 1.2, and both feed every M9 strap along its length. The sign-off drop, which the limit applies to, is 0.59% (4.12 mV) on VDD and 0.51% on VSS, from the power of the workload run at TT (39.8 mW). The flow's own estimate, made in the finish stage with vectorless activity at SS, is 0.88% on VDD and 1.06% on VSS.
+
+Layout timing
+-------------
+
+The layout steps time both sign-off modes in one session, ``func`` with ``scan_en`` at 0 and ``shift`` with ``scan_en`` free, each at SS and FF. The port buffers, the ``scan_en`` tree and its slew repair are built in mode ``shift``, where ``scan_en`` is not a constant. Up to release 1.1 the layout timed the functional constraints with ``scan_en`` free. That put ``scan_en``, with its input delay against ``core_clk``, in front of the SE pins of the ``cfg_clk`` flops and clock gates at the 80 ps between a ``core_clk`` edge and the next ``cfg_clk`` edge, a relation that neither sign-off mode times. The repair after the clock tree chased a miss of -1,150 ps there, which no buffering could meet (runs record "Power and area of release 1.1 by cause").
+
+Global placement weights the nets by timing but keeps none of the buffers that its own repair puts in, because that repair sizes them from the wires of a half-spread placement. The repair after placement adds what the placed wires need. On the routed block of release 1.1, 7,965 of the 10,419 repair buffers came from global placement (same record).
 
 Sign-off set-up
 ---------------
 
-The block is one level, ``tdc``. ``signoff/tdc.toml`` includes the specification's ``signoff/tdc.limits.toml``. The modes are ``func`` and ``shift``, and the corners are the PDK's SS (0.63 V, 100 C), TT and FF with 5% OCV. Setup uncertainty is 34 ps on ``core_clk`` and 60 ps on ``cfg_clk``, and hold uncertainty 8 ps on both. The macros have typical-only views, so every figure that rests on them is an estimate and carries the 10% derate.
+The block is one level, ``tdc``. ``signoff/tdc.toml`` includes the specification's ``signoff/tdc.limits.toml``. The modes are ``func`` and ``shift`` (Scan and clock gating), and the corners are the PDK's SS (0.63 V, 100 C), TT and FF with 5% OCV. Both resets reach only two-flop synchronizers, and sign-off accepts the reset crossings on that ground in both modes, because with ``scan_en`` free the reset pins reach the synchronizers in mode ``shift`` as well. Setup uncertainty is 34 ps on ``core_clk`` and 60 ps on ``cfg_clk``, and hold uncertainty 8 ps on both. The macros have typical-only views, so every figure that rests on them is an estimate and carries the 10% derate.
 
 The project's own scripts cover what the sign-off command does not measure: skew and insertion delay per clock, utilization, scan chain count and balance with a shift simulation through every chain, the four-state reset simulation, the Vt mix and the three rule counts. The testbench prints four figures, which the locked limits hold as goals:
 
@@ -274,7 +289,7 @@ figure                   bound       measured
 Size
 ----
 
-The per-queue registers and their update logic dominate, so the instance count scales with ``NUM_QUEUES``. Placed instances are counted as the sign-off's ``placed_cells`` (standard cells after routing, without fill, decap and tap cells), so scan, the clock tree, repair buffers and the reset and ``scan_en`` trees count. The requirements estimate about 50,000 instances, and the first estimate at 128 queues was 55,000 to 65,000 with about 23,000 flops. Every instance count is an estimate. The block as built has about 94,000 synthesized cells and about 114,000 placed instances at ``NUM_QUEUES`` = 96, the nearest count that the accepted range allows, and stays under the ceiling of 100,000 synthesized cells.
+The per-queue registers and their update logic dominate, so the instance count scales with ``NUM_QUEUES``. Placed instances are counted as the sign-off's ``placed_cells`` (standard cells after routing, without fill, decap and tap cells), so scan, the clock tree, repair buffers and the reset and ``scan_en`` trees count. The requirements estimate about 50,000 instances, and the first estimate at 128 queues was 55,000 to 65,000 with about 23,000 flops. Every instance count is an estimate. The block of release 1.2 has 96,539 synthesized cells and 112,199 placed instances at ``NUM_QUEUES`` = 96, the nearest count that the accepted range allows, and stays under the ceiling of 100,000 synthesized cells. The SRAM clock gates of release 1.2 added 2,191 synthesized cells to the 94,348 of 1.1, since the same script mapped the changed RTL differently.
 
 Two causes account for most of the difference from the estimate. Every ASAP7 flop that has a scan twin has only a QN output, and synthesis keeps each register's polarity so that equivalence can be proved register by register, so most flops are followed by an inverter. The per-queue state and its logic also cost far more than the 130 bits and their update logic that the estimate assumed. The first synthesis at 128 queues gave 147,513 cells, of them 30,377 flops and 28,796 inverters, so ``NUM_QUEUES`` was set to 96 and the per-queue logic was reduced (the shared burst limit under Fetch loop is one of these changes).
 
@@ -309,7 +324,7 @@ fetch arbiter and shared burst-limit unit           2,567
 top-level port logic and unowned buffers            4,968
 ==================================================  ===========  ===========
 
-The queue state and the coalescer's per-queue part, together about 550 cells a queue, make up nearly half the block. Repair, hold, port and clock-tree buffers add about 20% to the synthesized netlist, most of the repair buffers on high-fanout nets that synthesis leaves to layout and most hold buffers at the macro inputs at FF.
+The queue state and the coalescer's per-queue part, together about 550 cells a queue, make up nearly half the block. Repair, hold, port and clock-tree buffers add about 20% to the synthesized netlist. Traced on the routed block of release 1.1, 1,412 of its 10,419 repair buffers were in the ``scan_en`` tree, and 4,620 of its 7,323 hold buffers sat on scan links into SI pins and 1,654 at the SRAM pins (runs record "Power and area of release 1.1 by cause"). The stitch by clock gate under Scan and clock gating and the timing of both modes under Layout timing are aimed at these buffers.
 
 Protocol models
 ---------------

@@ -39,7 +39,7 @@ Power at the workload
 
 The run reports 62.82 mW. Of this, 35.82 mW is the sum of the per-instance
 table ``signoff/tdc/power/instances.tsv`` and 27.0 mW is the fixed addition per
-macro of the sign-off limits (section ``[power]``, 3.0 mW for each
+macro of the specification's limits (3.0 mW for each
 ``fakeram_256x128`` and 1.5 mW for each ``fakeram7_128x64``). The fixed addition
 is therefore 43% of the reported figure and is not measured at all.
 
@@ -434,4 +434,28 @@ release 1.2 was measured.
 Plan
 ----
 
-Written from these figures in the recovery record.
+The targets are 56.5 mW at the workload and 17,867 um2 of standard cells.
+Each saving below is judged at placement or global route and then at sign-off.
+
+========================================  ========================================  ======================
+saving                                    cause in these figures                    expected
+========================================  ========================================  ======================
+gate each SRAM clock with its access      24.02 mW on clock pins that toggle in     about -22 mW
+                                          every cycle, while accessed in 4 to
+                                          12.5% of cycles
+time both sign-off modes in the layout    the -1,150 ps false miss into the         part of the 972 um2
+                                          ``cfg_clk`` SE pins, 22,192 Vt            of repair
+                                          swaps, 1,970 buffers at the tree
+placer keeps none of its own buffers      7,965 of 10,419 repair buffers sized      up to -700 um2, less
+                                          on the placer's half-spread wires         what repair adds
+stitch each clock gate's flops together   4,162 of 4,251 buffered SI links          up to -300 um2
+                                          cross gated branches
+downsize on spare slack                   851 repair cells within 150 ps of         a few percent of
+                                          failing, the rest with more               logic area
+========================================  ========================================  ======================
+
+The power target is met by the first saving alone. The area target asks for
+941 um2, while the layout adds 1,911 um2 (repair, hold, tree and port
+buffers) to 16,897 um2 of flops, clock gates and synthesized logic, so it
+rests on the second to fifth savings together. What each attempt gave is in
+the runs record "Area and power recovery and release 1.2".
