@@ -173,20 +173,20 @@ Checks
 ====================================  ==========================================================  ===============================
 check                                 compares                                                    routed block
 ====================================  ==========================================================  ===============================
-``checks/lef_reserved_tracks``        every M7 shape of the abstract, obstruction or pin, with    all 1,827 tracks free
-                                      the wire of every reserved track (track 0, 4, 8 and so on
+``checks/lef_reserved_tracks``        every M7 shape of the abstract, obstruction or pin, with    all 1,827 tracks free, M1 to
+                                      the wire of every reserved track (track 0, 4, 8 and so on   M9 closed
                                       from the die's west edge, 0.016 um offset, 0.064 um
                                       pitch), and on every layer from M1 to M9 the area open
                                       outside the pins, the straps and the channels, and every
                                       obstruction on a pin or a reserved wire or nearer to it
                                       than the PDK's rules ask
-``checks/abstract_route``             a wrapper that places the block by its abstract and
-                                      routes on all nine layers: 32 nets on reserved tracks,
+``checks/abstract_route``             a wrapper that places the block by its abstract and         32 on their tracks, 24 held
+                                      routes on all nine layers: 32 nets on reserved tracks,      off, 1,030 pins reached
                                       which must cross on their own tracks alone with no
                                       violation, 24 nets between them, none of which may cross
                                       clean, and a net from every signal pin straight out on its
                                       own layer, which must reach the pin with no violation
-``checks/handoff_sdc``                setup and hold slack at 36 ports of every interface, each   408 slacks, 0.000 ps
+``checks/handoff_sdc``                setup and hold slack at 36 ports of every interface, each   414 slacks, 0.000 ps
                                       hand-off SDC read alone with the netlist and SPEF, against
                                       the block's timer with its own constraints
 ``checks/scan_description``           the scan DEF and the chain file with every chain traced     12 chains, 26,094 flops
@@ -195,10 +195,10 @@ check                                 compares                                  
                                       the netlist's port, the pin plan and its interface's edge,
                                       and the M9 straps with their width, pitch and position
 ``checks/liberty_arcs``               every arc of every functional model with the block's own    12,276 arcs, largest difference
-                                      timer at that corner (final database, that corner's SPEF,   1.72 ps
+                                      timer at that corner (final database, that corner's SPEF,   1.02 ps
                                       the same constraints), allowing 2 ps
-``checks/liberty_arcs``, shift mode   every arc of every shift-mode model with the block's own
-                                      timer at that corner under the shift constraints, allowing
+``checks/liberty_arcs``, shift mode   every arc of every shift-mode model with the block's own    12,300 arcs, largest difference
+                                      timer at that corner under the shift constraints, allowing  1.02 ps, ``scan_en`` arcs
                                       2 ps, and the setup and hold arcs of ``scan_en`` to both
                                       clocks, which must be present in both
 ``checks/handoff_views``              the netlist on the LEF views, a wrapper that places the     pass
@@ -211,7 +211,7 @@ check                                 compares                                  
 
 The timer reads input paths with the clock uncertainty taken out and output paths without derates, as the model holds them. It reads the SPEF before the constraints, as the views script does, so that the helper picks its reference registers from the same arrivals. The constraints check reads the same list of the PDK's cell and SRAM views as the writer of the hand-off constraints, so that both time the same libraries. The scan description check reads the DEF and LEF with readers of its own, so that a misreading in the writer of the scan views cannot pass by being repeated in the check.
 
-Each check was seen to fail on a small bad input in the project's tests, the shift-model comparison on a model with a ``scan_en`` arc changed or left out. The reserved-track check also fails on the abstract that the writer gives by default and on the abstract of release 1.0, in which a route on M7 alone let 8 off-track nets cross clean, and the constraints check fails on the constraints of release 1.0, which source the helper. The figures in the last column are those of ``make handoff-checks`` on release 1.1 (``runs/handoff-checks.txt``). The abstract of 1.1 keeps every reserved track free but closes only M7 over the whole block, so it fails the closure on every layer and the wrapper route on all nine layers, and its shift-mode models have no ``scan_en`` arcs. These three parts have no figure of 1.1.
+Each check was seen to fail on a small bad input in the project's tests, the shift-model comparison on a model with a ``scan_en`` arc changed or left out. The reserved-track check also fails on the abstract that the writer gives by default and on the abstract of release 1.0, in which a route on M7 alone let 8 off-track nets cross clean, and the constraints check fails on the constraints of release 1.0, which source the helper. The figures in the last column are those of ``make handoff-checks`` on release 1.2 (``runs/handoff-checks.txt``). The abstract of 1.1 keeps every reserved track free but closes only M7 over the whole block, so it fails the closure on every layer and the wrapper route on all nine layers, and its shift-mode models fail the comparison for want of ``scan_en`` arcs.
 
 Estimates
 ---------

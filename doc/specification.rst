@@ -293,7 +293,7 @@ The per-queue registers and their update logic dominate, so the instance count s
 
 Two causes account for most of the difference from the estimate. Every ASAP7 flop that has a scan twin has only a QN output, and synthesis keeps each register's polarity so that equivalence can be proved register by register, so most flops are followed by an inverter. The per-queue state and its logic also cost far more than the 130 bits and their update logic that the estimate assumed. The first synthesis at 128 queues gave 147,513 cells, of them 30,377 flops and 28,796 inverters, so ``NUM_QUEUES`` was set to 96 and the per-queue logic was reduced (the shared burst limit under Fetch loop is one of these changes).
 
-The tables below come from ``flow/cell_breakdown.py`` (``make cell-breakdown``) on the synthesized netlist and on the netlist of the routed block, both of whole run 6bbd79d (runs record "Closure and release 1.0", excerpt in ``runs/cells.txt``). Cells that the layout adds are told apart by the names that the layout steps give them. Unnamed logic is counted in the module of the nearest named register or macro that it feeds.
+The tables below come from ``flow/cell_breakdown.py`` (``make cell-breakdown``) on the synthesized netlist and on the netlist of the routed block, both of whole run 6bbd79d (runs record "Closure and release 1.0"). The same breakdown of release 1.2, with cell areas, is in ``runs/cells.txt``. Cells that the layout adds are told apart by the names that the layout steps give them. Unnamed logic is counted in the module of the nearest named register or macro that it feeds.
 
 ==================================  ===========  ===========
 cells by kind                       synthesized  placed

@@ -28,10 +28,18 @@ make signoff 6bbd79d             finish      +61.3      0          +3.9      0  
 signoff release 6bbd79d          finish      +61.3      0          +3.9      0         0      30,874     113,641
 layout 1.1, 35e058c              finish      +80.9      0          +3.9      0         0      18,808     114,680
 make signoff 1.1, e00b859        finish      +80.9      0          +3.9      0         0      18,808     114,680
+recovery 1, 1.2 RTL              finish      0          0          +4.0      0         0      18,984     116,629
+recovery 2                       finish      0          0          +7.6      0         0      18,545     112,160
+recovery 3                       finish      0          0          +9.3      0         0      18,531     111,210
+recovery 4                       finish      0          0          +9.8      0         0      18,556     111,249
+record 1.2, 6b59a0a              finish      +43.5      0          +5.2      0         0      18,631     112,199
+make signoff 1.2, 27c2554        finish      +43.5      0          +5.2      0         0      18,631     112,199
 ===============================  ==========  =========  =========  ========  ========  =====  =========  =======
 
 The records are "First synthesis and the queue count", "First placement of the
 full netlist", "Placement of the 96-queue netlist", "Power grid on M8 and M9",
-"Clock trunks below M6", "Routing of the 96-queue netlist", "First whole sign-off runs", "Closure and release 1.0" and "Bank spacing, hand-off corrections and release 1.1". The row of f968f23 is the whole sign-off run on that commit (SIGNOFF PASS, excerpt ``signoff-f968f23.txt``). The last two rows are release 1.0: ``make signoff`` from a clean checkout of commit 6bbd79d and the release run on its layout (excerpt ``signoff-release-6bbd79d.txt``), whose routed DEF is byte for byte that of f968f23. Their slack is sign-off's own, one corner at a time. The picture ``floorplan.png`` (``make floorplan-picture``) shows the routed block of release 1.0 with its macros, rows, dimmed routing, clock trunks and pins, and ``layout.png`` its M6 routes (blue) and M7 routes (pink).
+"Clock trunks below M6", "Routing of the 96-queue netlist", "First whole sign-off runs", "Closure and release 1.0" and "Bank spacing, hand-off corrections and release 1.1", "Power and area of release 1.1 by cause" and "Area and power recovery and release 1.2". The row of f968f23 is the whole sign-off run on that commit (SIGNOFF PASS, excerpt ``signoff-f968f23.txt``). The two rows of 6bbd79d are release 1.0: ``make signoff`` from a clean checkout of commit 6bbd79d and the release run on its layout (excerpt ``signoff-release-6bbd79d.txt``), whose routed DEF is byte for byte that of f968f23. Their slack is sign-off's own, one corner at a time.
 
-The last two rows are release 1.1: the layout with the back-to-back banks 0.074 um apart (``signoff run --only slack,electrical,macros,placement,clocks`` on commit 35e058c) and ``make signoff SIGNOFF_FLAGS=--release`` from a clean checkout of commit e00b859 (excerpt ``signoff-release-1.1.txt``), whose routed DEF is byte for byte that of 35e058c. ``drc-windows-1.1.json`` holds the windows of the drc draws on that layout and ``handoff-checks.txt`` the hand-off checks of release 1.1.
+The rows of 35e058c and e00b859 are release 1.1: the layout with the back-to-back banks 0.074 um apart (``signoff run --only slack,electrical,macros,placement,clocks`` on commit 35e058c) and ``make signoff SIGNOFF_FLAGS=--release`` from a clean checkout of commit e00b859 (excerpt ``signoff-release-1.1.txt``), whose routed DEF is byte for byte that of 35e058c. ``drc-windows-1.1.json`` holds the windows of the drc draws on that layout.
+
+The last six rows are release 1.2. The four recovery rows are layouts of the flow's own timer (its slack reads 0 once met) with the area of the routed DEF: recovery 2 and 3 left clock trunks below M6 and failed the rule counts, and recovery 4 is the layout taken into the release on the frozen outline. ``record 1.2`` is the whole run with ``--record`` on commit 6b59a0a (excerpt ``signoff-1.2-record.txt``) and ``make signoff 1.2`` the run at the release bars from a clean checkout of commit 27c2554 (excerpt ``signoff-release-1.2.txt``), both with sign-off's own slack. ``floorplan.png`` (``make floorplan-picture``) shows the routed block of release 1.2 with its macros, rows, dimmed routing, clock trunks and pins, and ``layout.png`` its M6 routes (blue) and M7 routes (pink), ``cells.txt`` its cell breakdown with areas, and ``handoff-checks.txt`` its hand-off checks.

@@ -1,0 +1,126 @@
+Area and power recovery and release 1.2
+=======================================
+
+Release 1.2 is the block of 1.1 with its SRAM clocks gated by their access,
+``scan_en`` timed in shift mode, and a layout flow that times both sign-off
+modes, keeps no placer buffers, stitches each clock gate's flops together and
+moves each gate to its loads. The targets were at most 56.5 mW at the workload
+and at most 17,867 um2 of standard cells, at the same outline, targets and
+constraints. The power target is met with a wide margin. The area target is
+missed: the best layout gives 18,556 um2 and the release 18,631 um2. The plan
+and its causes are in the runs record "Power and area of release 1.1 by
+cause".
+
+Attempts
+--------
+
+Each attempt was taken through the whole layout at 8 threads and judged at
+the tree and global route, then on the routed block. Area is that of the
+standard cells without taps, fill and decap in the routed DEF, the flow's
+figure. Power is sign-off's (``signoff run --only power``), at TT over the
+workload, and rests on the typical-only SRAM views.
+
+=====  ==================================================  =========  ========  =============================================
+run    change                                              area um2   power mW  result
+=====  ==================================================  =========  ========  =============================================
+1.1    (release 1.1, e00b859)                              18,808     62.82     sign-off PASS
+1      SRAM clocks gated by access; layout times both      18,984     39.34     routed clean; area up, kept for power
+       sign-off modes
+2      1, placer keeps none of its buffers, chains by      18,545               trunk confinement left 25 trunks off M6 and
+       clock gate in each column                                                M7 after four rounds (134 shapes), dropped
+3      2, six sites of padding at each clock gate, power   18,531               trunks still off (35 after four rounds);
+       recovery on the global routes                                            the recovery was taken back, dropped
+4      2, gates moved to their loads before the tree,      18,556               routed clean, rule counts 0; kept
+       eight re-route rounds
+1.2    4 on the outline frozen at RTL freeze               18,631     39.80     sign-off PASS, 28 passed
+=====  ==================================================  =========  ========  =============================================
+
+The first attempt carried the two largest causes of the baseline. Gating the
+SRAM clocks brought the measured macro power from 25.38 to 2.53 mW (release
+run), and the whole block from 62.82 to 39.80 mW, 27.0 mW of which is the
+specification's fixed addition for the macros. Timing both sign-off modes
+removed the false miss: the repair after the tree saw 9 failing ends and
+inserted 3 buffers, against 1,265 ends and 1,970 buffers in 1.1, with 5,605
+threshold-voltage swaps against 22,192. The area still rose, for two reasons.
+Global placement's own repair kept 10,894 buffers as before, and the changed
+RTL mapped to 7,359 um2 of logic against 7,141 um2 in 1.1 with the same
+script and options (the netlist is the same at 4 and at 6 threads).
+
+The second attempt took the placer's buffers out, so that the repair after
+placement and after the tree buffered on the placed wires (4,871 and 3,673
+buffers), and ordered each column of a chain by clock gate. Scan links that
+cross from one gate's branch to another's fell from 19,515 to 3,574, and the
+hold buffers on scan inputs from 4,606 to about 1,000. The router's
+confinement loop then left 25 trunks below M6 after four rounds, all outputs
+of the 96 ``u_head_writeback.g_queue[*].u_state_gate`` clock gates. These
+gates share their enable source and were placed in an 18 x 10 um cluster, each
+driving leaf buffers up to 26 um away.
+
+The third attempt gave every clock gate six sites of padding and handed the
+spare slack on the global routes back to area (``repair_timing
+-recover_power``). The cluster grew to 18 x 18 um and the same trunks stayed
+below M6. The router took the recovery back itself, since it cost 30 ps of
+slack and saved no area.
+
+The fourth attempt moved each clock gate to the middle of the pins that it
+clocks before the tree, which shortens the trunks at their cause, and let the
+confinement loop run up to eight rounds. The trunks off M6 and M7 fell
+28, 17, 9, 5 and then to none in the compliance count, and the block routed
+with no violation.
+
+Synthesis was also tried without a layout: the goal ``area`` gave a netlist
+0.05% smaller by synthesis's own figure, and effort ``high`` 80 um2 less
+logic (7,280 against 7,359 um2). Neither was taken into a layout.
+
+The outline
+-----------
+
+The first whole run of the fourth layout failed the outline goal
+(``die_area_um2`` 55,178, at most 54,700). The floorplan script sized the die
+from each netlist at 50% utilization, and the netlist with the clock gates
+grew it to 469.80 x 117.45 um. The die is now the outline frozen at RTL freeze
+(467.64 x 116.91 um), on which every macro stands where it stood in 1.1 and
+the cells start at 50.4%. The layout was run again whole on it. Its area is
+75 um2 above that of the fourth layout on the larger die, and the router
+needed seven confinement rounds.
+
+Release runs
+------------
+
+``make signoff THREADS=8 SIGNOFF_FLAGS=--record`` on commit 6b59a0a gave
+SIGNOFF PASS (28 passed) and wrote the figures into ``signoff.csv`` (excerpt
+``signoff-1.2-record.txt``). Then ``make signoff THREADS=8 SIGNOFF_FLAGS=--release`` from a clean checkout of commit 27c2554, which adds only those figures, with ``build/`` a link to an empty folder, rebuilt the block from synthesis and gave SIGNOFF PASS at the release bars (29 passed, the record check among them, excerpt ``signoff-release-1.2.txt``) with every figure equal to those recorded, and every own check passed. ``make handoff handoff-checks`` in the same folder passed all eight hand-off checks (``handoff-checks.txt``): the abstract closed on every layer with all 1,827 reserved tracks free, the wrapper route on M1 to M9 (32 reserved-track nets clean on their tracks, none of 24 off-track nets clean, all 1,030 pins reached), 12,276 functional and 12,300 shift-mode arcs within 1.02 ps of the block's timer, 414 hand-off constraint slacks within 0.000 ps, and 12 chains traced.
+
+================================  ============================  ============================
+figure                            1.1                           1.2
+================================  ============================  ============================
+power at the workload             62.82 mW                      39.80 mW
+standard-cell area                18,808 um2                    18,631 um2
+placed instances                  114,680                       112,199
+synthesized cells                 94,348                        96,539
+setup slack SS / TT / FF          +80.9 / +243.5 / +329.3 ps    +43.5 / +220.7 / +312.6 ps
+hold slack, FF                    +3.9 ps                       +5.2 ps
+drop, worse rail                  0.71%                         0.59%
+core_clk skew / insertion, SS     51.7 / 279.0 ps               49.6 / 273.8 ps
+mutants caught, all / control     29 of 30 / 19 of 20           29 of 30 / 19 of 20
+================================  ============================  ============================
+
+The worst setup path is now the input ``desc_ready`` into
+``u_sched_port.ready_q`` at SS, a port budget path; the 37.4 ps given up at SS
+is the repair's aim at the smaller margin that the layout keeps once the
+false miss is gone. Shift mode times ``scan_en`` with at least 739.6 ps of
+setup (the worst shift setup path is a reset synchronizer).
+
+What failed or was not checked
+------------------------------
+
+- The area target is missed, as the README states with its cause.
+- DRC coverage: the default draw and seeds 1 and 2 (each ``--only drc`` with
+  its own ``--out``, on the layout of the clean checkout) passed and covered
+  246 of the 564 windows, none of the 20 over the two back-to-back bank gaps
+  (``drc-windows-1.2.json``). Neither stopping rule was reached; the draws
+  were stopped to land the release.
+- The hand-off constraints' reference registers were compared with sign-off's
+  picks on the block of 1.1 only (at most 2.5 ps at SS on sign-off's
+  parasitics, once the timers read parasitics first).
+- The first three attempts were not taken to sign-off.
