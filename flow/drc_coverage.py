@@ -1,4 +1,8 @@
-"""Which 10 um windows of the die the sign-off drc draws checked, from the window GDS files of each run."""
+"""Which 10 um windows of the die the sign-off drc draws checked, from the window GDS files of each run.
+
+Prints, for each draw in the order given, the windows it drew, how many of them no earlier draw had drawn,
+and the running total; with --watch, how many of the watched windows are drawn so far and how many draws
+in a row have added no window, the two stopping rules of a series of draws."""
 import argparse
 import collections
 import glob
@@ -31,7 +35,9 @@ def main():
     parser.add_argument("--run", action="append", nargs=2, metavar=("NAME", "DRC_DIR"), default=[],
                         help="a drc run's name and its folder of window*.gds")
     parser.add_argument("--saved", action="append", default=[], help="windows written earlier by --save")
-    parser.add_argument("--save", help="write the windows of the --run folders here")
+    parser.add_argument("--save", help="write the windows of every run, --saved ones first, here")
+    parser.add_argument("--watch", action="append", default=[], metavar="COLUMN:FIRST-LAST",
+                        help="windows to follow, a column and a range of rows, such as 8:1-10")
     parser.add_argument("--die", nargs=2, type=float, required=True, metavar=("WIDTH", "HEIGHT"))
     args = parser.parse_args()
 
@@ -47,16 +53,34 @@ def main():
             print(f"drc coverage: {located.count(None)} of {len(files)} windows of {name} not located", file=sys.stderr)
         runs.append([name, sorted(set(window for window in located if window is not None))])
     if args.save:
-        json.dump(runs[len(runs) - len(args.run):], open(args.save, "w"))
+        json.dump(runs, open(args.save, "w"))
 
     columns, rows = math.ceil(args.die[0] / 10), math.ceil(args.die[1] / 10)
+    watched = set()
+    for text in args.watch:
+        try:
+            column, span = text.split(":")
+            first, last = span.split("-")
+            watched |= {(int(column), row) for row in range(int(first), int(last) + 1)}
+        except ValueError:
+            sys.exit(f"drc coverage: --watch {text}: not COLUMN:FIRST-LAST")
+    outside = sorted(window for window in watched if not (0 <= window[0] < columns and 0 <= window[1] < rows))
+    if outside:
+        sys.exit(f"drc coverage: watched windows outside the die: {outside}")
     seen = set()
-    print(f"{'run':24} {'windows':>8} {'new':>5} {'covered':>8} of {columns * rows}")
+    streak = 0
+    print(f"{'run':24} {'windows':>8} {'new':>5} {'covered':>8} of {columns * rows}"
+          + (f" {'watched':>8} of {len(watched)} {'none in a row':>14}" if watched else ""))
     for name, windows in runs:
         windows = set(map(tuple, windows))
         new = windows - seen
         seen |= windows
-        print(f"{name:24} {len(windows):8} {len(new):5} {len(seen):8}")
+        streak = 0 if new else streak + 1
+        print(f"{name:24} {len(windows):8} {len(new):5} {len(seen):8}"
+              + (f" {len(watched & seen):8} {'':{3 + len(str(len(watched)))}} {streak:13}" if watched else ""))
+    if watched:
+        print()
+        print("watched windows never checked: " + (" ".join(f"{c}:{r}" for c, r in sorted(watched - seen)) or "none"))
     print()
     print("windows checked (#) and never checked (.), north at the top, west at the left")
     for row in range(rows - 1, -1, -1):
