@@ -115,12 +115,115 @@ What failed or was not checked
 ------------------------------
 
 - The area target is missed, as the README states with its cause.
-- DRC coverage: the default draw and seeds 1 and 2 (each ``--only drc`` with
-  its own ``--out``, on the layout of the clean checkout) passed and covered
-  246 of the 564 windows, none of the 20 over the two back-to-back bank gaps
-  (``drc-windows-1.2.json``). Neither stopping rule was reached; the draws
-  were stopped to land the release.
+- DRC coverage: 48 draws on the block of 1.2 all passed and covered 459 of
+  the 564 windows, 7 of the 20 over the two back-to-back bank gaps; neither
+  stopping rule was reached (section "DRC draws on the block of 1.2").
 - The hand-off constraints' reference registers were compared with sign-off's
   picks on the block of 1.1 only (at most 2.5 ps at SS on sign-off's
   parasitics, once the timers read parasitics first).
 - The first three attempts were not taken to sign-off.
+
+DRC draws on the block of 1.2
+-----------------------------
+
+The draws continued on the layout of 1.2 to follow the stopping rules of the
+series: every one of the 20 windows over the two back-to-back bank gaps
+(columns 8 and 41, rows 1 to 10) drawn, or ten draws in a row adding no
+window. The layout was rebuilt on a new machine with ``make finish THREADS=8``
+on commit 36f7b46, whose build files are those of 27c2554; ``make
+cell-breakdown`` on it gave the synthesized and routed netlists of
+``cells.txt`` line for line (96,549 and 112,209 cells). The routed DEF of the
+release run was not kept, so no byte comparison was made. Seeds 3 to 47 then
+ran three at a time, each as ``signoff run signoff/tdc.toml --only drc --seed
+N --out build/signoff-drc12-N -j 5``, in 18.0 to 20.7 minutes a draw. Every
+draw passed (``drc`` 3 of 3 items), with 94,564 to 103,749 markers in the
+rules that stock blocks break too, which the check does not judge.
+
+``flow/drc_coverage.py --watch 8:1-10 --watch 41:1-10`` gives the windows of
+each draw, in seed order after the three draws of the release runs. In two
+draws (19 and 36) two of the 113 window files fall into one 10 um window, so
+112 are counted.
+
+========  =======  ===  =======  =======  =============
+draw      windows  new  covered  watched  none in a row
+========  =======  ===  =======  =======  =============
+default       113  113      113        0              0
+1             113   81      194        0              0
+2             113   52      246        0              0
+3             113   40      286        1              0
+4             113   20      306        1              0
+5             113   25      331        3              0
+6             113   13      344        3              0
+7             113   14      358        3              0
+8             113   12      370        3              0
+9             113    6      376        3              0
+10            113    4      380        4              0
+11            113    2      382        4              0
+12            113    3      385        4              0
+13            113    1      386        4              0
+14            113    2      388        4              0
+15            113    5      393        4              0
+16            113    1      394        4              0
+17            113    3      397        4              0
+18            113    3      400        5              0
+19            112    4      404        5              0
+20            113    1      405        5              0
+21            113    4      409        5              0
+22            113    1      410        5              0
+23            113    2      412        6              0
+24            113    2      414        6              0
+25            113    2      416        6              0
+26            113    5      421        6              0
+27            113    3      424        6              0
+28            113    4      428        6              0
+29            113    1      429        6              0
+30            113    1      430        6              0
+31            113    2      432        6              0
+32            113    2      434        6              0
+33            113    3      437        6              0
+34            113    3      440        6              0
+35            113    0      440        6              1
+36            112    0      440        6              2
+37            113    3      443        6              0
+38            113    1      444        7              0
+39            113    1      445        7              0
+40            113    1      446        7              0
+41            113    4      450        7              0
+42            113    1      451        7              0
+43            113    3      454        7              0
+44            113    2      456        7              0
+45            113    1      457        7              0
+46            113    1      458        7              0
+47            113    1      459        7              0
+========  =======  ===  =======  =======  =============
+
+The draws stopped after seed 47 to land the record, with neither rule reached:
+7 of the 20 gap windows are drawn (column 8 rows 1, 9 and 10; column 41 rows
+1, 2, 6 and 10), and the last ten draws added 1 to 4 windows each (16 in all),
+with only draws 35 and 36 adding none. Of the 459 windows drawn, 70 were
+drawn in one draw only and 21 in two, so the series keeps finding windows at
+about one to two a draw;
+after 24 draws of 1.1 and 48 of 1.2 on the same floorplan, 89 windows were
+never drawn on either layout. The windows checked (#) and never checked (.),
+north at the top:
+
+::
+
+  #.##########.###################..#...##.#..##.
+  ####################################.########.#
+  #########################################..##.#
+  ###..##...##.######################.#.###.###..
+  #....##...##.#######################..###..####
+  #.#####..###########################..####.##.#
+  ......#..###########################......###..
+  #..##.#...###########################.###..##..
+  .#..####..##.########################.##..####.
+  ##..####.############################.####.###.
+  #...#########################################..
+  ########.#####################.##.#...##...##..
+
+The unchecked windows lie mostly over the SRAM banks, where the GDS holds the
+macros as empty cells and the deck sees only the block's own wires and the
+supply straps over them, and along the bank gaps. The window lists of all 48
+draws are in ``drc-windows-1.2.json``, written by ``flow/drc_coverage.py
+--save``.

@@ -35,7 +35,7 @@ Figures come from release 1.2: the whole run "record 1.2", `make signoff THREADS
 
 ## Release 1.2
 
-Release 1.2 is commit 27c2554, which adds only the recorded figures to 6b59a0a. `make signoff THREADS=8 SIGNOFF_FLAGS=--release` from a clean checkout of that commit, with `build/` a link to an empty folder, gave SIGNOFF PASS at the release bars (29 passed) with every figure equal to the recorded ones and every own check passing, and `make handoff handoff-checks` in the same folder built every view and passed all eight hand-off checks. Later commits change only this README, `doc/` and `runs/`. Release 1.1 stays buildable from commit e00b859.
+Release 1.2 is commit 27c2554, which adds only the recorded figures to 6b59a0a. `make signoff THREADS=8 SIGNOFF_FLAGS=--release` from a clean checkout of that commit, with `build/` a link to an empty folder, gave SIGNOFF PASS at the release bars (29 passed) with every figure equal to the recorded ones and every own check passing, and `make handoff handoff-checks` in the same folder built every view and passed all eight hand-off checks. Later commits change only this README, `doc/`, `runs/`, and the drc coverage report (`flow/drc_coverage.py`) with its test, which no build step runs. Release 1.1 stays buildable from commit e00b859.
 
 What changed from 1.1 (runs records "Power and area of release 1.1 by cause" and "Area and power recovery and release 1.2"):
 
@@ -80,7 +80,7 @@ Closed:
 Open, each with its figure and cause:
 
 - Standard-cell area 18,631 um2 against the target of 17,867 um2 (0.9% below 1.1, where 5% was asked). Four layouts were tried (runs record "Area and power recovery and release 1.2"); the best gave 18,556 um2 on the die that the netlist would have sized, and the release keeps the frozen outline. Flops (9,539 um2) and synthesized logic with its polarity inverters (7,050 um2) are 89% of the area, and the layout now adds 1,575 um2. The target needs 764 um2 more, 83% of all repair, slew and port buffers, and the register count is set by the per-queue state of the register map. Gating the SRAM clocks also cost 219 um2 of synthesized logic, since the same script mapped the changed RTL differently. A higher synthesis effort gave 80 um2 less logic and was not taken into a layout for lack of time.
-- DRC coverage. On 1.2 the default draw and seeds 1 and 2 ran, each with no violation, and covered 246 of the die's 564 windows of 10 um, none of the 20 over the two back-to-back bank gaps (`runs/drc-windows-1.2.json`). A draw takes about 26 minutes, and the draws were stopped to land the release, so neither stopping rule (every gap window drawn, or ten draws in a row adding none) was reached. On the same floorplan in 1.1, 24 draws covered 423 windows, 4 of them over the gaps, with no violation (`runs/drc-windows-1.1.json`).
+- DRC coverage. On the layout of 1.2 (rebuilt with `make finish THREADS=8` on commit 36f7b46, whose build files are those of 27c2554), 48 draws (the default draw of the release runs and seeds 1 to 47, each `signoff run --only drc --seed N` with its own `--out`) all passed and covered 459 of the die's 564 windows of 10 um, 7 of the 20 over the two back-to-back bank gaps (runs record "Area and power recovery and release 1.2", section "DRC draws on the block of 1.2"; `runs/drc-windows-1.2.json`). Neither stopping rule (every gap window drawn, or ten draws in a row adding none) was reached: the last ten draws added 1 to 4 windows each. A draw takes about 19 minutes at 5 cores. The 105 unchecked windows lie mostly over the SRAM banks, which the GDS holds as empty cells; 89 of them were drawn on neither 1.1 (24 draws, `runs/drc-windows-1.1.json`) nor 1.2.
 - Mutant survivor 12, a stuck bit of the response FIFO's read-pointer synchronizer, delays block-register and head writeback reads that follow another response by 1 to 4 `cfg_clk` cycles and stays under the status bound. Survivor 91 (`stopped_q` of queue 75 held at 0 in its count logic) is equivalent at the ports by the reasoning of release 1.1, and its proof ran out of time again, so it counts as a survivor (19 of 20 in control logic).
 - The SRAM macros have typical-only timing views and no layout in the kit. Timing through them, power and drop are estimates, and the GDS holds the macros as empty cells that the chip fills.
 - The timing models cannot carry the reset pins' `set_max_delay` (Integration, Timing models).
