@@ -115,9 +115,10 @@ What failed or was not checked
 ------------------------------
 
 - The area target is missed, as the README states with its cause.
-- DRC coverage: 48 draws on the block of 1.2 all passed and covered 459 of
-  the 564 windows, 7 of the 20 over the two back-to-back bank gaps; neither
-  stopping rule was reached (section "DRC draws on the block of 1.2").
+- DRC coverage: 64 draws on the block of 1.2 all passed and drew all 20
+  windows over the two back-to-back bank gaps, the first stopping rule; 69 of
+  the 564 windows, over or beside the macros and along the die's edges, were
+  never drawn (section "DRC draws on the block of 1.2").
 - The hand-off constraints' reference registers were compared with sign-off's
   picks on the block of 1.1 only (at most 2.5 ps at SS on sign-off's
   parasitics, once the timers read parasitics first).
@@ -139,10 +140,60 @@ N --out build/signoff-drc12-N -j 5``, in 18.0 to 20.7 minutes a draw. Every
 draw passed (``drc`` 3 of 3 items), with 94,564 to 103,749 markers in the
 rules that stock blocks break too, which the check does not judge.
 
-``flow/drc_coverage.py --watch 8:1-10 --watch 41:1-10`` gives the windows of
-each draw, in seed order after the three draws of the release runs. In two
-draws (19 and 36) two of the 113 window files fall into one 10 um window, so
-112 are counted.
+The 48 draws of seed order stopped with 7 of the 20 gap windows drawn and one
+to four new windows a draw. Two changes then reached the first rule.
+
+The coverage report missed windows. Its first version placed a window file
+by the layers that fill about 10 um both ways, and a window over an SRAM bank
+has none: the bank is an empty cell, so only vias, M9 straps and the wires
+that cross it are there. Such a file was left out with a note on the error
+output, so draws 19 and 36 counted 112 windows, and other series counted less
+than they drew. ``flow/drc_coverage.py`` now places each window on the grid
+that the window files show (the die cut into 47 x 12 equal windows of 9.95 x
+9.74 um, vias clipped to a window with about 0.6 um of margin), by the area of
+the layers that fit one window, and fails on a file it cannot place or on two
+files in one window; its tests include a window over a macro and cells across
+a window's edge. On the window files of 11 full draws and two stopped draws
+(1,469 files), every window that the first version placed is placed the same
+way, and the file it could not place is placed too. The lists of draws 3 to
+47 were made by the first version, which placed all 113 files of each of them
+but 19 and 36; their window files had been deleted, so 19 and 36 were listed
+again from a stopped rerun (below), which adds windows 37:5 and 8:4. The
+series of 1.0 and 1.1 (``drc-windows.json``, ``drc-windows-1.1.json``) were
+counted by the first version and may miss windows over the banks; their
+layouts were not rebuilt to count them again.
+
+The gap windows are rarely drawn. A draw takes a fifth of the windows, and
+the windows over the macros come up far less often than the others: of the
+108 windows whose centre lies over a bank or a context RAM, the median one was
+drawn in none of the 48 draws of seed order (the most in 16), and of the other
+456 windows the median one in 12. A draw's windows are known about three
+minutes after it starts, when its 113 window files are written, and they
+depend only on the seed: for the 16 seeds that also ran in full, and seed 47,
+the windows of the stopped draw equal those of the full draw. Seeds 48 to 400,
+1001 to 1112, 2001 to 2142 and 3001 to 3056 (663 seeds) were started at ``-j
+1`` and stopped when their window files were written; nothing was checked in
+them. A seed was then run in full when its stopped draw held a gap window that
+no full draw had drawn. The stopped draws that the first version of the report
+could not place in full, and six that an intermediate version of the
+correction placed in doubt, were started again after the correction (37 seeds
+with 19 and 36), and only the corrected report's lists were used. The 13 full
+draws so chosen (50, 53, 52, 54, 93, 94, 125, 142, 1007, 1024, 250, 113 and
+341) ran as before, two at a time at ``-j 4`` beside the stopped ones, in 19.0
+to 34.7 minutes each, and passed (``drc`` 3 of 3 items, 95,357 to 102,066
+markers in the rules that stock blocks break too).
+
+With the first rule reached, three more seeds (3013, 239 and 2062) were run in
+full, three at a time at ``-j 5`` in 18.0 minutes, the three whose stopped
+draws add the most windows not yet drawn. They passed too (98,021 to 100,556
+markers of the stock rules). Every full draw here ran on the same GDS and DEF
+as seed 47 (sign-off's input hashes).
+
+``flow/drc_coverage.py --watch 8:1-10 --watch 41:1-10`` on
+``drc-windows-1.2.json`` gives the windows of each draw: the default draw of
+the release runs, seeds 1 to 47 in order, then the chosen seeds in the order
+they started. The column "none in a row" follows the second rule, which only
+the draws of seed order can test.
 
 ========  =======  ===  =======  =======  =============
 draw      windows  new  covered  watched  none in a row
@@ -166,64 +217,83 @@ default       113  113      113        0              0
 16            113    1      394        4              0
 17            113    3      397        4              0
 18            113    3      400        5              0
-19            112    4      404        5              0
-20            113    1      405        5              0
-21            113    4      409        5              0
-22            113    1      410        5              0
-23            113    2      412        6              0
-24            113    2      414        6              0
-25            113    2      416        6              0
-26            113    5      421        6              0
-27            113    3      424        6              0
-28            113    4      428        6              0
-29            113    1      429        6              0
-30            113    1      430        6              0
-31            113    2      432        6              0
-32            113    2      434        6              0
-33            113    3      437        6              0
-34            113    3      440        6              0
-35            113    0      440        6              1
-36            112    0      440        6              2
-37            113    3      443        6              0
-38            113    1      444        7              0
-39            113    1      445        7              0
-40            113    1      446        7              0
-41            113    4      450        7              0
-42            113    1      451        7              0
-43            113    3      454        7              0
-44            113    2      456        7              0
-45            113    1      457        7              0
-46            113    1      458        7              0
-47            113    1      459        7              0
+19            113    5      405        5              0
+20            113    1      406        5              0
+21            113    4      410        5              0
+22            113    1      411        5              0
+23            113    2      413        6              0
+24            113    2      415        6              0
+25            113    2      417        6              0
+26            113    5      422        6              0
+27            113    3      425        6              0
+28            113    4      429        6              0
+29            113    1      430        6              0
+30            113    1      431        6              0
+31            113    2      433        6              0
+32            113    2      435        6              0
+33            113    3      438        6              0
+34            113    3      441        6              0
+35            113    0      441        6              1
+36            113    1      442        7              0
+37            113    3      445        7              0
+38            113    1      446        8              0
+39            113    1      447        8              0
+40            113    1      448        8              0
+41            113    4      452        8              0
+42            113    1      453        8              0
+43            113    3      456        8              0
+44            113    2      458        8              0
+45            113    1      459        8              0
+46            113    1      460        8              0
+47            113    1      461        8              0
+50            113    3      464        9              0
+53            113    2      466       10              0
+52            113    1      467       11              0
+54            113    2      469       12              0
+93            113    2      471       13              0
+94            113    2      473       14              0
+125           113    1      474       15              0
+142           113    1      475       16              0
+1007          113    2      477       17              0
+1024          113    1      478       18              0
+250           113    2      480       19              0
+113           113    1      481       19              0
+341           113    2      483       20              0
+3013          113    4      487       20              0
+239           113    4      491       20              0
+2062          113    4      495       20              0
 ========  =======  ===  =======  =======  =============
 
-The draws stopped after seed 47 to land the record, with neither rule reached:
-7 of the 20 gap windows are drawn (column 8 rows 1, 9 and 10; column 41 rows
-1, 2, 6 and 10), and the last ten draws added 1 to 4 windows each (16 in all),
-with only draws 35 and 36 adding none. Of the 459 windows drawn, 70 were
-drawn in one draw only and 21 in two, so the series keeps finding windows at
-about one to two a draw;
-after 24 draws of 1.1 and 48 of 1.2 on the same floorplan, 89 windows were
-never drawn on either layout. The windows checked (#) and never checked (.),
-north at the top:
+The first rule is reached: all 20 windows over the two back-to-back bank gaps
+are drawn, the last of them (column 8 row 3) by seed 341, and every draw
+passed. The second rule was not reached: in seed order only draw 35 added no
+window. The 64 draws cover 495 of the
+564 windows; 86 windows were drawn in one draw only. The windows checked (#)
+and never checked (.), north at the top:
 
 ::
 
-  #.##########.###################..#...##.#..##.
+  #.##############################..#.#.##.#.###.
   ####################################.########.#
-  #########################################..##.#
-  ###..##...##.######################.#.###.###..
-  #....##...##.#######################..###..####
-  #.#####..###########################..####.##.#
-  ......#..###########################......###..
-  #..##.#...###########################.###..##..
-  .#..####..##.########################.##..####.
-  ##..####.############################.####.###.
-  #...#########################################..
-  ########.#####################.##.#...##...##..
+  ###############################################
+  ###.###.###########################.#.#######..
+  ##..###.####.#############################.####
+  #.#####.############################..####.##.#
+  ....#.#.############################.###.####..
+  #..##.#.#.###########################.####.##..
+  ##..#####.##.########################.##.#####.
+  ##..######################################.###.
+  ##..##########################################.
+  ########.#####################.##.#...###.###..
 
-The unchecked windows lie mostly over the SRAM banks, where the GDS holds the
-macros as empty cells and the deck sees only the block's own wires and the
-supply straps over them, and along the bank gaps. The window lists of all 48
-draws are in ``drc-windows-1.2.json``, written by ``flow/drc_coverage.py
---save``.
+The 69 windows never drawn are unchecked: 39 lie over or touch an SRAM bank
+or a context RAM, which the GDS holds as empty cells, so a window there holds
+only the block's vias, wires and supply straps over the macro; 27 lie along
+the die's edges (rows 0 and 11, and columns 0 to 2 west of the first bank);
+3 lie in the channels between macros (windows 5:4, 5:5 and 35:8). Each of
+them is among the windows of some stopped draw (leaving out the 87 stopped
+during the report's correction), so a chosen seed can draw it; a greedy
+choice over the stopped draws needs 39 more full draws to draw them all,
+which were not run. The macros' own contents are not
+checked by any draw. The window lists of all 64 draws are in
+``drc-windows-1.2.json``, written by ``flow/drc_coverage.py --save``.

@@ -80,7 +80,7 @@ Closed:
 Open, each with its figure and cause:
 
 - Standard-cell area 18,631 um2 against the target of 17,867 um2 (0.9% below 1.1, where 5% was asked). Four layouts were tried (runs record "Area and power recovery and release 1.2"); the best gave 18,556 um2 on the die that the netlist would have sized, and the release keeps the frozen outline. Flops (9,539 um2) and synthesized logic with its polarity inverters (7,050 um2) are 89% of the area, and the layout now adds 1,575 um2. The target needs 764 um2 more, 83% of all repair, slew and port buffers, and the register count is set by the per-queue state of the register map. Gating the SRAM clocks also cost 219 um2 of synthesized logic, since the same script mapped the changed RTL differently. A higher synthesis effort gave 80 um2 less logic and was not taken into a layout for lack of time.
-- DRC coverage. On the layout of 1.2 (rebuilt with `make finish THREADS=8` on commit 36f7b46, whose build files are those of 27c2554), 48 draws (the default draw of the release runs and seeds 1 to 47, each `signoff run --only drc --seed N` with its own `--out`) all passed and covered 459 of the die's 564 windows of 10 um, 7 of the 20 over the two back-to-back bank gaps (runs record "Area and power recovery and release 1.2", section "DRC draws on the block of 1.2"; `runs/drc-windows-1.2.json`). Neither stopping rule (every gap window drawn, or ten draws in a row adding none) was reached: the last ten draws added 1 to 4 windows each. A draw takes about 19 minutes at 5 cores. The 105 unchecked windows lie mostly over the SRAM banks, which the GDS holds as empty cells; 89 of them were drawn on neither 1.1 (24 draws, `runs/drc-windows-1.1.json`) nor 1.2.
+- DRC coverage. On the layout of 1.2 (rebuilt with `make finish THREADS=8` on commit 36f7b46, whose build files are those of 27c2554), 64 draws, each `signoff run --only drc --seed N` with its own `--out`, all passed: the default draw of the release runs, seeds 1 to 47, and 16 seeds chosen by the windows that they draw, known from draws stopped once their window files were written. They drew all 20 windows over the two back-to-back bank gaps, the first stopping rule, and 495 of the die's 564 windows of 10 um (runs record "Area and power recovery and release 1.2", section "DRC draws on the block of 1.2"; `runs/drc-windows-1.2.json`). The 69 windows never drawn are unchecked: 39 over or beside the SRAM macros, which the GDS holds as empty cells, 27 along the die's edges and 3 in the channels between macros; drawing them all would take 39 more chosen draws of about 19 minutes at 5 cores. The coverage report first missed windows over the banks; the window counts of the 1.0 and 1.1 series were made before its correction and may be low.
 - Mutant survivor 12, a stuck bit of the response FIFO's read-pointer synchronizer, delays block-register and head writeback reads that follow another response by 1 to 4 `cfg_clk` cycles and stays under the status bound. Survivor 91 (`stopped_q` of queue 75 held at 0 in its count logic) is equivalent at the ports by the reasoning of release 1.1, and its proof ran out of time again, so it counts as a survivor (19 of 20 in control logic).
 - The SRAM macros have typical-only timing views and no layout in the kit. Timing through them, power and drop are estimates, and the GDS holds the macros as empty cells that the chip fills.
 - The timing models cannot carry the reset pins' `set_max_delay` (Integration, Timing models).
