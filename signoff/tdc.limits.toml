@@ -6,6 +6,8 @@ cells = 100000
 
 [limits]
 ir_drop_pct = 2.0
+# cells is the ceiling itself, not a planned size with an allowance
+size_ratio = 1.0
 
 [routing]
 top_layer = "M7"
