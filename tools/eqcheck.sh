@@ -1,11 +1,12 @@
 #!/usr/bin/env bash
-# usage: tools/eqcheck.sh NETLIST SYNTH_DIR WORK_DIR [--without-scan]
+# usage: tools/eqcheck.sh NETLIST SYNTH_DIR WORK_DIR TOP [--without-scan]
 set -euo pipefail
 
 netlist=$1
 synth_dir=$2
 work=$(realpath -m "$3")
-scan=${4:-}
+top=$4
+scan=${5:-}
 lib_dir=$FLOW_HOME/platforms/asap7/lib/NLDM
 
 # eqcheck refuses a path through a link and inputs in its own folder
@@ -15,7 +16,7 @@ cp "$netlist" "$work/in/netlist.v"
 cp -r "$synth_dir/stages" "$work/in/stages"
 if [ "$scan" = "--without-scan" ]; then
   reference=ref_noscan
-  python3 "$(dirname "$0")/drop_port.py" "$work/in/netlist.v" tdc scan_out
+  python3 "$(dirname "$0")/drop_port.py" "$work/in/netlist.v" "$top" scan_out
 else
   reference=ref
 fi
@@ -41,8 +42,8 @@ cat > "$work/job.yaml" <<JOB
 input_paths:
   - ['in/golden.v', 'in/golden.v.boxes']
   - ['in/netlist.v', 'in/golden.v.boxes']
-verilog_design1_top: tdc
-verilog_design2_top: tdc
+verilog_design1_top: $top
+verilog_design2_top: $top
 liberty_files: [${quoted%, }]
 mode: replace
 golden_x: dont_care

@@ -1,6 +1,9 @@
+# usage: synth.tcl OUT_DIR SDC TOP DEFINES FILES..., DEFINES one word of NAME=VALUE items
 set out_dir [lindex $argv 0]
 set sdc_file [lindex $argv 1]
-set rtl_files [lrange $argv 2 end]
+set top [lindex $argv 2]
+set defines [lindex $argv 3]
+set rtl_files [lrange $argv 4 end]
 file mkdir $out_dir
 
 # slow corner libraries
@@ -26,7 +29,11 @@ set_dont_use {
 }
 
 set_thread_count [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 4}]
-read_rtl -top tdc $rtl_files
+set define_options {}
+foreach define $defines {
+  lappend define_options -define $define
+}
+read_rtl -top $top {*}$define_options $rtl_files
 
 # registers as written
 set_register_policy keep
@@ -41,7 +48,7 @@ set_dont_touch [get_cells *.u_icg]
 
 synthesize -stages $out_dir/stages
 
-write_netlist $out_dir/tdc.v
+write_netlist $out_dir/$top.v
 write_register_record -flat $out_dir/registers.tsv
 write_reference -findings $out_dir/ref.findings $out_dir/ref.v
 

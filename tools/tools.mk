@@ -5,11 +5,11 @@ PYTHON ?= python3
 # synthesis
 SYNTH_LIB_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 SYNTH_INPUTS = $(RTL_FILES) $(wildcard constraints/*.sdc) tools/synth.tcl tools/tools.mk
-SYNTH_COMMAND = gatesyn tools/synth.tcl $(SYNTH_DIR) constraints/tdc_func.sdc $(RTL_FILES)
+SYNTH_COMMAND = gatesyn tools/synth.tcl $(SYNTH_DIR) constraints/tdc_func.sdc $(TOP) "$(DEFINES)" $(RTL_FILES)
 SYNTH_VERSION := $(shell gatesyn --version 2>/dev/null)
 
 # the reference without scan outputs, for netlists whose chains are stitched
-REFERENCE_COMMAND = gatesyn ref --top tdc \
+REFERENCE_COMMAND = gatesyn ref --top $(TOP) $(addprefix -D ,$(DEFINES)) \
   --lib $(SYNTH_LIB_DIR)/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib \
   --lib $(SYNTH_LIB_DIR)/fakeram_256x128.lib \
   --lib $(SYNTH_LIB_DIR)/fakeram7_128x64.lib \
@@ -35,14 +35,14 @@ $(SYNTH_DIR)/eqcheck-synth/inputs.sha256: $(SYNTH_NETLIST) FORCE
 	$(call content_stamp,$(SYNTH_NETLIST) $(SYNTH_DIR)/ref.v tools/eqcheck.sh,$(shell eqcheck --version 2>/dev/null))
 
 $(SYNTH_DIR)/eqcheck-synth/passed: $(SYNTH_DIR)/eqcheck-synth/inputs.sha256
-	$(EQCHECK_COMMAND) $(SYNTH_NETLIST) $(SYNTH_DIR) $(SYNTH_DIR)/eqcheck-synth/run
+	$(EQCHECK_COMMAND) $(SYNTH_NETLIST) $(SYNTH_DIR) $(SYNTH_DIR)/eqcheck-synth/run $(TOP)
 	touch $@
 
 $(SYNTH_DIR)/eqcheck-placed/inputs.sha256: $(SYNTH_NETLIST) $(PLACED_NETLIST) FORCE
 	$(call content_stamp,$(PLACED_NETLIST) $(SYNTH_DIR)/ref_noscan.v tools/eqcheck.sh tools/drop_port.py,$(shell eqcheck --version 2>/dev/null))
 
 $(SYNTH_DIR)/eqcheck-placed/passed: $(SYNTH_DIR)/eqcheck-placed/inputs.sha256
-	$(EQCHECK_COMMAND) $(PLACED_NETLIST) $(SYNTH_DIR) $(SYNTH_DIR)/eqcheck-placed/run --without-scan
+	$(EQCHECK_COMMAND) $(PLACED_NETLIST) $(SYNTH_DIR) $(SYNTH_DIR)/eqcheck-placed/run $(TOP) --without-scan
 	touch $@
 
 # the placed layout's netlist, without taps and fill
