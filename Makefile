@@ -1,7 +1,7 @@
 SHELL := bash
 .SHELLFLAGS := -eo pipefail -c
 .DELETE_ON_ERROR:
-.PHONY: all synth equivalence equivalence-placed signoff own-checks cell-breakdown handoff ci ci-signoff ci-tests ci-early ci-placed model FORCE \
+.PHONY: all synth equivalence equivalence-placed signoff own-checks cell-breakdown handoff ci ci-level ci-signoff ci-tests ci-early ci-placed model FORCE \
   check-floorplan check-vt-mix check-rules check-scan-shift check-reset-x check-clock-tree \
   check-macro-spacing
 
@@ -9,10 +9,13 @@ THREADS ?= 4
 export THREADS
 export FLOW_HOME ?= /opt/orfs/flow
 
-RTL_FILES := $(shell python3 -c 'import json; print(*json.load(open("design.json"))["files"])')
-SYNTH_DIR := build/synth
-SYNTH_NETLIST := $(SYNTH_DIR)/tdc.v
-SYNTH_SDC := $(SYNTH_DIR)/tdc.sdc
+# LEVEL, TOP, DEFINES, NUM_QUEUES and the level's design description, build folder and configuration
+include levels.mk
+
+RTL_FILES := $(shell python3 -c 'import json; print(*json.load(open("$(LEVEL_DESIGN)"))["files"])')
+SYNTH_DIR := $(LEVEL_BUILD)/synth
+SYNTH_NETLIST := $(SYNTH_DIR)/$(TOP).v
+SYNTH_SDC := $(SYNTH_DIR)/$(TOP).sdc
 
 # A stage reruns when the hashes of its inputs or its command change, never on a date alone.
 # content_stamp rewrites the stamp only when that text differs, so its date follows the content.
@@ -25,8 +28,10 @@ endef
 all: synth
 
 # layout stages
-LAYOUT_DIR := build/layout
+LAYOUT_DIR := $(LEVEL_BUILD)/layout
 LAYOUT_THREADS := $(THREADS)
+LAYOUT_TOP := $(TOP)
+LAYOUT_DIE := $(LEVEL_DIE)
 LAYOUT_NETLIST := $(SYNTH_NETLIST)
 LAYOUT_RTL := $(RTL_FILES)
 PLACED_DB := $(LAYOUT_DIR)/3_place.odb
@@ -37,15 +42,21 @@ FINAL_DB := $(LAYOUT_DIR)/6_final.odb
 FINAL_SPEF := $(LAYOUT_DIR)/6_final.spef
 FINAL_GDS := $(LAYOUT_DIR)/6_final.gds
 SCAN_CHAINS := $(LAYOUT_DIR)/scan_chains.txt
-CHECKS_DIR := build/checks
-FINAL_NETLIST := $(CHECKS_DIR)/tdc.v
-HANDOFF_DIR := build/handoff
+CHECKS_DIR := $(LEVEL_BUILD)/checks
+FINAL_NETLIST := $(CHECKS_DIR)/$(TOP).v
+HANDOFF_DIR := $(LEVEL_BUILD)/handoff
 VIEWS_SDC_DIR := $(HANDOFF_DIR)/views_sdc
 VIEW_CORNERS := SS TT FF
 
 include tools/tools.mk
 include flow/flow.mk
+ifeq ($(LEVEL),tdc)
 include flow/handoff.mk
+else
+# hand-off views come with a level's release
+handoff handoff-checks:
+	@echo "handoff: no hand-off views for $(LEVEL) before its release"; exit 1
+endif
 include flow/picture.mk
 
 $(LAYOUT_DIR)/stamps/floorplan: $(SYNTH_NETLIST)
@@ -59,18 +70,18 @@ equivalence: $(EQUIVALENCE_SYNTH)
 equivalence-placed: $(EQUIVALENCE_PLACED)
 
 # sign-off, from a clean checkout to GDS, then the project's own checks; both run, and either fails the target
-SIGNOFF_CONFIG := signoff/tdc.toml
+SIGNOFF_CONFIG := $(LEVEL_CONFIG)
+SIGNOFF_OUT := $(LEVEL_BUILD)/signoff/$(LEVEL)
 SIGNOFF_FLAGS ?=
+SIGNOFF_JOBS ?= $(LEVEL_SIGNOFF_JOBS)
 
-signoff: synth floorplan place cts route finish
+signoff: synth floorplan place cts route trunks finish
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) --out build/signoff/tdc -j 8 $(SIGNOFF_FLAGS) || status=1; \
+	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) -k own-checks || status=1; \
 	exit $$status
 
 # where the cells go, in the synthesized and the routed netlist
-NUM_QUEUES := $(shell sed -n 's/.*NUM_QUEUES = \([0-9]*\);.*/\1/p' rtl/tdc_pkg.sv)
-
 cell-breakdown: $(SYNTH_NETLIST) $(FINAL_NETLIST)
 	python3 flow/cell_breakdown.py $(SYNTH_NETLIST) --queues $(NUM_QUEUES) $(addprefix --lef ,$(LAYOUT_LEFS)) \
 	  > $(CHECKS_DIR)/cells_synthesized.txt
@@ -100,34 +111,42 @@ check-rules: $(FINAL_DEF)
 	python3 checks/rule_counts.py --def $(FINAL_DEF) --openroad $(LAYOUT_OPENROAD) --work $(CHECKS_DIR)/rules
 
 LIBERTY_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
-MACRO_MODELS := $(shell python3 -c 'import json; print(*[m["model"] for m in json.load(open("design.json"))["macros"]])')
+MACRO_MODELS := $(shell python3 -c 'import json; print(*[m["model"] for m in json.load(open("$(LEVEL_DESIGN)"))["macros"]])')
 
 check-scan-shift: $(FINAL_NETLIST) $(SCAN_CHAINS)
 	python3 checks/scan_shift.py --netlist $(FINAL_NETLIST) --chains $(SCAN_CHAINS) \
 	  $(foreach macro,$(MACRO_MODELS),--macro-model $(macro)) --liberty-dir $(LIBERTY_DIR) --cell-models $(CELL_MODELS) \
-	  --simulate $(SIMULATE) --work $(CHECKS_DIR)/scan_shift
+	  --simulate $(SIMULATE) --top $(TOP) --work $(CHECKS_DIR)/scan_shift
 
 check-reset-x:
-	python3 checks/reset_x.py --design design.json --simulate $(SIMULATE) --work $(CHECKS_DIR)/reset_x
+	python3 checks/reset_x.py --design $(LEVEL_DESIGN) --simulate $(SIMULATE) --work $(CHECKS_DIR)/reset_x
 
 check-clock-tree: $(FINAL_DB) $(FINAL_SPEF)
 	python3 checks/clock_tree.py --db $(FINAL_DB) --spef $(FINAL_SPEF) --sdc constraints/tdc_func.sdc \
 	  --router $(PNR) --work $(CHECKS_DIR)/clock_tree --parallel $(THREADS)
 
-# continuous integration; every step is a prerequisite, so make -k runs them all
+# continuous integration: both levels side by side, each on half the threads, then the unit tests;
+# every step is a prerequisite, so make -k runs them all
+CI_LEVELS := tdc tdc_q128
 CI_SIGNOFF_CHECKS := lock,design,bench,mutants
+CI_THREADS = $(shell echo $$(( $(THREADS) / 2 > 1 ? $(THREADS) / 2 : 1 )))
 PYTEST := $(shell python3 -m pytest --version >/dev/null 2>&1 && echo python3 -m pytest || echo /usr/bin/python3 -m pytest)
 
-ci: ci-signoff ci-tests equivalence-placed ci-early ci-placed
+ci: ci-tests $(addprefix ci-level-,$(CI_LEVELS))
+
+ci-level-%:
+	$(MAKE) --no-print-directory -j 1 -k ci-level LEVEL=$* THREADS=$(CI_THREADS)
+
+ci-level: ci-signoff equivalence-placed ci-early ci-placed
 
 ci-signoff:
-	signoff run $(SIGNOFF_CONFIG) --only $(CI_SIGNOFF_CHECKS) --out build/signoff-ci -j $(THREADS)
+	signoff run $(SIGNOFF_CONFIG) --only $(CI_SIGNOFF_CHECKS) --out $(LEVEL_BUILD)/signoff-ci -j $(THREADS)
 
 ci-tests:
 	$(PYTEST) -q tests
 
 ci-early: $(PLACED_DEF)
-	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out build/signoff-early -j $(THREADS)
+	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out $(LEVEL_BUILD)/signoff-early -j $(THREADS)
 
 ci-placed: $(PLACED_DEF) $(FLOORPLAN_PLAN)
 	python3 checks/placed_design.py --def $(PLACED_DEF) --plan $(FLOORPLAN_PLAN) --settings flow/rules.tcl

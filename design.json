@@ -20,6 +20,10 @@
     "rtl/tdc.sv"
   ],
   "inc": [],
+  "defines": {
+    "TDC_NUM_QUEUES": 96,
+    "TDC_TOP": "tdc"
+  },
   "clocks": [
     {
       "port": "core_clk",

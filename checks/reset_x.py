@@ -25,11 +25,12 @@ def main():
     args = parser.parse_args()
     os.makedirs(args.work, exist_ok=True)
 
+    with open(args.design) as handle:
+        design = json.load(handle)
+    defines = design.get("defines") or {}
     if args.files:
         files = args.files
     else:
-        with open(args.design) as handle:
-            design = json.load(handle)
         files = [macro["model"] for macro in design["macros"]] + design["files"]
     cells = set()
     for path in files:
@@ -41,6 +42,8 @@ def main():
 
     filelist = os.path.join(args.work, "files.f")
     with open(filelist, "w") as handle:
+        for name, value in defines.items():
+            handle.write(f"+define+{name}={value}\n")
         for path in [gates, *files, args.bench]:
             if not os.path.isfile(path):
                 raise SystemExit(f"reset_x: no file {path}")

@@ -36,7 +36,7 @@ module reset_x_tb;
   logic [11:0] scan_out;
 
   // idle links: no valid, every ready high, data unknown
-  tdc dut (
+  `TDC_TOP dut (
     .core_clk(core_clk),
     .cfg_clk(cfg_clk),
     .core_rst_n(core_rst_n),

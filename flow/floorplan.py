@@ -9,8 +9,10 @@ from pins import CLOCK_GAP, LONG_EDGE_STEP, NORTH_SOUTH, read_ports
 
 SITE_WIDTH = 0.054
 ROW_HEIGHT = 0.270
-DIE = (467.64, 116.91)
 CORE_MARGIN = 1.08
+# a level's outline before its RTL freeze: a 4:1 die whose core holds cells and macros at this share
+ASPECT = 4
+START_UTILIZATION = 0.50
 INGRESS_WIDTH = 30.0
 CHANNEL_WIDTH = 18.0
 MACRO_HALO = 1.08
@@ -64,6 +66,17 @@ def snap_down(value, step):
     return round(math.floor(value / step + 1e-6) * step, 4)
 
 
+def starting_die(area):
+    """The smallest 4:1 die on the row grid whose core holds area at START_UTILIZATION or less."""
+    rows = math.ceil(math.sqrt(area / START_UTILIZATION / ASPECT) / ROW_HEIGHT)
+    while True:
+        height = round(rows * ROW_HEIGHT, 4)
+        width = round(ASPECT * height, 4)
+        if area / ((width - 2 * CORE_MARGIN) * (height - 2 * CORE_MARGIN)) <= START_UTILIZATION:
+            return width, height
+        rows += 1
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--netlist", required=True)
@@ -73,6 +86,8 @@ def main():
     parser.add_argument("--context", default="fakeram7_128x64")
     parser.add_argument("--json", required=True)
     parser.add_argument("--tcl", required=True)
+    parser.add_argument("--die", nargs=2, type=float, metavar=("WIDTH", "HEIGHT"),
+                        help="the level's frozen outline in um; without it the outline is sized from the netlist")
     args = parser.parse_args()
 
     sizes, classes = read_lef_sizes(args.lef)
@@ -88,10 +103,11 @@ def main():
 
     cell_area = sum(n * sizes[m][0] * sizes[m][1] for m, n in counts.items() if classes.get(m) != "BLOCK")
     macro_area = sum(n * sizes[m][0] * sizes[m][1] for m, n in counts.items() if classes.get(m) == "BLOCK")
-    # The outline was sized at the RTL freeze as a 4:1 die whose core held the cells at 50%, and it
-    # stays: later netlists of other size change the utilization, not the die.
-    core_width = round(DIE[0] - 2 * CORE_MARGIN, 4)
-    core_height = round(DIE[1] - 2 * CORE_MARGIN, 4)
+    # A level's outline is sized at its RTL freeze as a 4:1 die whose core holds the cells and macros at
+    # 50%, and then stays (--die): later netlists of other size change the utilization, not the die.
+    die = args.die or starting_die(cell_area + macro_area)
+    core_width = round(die[0] - 2 * CORE_MARGIN, 4)
+    core_height = round(die[1] - 2 * CORE_MARGIN, 4)
 
     bank_width, bank_height = sizes[args.bank]
     context_width, context_height = sizes[args.context]

@@ -98,6 +98,7 @@ def statements(lines, end):
 class Design:
     def __init__(self):
         self.dbu = None
+        self.name = None
         self.die = None
         self.rows = []
         self.masters = {}
@@ -181,7 +182,9 @@ def read_def(path, directions, widths, wire_layers, routing):
             if not words:
                 continue
             key = words[0]
-            if key == "UNITS":
+            if key == "DESIGN":
+                design.name = words[1]
+            elif key == "UNITS":
                 design.dbu = int(words[3])
                 half_widths = {layer: int(width * design.dbu / 2) for layer, width in widths.items()}
             elif key == "DIEAREA":
@@ -418,7 +421,7 @@ def main():
         end = x
         x = die.left
         y -= row_pitch
-    caption = f"tdc {die.width() / dbu:.2f} x {die.height() / dbu:.2f} um, trunks on M6/M7"
+    caption = f"{design.name} {die.width() / dbu:.2f} x {die.height() / dbu:.2f} um, trunks on M6/M7"
     length = text_length(caption, text_size)
     if end + length > die.right:
         y -= row_pitch

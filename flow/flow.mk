@@ -3,6 +3,8 @@ LAYOUT_DIR ?= build/layout
 LAYOUT_THREADS ?= 8
 LAYOUT_NETLIST ?= build/synth/tdc.v
 LAYOUT_TOP ?= tdc
+# the frozen outline, width and height in um; empty before the RTL freeze
+LAYOUT_DIE ?=
 LAYOUT_SDC ?= constraints/tdc_func.sdc
 LAYOUT_SHIFT_SDC ?= constraints/tdc_shift.sdc
 LAYOUT_RTL ?= $(wildcard rtl/*.sv)
@@ -33,18 +35,18 @@ define layout_run
 @! grep -n "WARNING STA.*not found" $(LAYOUT_DIR)/logs/$(2).log || { rm -f $(LAYOUT_DIR)/$(2).odb; exit 1; }
 endef
 
-.PHONY: floorplan place cts route finish FORCE
+.PHONY: floorplan place cts route trunks finish FORCE
 
 FLOORPLAN_INPUTS = $(LAYOUT_NETLIST) $(LAYOUT_COMMON) flow/floorplan.py flow/pins.py flow/floorplan.tcl \
   flow/pdn.tcl flow/scan_swap.tcl
 
 $(LAYOUT_DIR)/stamps/floorplan: FORCE
-	$(call layout_stamp,$(FLOORPLAN_INPUTS),$(LAYOUT_THREADS) $(LAYOUT_TOP))
+	$(call layout_stamp,$(FLOORPLAN_INPUTS),$(LAYOUT_THREADS) $(LAYOUT_TOP) $(LAYOUT_DIE))
 
 $(LAYOUT_DIR)/2_floorplan.odb: $(LAYOUT_DIR)/stamps/floorplan
 	@test -n "$(PYTHON)" || { echo "layout: PYTHON is not set"; exit 1; }
-	$(PYTHON) flow/floorplan.py --netlist $(LAYOUT_NETLIST) $(addprefix --lef ,$(LAYOUT_LEFS)) \
-	  --json $(LAYOUT_DIR)/floorplan.json --tcl $(LAYOUT_DIR)/floorplan_plan.tcl
+	$(PYTHON) flow/floorplan.py --netlist $(LAYOUT_NETLIST) --top $(LAYOUT_TOP) $(addprefix --lef ,$(LAYOUT_LEFS)) \
+	  $(if $(LAYOUT_DIE),--die $(LAYOUT_DIE)) --json $(LAYOUT_DIR)/floorplan.json --tcl $(LAYOUT_DIR)/floorplan_plan.tcl
 	$(PYTHON) flow/pins.py --netlist $(LAYOUT_NETLIST) --top $(LAYOUT_TOP) --plan $(LAYOUT_DIR)/floorplan.json \
 	  --tcl $(LAYOUT_DIR)/pins.tcl
 	$(call layout_run,flow/floorplan.tcl,2_floorplan)
@@ -94,12 +96,23 @@ $(LAYOUT_DIR)/5_route.odb: $(LAYOUT_DIR)/stamps/route
 
 route: $(LAYOUT_DIR)/5_route.odb
 
+# clock trunks that the route left below M6, routed again on the routed block
+TRUNKS_INPUTS = $(LAYOUT_DIR)/5_route.odb $(LAYOUT_COMMON) $(wildcard constraints/*.sdc) flow/trunks.tcl
+
+$(LAYOUT_DIR)/stamps/trunks: $(LAYOUT_DIR)/5_route.odb FORCE
+	$(call layout_stamp,$(TRUNKS_INPUTS),$(LAYOUT_THREADS) $(LAYOUT_SDC) $(LAYOUT_SHIFT_SDC))
+
+$(LAYOUT_DIR)/5_1_trunks.odb: $(LAYOUT_DIR)/stamps/trunks
+	$(call layout_run,flow/trunks.tcl,5_1_trunks)
+
+trunks: $(LAYOUT_DIR)/5_1_trunks.odb
+
 # final timing on extracted wires, the GDS with the cells' layouts, and the rule counts
 LAYOUT_GDS_DIR = $(FLOW_HOME)/platforms/asap7/gds
-FINISH_INPUTS = $(LAYOUT_DIR)/5_route.odb $(LAYOUT_COMMON) $(wildcard constraints/*.sdc) flow/finish.tcl \
+FINISH_INPUTS = $(LAYOUT_DIR)/5_1_trunks.odb $(LAYOUT_COMMON) $(wildcard constraints/*.sdc) flow/finish.tcl \
   flow/gds_merge.py flow/compliance.tcl flow/ir.tcl flow/picture.tcl
 
-$(LAYOUT_DIR)/stamps/finish: $(LAYOUT_DIR)/5_route.odb FORCE
+$(LAYOUT_DIR)/stamps/finish: $(LAYOUT_DIR)/5_1_trunks.odb FORCE
 	$(call layout_stamp,$(FINISH_INPUTS),$(LAYOUT_THREADS) $(LAYOUT_SDC) $(LAYOUT_SHIFT_SDC))
 
 $(LAYOUT_DIR)/6_final.odb: $(LAYOUT_DIR)/stamps/finish

@@ -59,6 +59,8 @@ $(HANDOFF_DIR)/compliance.txt: $(FINAL_DEF) flow/compliance.tcl
 	COMPLIANCE_DEF=$(FINAL_DEF) COMPLIANCE_REPORT=$@.new COMPLIANCE_CLOCKS="core_clk cfg_clk" \
 	  $(LAYOUT_OPENROAD) -exit flow/compliance.tcl > $(HANDOFF_DIR)/compliance.log 2>&1 || \
 	  { tail -25 $(HANDOFF_DIR)/compliance.log; rm -f $@.new; exit 1; }
+	@for count in unpadded_pin_dense_cells reserved_m7_track_shapes clock_trunk_shapes_below_m6; do \
+	  grep -qx "$$count 0" $@.new || { echo "handoff: $$count is not 0, see $@.new"; exit 1; }; done
 	mv $@.new $@
 
 # The views are timed without the input driving cell, which the timing model would count into every arc.

@@ -1,4 +1,6 @@
-module tdc #(
+// The top's name is that of the level (TDC_TOP: tdc or tdc_q128), set with the queue count in the
+// level's design description, so that both levels can sit in one chip library.
+module `TDC_TOP #(
   parameter int NUM_QUEUES = tdc_pkg::NUM_QUEUES
 ) (
   input  logic         core_clk,

@@ -1,6 +1,9 @@
 package tdc_pkg;
 
-  localparam int NUM_QUEUES = 96;
+  // The queue count of the level being built. Each level's design description sets TDC_NUM_QUEUES
+  // (96 for tdc, 128 for tdc_q128) for the RTL and the bench alike; there is no default, so a tool
+  // that reads the RTL without the level's defines stops here instead of building another count.
+  localparam int NUM_QUEUES = `TDC_NUM_QUEUES;
 
   localparam int QUEUE_BITS = 7;
   localparam int INDEX_BITS = 16;

@@ -58,7 +58,7 @@ module tdc_tb;
   logic [11:0] scan_in = '0;
   logic [11:0] scan_out;
 
-  tdc dut (
+  `TDC_TOP dut (
     .core_clk(core_clk),
     .cfg_clk(cfg_clk),
     .core_rst_n(core_rst_n),

@@ -1,0 +1,7 @@
+include = ["signoff/tdc_q128.limits.toml", "signoff/common.toml"]
+design = "designs/tdc_q128.json"
+
+[files]
+synth = "build/tdc_q128/synth/tdc_q128.v"
+def = "build/tdc_q128/layout/6_final.def"
+gds = "build/tdc_q128/layout/6_final.gds"
