@@ -22,7 +22,8 @@
   "inc": [],
   "defines": {
     "TDC_NUM_QUEUES": 128,
-    "TDC_TOP": "tdc_q128"
+    "TDC_TOP": "tdc_q128",
+    "TDC_Q128": 1
   },
   "clocks": [
     {

@@ -1,6 +1,11 @@
-// The top's name is that of the level (TDC_TOP: tdc or tdc_q128), set with the queue count in the
-// level's design description, so that both levels can sit in one chip library.
-module `TDC_TOP #(
+// The top takes the level's name, so that both levels can sit in one chip library. The name is
+// written out rather than taken from TDC_TOP, since tools that find modules in the source text
+// do not expand macros.
+`ifdef TDC_Q128
+module tdc_q128 #(
+`else
+module tdc #(
+`endif
   parameter int NUM_QUEUES = tdc_pkg::NUM_QUEUES
 ) (
   input  logic         core_clk,
