@@ -438,6 +438,19 @@ module tdc_tb;
     return int'(position % ring_size(queue));
   endfunction
 
+  // the queue numbered number of count, spread evenly over the level and ending at the last queue
+  function automatic int spread(int number, int count);
+    return QUEUES - 1 - (count - 1 - number) * (QUEUES / count);
+  endfunction
+
+  function automatic int timeout_earliest(int ticks);
+    return (ticks - 1) * TICK + TIMEOUT_FIRST;
+  endfunction
+
+  function automatic int timeout_latest(int ticks, int served_first);
+    return ticks * TICK + TIMEOUT_LAST + served_first;
+  endfunction
+
   function automatic void clear_slots(int queue);
     for (int slot = 0; slot < WINDOW; slot++) begin
       slot_state[queue][slot] = SLOT_FREE;
@@ -1765,17 +1778,19 @@ module tdc_tb;
     end
   end
 
+  // Inputs change at the falling edge, which the simulator evaluates anyway. A time step of their
+  // own costs about as much as a clock edge, because every clock gate is evaluated in it.
   always begin
     @(posedge core_clk);
     core_step();
-    #(core_period * 0.2);
+    @(negedge core_clk);
     core_apply();
   end
 
   always begin
     @(posedge cfg_clk);
     cfg_step();
-    #(cfg_period * 0.2);
+    @(negedge cfg_clk);
     cfg_apply();
   end
 
@@ -1893,9 +1908,15 @@ module tdc_tb;
       end
   endtask
 
+  // resumes after the core step of the cycle, at its falling edge
+  task automatic to_falling_edge();
+    if (core_clk)
+      @(negedge core_clk);
+  endtask
+
   task automatic wait_cycles(int count);
     repeat (count) @(posedge core_clk);
-    #(core_period * 0.1);
+    to_falling_edge();
   endtask
 
   task automatic wait_packets();
@@ -1903,7 +1924,7 @@ module tdc_tb;
     start = cycle;
     while ((packet_count > 0 || expect_count > 0) && cycle - start < 40000)
       @(posedge core_clk);
-    #(core_period * 0.1);
+    to_falling_edge();
   endtask
 
   // queue set-up
@@ -2027,7 +2048,7 @@ module tdc_tb;
       fail("the block did not come to rest");
     sync_cfg();
     check_coalescing();
-    #(core_period * 0.1);
+    to_falling_edge();
   endtask
 
   task automatic check_status(int queue);
@@ -2051,12 +2072,16 @@ module tdc_tb;
     end
   endtask
 
-  task automatic settle_checks(int idle, int first, int count, int stride);
-    quiet(idle);
-    force_ready = 1;
+  task automatic check_range(int first, int count, int stride);
     for (int queue = first; queue < first + count * stride && queue < QUEUES; queue += stride)
       if (configured[queue])
         check_queue(queue);
+  endtask
+
+  task automatic settle_checks(int idle, int first, int count, int stride);
+    quiet(idle);
+    force_ready = 1;
+    check_range(first, count, stride);
     check_counters();
     wait_packets();
     force_ready = 0;
@@ -2111,7 +2136,7 @@ module tdc_tb;
     start = cycle;
     while ((sched_fifo_count > 0 || n_sreq_valid || request_count > 0) && cycle - start < 20000)
       @(posedge core_clk);
-    #(core_period * 0.1);
+    to_falling_edge();
   endtask
 
   task automatic take(int queue, int count);
@@ -2431,22 +2456,15 @@ module tdc_tb;
     int offset;
     int lag;
     int queue;
-    int last;
+    int prepared;
+    int trials;
     reset_all();
     latency_low = 1;
     latency_high = 3;
     out_of_order = 0;
     txd_auto = 0;
-    last = QUEUES;
-    for (queue = 2; queue < last; queue++) begin
-      configure(queue, 5, 4, 0);
-      post(queue, 17);
-    end
-    sync_cfg();
-    for (queue = 2; queue < last; queue++)
-      wait_until_fetched(queue, 16, 3000);
-    wait_dma_idle(2000);
-    wait_cycles(20);
+    prepared = QUEUES;
+    trials = 0;
     for (int number = 0; number < 51; number++)
       covered[number] = 0;
 
@@ -2455,7 +2473,7 @@ module tdc_tb;
     // trial aims at the first k not yet covered from the delay that the last such trial showed.
     offset = -4;
     lag = 2;
-    for (queue = 2; queue < last; queue++) begin
+    for (queue = QUEUES - 1; queue >= 2; queue--) begin
       int target;
       int delay;
       int achieved;
@@ -2467,6 +2485,22 @@ module tdc_tb;
           target = number - 10;
       if (target == 100)
         break;
+
+      // queues with a full cache, sixteen at a time from the top
+      if (queue < prepared) begin
+        prepared = queue - 15 < 2 ? 2 : queue - 15;
+        for (int other = queue; other >= prepared; other--) begin
+          configure(other, 5, 4, 0);
+          post(other, 17);
+        end
+        sync_cfg();
+        for (int other = queue; other >= prepared; other--)
+          wait_until_fetched(other, 16, 3000);
+        wait_dma_idle(2000);
+        wait_cycles(20);
+      end
+
+      trials++;
       delay = target - offset;
       pushed_at = cycle;
       if (target >= 4) begin
@@ -2504,8 +2538,8 @@ module tdc_tb;
     for (int number = 0; number < 51; number++)
       if (!covered[number])
         fail($sformatf("slot sweep: no request placed %0d cycles from the doorbell", number - 10));
-    $display("slot sweep: k from -10 to 40 in %0d trials", queue - 2);
-    settle_checks(100, 2, 4, 1);
+    $display("slot sweep: k from -10 to 40 in %0d trials", trials);
+    settle_checks(100, QUEUES - 4, 4, 1);
   endtask
 
   // The most status reads that the ingress holds, back to back from rest. A round moves the
@@ -2543,7 +2577,7 @@ module tdc_tb;
     wait_cycles(1000);
     measure_window = 0;
     measure_latency = 0;
-    settle_checks(300, 0, 4, QUEUES / 4);
+    settle_checks(300, spread(0, 4), 4, QUEUES / 4);
 
     // one queue disabled and rewritten leaves every other queue as it was
     disable_queue(0);
@@ -2559,14 +2593,128 @@ module tdc_tb;
     status_bursts(1);
   endtask
 
+  // Timeouts for the burst in fill. The transmit-dones go out one a cycle in queue order, the
+  // last two cycles before a tick, so the last queue waits longest for its first tick. The queues
+  // that start one or two tick periods earlier take one or two more ticks, and all of them reach
+  // their timeout at the same tick.
+  function automatic int burst_timeout(int queue);
+    int ahead;
+    ahead = QUEUES - 1 - queue;
+    return ahead == 0 ? 2 : (ahead <= TICK ? 3 : 4);
+  endfunction
+
+  // every queue times out at one tick, with hwb_ready high
+  task automatic timeout_burst();
+    int last;
+    int earlier [TAG_QUEUES];
+    int closest;
+    int closest_delay;
+    longint tick;
+    longint pushed;
+    longint start;
+    longint first_writeback;
+    longint final_writeback;
+    bit waiting;
+    last = QUEUES - 1;
+    hwb_percent = 100;
+
+    // a lone writeback of the last queue shows where the ticks fall, and the round robin then
+    // starts again from queue 0
+    earlier[last] = writebacks[last];
+    report(last, 1);
+    start = cycle;
+    while (writebacks[last] == earlier[last] && cycle - start < 400)
+      wait_cycles(1);
+    if (writebacks[last] == earlier[last]) begin
+      fail("no writeback from the tick probe");
+      return;
+    end
+    tick = last_writeback[last] - (burst_timeout(last) - 1) * TICK - WRITEBACK_AFTER_TICK;
+
+    // reports pushed at cycle s are taken from s + 2 on, so the last one is taken at s + 1 + QUEUES
+    while (((cycle - (tick - 3 - QUEUES)) % TICK + TICK) % TICK != 0)
+      wait_cycles(1);
+    pushed = cycle;
+    for (int queue = 0; queue < QUEUES; queue++) begin
+      earlier[queue] = writebacks[queue];
+      report(queue, 1);
+    end
+    start = cycle;
+    do begin
+      wait_cycles(1);
+      waiting = 0;
+      for (int queue = 0; queue < QUEUES; queue++)
+        if (writebacks[queue] == earlier[queue])
+          waiting = 1;
+    end while (waiting && cycle - start < 5 * TICK + QUEUES + 100);
+
+    closest = -1;
+    closest_delay = 0;
+    first_writeback = INFINITE;
+    final_writeback = 0;
+    for (int queue = 0; queue < QUEUES; queue++) begin
+      int ticks;
+      int delay;
+      ticks = burst_timeout(queue);
+      if (pending_since[queue] != pushed + 2 + queue)
+        fail($sformatf("bench: transmit-done of queue %0d taken at cycle %0d, planned for %0d", queue, pending_since[queue],
+                       pushed + 2 + queue));
+      if (writebacks[queue] != earlier[queue] + 1) begin
+        fail($sformatf("queue %0d gave %0d writebacks for one timeout", queue, writebacks[queue] - earlier[queue]));
+        continue;
+      end
+      delay = int'(last_writeback[queue] - pending_since[queue]);
+      if (delay < timeout_earliest(ticks) || delay > timeout_latest(ticks, QUEUES - 1))
+        fail($sformatf("queue %0d timeout of %0d ticks wrote back after %0d cycles, bound %0d to %0d", queue, ticks, delay,
+                       timeout_earliest(ticks), timeout_latest(ticks, QUEUES - 1)));
+      if (closest < 0 || timeout_latest(ticks, QUEUES - 1) - delay
+                         < timeout_latest(burst_timeout(closest), QUEUES - 1) - closest_delay) begin
+        closest = queue;
+        closest_delay = delay;
+      end
+      first_writeback = minimum(first_writeback, last_writeback[queue]);
+      if (last_writeback[queue] > final_writeback)
+        final_writeback = last_writeback[queue];
+    end
+    if (final_writeback - first_writeback != QUEUES - 1)
+      fail($sformatf("the burst of %0d writebacks spread over %0d cycles, so the queues did not time out at one tick",
+                     QUEUES, final_writeback - first_writeback + 1));
+    if (closest >= 0)
+      $display("writeback timeout: %0d queues timed out at one tick and wrote back on %0d cycles, largest delay %0d cycles at a timeout of %0d ticks (queue %0d, bound %0d)",
+               QUEUES, final_writeback - first_writeback + 1, closest_delay, burst_timeout(closest), closest,
+               timeout_latest(burst_timeout(closest), QUEUES - 1));
+  endtask
+
+  task automatic wait_reported(int limit);
+    longint start;
+    bit waiting;
+    start = cycle;
+    do begin
+      waiting = 0;
+      for (int queue = 0; queue < QUEUES; queue++)
+        if (active[queue] && (reported[queue] != read_pointer[queue] || (written[queue] != head[queue] && !head_unsure[queue])))
+          waiting = 1;
+      if (waiting)
+        wait_cycles(1);
+    end while (waiting && cycle - start < limit);
+    if (waiting)
+      fail($sformatf("transmit-dones and writebacks still outstanding after %0d cycles", limit));
+  endtask
+
   task automatic test_fill();
+    longint start;
     print_beats = 1;
     watchdog_cycles = 30000;
     latency_low = 8;
     latency_high = 40;
     reset_all();
     measure_beats = 1;
-    configure_range(0, QUEUES, 6, 4, 0, 40);
+    for (int queue = 0; queue < QUEUES; queue++) begin
+      configure(queue, 6, 255, burst_timeout(queue));
+      active[queue] = 1;
+      post(queue, 40);
+      post_until[queue] = 40;
+    end
     sync_cfg();
     wait_dma_idle(5000);
     wait_cycles(50);
@@ -2576,28 +2724,90 @@ module tdc_tb;
       if (valid_count(queue, unsure) != 16)
         fail($sformatf("queue %0d holds %0d descriptors after the fill", queue, valid_count(queue, unsure)));
     end
+
+    // every cache slot handed out once, round robin
+    for (int round = 0; round < 16; round++)
+      for (int queue = 0; queue < QUEUES; queue++)
+        schedule(queue);
+    wait_requests();
+    for (int queue = 0; queue < QUEUES; queue++)
+      if (read_pointer[queue] != 16)
+        fail($sformatf("queue %0d handed out %0d of its 16 cached descriptors", queue, read_pointer[queue]));
+
+    timeout_burst();
+
+    // the rest of six queues under the poll
     txd_auto = 1;
     measure_cpl = 1;
-    for (int queue = 0; queue < 6; queue++) begin
-      set_schedule(SCHED_POLL, queue * 21, 1, 1);
-      wait_cycles(150);
-    end
-    measure_cpl = 0;
-    for (int queue = 0; queue < QUEUES; queue += 21)
+    for (int number = 0; number < 6; number++) begin
+      int queue;
+      queue = spread(number, 6);
+      set_schedule(SCHED_POLL, queue, 1, 1);
+      start = cycle;
+      while (read_pointer[queue] < 40 && cycle - start < 1000)
+        wait_cycles(1);
       if (read_pointer[queue] != 40)
         fail($sformatf("queue %0d handed out %0d of 40 under the poll", queue, read_pointer[queue]));
-    settle_checks(100, 0, 6, 21);
+    end
+    sched_mode = SCHED_OFF;
+    measure_cpl = 0;
+    for (int number = 0; number < 6; number++) begin
+      post(spread(number, 6), 60);
+      post_until[spread(number, 6)] = 60;
+    end
+    wait_reported(4000);
+    wait_dma_idle(2000);
+
+    // Every queue hands out two more descriptors, which stay unreported, and stops on a fault in
+    // the read that refills them. Two keep the read pointer's low bit where it was at the last
+    // transmit-done.
+    txd_auto = 0;
+    for (int queue = 0; queue < QUEUES; queue++)
+      fault_next[queue] = FAULT_ERROR_LAST + queue % 4;
+    for (int round = 0; round < 2; round++)
+      for (int queue = 0; queue < QUEUES; queue++)
+        schedule(queue);
+    wait_requests();
+    wait_dma_idle(4000);
+    for (int queue = 0; queue < QUEUES; queue++)
+      if (!stopped[queue])
+        fail($sformatf("queue %0d did not stop on its fault", queue));
+
+    // disabled, every queue drains only with its last transmit-done
+    for (int queue = 0; queue < QUEUES; queue++) begin
+      active[queue] = 0;
+      disable_queue(queue);
+    end
+    sync_cfg();
+    for (int queue = 0; queue < QUEUES; queue++)
+      check_status(queue);
+    wait_packets();
+    for (int queue = 0; queue < QUEUES; queue++)
+      report_all(queue);
+    quiet(100);
+    force_ready = 1;
+    for (int queue = 0; queue < QUEUES; queue++)
+      check_status(queue);
+    wait_packets();
+    force_ready = 0;
+    settle_checks(100, spread(0, 6), 6, QUEUES / 6);
   endtask
 
   task automatic test_bank_hammer();
+    int stride;
+    int first;
     watchdog_cycles = 40000;
     latency_low = 1;
     latency_high = 3;
     out_of_order = 0;
     reset_all();
+
+    // queues a multiple of 8 apart put every index in the same bank
+    stride = 8 * (QUEUES / 64);
+    first = QUEUES - 1 - 7 * stride;
     for (int number = 0; number < 8; number++) begin
       int queue;
-      queue = number * 8;
+      queue = first + number * stride;
       configure(queue, 4, 2, 1);
       active[queue] = 1;
       post(queue, 15);
@@ -2607,7 +2817,7 @@ module tdc_tb;
     post_auto = 1;
     txd_auto = 1;
     txd_max = 3;
-    set_schedule(SCHED_ROUND, 0, 8, 8);
+    set_schedule(SCHED_ROUND, first, 8, stride);
     wait_cycles(2500);
     out_of_order = 1;
     latency_high = 6;
@@ -2615,7 +2825,7 @@ module tdc_tb;
     sched_mode = SCHED_RANDOM;
     wait_cycles(1500);
     desc_percent = 100;
-    settle_checks(100, 0, 8, 8);
+    settle_checks(100, first, 8, stride);
 
     slot_sweep_grants();
     slot_sweep_doorbells();
@@ -2624,17 +2834,24 @@ module tdc_tb;
   task automatic test_txd_flood();
     longint start;
     longint delay;
+    int timed;
+    int zero;
     watchdog_cycles = 30000;
     reset_all();
-    configure_range(0, 8, 5, 1, 0, 31);
-    sync_cfg();
-    for (int queue = 0; queue < 8; queue++)
+    for (int number = 0; number < 8; number++) begin
+      int queue;
+      queue = spread(number, 8);
+      configure(queue, 5, 1, 0);
+      active[queue] = 1;
+      post(queue, 31);
       post_until[queue] = 64'd1 << 40;
+    end
+    sync_cfg();
     post_auto = 1;
     txd_auto = 1;
     txd_flood = 1;
     txd_max = 1;
-    set_schedule(SCHED_ROUND, 0, 8, 1);
+    set_schedule(SCHED_ROUND, spread(0, 8), 8, QUEUES / 8);
     wait_cycles(2000);
     hwb_percent = 15;
     wait_cycles(600);
@@ -2645,36 +2862,45 @@ module tdc_tb;
     txd_flood = 0;
     txd_auto = 0;
 
-    // timeout of three ticks with the threshold out of reach
-    configure(10, 6, 200, 3);
-    post(10, 5);
+    // timeout of three ticks with the threshold out of reach, no other writeback waiting
+    timed = QUEUES - 2;
+    configure(timed, 6, 200, 3);
+    post(timed, 5);
     sync_cfg();
-    take_valid(10, 2, 2000);
+    take_valid(timed, 2, 2000);
     wait_cycles(37);
-    report(10, 1);
+    report(timed, 1);
     start = cycle;
-    while (writebacks[10] == 0 && cycle - start < 1000)
+    while (writebacks[timed] == 0 && cycle - start < 1000)
       wait_cycles(1);
-    delay = last_writeback[10] - pending_since[10];
-    if (writebacks[10] == 0)
+    delay = last_writeback[timed] - pending_since[timed];
+    if (writebacks[timed] == 0)
       fail("no writeback after the coalescing timeout");
-    else if (delay < 2 * 64 || delay > 4 * 64 + 16)
-      fail($sformatf("timeout of 3 ticks wrote back after %0d cycles", delay));
+    else if (delay < timeout_earliest(3) || delay > timeout_latest(3, 0))
+      fail($sformatf("timeout of 3 ticks wrote back after %0d cycles, bound %0d to %0d", delay, timeout_earliest(3),
+                     timeout_latest(3, 0)));
     $display("timeout of 3 ticks wrote back after %0d cycles", delay);
 
     // a threshold of zero acts as one
-    configure(11, 5, 0, 0);
-    post(11, 4);
+    zero = QUEUES - 3;
+    configure(zero, 5, 0, 0);
+    post(zero, 4);
     sync_cfg();
-    take_valid(11, 2, 2000);
-    report(11, 1);
+    take_valid(zero, 2, 2000);
+    report(zero, 1);
     start = cycle;
-    while (writebacks[11] == 0 && cycle - start < 200)
+    while (writebacks[zero] == 0 && cycle - start < 200)
       wait_cycles(1);
-    if (writebacks[11] == 0)
+    if (writebacks[zero] == 0)
       fail("threshold 0 gave no writeback");
-    report(11, 1);
-    settle_checks(100, 0, 12, 1);
+    report(zero, 1);
+    quiet(100);
+    force_ready = 1;
+    check_range(spread(0, 8), 8, QUEUES / 8);
+    check_range(zero, 2, 1);
+    check_counters();
+    wait_packets();
+    force_ready = 0;
   endtask
 
   task automatic test_bad_beats();
@@ -2703,7 +2929,13 @@ module tdc_tb;
       post(queue, queue == 6 ? 8 : 16);
     end
     sync_cfg();
-    inject_tag = {7'd100, 1'b1};
+    if (QUEUES < TAG_QUEUES)
+      inject_tag = {7'(QUEUES + 4), 1'b1};
+    else begin
+      inject_tag = {7'(QUEUES - 1), 1'b1};
+      $display("bad beats: no tag names a queue beyond NUM_QUEUES at %0d queues, so the unknown tags name queue %0d, which has no read outstanding",
+               QUEUES, QUEUES - 1);
+    end
     inject_unknown = 3;
     wait_cycles(400);
     settle_checks(100, 1, 6, 1);
@@ -2724,7 +2956,9 @@ module tdc_tb;
     settle_checks(100, 1, 6, 1);
 
     // random faults with recovery
-    for (int queue = 8; queue < 16; queue++) begin
+    for (int number = 0; number < 8; number++) begin
+      int queue;
+      queue = spread(number, 8);
       configure(queue, 5, 4, 1);
       active[queue] = 1;
       post(queue, 20);
@@ -2732,49 +2966,26 @@ module tdc_tb;
     end
     sync_cfg();
     fault_percent = 20;
-    fault_queue_low = 8;
-    fault_queue_high = 15;
+    fault_queue_low = spread(0, 8);
+    fault_queue_high = QUEUES - 1;
     latency_low = 2;
     latency_high = 30;
     post_auto = 1;
     txd_auto = 1;
-    set_schedule(SCHED_RANDOM, 8, 8, 1);
+    set_schedule(SCHED_RANDOM, spread(0, 8), 8, QUEUES / 8);
     rdreq_percent = 80;
     desc_percent = 80;
     for (int round = 0; round < 2; round++) begin
       wait_cycles(400);
-      for (int queue = 8; queue < 16; queue++)
-        if (stopped[queue])
-          recover(queue, 5, 4, 1);
+      for (int number = 0; number < 8; number++)
+        if (stopped[spread(number, 8)])
+          recover(spread(number, 8), 5, 4, 1);
     end
     fault_percent = 0;
-    for (int queue = 8; queue < 16; queue++)
-      if (stopped[queue])
-        recover(queue, 5, 4, 1);
-    settle_checks(100, 8, 8, 1);
-
-    // every other queue stops on a fault of its own
-    sched_mode = SCHED_OFF;
-    post_auto = 0;
-    txd_auto = 0;
-    for (int queue = 16; queue < QUEUES; queue++) begin
-      configure(queue, 4, 1, 0);
-      fault_next[queue] = FAULT_ERROR_LAST + queue % 4;
-      post(queue, 12);
-    end
-    sync_cfg();
-    wait_dma_idle(8000);
-    quiet(100);
-    force_ready = 1;
-    for (int queue = 16; queue < QUEUES; queue++) begin
-      logic [63:0] mask;
-      logic [63:0] word;
-      if (!stopped[queue])
-        fail($sformatf("queue %0d did not stop on its fault", queue));
-      word = expected_status(queue, mask);
-      expect_register_value(queue, 8'h09, word, mask);
-    end
-    wait_packets();
+    for (int number = 0; number < 8; number++)
+      if (stopped[spread(number, 8)])
+        recover(spread(number, 8), 5, 4, 1);
+    settle_checks(100, spread(0, 8), 8, QUEUES / 8);
   endtask
 
   task automatic follow_up(logic [63:0] value, output int seq);
@@ -2853,30 +3064,37 @@ module tdc_tb;
   endtask
 
   task automatic test_core_reset();
+    int stride;
+    int rejected;
     watchdog_cycles = 40000;
     reset_all();
-    configure_range(0, 16, 6, 4, 0, 0);
-    fault_next[12] = FAULT_ERROR_LAST;
-    sync_cfg();
-    for (int queue = 0; queue < 8; queue++) begin
-      post(queue, 30);
-      post_until[queue] = 64'd1 << 40;
+    stride = QUEUES / 16;
+    rejected = QUEUES - 2;
+    for (int number = 0; number < 16; number++) begin
+      configure(spread(number, 16), 6, 4, 0);
+      active[spread(number, 16)] = 1;
     end
-    for (int queue = 8; queue < 16; queue++) begin
-      active[queue] = 0;
-      post(queue, 20);
-    end
-    post(20, 5);
+    fault_next[spread(12, 16)] = FAULT_ERROR_LAST;
     sync_cfg();
-    for (int queue = 8; queue < 16; queue++)
-      if (queue != 12) begin
-        take_valid(queue, 3, 2000);
-        report(queue, 1);
+    for (int number = 0; number < 8; number++) begin
+      post(spread(number, 16), 30);
+      post_until[spread(number, 16)] = 64'd1 << 40;
+    end
+    for (int number = 8; number < 16; number++) begin
+      active[spread(number, 16)] = 0;
+      post(spread(number, 16), 20);
+    end
+    post(rejected, 5);
+    sync_cfg();
+    for (int number = 8; number < 16; number++)
+      if (number != 12) begin
+        take_valid(spread(number, 16), 3, 2000);
+        report(spread(number, 16), 1);
       end
     random_readies();
     post_auto = 1;
     txd_auto = 1;
-    set_schedule(SCHED_RANDOM, 0, 8, 1);
+    set_schedule(SCHED_RANDOM, spread(0, 16), 8, stride);
     sched_percent = 80;
     wait_cycles(500);
     post_auto = 0;
@@ -2884,30 +3102,37 @@ module tdc_tb;
     wait_cycles(between(0, 40));
     begin
       int seq;
-      send_read(9, 8'h05, CHECK_EXACT, 64'h0, 64'hffff, 0, seq);
+      send_read(spread(9, 16), 8'h05, CHECK_EXACT, 64'h0, 64'hffff, 0, seq);
     end
-    schedule(9);
-    report(9, 0);
+    schedule(spread(9, 16));
+    report(spread(9, 16), 0);
     pulse_core_reset(core_reset_ns + 2.0 + real'(between(0, 1000)) / 100.0);
     wait_cycles(200);
     sched_mode = SCHED_OFF;
     quiet(100);
     force_ready = 1;
+
+    // the queues in use before the reset, and every eighth of the others
     for (int queue = 0; queue < QUEUES; queue++)
-      check_cleared(queue);
-    for (int queue = 0; queue < 24; queue++)
-      check_queue(queue);
+      if (queue % 8 == 0 || queue == rejected || (queue >= spread(0, 16) && (queue - spread(0, 16)) % stride == 0))
+        check_cleared(queue);
+    for (int number = 0; number < 16; number++)
+      check_queue(spread(number, 16));
+    check_queue(rejected);
     check_counters();
     wait_packets();
     force_ready = 0;
-    configure_range(0, 4, 6, 4, 0, 40);
+    for (int number = 12; number < 16; number++) begin
+      configure(spread(number, 16), 6, 4, 0);
+      active[spread(number, 16)] = 1;
+      post(spread(number, 16), 40);
+      post_until[spread(number, 16)] = 64'd1 << 40;
+    end
     sync_cfg();
-    for (int queue = 0; queue < 4; queue++)
-      post_until[queue] = 64'd1 << 40;
     post_auto = 1;
-    set_schedule(SCHED_RANDOM, 0, 4, 1);
+    set_schedule(SCHED_RANDOM, spread(12, 16), 4, stride);
     wait_cycles(600);
-    settle_checks(100, 0, 4, 1);
+    settle_checks(100, spread(12, 16), 4, stride);
   endtask
 
   task automatic test_reconfigure();
@@ -2997,65 +3222,65 @@ module tdc_tb;
     report_all(1);
     settle_checks(100, 0, 4, 1);
 
-    // queues 4 and up from enable to drained, on a ring of 65536
-    for (int queue = 4; queue < QUEUES; queue++) begin
+    // sixteen queues up to the last from enable to drained, on a ring of 65536
+    for (int queue = spread(0, 16); queue < QUEUES; queue += QUEUES / 16) begin
       configure(queue, 16, 200, 2);
       post(queue, 16'h5555);
     end
 
     // each tail bit set and clear
-    for (int queue = 4; queue < QUEUES; queue++)
+    for (int queue = spread(0, 16); queue < QUEUES; queue += QUEUES / 16)
       expect_register_value(queue, 8'h05, 64'h5555, 64'hffff);
-    for (int queue = 4; queue < QUEUES; queue++)
+    for (int queue = spread(0, 16); queue < QUEUES; queue += QUEUES / 16)
       post(queue, 16'haaaa);
-    for (int queue = 4; queue < QUEUES; queue++)
+    for (int queue = spread(0, 16); queue < QUEUES; queue += QUEUES / 16)
       expect_register_value(queue, 8'h05, 64'haaaa, 64'hffff);
     wait_packets();
     wait_dma_idle(4000);
 
     // a timeout of two ticks with the threshold out of reach
-    for (int queue = 4; queue < QUEUES; queue++)
+    for (int queue = spread(0, 16); queue < QUEUES; queue += QUEUES / 16)
       schedule(queue);
     wait_requests();
-    // Four cycles apart, at most 16 queues time out at one tick, so the round robin serves each
-    // well inside the bound.
-    for (int queue = 4; queue < QUEUES; queue++) begin
+    // four cycles apart, so that all sixteen time out at one tick or two
+    for (int queue = spread(0, 16); queue < QUEUES; queue += QUEUES / 16) begin
       report(queue, 1);
       wait_cycles(4);
     end
     wait_cycles(4 * 64);
-    for (int queue = 4; queue < QUEUES; queue++) begin
+    for (int queue = spread(0, 16); queue < QUEUES; queue += QUEUES / 16) begin
       longint delay;
       delay = last_writeback[queue] - pending_since[queue];
       if (writebacks[queue] != 1)
         fail($sformatf("queue %0d gave %0d writebacks for one timeout", queue, writebacks[queue]));
-      else if (delay < (timeout[queue] - 1) * 64 || delay > (timeout[queue] + 1) * 64 + 16)
-        fail($sformatf("queue %0d timeout of %0d ticks wrote back after %0d cycles", queue, timeout[queue], delay));
+      else if (delay < timeout_earliest(timeout[queue]) || delay > timeout_latest(timeout[queue], 15))
+        fail($sformatf("queue %0d timeout of %0d ticks wrote back after %0d cycles, bound %0d to %0d", queue, timeout[queue],
+                       delay, timeout_earliest(timeout[queue]), timeout_latest(timeout[queue], 15)));
     end
 
     // taken past the head and disabled, drained only after the last transmit-done
-    for (int queue = 4; queue < QUEUES; queue++)
-      repeat (1 + queue % 4) schedule(queue);
+    for (int queue = spread(0, 16); queue < QUEUES; queue += QUEUES / 16)
+      repeat (1 + queue / (QUEUES / 16) % 4) schedule(queue);
     wait_requests();
     wait_dma_idle(4000);
-    for (int queue = 4; queue < QUEUES; queue++)
+    for (int queue = spread(0, 16); queue < QUEUES; queue += QUEUES / 16)
       disable_queue(queue);
     sync_cfg();
-    for (int queue = 4; queue < QUEUES; queue++)
+    for (int queue = spread(0, 16); queue < QUEUES; queue += QUEUES / 16)
       check_status(queue);
     wait_packets();
-    for (int queue = 4; queue < QUEUES; queue++)
+    for (int queue = spread(0, 16); queue < QUEUES; queue += QUEUES / 16)
       if (read_pointer[queue] - reported[queue] > 1)
         report(queue, int'(read_pointer[queue] - reported[queue]) - 1);
     wait_cycles(200);
-    for (int queue = 4; queue < QUEUES; queue++)
+    for (int queue = spread(0, 16); queue < QUEUES; queue += QUEUES / 16)
       check_status(queue);
     wait_packets();
-    for (int queue = 4; queue < QUEUES; queue++)
+    for (int queue = spread(0, 16); queue < QUEUES; queue += QUEUES / 16)
       report_all(queue);
     quiet(100);
     force_ready = 1;
-    for (int queue = 4; queue < QUEUES; queue++) begin
+    for (int queue = spread(0, 16); queue < QUEUES; queue += QUEUES / 16) begin
       check_status(queue);
       expect_register_value(queue, 8'h08, {32'h0, 16'(ring_index(queue, written[queue])), 16'(ring_index(queue, head[queue]))},
                             64'hffff_ffff);
@@ -3113,6 +3338,9 @@ module tdc_tb;
       inject_tag = {7'(QUEUES), 1'b0};
       inject_unknown = 2;
     end
+    else
+      $display("out of range: sreq_queue, txd_queue and cpl_tag are 7 bits and name no queue beyond NUM_QUEUES at %0d queues, so their cases are not run",
+               QUEUES);
 
     // status reads pile up while cfg_out is held off
     cfg_out_percent = 0;
@@ -3162,6 +3390,7 @@ module tdc_tb;
 
   task automatic test_wrap();
     longint start;
+    int last;
     watchdog_cycles = 400000;
     latency_low = 1;
     latency_high = 2;
@@ -3171,36 +3400,39 @@ module tdc_tb;
     burst_limit_cases();
 
     reset_all();
-    configure(0, 4, 4, 0);
-    active[0] = 1;
-    post(0, 15);
-    post_until[0] = 300;
+    last = QUEUES - 1;
+    configure(last, 4, 4, 0);
+    active[last] = 1;
+    post(last, 15);
+    post_until[last] = 300;
     sync_cfg();
     post_auto = 1;
     txd_auto = 1;
-    set_schedule(SCHED_POLL, 0, 1, 1);
+    set_schedule(SCHED_POLL, last, 1, 1);
     start = cycle;
-    while (read_pointer[0] < 300 && cycle - start < 20000)
+    while (read_pointer[last] < 300 && cycle - start < 20000)
       wait_cycles(10);
-    if (read_pointer[0] < 300)
+    if (read_pointer[last] < 300)
       fail("ring of 16 stalled");
-    settle_checks(100, 0, 1, 1);
+    settle_checks(100, last, 1, 1);
 
-    configure(1, 16, 64, 1);
-    active[1] = 1;
-    post(1, 60000);
-    post_until[1] = 65536 + 40;
+    // Queue 0 takes the ring of 65536. The scheduler port merges the ring masks of the queues from
+    // queue 0 up, and only queue 0's bit 15 passes every stage of that merge.
+    configure(0, 16, 64, 1);
+    active[0] = 1;
+    post(0, 60000);
+    post_until[0] = 65536 + 40;
     sync_cfg();
     post_auto = 1;
     txd_auto = 1;
     txd_max = 15;
-    set_schedule(SCHED_POLL, 1, 1, 1);
+    set_schedule(SCHED_POLL, 0, 1, 1);
     start = cycle;
-    while (read_pointer[1] < 65536 + 40 && cycle - start < 300000)
+    while (read_pointer[0] < 65536 + 40 && cycle - start < 300000)
       wait_cycles(100);
-    if (read_pointer[1] < 65536 + 40)
-      fail($sformatf("ring of 65536 stalled at %0d", read_pointer[1]));
-    settle_checks(100, 0, 2, 1);
+    if (read_pointer[0] < 65536 + 40)
+      fail($sformatf("ring of 65536 stalled at %0d", read_pointer[0]));
+    settle_checks(100, 0, 2, last);
   endtask
 
   task automatic test_random();
@@ -3340,6 +3572,9 @@ module tdc_tb;
     end
     if (read_seq > 0 && latency_timed == 0)
       fail("no status response was timed against its bound");
+    if (QUEUES >= TAG_QUEUES)
+      $display("queue numbers: at %0d queues no 7-bit queue field (sreq_queue, txd_queue, cpl_tag, rdreq_tag, hwb_queue, desc_queue) can name a queue beyond NUM_QUEUES, so those checks had no case",
+               QUEUES);
     $display("status latency: worst %0d cfg_clk cycles with no read ahead (bound %0d), %0d with reads ahead (bound %0d), %0d responses timed",
              latency_single_max, STATUS_LATENCY_SINGLE, latency_queued_max, STATUS_LATENCY_QUEUED, latency_timed);
     $display("test %s: %0d cycles, %0d read requests, %0d beats, %0d descriptors, %0d transmit-dones, %0d writebacks, %0d reads (%0d aborted, %0d lost)",

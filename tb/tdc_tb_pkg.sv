@@ -13,6 +13,16 @@ package tdc_tb_pkg;
   localparam int STATUS_LATENCY_QUEUED = 24;
   localparam int STATUS_READS_HELD = 4;
 
+  // Writeback after a timeout, in core cycles from the transmit-done that made the pending count
+  // nonzero to the writeback's transfer, with hwb_ready high. The earliest is (T - 1) ticks plus
+  // TIMEOUT_FIRST, the latest T ticks plus TIMEOUT_LAST plus one cycle for each writeback of another
+  // queue that the round robin serves first. The transfer comes WRITEBACK_AFTER_TICK cycles after
+  // the tick at which the age reaches the timeout.
+  localparam int TICK = 64;
+  localparam int TIMEOUT_FIRST = 9;
+  localparam int TIMEOUT_LAST = 8;
+  localparam int WRITEBACK_AFTER_TICK = 6;
+
   // slot states as the scoreboard sees them
   localparam int SLOT_FREE = 0;
   localparam int SLOT_RESERVED = 1;
