@@ -262,6 +262,14 @@ default       113  113      113        0              0
 3013          113    4      487       20              0
 239           113    4      491       20              0
 2062          113    4      495       20              0
+398           113    3      498       20              0
+271           113    3      501       20              0
+3012          113    3      504       20              0
+2004          113    2      506       20              0
+1058          113    2      508       20              0
+157           113    2      510       20              0
+3045          113    2      512       20              0
+99            113    4      516       20              0
 ========  =======  ===  =======  =======  =============
 
 The first rule is reached: all 20 windows over the two back-to-back bank gaps
@@ -295,5 +303,35 @@ them is among the windows of some stopped draw (leaving out the 87 stopped
 during the report's correction), so a chosen seed can draw it; a greedy
 choice over the stopped draws needs 39 more full draws to draw them all,
 which were not run. The macros' own contents are not
-checked by any draw. The window lists of all 64 draws are in
+checked by any draw. The window lists of all draws are in
 ``drc-windows-1.2.json``, written by ``flow/drc_coverage.py --save``.
+
+Eight more chosen draws then ran on spare cores beside the layouts of the
+128-queue derivative, one at a time at ``-j 4`` (20.7 to 24.3 minutes each),
+on the same GDS and DEF: seeds 398, 271, 3012, 2004, 1058, 157, 3045 and 99,
+taken in that order from a greedy choice over the stopped draws that puts
+windows along the edges first. All passed (``drc`` 3 of 3 items, 98,014 to
+103,732 markers in the rules that stock blocks break too). They drew 21 of the
+69 windows (12 along the edges, 8 over or beside a macro, and 5:4 in a
+channel), so 72 draws cover 516 windows:
+
+::
+
+  #.##############################.#######.#####.
+  ####################################.########.#
+  ###############################################
+  ###.###.###########################.#.#######.#
+  ##..###.####.##################################
+  #.#####.############################..####.##.#
+  #...#.#.############################.###.#####.
+  #..####.#.###########################.#######..
+  ##.######.##.########################.##.######
+  ##..##########################################.
+  ##..###########################################
+  #################################.###.#########
+
+The 48 windows never drawn stay unchecked: 31 over or beside a macro, 15
+along the edges (10 of them west of the first bank in the configuration
+ingress, 1:4 to 2:7) and 2 in channels (5:5 and 35:8). The greedy choice
+needs 30 more full draws for them; they were stopped to leave the machine to
+the whole sign-off runs.
