@@ -438,7 +438,7 @@ module tdc_tb;
     return int'(position % ring_size(queue));
   endfunction
 
-  // the queue numbered number of count, spread evenly over the level and ending at the last queue
+  // one of count queues spread evenly over the level, the last of them the last queue
   function automatic int spread(int number, int count);
     return QUEUES - 1 - (count - 1 - number) * (QUEUES / count);
   endfunction
@@ -2736,7 +2736,7 @@ module tdc_tb;
 
     timeout_burst();
 
-    // the rest of six queues under the poll
+    // six queues polled to 40
     txd_auto = 1;
     measure_cpl = 1;
     for (int number = 0; number < 6; number++) begin
@@ -2758,10 +2758,18 @@ module tdc_tb;
     wait_reported(4000);
     wait_dma_idle(2000);
 
+    // Neighbours carry different sticky flags, so that a status read that shows another queue's
+    // flags fails. HEAD_CLAMP goes to the odd queues now and CONFIG_REJECTED to the even ones, and
+    // both change sides between the two status sweeps below.
+    txd_auto = 0;
+    for (int queue = 1; queue < QUEUES; queue += 2)
+      report(queue, 1);
+    while (txd_fifo_count > 0 || n_txd_valid)
+      wait_cycles(1);
+
     // Every queue hands out two more descriptors, which stay unreported, and stops on a fault in
     // the read that refills them. Two keep the read pointer's low bit where it was at the last
     // transmit-done.
-    txd_auto = 0;
     for (int queue = 0; queue < QUEUES; queue++)
       fault_next[queue] = FAULT_ERROR_LAST + queue % 4;
     for (int round = 0; round < 2; round++)
@@ -2773,6 +2781,9 @@ module tdc_tb;
       if (!stopped[queue])
         fail($sformatf("queue %0d did not stop on its fault", queue));
 
+    for (int queue = 0; queue < QUEUES; queue += 2)
+      send_write(queue, 8'h01, 64'd6);
+
     // disabled, every queue drains only with its last transmit-done
     for (int queue = 0; queue < QUEUES; queue++) begin
       active[queue] = 0;
@@ -2783,7 +2794,12 @@ module tdc_tb;
       check_status(queue);
     wait_packets();
     for (int queue = 0; queue < QUEUES; queue++)
-      report_all(queue);
+      send_write(queue, 8'h09, 64'h60);
+    for (int queue = 1; queue < QUEUES; queue += 2)
+      send_write(queue, 8'h01, 64'd6);
+    sync_cfg();
+    for (int queue = 0; queue < QUEUES; queue++)
+      report(queue, int'(read_pointer[queue] - head[queue]) + 1 - queue % 2);
     quiet(100);
     force_ready = 1;
     for (int queue = 0; queue < QUEUES; queue++)
