@@ -143,3 +143,43 @@ R15   minor     A timing session reads the SPEF before        Both modes and the
                 (down to -30.5 ps where the wired path has
                 +126.8 ps).
 ====  ========  ============================================  ============================================  ====================================
+
+Derivative at 128 queues
+------------------------
+
+The derivative ``tdc_q128`` was reviewed against the requirements and the design as built, in one pass over operation, limits and mode changes, and budgets. At 128 queues the tags, bank words, context rows, parameters register, both round-robins and the range checks were traced and found consistent. The findings concern building, testing and budgets. The runs named below are on commit e3e1c63 for the testbench and on the first full pass of ``tdc_q128`` (runs record "The 128-queue derivative, first full pass").
+
+====  ========  ============================================  ============================================  ====================================
+id    severity  failing case                                  fix                                           covered by
+====  ========  ============================================  ============================================  ====================================
+D1    serious   The queue count was a package constant that   Each level's design description sets          every run at both counts, passed;
+                the testbench also read, and the testbench    ``TDC_NUM_QUEUES`` and ``TDC_TOP`` for the    ``fill`` hands out all 2,048 slots
+                cannot override a parameter. A wrapper that   RTL and the testbench alike, and the          at 128; ``tdc``'s synthesized
+                overrides ``NUM_QUEUES`` leaves the           package has no default. The per-queue         netlist byte for byte that of
+                testbench at 96: the out-of-range run reads   phases reach the last queue (Specification,   release 1.2, and its routed DEF
+                queue 96 expecting an invalid-queue status,   Testbench).                                   rebuilt byte for byte
+                the parameters register reads 128, and
+                queue 127, context row 127 and bank words
+                192 to 255 are never exercised.
+D2    moderate  The sign-off read ``cells`` as the planned    Both limits files set the allowance over      the size check of each level's
+                size and allowed 1.5 times it, so the         ``cells`` to 1.0, so ``cells`` is the         whole run, passed (118,032 of
+                locked 236,000 admitted 354,000 synthesized   ceiling of twice the level's estimate.        236,000 and 96,549 of 100,000)
+                cells.
+D3    moderate  The twelve runs must stay under 40 s          The runs were timed at 128 first. Inputs      bench times of both levels
+                together. At 96 queues they took 32.5 to      change at the falling edge, and the phases    (Specification, Testbench): 29.7 s
+                34.0 s, and the per-queue logic and phases    other than ``workload`` and ``fill`` stride   at 96; 46.6 s at 128, still over
+                grow by a third at 128.                       over the queues up to the last.               40 s, open
+D4    moderate  The writeback bound after a timeout of T      The bound includes the round-robin's service  ``fill`` with every queue timing out
+                ticks, (T + 1) x 64 cycles, left out the      time (Interface, Transmit-done and head       at one tick, ``hwb_ready`` high, at
+                round-robin that serves one queue a cycle.    writeback). ``tdc`` meets the new bound, so   both counts, passed: 231 of 231
+                With every queue timing out at one tick, the  release 1.2 has no miss under it.             cycles at 96 and 263 of 263 at 128
+                last writeback of the burst came 39 cycles
+                after the old bound at 96 queues and 71 at
+                128.
+D5    minor     The plan said both round-robins grow a        Plan corrected. The fetch loop was read       placed timing of ``tdc_q128`` at SS
+                level at 128. They do not, but the centre     again at placement with these paths named.    with scan, clock gates, OCV and
+                grows from about 230 to 262 um, and the                                                     uncertainty: every path met after
+                shared refresh and slot-room registers fan                                                  the clock tree (worst +32.5 ps), the
+                out to 128 queues.                                                                          refresh and slot room +110.4 and
+                                                                                                            +111.4 ps
+====  ========  ============================================  ============================================  ====================================

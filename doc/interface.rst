@@ -60,7 +60,16 @@ port               dir   width  clock         meaning
 ``scan_out``       out   12                   scan chain outputs
 =================  ====  =====  ============  ==========================================
 
-``NUM_QUEUES`` is a design parameter (see the specification). Queue numbers are 7 bits at the scheduler and DMA ports and 8 bits in configuration packets, so that a number beyond ``NUM_QUEUES`` can be named at every port whatever its value.
+The block is built at two queue counts from one RTL, and ``NUM_QUEUES`` below stands for the count of the level:
+
+===============  ==============
+level            ``NUM_QUEUES``
+===============  ==============
+``tdc``          96
+``tdc_q128``     128
+===============  ==============
+
+Software reads the count from the ``PARAMETERS`` register (0x13, bits [7:0]). Queue numbers are 8 bits in configuration packets, so a packet can name a queue beyond ``NUM_QUEUES`` at both levels. They are 7 bits at the scheduler and DMA ports (``sreq_queue``, ``txd_queue``, ``hwb_queue``, ``desc_queue`` and bits [7:1] of ``cpl_tag`` and ``rdreq_tag``), which can name queues 96 to 127 beyond the count of ``tdc`` but no queue beyond the count of ``tdc_q128``. The rules below for a queue beyond ``NUM_QUEUES`` at these ports therefore apply to ``tdc`` only.
 
 Links
 -----
@@ -143,7 +152,38 @@ Transmit-done and head writeback
 
 A transfer on ``txd_*`` reports ``txd_count`` more descriptors of the queue as transmitted. The consumed head advances by the count and the pending writeback count grows by the same amount. If the advance would pass the read pointer, the consumed head stops at the read pointer, only the part up to it counts as pending, and the queue flags ``HEAD_CLAMP``. A count of zero does nothing. The rule holds for every queue below ``NUM_QUEUES``, so a transmit-done for a drained queue, or for any queue after a core reset, is clamped and flags ``HEAD_CLAMP``. A transmit-done for a queue beyond ``NUM_QUEUES`` is dropped and counts in ``OUT_OF_RANGE``. A transmit-done for a disabled queue that is still draining is taken normally.
 
-A queue asks for a writeback when its pending count is at least its threshold, when its pending count has stayed above zero for its timeout, or when it is disabled with a pending count above zero. The timeout counts a block-wide tick every 64 ``core_clk`` cycles, so a timeout of T ticks writes back between (T - 1) * 64 and (T + 1) * 64 cycles after the pending count became nonzero. One request is served per cycle, round-robin. The writeback carries ``hwb_addr`` from the queue's ``WB_ADDR``, ``hwb_queue`` and ``hwb_head`` = the consumed head at the moment the request is served, and the pending count drops by what that head covers. A queue has at most one writeback in flight. The heads written back for one queue advance in order and never pass the consumed head.
+A queue asks for a writeback when its pending count is at least its threshold, when its pending count has stayed above zero for its timeout, or when it is disabled with a pending count above zero. The timeout counts a block-wide tick every 64 ``core_clk`` cycles. One request is served per cycle, round-robin, so a writeback can wait behind those of other queues (see Writeback timeout below). The writeback carries ``hwb_addr`` from the queue's ``WB_ADDR``, ``hwb_queue`` and ``hwb_head`` = the consumed head at the moment the request is served, and the pending count drops by what that head covers. A queue has at most one writeback in flight. The heads written back for one queue advance in order and never pass the consumed head.
+
+Writeback timeout
+~~~~~~~~~~~~~~~~~
+
+The delay of a writeback after a timeout of T ticks is counted in ``core_clk`` cycles from the edge that takes the transmit-done that makes the pending count nonzero to the edge that takes the writeback on ``hwb_*``, with ``hwb_ready`` held high and the threshold out of reach. A queue's age counts the ticks at which its pending count is already nonzero, which holds from the third edge after the transmit-done, so the first tick that counts comes 3 to 66 cycles after it. The request raised at the tick on which the age reaches T then passes a fixed pipeline:
+
+=================================================  ================
+step                                               ``core_clk``
+                                                   cycles
+=================================================  ================
+transmit-done input register and select stage      2
+first tick that counts                             1 to 64
+ticks until the age reaches T                      (T - 1) * 64
+request register                                   1
+round-robin grant                                  1 + W
+``WB_ADDR`` read from the context RAM              1
+writeback store                                    1
+output register, ``hwb_valid`` rises               1
+writeback taken                                    1
+=================================================  ================
+
+W is the number of writebacks of other queues that the round-robin grants first. It is zero for a lone request and reaches ``NUM_QUEUES`` - 1 for the last queue served when every queue reaches its timeout at the same tick. A writeback after a timeout of T ticks is therefore taken between (T - 1) * 64 + 9 and T * 64 + 8 + W cycles after the transmit-done, and never later than T * 64 + ``NUM_QUEUES`` + 7 cycles:
+
+===============  ==================  ===================
+level            earliest            latest
+===============  ==================  ===================
+``tdc``          (T - 1) * 64 + 9    T * 64 + 103
+``tdc_q128``     (T - 1) * 64 + 9    T * 64 + 135
+===============  ==================  ===================
+
+The latest is reached when every queue times out at the same tick and the queue served last had its transmit-done taken two cycles before a tick. A configuration access to ``WB_ADDR``, ``COALESCE`` or ``HEAD`` of any queue holds the grant for up to two cycles, and the bound leaves such accesses out, as it does a low ``hwb_ready``.
 
 Disable and drain
 -----------------
@@ -287,7 +327,8 @@ number  name              access  content
 0x11    ``OUT_OF_RANGE``  R, W    [15:0] transmit-dones, doorbells and writes dropped
                                   for a queue beyond ``NUM_QUEUES``; a write clears it
 0x12    ``MALFORMED``     R, W    [15:0] malformed packets; a write clears it
-0x13    ``PARAMETERS``    R       [7:0] ``NUM_QUEUES``
+0x13    ``PARAMETERS``    R       [7:0] ``NUM_QUEUES`` (96 in ``tdc``, 128 in
+                                  ``tdc_q128``)
 ======  ================  ======  ===================================================
 
 Writes to read-only registers and to unknown numbers are ignored. A read of an unknown register number is answered ``INVALID_REGISTER`` whatever the queue field holds, and a read of a per-queue register of a queue beyond ``NUM_QUEUES`` is answered ``INVALID_QUEUE``.

@@ -1,7 +1,7 @@
 Specification
 =============
 
-BASANITE-TDC is the transmit descriptor cache engine of one port of a dual-port 400GbE server controller. Software posts ring tails by doorbell. The engine fetches descriptors from the host rings through the DMA engine in burst reads, keeps up to 16 descriptors per queue in eight SRAM banks and hands them to the transmit scheduler, one per cycle. It posts the consumed head back to the host after a threshold count or a timeout. The block is one flat level, ``tdc``, on the ASAP7 PDK at 893 MHz (1.120 ns). It is a 4:1 strip, with the DMA engine on its north long edge and the transmit scheduler on its south long edge.
+BASANITE-TDC is the transmit descriptor cache engine of one port of a dual-port 400GbE server controller. Software posts ring tails by doorbell. The engine fetches descriptors from the host rings through the DMA engine in burst reads, keeps up to 16 descriptors per queue in eight SRAM banks and hands them to the transmit scheduler, one per cycle. It posts the consumed head back to the host after a threshold count or a timeout. The block is one flat level on the ASAP7 PDK at 893 MHz (1.120 ns), built as ``tdc`` at 96 queues (released) and as the derivative ``tdc_q128`` at 128 queues (Derivative at 128 queues). It is a 4:1 strip, with the DMA engine on its north long edge and the transmit scheduler on its south long edge.
 
 The core clock is 1.5 times the minimum-size frame rate of a 400GbE port (595.2 Mpps), which leaves room for packets that take more than one descriptor. What is seen at the ports and registers is specified in the Interface document. This document describes how the block is built.
 
@@ -11,8 +11,8 @@ Parameters
 =============================  ============================  ===============================================
 name                           value                         note
 =============================  ============================  ===============================================
-``NUM_QUEUES``                 96, 96 to 128 allowed         ``tdc_pkg::NUM_QUEUES``, set to the smallest
-                                                             count after the first synthesis
+``NUM_QUEUES``                 96 (``tdc``), 128             ``TDC_NUM_QUEUES`` of the level's design
+                               (``tdc_q128``)                description (Derivative at 128 queues)
 cache slots per queue          16                            slot = ring index [3:0]
 banks                          8                             bank = (index + queue) mod 8
 bank word                      {queue, index[3]}             256 words per bank
@@ -256,7 +256,7 @@ Global placement weights the nets by timing but keeps none of the buffers that i
 Sign-off set-up
 ---------------
 
-The block is one level, ``tdc``. ``signoff/tdc.toml`` includes the specification's ``signoff/tdc.limits.toml``. The modes are ``func`` and ``shift`` (Scan and clock gating), and the corners are the PDK's SS (0.63 V, 100 C), TT and FF with 5% OCV. Both resets reach only two-flop synchronizers, and sign-off accepts the reset crossings on that ground in both modes, because with ``scan_en`` free the reset pins reach the synchronizers in mode ``shift`` as well. Setup uncertainty is 34 ps on ``core_clk`` and 60 ps on ``cfg_clk``, and hold uncertainty 8 ps on both. The macros have typical-only views, so every figure that rests on them is an estimate and carries the 10% derate.
+Each level is one flat block. ``signoff/tdc.toml`` includes the specification's ``signoff/tdc.limits.toml``, and ``signoff/tdc_q128.toml`` its ``signoff/tdc_q128.limits.toml``; both include ``signoff/common.toml`` for the macros, modes, crossings and allowances that they share. The rest of this section holds for both. The modes are ``func`` and ``shift`` (Scan and clock gating), and the corners are the PDK's SS (0.63 V, 100 C), TT and FF with 5% OCV. Both resets reach only two-flop synchronizers, and sign-off accepts the reset crossings on that ground in both modes, because with ``scan_en`` free the reset pins reach the synchronizers in mode ``shift`` as well. Setup uncertainty is 34 ps on ``core_clk`` and 60 ps on ``cfg_clk``, and hold uncertainty 8 ps on both. The macros have typical-only views, so every figure that rests on them is an estimate and carries the 10% derate.
 
 The project's own scripts cover what the sign-off command does not measure: skew and insertion delay per clock, utilization, scan chain count and balance with a shift simulation through every chain, the four-state reset simulation, the Vt mix and the three rule counts. The testbench prints four figures, which the locked limits hold as goals:
 
@@ -285,6 +285,92 @@ figure                   bound       measured
 ``sched_latency_max``    6           5
 ``cpl_latency_max``      4           2
 =======================  ==========  ===========
+
+Testbench
+---------
+
+One testbench checks both levels. It takes its queue count from ``tdc_pkg::NUM_QUEUES`` and instantiates the level's top as ``dut``, so it runs unchanged with the defines of either level, and every queue set below follows from the count. The testbench stands in for the DMA engine, the transmit scheduler and software. It keeps a scoreboard of every queue and checks what the Interface document states at the ports: the link rules, each read request, completion, descriptor response, transmit-done and writeback, each status response and its latency, and the registers of the queues once the block is at rest. A run ends with ``BENCH PASS`` or ``BENCH FAIL``, and a watchdog ends a run that hangs. The inputs change at the falling clock edges, because the simulator evaluates every clock gate at each time step, and a time step of their own would cost about as much as a clock edge.
+
+The twelve runs are selected with ``+test=NAME``. ``workload`` and ``fill`` use every queue. A phase of another run that uses several queues takes them spread over the count up to the last queue, so that at 128 queues it reaches queue 127, its context RAM row and bank words 192 to 255. Queue sets are given as first to last by step:
+
+===================  =====================================================  =====================  =====================
+run                  checks                                                 queues at 96           queues at 128
+===================  =====================================================  =====================  =====================
+``workload``         every queue posted and served round-robin in step      every queue, at rest   every queue, at rest
+                     (``desc_per_kcycle``, ``sched_latency_max``), one      23 to 95 by 24         31 to 127 by 32
+                     queue disabled and rewritten and every other queue's
+                     registers read back, bursts of status reads
+``fill``             caches filled with the scheduler idle                  every queue, 1,536     every queue, 2,048
+                     (``beats_per_kcycle``), every cache slot handed out    slots, polled 15 to    slots, polled 22 to
+                     once, every queue timing out at one tick, six queues   95 by 16               127 by 21
+                     polled to 40 descriptors (``cpl_latency_max``),
+                     every queue stopped by a fault of its own, disabled
+                     and drained only with its last transmit-done, with
+                     sticky flags that differ between neighbours
+``bank_hammer``      eight queues on the same banks under round-robin and   39 to 95 by 8, sweep   15 to 127 by 16,
+                     random requests, grants against doorbells and status   from 95 down           sweep from 127 down
+                     reads (queues 0 and 1), a doorbell against a request
+                     -10 to 40 cycles from its word
+``txd_flood``        a transmit-done in every cycle with zero counts to     11 to 95 by 12, 93,    15 to 127 by 16, 125,
+                     random queues, ``hwb_ready`` at 15%, a lone timeout    94                     126
+                     of 3 ticks, a threshold of 0
+``bad_beats``        reads returned in reverse order (queue 1), each        11 to 95 by 12         15 to 127 by 16
+                     completion fault on a queue of its own (queues 2 to
+                     6), unknown tags, random faults with recovery
+``status_reset``     a status read crossing a reset of either domain at     1                      1
+                     each delay
+``core_reset``       a core reset under traffic, the queues in use          5 to 95 by 6, 94,      7 to 127 by 8, 126,
+                     cleared and usable again                               every eighth read      every eighth read
+                                                                            back                   back
+``reconfigure``      disable with reads outstanding, reconfiguration and    5 to 95 by 6           7 to 127 by 8
+                     drain (queues 0 to 3), rings of 65536 with every tail
+                     bit, a timeout of 2 ticks, disable and drain
+``out_of_range``     queue numbers beyond ``NUM_QUEUES``, unknown           packets 96, 157, 218,  packets 128, 189,
+                     registers, malformed packets, status reads held        ports 96 to 127        250, ports none
+                     back, transmit-dones past the read pointer (queue 3)
+``reset_min``        both resets at their minimum length                    1                      1
+``wrap``             one post and a post of nine, bursts held to the wrap   95                     127
+                     and to the free slots (queues 0, 2 and 3), a ring of
+                     16 on the last queue, a ring of 65536 past its wrap
+                     (queue 0)
+``random +seed=1``   twelve queues with random readies, latencies, faults   95 and eleven drawn    127 and eleven drawn
+                     and status reads
+===================  =====================================================  =====================  =====================
+
+At 128 queues the 7-bit queue fields of the scheduler and DMA ports name a queue for every value. The cases of a queue beyond ``NUM_QUEUES`` at those ports are therefore not run in ``tdc_q128``: the empty response with index 0 on ``sreq_queue``, the transmit-done dropped and counted in ``OUT_OF_RANGE``, the beat counted in ``UNKNOWN_TAG`` for such a queue, and the testbench's check that no read request, descriptor response or writeback names one. ``out_of_range`` prints a line that says so, and every run prints another at its end. ``bad_beats`` sends its unknown tags to queue 127 instead, which has no read outstanding at that point. The queue field of a configuration packet is 8 bits and keeps its cases (128 to 255) at both levels.
+
+The burst in ``fill`` takes the writeback timeout to the bound of the Interface document (Transmit-done and head writeback, Writeback timeout). A first writeback of the last queue shows where the ticks fall. Every queue then receives one transmit-done, one a cycle in queue order with the last two cycles before a tick, and timeouts of 4, 3 and 2 ticks bring them all to their timeout at the same tick. Each writeback is checked against the bound, and the burst must come on consecutive cycles. At both levels the last queue reaches the bound exactly:
+
+============  ============  ===============  ==========
+level         timeout       largest delay    bound
+============  ============  ===============  ==========
+``tdc``       2 ticks       231 cycles       231 cycles
+``tdc_q128``  2 ticks       263 cycles       263 cycles
+============  ============  ===============  ==========
+
+The run times below are the wall times of the runs as sign-off adds them up. They come from ``signoff run signoff/tdc.toml --only bench -v --out build/bh-bench-tdc -j 3`` and the same command with ``signoff/tdc_q128.toml``, on the RTL of commit 8286aae with the testbench of this section, while other jobs kept the load average of the 15-core machine at about 6. The cycle counts do not depend on the load.
+
+==================  ========  ========  ========  ========
+run                 ``tdc``             ``tdc_q128``
+------------------  ------------------  ------------------
+\                   seconds   cycles    seconds   cycles
+==================  ========  ========  ========  ========
+``workload``        2.15      10,788    3.51      13,229
+``fill``            2.11      11,147    3.89      14,397
+``bank_hammer``     2.08      11,863    3.64      11,863
+``txd_flood``       0.86      4,861     1.65      4,861
+``bad_beats``       1.93      10,753    3.39      10,619
+``status_reset``    0.61      3,610     0.93      3,610
+``core_reset``      0.85      4,722     1.41      4,831
+``reconfigure``     1.81      9,697     3.10      9,697
+``out_of_range``    0.33      1,879     0.63      1,879
+``reset_min``       0.65      3,885     1.44      3,885
+``wrap``            14.72     80,788    20.71     80,788
+``random +seed=1``  1.59      9,295     2.33      9,285
+all twelve          29.7      163,288   46.6      168,944
+==================  ========  ========  ========  ========
+
+At 96 queues the twelve runs stay under the 40 s that sign-off asks for. At 128 queues they do not at this load. The ring of 65536 in ``wrap`` hands 65,576 descriptors through one queue at about 1.2 cycles each, which the fetch loop of a single queue sets, and a cycle costs about 40% more at 128 queues than at 96, because the simulator evaluates the clock gates of every queue at every edge. Before the changes of this section, the same commands took 53.6 s at 96 queues and 74.1 s at 128 at a load average of 8 to 11, and ``fill`` failed at 128.
 
 Size
 ----
@@ -325,6 +411,34 @@ top-level port logic and unowned buffers            4,968
 ==================================================  ===========  ===========
 
 The queue state and the coalescer's per-queue part, together about 550 cells a queue, make up nearly half the block. Repair, hold, port and clock-tree buffers add about 20% to the synthesized netlist. Traced on the routed block of release 1.1, 1,412 of its 10,419 repair buffers were in the ``scan_en`` tree, and 4,620 of its 7,323 hold buffers sat on scan links into SI pins and 1,654 at the SRAM pins (runs record "Power and area of release 1.1 by cause"). The stitch by clock gate under Scan and clock gating and the timing of both modes under Layout timing are aimed at these buffers.
+
+Derivative at 128 queues
+------------------------
+
+``tdc_q128`` is the same RTL at ``NUM_QUEUES`` = 128, the count of the product plan, built and signed off as a level of its own beside ``tdc``. Each level's design description (``design.json``, ``designs/tdc_q128.json``) sets ``TDC_NUM_QUEUES`` and ``TDC_TOP`` for the RTL and the testbench alike, so the testbench runs at the level's count and instantiates its top. The top module takes its name from ``TDC_TOP``. The netlist of either level holds only its top and the kit's cells and macros, so both can sit in one chip library. ``make TARGET LEVEL=tdc_q128`` builds the derivative in ``build/tdc_q128/``, and ``levels.mk`` holds what differs between the levels.
+
+==============================  =================================  ==========================================
+item                            ``tdc``                            ``tdc_q128``
+==============================  =================================  ==========================================
+configuration                   ``signoff/tdc.toml``               ``signoff/tdc_q128.toml``
+queue numbers in use            0 to 95 of the 7-bit field         0 to 127, every value of the field
+bank words in use               0 to 191                           0 to 255
+context RAM rows in use         0 to 95                            0 to 127
+synthesized cells               96,549 (ceiling 100,000)           118,032 (ceiling 236,000)
+registers                       26,094                             31,604
+outline                         467.64 x 116.91 um, 54,672 um2     497.88 x 124.47 um, 61,971 um2
+utilization at the floorplan    50.4%                              49.9%
+centre between bank groups      229.6 um                           259.8 um
+scan chains                     12 of 2,174 to 2,175               12 of 2,633 to 2,634
+==============================  =================================  ==========================================
+
+Clocks, modes, corners, port prefixes, budgets, the macros and the floorplan's arrangement are the same for both. The ``tdc`` figures are those of release 1.2. The ``tdc_q128`` figures come from its first full pass on commit 980a996 (runs record "The 128-queue derivative, first full pass").
+
+The 32 more queues cost 21,483 synthesized cells, 671 a queue against about 490 in the first estimate. About 500 of them are the queue state and the coalescer's per-queue part, and the rest is shared logic that grows with the count, such as the coalescer's round-robin, the arbiter's prefix and the slot room of the read request generator.
+
+The outline is derived as for ``tdc``: the smallest die on the row grid at a 4:1 aspect ratio whose core (1.08 um inside the die) holds the synthesized cells and the macros at 50% or less. For 18,301 um2 of cells and 11,958 um2 of macros this is 461 rows, a die of 497.88 x 124.47 um and 49.9%. It was frozen with the RTL at the first full pass, and the die area of 61,971 um2 becomes the level's locked goal.
+
+Both round-robins keep their depth at 128 queues. The fetch arbiter's prefix takes eight OR steps over 256 bits as over 192, and the coalescer's group prefix four steps over 16 groups as over 12. What grows is wire and fanout: the centre is 30 um wider, and the shared refresh and the slot-room registers drive 128 queues. At placement these paths lost up to 150 ps against ``tdc``, and after the clock tree and its repair every path at SS met with at least 32.5 ps, the worst being a queue's own next state (runs record of the first pass).
 
 Protocol models
 ---------------
