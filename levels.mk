@@ -15,7 +15,7 @@ LEVEL_BUILD := build/tdc_q128
 # sized by the floorplan from the netlist of the RTL freeze, 4:1 at 50% utilization
 LEVEL_DIE := 497.88 124.47
 # fewer checks side by side, since a whole run at about 150,000 cells can fill 47 GB
-LEVEL_SIGNOFF_JOBS := 2
+LEVEL_SIGNOFF_JOBS := 3
 else
 $(error LEVEL is tdc or tdc_q128, not $(LEVEL))
 endif

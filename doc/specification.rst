@@ -436,7 +436,7 @@ Clocks, modes, corners, port prefixes, budgets, the macros and the floorplan's a
 
 The 32 more queues cost 21,483 synthesized cells, 671 a queue against about 490 in the first estimate. About 500 of them are the queue state and the coalescer's per-queue part, and the rest is shared logic that grows with the count, such as the coalescer's round-robin, the arbiter's prefix and the slot room of the read request generator.
 
-The outline is derived as for ``tdc``: the smallest die on the row grid at a 4:1 aspect ratio whose core (1.08 um inside the die) holds the synthesized cells and the macros at 50% or less. For 18,301 um2 of cells and 11,958 um2 of macros this is 461 rows, a die of 497.88 x 124.47 um and 49.9%. It was frozen with the RTL at the first full pass, and the die area of 61,971 um2 becomes the level's locked goal.
+The outline is derived as for ``tdc``: the smallest die on the row grid at a 4:1 aspect ratio whose core (1.08 um inside the die) holds the synthesized cells and the macros at 50% or less. For 18,301 um2 of cells and 11,958 um2 of macros this is 461 rows, a die of 497.88 x 124.47 um and 49.9%. It was frozen with the RTL at commit 8286aae after the first full pass, and the die area of 61,971 um2 becomes the level's locked goal.
 
 Both round-robins keep their depth at 128 queues. The fetch arbiter's prefix takes eight OR steps over 256 bits as over 192, and the coalescer's group prefix four steps over 16 groups as over 12. What grows is wire and fanout: the centre is 30 um wider, and the shared refresh and the slot-room registers drive 128 queues. At placement these paths lost up to 150 ps against ``tdc``, and after the clock tree and its repair every path at SS met with at least 32.5 ps, the worst being a queue's own next state (runs record of the first pass).
 
