@@ -3,6 +3,8 @@ Integration
 
 BASANITE-TDC is placed as a 4:1 strip between the DMA engine, which abuts its north long edge, and the transmit scheduler, which abuts its south long edge. The PCIe controller connects on the west short edge and the scan chains on the east short edge. The block is one hard macro, ``tdc``, of 467.64 x 116.91 um at 96 queues, with its supply pins on M9. The port behaviour that the neighbours must keep is in the Interface document, and this document lists what the chip needs to do around it. Figures of the views and their checks come from ``make handoff handoff-checks`` on the routed block of release 1.2, and the drop and clock figures from the whole run of release 1.2 with ``--record`` (runs record "Area and power recovery and release 1.2"). The pins and the floorplan are those of releases 1.0 and 1.1. The netlist and model figures that name release 1.0, commit 6bbd79d (runs record "Closure and release 1.0"), were not measured again.
 
+These notes describe the hand-off of ``tdc`` (96 queues, release 1.2). The derivative ``tdc_q128`` has the same pins, edges, clocks and budgets on its own outline (Specification, Derivative at 128 queues), and its hand-off views come with its release.
+
 Pins and edges
 --------------
 

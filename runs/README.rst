@@ -34,9 +34,9 @@ recovery 3                       finish      0          0          +9.3      0  
 recovery 4                       finish      0          0          +9.8      0         0      18,556     111,249
 record 1.2, 6b59a0a              finish      +43.5      0          +5.2      0         0      18,631     112,199
 make signoff 1.2, 27c2554        finish      +43.5      0          +5.2      0         0      18,631     112,199
-q128 placement, 980a996          place       -272.6     -147,776   -2.2      0                           
-q128 first pass, 980a996         finish      0          0          +9.0      0         0                 
-signoff q128 first pass          finish      Q_SETUP    0          Q_HOLD    0         0      Q_AREA     Q_CELLS
+q128 placement, 980a996          place       -272.6     -147,776   -2.2      0
+q128 first pass, 980a996         finish      0          0          +9.0      0         0
+signoff q128 first pass          finish      +79.1      0          +5.4      0         0      22,675     135,168
 ===============================  ==========  =========  =========  ========  ========  =====  =========  =======
 
 The records are "The 128-queue derivative, first full pass" (``derivative-q128.rst``) for the derivative and, for ``tdc``, "First synthesis and the queue count", "First placement of the

@@ -1,14 +1,19 @@
 # BASANITE-TDC
 
-BASANITE-TDC is the transmit descriptor cache engine of one port of a dual-port 400GbE server controller. It keeps a 16-descriptor cache for each of 96 transmit queues in eight SRAM banks, fetches descriptors from the host rings in burst reads through the DMA engine, hands one descriptor per cycle to the transmit scheduler and posts consumed heads back to the host. It is one flat block, `tdc`, on ASAP7 at 893 MHz (1.120 ns), a 4:1 strip of 467.64 x 116.91 um with the DMA engine on the north edge and the transmit scheduler on the south edge.
+BASANITE-TDC is the transmit descriptor cache engine of one port of a dual-port 400GbE server controller. It keeps a 16-descriptor cache for each transmit queue in eight SRAM banks, fetches descriptors from the host rings in burst reads through the DMA engine, hands one descriptor per cycle to the transmit scheduler and posts consumed heads back to the host. It is one flat block on ASAP7 at 893 MHz (1.120 ns), a 4:1 strip with the DMA engine on the north edge and the transmit scheduler on the south edge. One RTL builds two levels:
+
+| level | queues | state | outline |
+|---|---|---|---|
+| `tdc` | 96 | released (release 1.2, SIGNOFF PASS) | 467.64 x 116.91 um |
+| `tdc_q128` | 128 | RTL frozen at 8286aae, first full pass (Derivative tdc_q128 below) | 497.88 x 124.47 um |
 
 ![Floorplan of the routed block: the ten SRAM macros, the standard-cell rows, dimmed routing, the clock trunks and the pins by interface](runs/floorplan.png)
 
 The picture is drawn by `make floorplan-picture` from the routed block of release 1.2.
 
-## Targets and results
+## Targets and results of tdc
 
-Figures come from release 1.2: the whole run "record 1.2", `make signoff THREADS=8 SIGNOFF_FLAGS=--record` on commit 6b59a0a (SIGNOFF PASS, 28 passed, excerpt `runs/signoff-1.2-record.txt`, figures in `runs/signoff.csv`), and the run "make signoff 1.2", `make signoff THREADS=8 SIGNOFF_FLAGS=--release` from a clean checkout of commit 27c2554 with `build/` a link to an empty folder, with its own checks and hand-off checks (`runs/signoff-release-1.2.txt`, `runs/own-checks.txt`, `runs/handoff-checks.txt`). Commit 27c2554 adds only the recorded figures to 6b59a0a. Figures resting on the typical-only SRAM views (timing through the macros, power, drop) are estimates.
+Figures come from release 1.2 of `tdc`: the whole run "record 1.2", `make signoff THREADS=8 SIGNOFF_FLAGS=--record` on commit 6b59a0a (SIGNOFF PASS, 28 passed, excerpt `runs/signoff-1.2-record.txt`, figures in `runs/signoff.csv`), and the run "make signoff 1.2", `make signoff THREADS=8 SIGNOFF_FLAGS=--release` from a clean checkout of commit 27c2554 with `build/` a link to an empty folder, with its own checks and hand-off checks (`runs/signoff-release-1.2.txt`, `runs/own-checks.txt`, `runs/handoff-checks.txt`). Commit 27c2554 adds only the recorded figures to 6b59a0a. Figures resting on the typical-only SRAM views (timing through the macros, power, drop) are estimates.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -35,7 +40,7 @@ Figures come from release 1.2: the whole run "record 1.2", `make signoff THREADS
 
 ## Release 1.2
 
-Release 1.2 is commit 27c2554, which adds only the recorded figures to 6b59a0a. `make signoff THREADS=8 SIGNOFF_FLAGS=--release` from a clean checkout of that commit, with `build/` a link to an empty folder, gave SIGNOFF PASS at the release bars (29 passed) with every figure equal to the recorded ones and every own check passing, and `make handoff handoff-checks` in the same folder built every view and passed all eight hand-off checks. Later commits change only this README, `doc/`, `runs/`, and the drc coverage report (`flow/drc_coverage.py`) with its test, which no build step runs. Release 1.1 stays buildable from commit e00b859.
+Release 1.2 is commit 27c2554, which adds only the recorded figures to 6b59a0a. `make signoff THREADS=8 SIGNOFF_FLAGS=--release` from a clean checkout of that commit, with `build/` a link to an empty folder, gave SIGNOFF PASS at the release bars (29 passed) with every figure equal to the recorded ones and every own check passing, and `make handoff handoff-checks` in the same folder built every view and passed all eight hand-off checks. Later commits build the derivative beside it (Derivative tdc_q128). They set the queue count and the top by a define in each level's design description and change the flow for both levels, and with them `tdc` synthesizes to the netlist of 27c2554 byte for byte, and `make finish THREADS=8` on commit 980a996 in an empty build folder gave the routed DEF of 1.2 byte for byte, so the figures of 1.2 stand. Release 1.1 stays buildable from commit e00b859.
 
 What changed from 1.1 (runs records "Power and area of release 1.1 by cause" and "Area and power recovery and release 1.2"):
 
@@ -80,7 +85,7 @@ Closed:
 Open, each with its figure and cause:
 
 - Standard-cell area 18,631 um2 against the target of 17,867 um2 (0.9% below 1.1, where 5% was asked). Four layouts were tried (runs record "Area and power recovery and release 1.2"); the best gave 18,556 um2 on the die that the netlist would have sized, and the release keeps the frozen outline. Flops (9,539 um2) and synthesized logic with its polarity inverters (7,050 um2) are 89% of the area, and the layout now adds 1,575 um2. The target needs 764 um2 more, 83% of all repair, slew and port buffers, and the register count is set by the per-queue state of the register map. Gating the SRAM clocks also cost 219 um2 of synthesized logic, since the same script mapped the changed RTL differently. A higher synthesis effort gave 80 um2 less logic and was not taken into a layout for lack of time.
-- DRC coverage. On the layout of 1.2 (rebuilt with `make finish THREADS=8` on commit 36f7b46, whose build files are those of 27c2554), 64 draws, each `signoff run --only drc --seed N` with its own `--out`, all passed: the default draw of the release runs, seeds 1 to 47, and 16 seeds chosen by the windows that they draw, known from draws stopped once their window files were written. They drew all 20 windows over the two back-to-back bank gaps, the first stopping rule, and 495 of the die's 564 windows of 10 um (runs record "Area and power recovery and release 1.2", section "DRC draws on the block of 1.2"; `runs/drc-windows-1.2.json`). The 69 windows never drawn are unchecked: 39 over or beside the SRAM macros, which the GDS holds as empty cells, 27 along the die's edges and 3 in the channels between macros; drawing them all would take 39 more chosen draws of about 19 minutes at 5 cores. The coverage report first missed windows over the banks; the window counts of the 1.0 and 1.1 series were made before its correction and may be low.
+- DRC coverage. On the layout of 1.2 (rebuilt with `make finish THREADS=8` on commit 36f7b46, whose build files are those of 27c2554), 72 draws, each `signoff run --only drc --seed N` with its own `--out`, all passed: the default draw of the release runs, seeds 1 to 47, and 24 seeds chosen by the windows that they draw, known from draws stopped once their window files were written. They drew all 20 windows over the two back-to-back bank gaps, the first stopping rule, and 516 of the die's 564 windows of 10 um (runs record "Area and power recovery and release 1.2", section "DRC draws on the block of 1.2"; `runs/drc-windows-1.2.json`). The 48 windows never drawn are unchecked: 31 over or beside the SRAM macros, which the GDS holds as empty cells, 15 along the die's edges and 2 in channels between macros; drawing them all would take 30 more chosen draws of about 22 minutes at 4 cores. The coverage report first missed windows over the banks; the window counts of the 1.0 and 1.1 series were made before its correction and may be low.
 - Mutant survivor 12, a stuck bit of the response FIFO's read-pointer synchronizer, delays block-register and head writeback reads that follow another response by 1 to 4 `cfg_clk` cycles and stays under the status bound. Survivor 91 (`stopped_q` of queue 75 held at 0 in its count logic) is equivalent at the ports by the reasoning of release 1.1, and its proof ran out of time again, so it counts as a survivor (19 of 20 in control logic).
 - The SRAM macros have typical-only timing views and no layout in the kit. Timing through them, power and drop are estimates, and the GDS holds the macros as empty cells that the chip fills.
 - The timing models cannot carry the reset pins' `set_max_delay` (Integration, Timing models).
@@ -88,27 +93,64 @@ Open, each with its figure and cause:
 - The models leave out the configuration crossing, resets, out-of-range queues, enable and disable around the burst limit, and the round-robin's fairness among many queues (Specification, Protocol models). They were not run again for 1.2, whose RTL change touches only the SRAM clocks.
 - The duplicates listing shows repeated port-list and instance blocks in `rtl/tdc.sv` and in the testbench, and the reserved-track arithmetic of the views script and of the checks, which the checks keep on purpose.
 
+## Derivative tdc_q128
+
+`tdc_q128` is the RTL of `tdc` at 128 queues, the count of the product plan, as a level of its own (`signoff/tdc_q128.toml`, build folder `build/tdc_q128/`). Its RTL is frozen at commit 8286aae, whose netlist is byte for byte that of the first pass on commit 980a996, with the outline that the floorplan sized from that netlist, 497.88 x 124.47 um = 61,971 um2 (4:1, 49.9% at the floorplan); that outline becomes the level's locked goal on `die_area_um2`. Stage reached: a first full pass, from synthesis to GDS and a whole sign-off run. Figures are from that pass on commit 980a996 (runs record "The 128-queue derivative, first full pass", `runs/signoff-q128-first.txt`) unless a row names another run.
+
+| item | limit or target | measured | run |
+|---|---|---|---|
+| setup, both clocks, SS 0.63 V 100 C, 5% OCV, both modes | slack at least 0 | +79.1 ps at SS (func), +241.1 ps TT, +312.4 ps FF; shift +772.9 ps | whole run q128 |
+| hold, SS and FF, both modes | slack at least 0 | +5.4 ps at FF, +30.9 ps at SS | whole run q128 |
+| fetch loop at SS, placed with scan, clock gates, OCV and uncertainty | within about 5% of the period | every path met after the tree (worst +32.5 ps); before repair -272.6 ps, the shared refresh -200.4 ps | placement q128 (`flow/paths.tcl`) |
+| size | at most 236,000 synthesized cells (estimate about 118,000) | 118,022 synthesized cells, 135,168 placed instances | whole run q128 |
+| outline | 4:1, 50% starting utilization | 497.88 x 124.47 um = 61,971 um2, 49.9% at the floorplan | whole run q128 |
+| standard-cell area, power, drop | none set | 22,675 um2; 42.02 mW and 0.61% (estimates) | whole run q128 |
+| electrical | the kit's slew and capacitance limits | one pin at 341.6 ps against 320 ps at SS, missed | whole run q128 |
+| scan | 12 chains within 10% | 12 chains of 2,633 to 2,634 flops, shift simulation clean | own checks q128 |
+| clock skew and insertion | at most 80 and 350 ps | 46.8 ps (worst corner), 289.3 ps (SS) | own checks q128 |
+| the three rule counts | 0, 0, 0 | 0, 0, 3 (clock trunk shapes below M6), missed | own checks q128 |
+| SLVT share | at most 25% | 2.7% | own checks q128 |
+| bench figures and latencies | as for `tdc` | 1000, 1000, 5, 2 | whole run q128 |
+| bench time, twelve runs | under 40 s | 46.6 s (48.7 s in the whole run), missed | bench times (Specification, Testbench) |
+| mutants | 26 of 30, 14 of 20 in control logic | 28 of 30 and 20 of 20 (whole run); 29 of 30 and 20 of 20 with the testbench of 039718d | whole run q128, mutants q128 |
+| sign-off verdict | SIGNOFF PASS | SIGNOFF FAIL: 27 passed, `electrical` and `record` failed (both now pending) | whole run q128 |
+
+The runs: "placement q128" is the placement of commit 980a996 (`make place LEVEL=tdc_q128 THREADS=8`, then `flow/paths.tcl` on the saved placement and clock tree); "whole run q128" is `signoff run signoff/tdc_q128.toml -j 3` on the routed block of 980a996 with the RTL, testbench and configuration of e3e1c63, whose netlist is the same byte for byte (`runs/signoff-q128-first.txt`); "own checks q128" is `make own-checks LEVEL=tdc_q128` on that block (`runs/own-checks-q128.txt`); "mutants q128" is `signoff run signoff/tdc_q128.toml --only coverage,mutants` on commit 039718d.
+
+![Floorplan of the routed tdc_q128](runs/floorplan-q128.png)
+
+Open for `tdc_q128`, each with its figure and cause (pending rows in `signoff/pending`):
+
+- One pin over the slew limit (341.6 ps against 320 ps at SS), at the input of a repair buffer at the end of a long net, in both modes.
+- Three clock trunk shapes below M6: net `_033751_`, from the clock gate of queue 26's coalescer state, keeps a 0.15 um M5 jog at (355.5, 73.4) um through the route's eight rounds and the trunks stage's twelve. Rerouting the nets around it pushed 21 and more other trunks off M6.
+- The record: `runs/signoff.csv` has no row for `tdc_q128` until the level is closed and recorded.
+- The twelve testbench runs take 46.6 s at 128 queues, over 40 s. `wrap` takes about 21 s, since its ring of 65536 hands every descriptor through one queue (Specification, Testbench).
+- Mutant survivor 12 (as for `tdc`); survivor 27 of the whole run is caught by the testbench of 039718d, which was not in a whole run.
+- No hand-off views yet, and the SRAM figures are estimates as for `tdc`.
+
 ## RTL changes
 
-The RTL was frozen at commit f968f23. Release 1.2 changes it once, at commit 4a83537, to gate the SRAM clocks, for the reason given by the runs record "Power and area of release 1.1 by cause", with the testbench passing on RTL and netlists and the whole run of release 1.2. A later RTL change again needs a reason from a report, a review finding or a failing test, and a new whole run.
+The RTL was frozen at commit f968f23. Release 1.2 changes it once, at commit 4a83537, to gate the SRAM clocks, for the reason given by the runs record "Power and area of release 1.1 by cause", with the testbench passing on RTL and netlists and the whole run of release 1.2. Commits 980a996 and 8286aae take the queue count from the level's define `TDC_NUM_QUEUES` and give the top the level's name (`tdc`, or `tdc_q128` under `TDC_Q128`), so that the testbench, which instantiates `TDC_TOP`, follows the level. Neither changes `tdc`'s synthesized netlist. Commit 8286aae is the RTL freeze of `tdc_q128`. A later RTL change again needs a reason from a report, a review finding or a failing test, and a new whole run of each level that it changes.
 
 ## Building and testing
 
-The test command is `make ci`, which `.ci/run` calls after installing its packages. It runs `signoff run signoff/tdc.toml --only lock,design,bench,mutants`, the pytest tests in `tests/`, synthesis and the layout through global placement (failing on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply), the equivalence proof of the placed netlist against the RTL, `signoff run --early` on the placed DEF and the placed-design and Vt checks.
+Every target builds `tdc` by default and the derivative with `LEVEL=tdc_q128`, for example `make signoff LEVEL=tdc_q128 THREADS=8`. `levels.mk` holds what differs between the levels.
+
+The test command is `make ci`, which `.ci/run` calls after installing its packages. It runs the pytest tests in `tests/` and, for both levels side by side on half the threads each, `signoff run signoff/LEVEL.toml --only lock,design,bench,mutants`, synthesis and the layout through global placement (failing on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply), the equivalence proof of the placed netlist against the RTL, `signoff run --early` on the placed DEF and the placed-design and Vt checks. A clean clone of commit 105795c ran `.ci/run` with an empty `HOME` at `THREADS=8` to exit 0 in 23 minutes, beside a whole sign-off run on the same machine, with every step of both levels.
 
 | command | what it does |
 |---|---|
-| `make ci` | the CI steps above (about 20 minutes) |
-| `make signoff THREADS=8` | synthesis, floorplan, placement, clock tree, routing and finish from a clean checkout, the whole sign-off run and the project's own checks (about 80 minutes; `SIGNOFF_FLAGS=--record` records the figures). The layout repeats exactly at a fixed thread count and the released layouts were made at 8, so other make targets that touch the layout need `THREADS=8` or `LAYOUT_THREADS=8`, or they rebuild it |
+| `make ci` | the CI steps above, both levels (about 25 minutes) |
+| `make signoff THREADS=8` | synthesis, floorplan, placement, clock tree, routing, the trunks stage and finish from a clean checkout, the whole sign-off run and the project's own checks (`tdc` about 80 minutes; `tdc_q128` about 2.5 hours, of which the whole run took 113 minutes at `-j 3` on a loaded machine; `SIGNOFF_FLAGS=--record` records the figures). The layout repeats exactly at a fixed thread count and the layouts were made at 8, so other make targets that touch the layout need `THREADS=8` or `LAYOUT_THREADS=8`, or they rebuild it |
 | `make own-checks` | scan shift simulation, four-state reset simulation, skew and insertion per clock and corner, utilization and placed-design check, macro spacing, Vt mix and the three rule counts |
-| `make handoff` | GDS, LEF abstract, Liberty per corner and mode, final netlist, SPEF per corner, SDC by mode and corner, scan DEF and chain file, rule script and rule counts in `build/handoff/` |
-| `make handoff-checks` | the checks of the hand-off views: reserved M7 tracks and the wrapper route across the abstract, outline and pins, Liberty arcs and the hand-off SDC against the block's timer, scan description against the netlist, netlist against GDS and SPEF |
+| `make handoff` | (`tdc` only) GDS, LEF abstract, Liberty per corner and mode, final netlist, SPEF per corner, SDC by mode and corner, scan DEF and chain file, rule script and rule counts in `build/handoff/` |
+| `make handoff-checks` | (`tdc` only) the checks of the hand-off views: reserved M7 tracks and the wrapper route across the abstract, outline and pins, Liberty arcs and the hand-off SDC against the block's timer, scan description against the netlist, netlist against GDS and SPEF |
 | `make equivalence`, `make equivalence-placed` | the equivalence proofs of the synthesized and the placed netlist against the RTL |
 | `make cell-breakdown` | where the cells and their area go, by kind and by unit, in the synthesized and the routed netlist |
 | `make floorplan-picture` | the floorplan picture of the routed block |
 | `make model` | the Murphi protocol, pipeline and burst-limit models (outside CI, needs Debian's `rumur`) |
 
-`build/` holds every generated file and is never committed.
+`build/` holds every generated file and is never committed; the derivative's files are in `build/tdc_q128/`.
 
 Tools the project needs: `signoff` (the sign-off command), the synthesis, place-and-route, simulation and equivalence tools described with their versions in `tools/README.rst`, OpenROAD, KLayout, Verilator, Python 3 with pytest, and the installed ASAP7 kit under `$FLOW_HOME/platforms/asap7`.
 
@@ -117,13 +159,14 @@ Tools the project needs: `signoff` (the sign-off command), the synthesis, place-
 | folder | content |
 |---|---|
 | `rtl/` | SystemVerilog RTL, one module per file, and `rtl/models/` for the two SRAM models |
-| `tb/` | the self-checking top-level testbench (twelve runs) |
+| `design.json`, `designs/` | the design description of each level, with its top and defines |
+| `tb/` | the self-checking top-level testbench (twelve runs), at the level's queue count |
 | `model/` | the Python reference model and the Murphi models |
 | `tests/` | pytest tests; `tests/cases/` holds the bad inputs that each check is seen to fail on |
 | `constraints/` | SDC by mode (`func`, `shift`) |
 | `flow/` | floorplan, pins, rule script (`flow/rules.tcl`), power grid, scan, placement, clock tree, routing, finish, the compliance script (`flow/compliance.tcl`), hand-off rules, cell breakdown and pictures |
 | `tools/` | everything that names the tools: make include, synthesis script, equivalence job, cell models, views |
 | `checks/` | the project's own checks, those of the hand-off views among them |
-| `signoff/` | sign-off configuration and the specification's limits |
+| `signoff/` | sign-off configuration of each level, their common part and the specification's limits |
 | `doc/` | specification, interface, integration notes and design review |
 | `runs/` | runs table, run records, `signoff.csv`, report excerpts and the pictures |
