@@ -36,6 +36,7 @@ record 1.2, 6b59a0a              finish      +43.5      0          +5.2      0  
 make signoff 1.2, 27c2554        finish      +43.5      0          +5.2      0         0      18,631     112,199
 q128 placement, 980a996          place       -272.6     -147,776   -2.2      0
 q128 first pass, 980a996         finish      0          0          +9.0      0         0
+signoff tdc, e3e1c63             finish      +43.5      0          +5.2      0         0      18,631     112,199
 signoff q128 first pass          finish      +79.1      0          +5.4      0         0      22,675     135,168
 ===============================  ==========  =========  =========  ========  ========  =====  =========  =======
 
@@ -47,4 +48,4 @@ The rows of 35e058c and e00b859 are release 1.1: the layout with the back-to-bac
 
 The last six rows are release 1.2. The four recovery rows are layouts of the flow's own timer (its slack reads 0 once met) with the area of the routed DEF: recovery 2 and 3 left clock trunks below M6 and failed the rule counts, and recovery 4 is the layout taken into the release on the frozen outline. ``record 1.2`` is the whole run with ``--record`` on commit 6b59a0a (excerpt ``signoff-1.2-record.txt``) and ``make signoff 1.2`` the run at the release bars from a clean checkout of commit 27c2554 (excerpt ``signoff-release-1.2.txt``), both with sign-off's own slack. ``floorplan.png`` (``make floorplan-picture``) shows the routed block of release 1.2 with its macros, rows, dimmed routing, clock trunks and pins, and ``layout.png`` its M6 routes (blue) and M7 routes (pink), ``cells.txt`` its cell breakdown with areas, and ``handoff-checks.txt`` its hand-off checks. ``drc-windows-1.2.json`` holds the windows of all 72 drc draws on the layout of 1.2 (default, seeds 1 to 47 and 24 chosen seeds, all passed).
 
-The last three rows are the derivative ``tdc_q128`` at 128 queues: its placement and the flow's own timer on the routed block of commit 980a996, and the whole sign-off run on that layout with the checks of commit e3e1c63 (excerpt ``signoff-q128-first.txt``, own checks ``own-checks-q128.txt``). ``floorplan-q128.png`` shows that routed block.
+The row "signoff tdc, e3e1c63" is the whole run of ``tdc`` once both levels are built from one main, on the routed block of 1.2 (SIGNOFF PASS, record within tolerance, excerpt ``signoff-tdc-two-levels.txt``). The other three new rows are the derivative ``tdc_q128`` at 128 queues: its placement and the flow's own timer on the routed block of commit 980a996, and the whole sign-off run on that layout with the checks of commit e3e1c63 (excerpt ``signoff-q128-first.txt``, own checks ``own-checks-q128.txt``). ``floorplan-q128.png`` shows that routed block.

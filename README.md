@@ -40,7 +40,7 @@ Figures come from release 1.2 of `tdc`: the whole run "record 1.2", `make signof
 
 ## Release 1.2
 
-Release 1.2 is commit 27c2554, which adds only the recorded figures to 6b59a0a. `make signoff THREADS=8 SIGNOFF_FLAGS=--release` from a clean checkout of that commit, with `build/` a link to an empty folder, gave SIGNOFF PASS at the release bars (29 passed) with every figure equal to the recorded ones and every own check passing, and `make handoff handoff-checks` in the same folder built every view and passed all eight hand-off checks. Later commits build the derivative beside it (Derivative tdc_q128). They set the queue count and the top by a define in each level's design description and change the flow for both levels, and with them `tdc` synthesizes to the netlist of 27c2554 byte for byte, and `make finish THREADS=8` on commit 980a996 in an empty build folder gave the routed DEF of 1.2 byte for byte, so the figures of 1.2 stand. Release 1.1 stays buildable from commit e00b859.
+Release 1.2 is commit 27c2554, which adds only the recorded figures to 6b59a0a. `make signoff THREADS=8 SIGNOFF_FLAGS=--release` from a clean checkout of that commit, with `build/` a link to an empty folder, gave SIGNOFF PASS at the release bars (29 passed) with every figure equal to the recorded ones and every own check passing, and `make handoff handoff-checks` in the same folder built every view and passed all eight hand-off checks. Later commits build the derivative beside it (Derivative tdc_q128). They set the queue count and the top by a define in each level's design description and change the flow for both levels, and with them `tdc` synthesizes to the netlist of 27c2554 byte for byte, and `make finish THREADS=8` on commit 980a996 in an empty build folder gave the routed DEF of 1.2 byte for byte, so the figures of 1.2 stand. The whole run `signoff run signoff/tdc.toml -j 2` on commit e3e1c63, on that routed block, gave SIGNOFF PASS (29 passed, `record` 19 of 19 within tolerance, mutants 29 of 30 and 19 of 20; `runs/signoff-tdc-two-levels.txt`). Release 1.1 stays buildable from commit e00b859.
 
 What changed from 1.1 (runs records "Power and area of release 1.1 by cause" and "Area and power recovery and release 1.2"):
 
