@@ -3,7 +3,7 @@ SHELL := bash
 .DELETE_ON_ERROR:
 .PHONY: all synth equivalence equivalence-placed signoff own-checks cell-breakdown handoff ci ci-level ci-signoff ci-tests ci-early ci-placed model FORCE \
   check-floorplan check-vt-mix check-rules check-scan-shift check-reset-x check-clock-tree \
-  check-macro-spacing
+  check-macro-spacing check-ring
 
 THREADS ?= 4
 export THREADS
@@ -90,7 +90,8 @@ cell-breakdown: $(SYNTH_NETLIST) $(FINAL_NETLIST)
 	head -20 $(CHECKS_DIR)/cells_synthesized.txt $(CHECKS_DIR)/cells_placed.txt
 
 # the project's own checks, on what the sign-off command does not measure
-own-checks: check-floorplan check-macro-spacing check-vt-mix check-rules check-scan-shift check-reset-x check-clock-tree
+own-checks: check-floorplan check-macro-spacing check-vt-mix check-rules check-scan-shift check-reset-x check-clock-tree \
+  check-ring
 
 check-floorplan: $(PLACED_DEF) $(FLOORPLAN_PLAN)
 	python3 checks/placed_design.py --def $(PLACED_DEF) --plan $(FLOORPLAN_PLAN) --settings flow/rules.tcl
@@ -121,6 +122,10 @@ check-scan-shift: $(FINAL_NETLIST) $(SCAN_CHAINS)
 check-reset-x:
 	python3 checks/reset_x.py --design $(LEVEL_DESIGN) --simulate $(SIMULATE) --work $(CHECKS_DIR)/reset_x
 
+# the testbench's ring of 65536 on its own, which a level may leave out of its sign-off runs for time
+check-ring:
+	python3 checks/bench_run.py --design $(LEVEL_DESIGN) --simulate $(SIMULATE) --work $(CHECKS_DIR)/bench_run +test=ring_65536
+
 check-clock-tree: $(FINAL_DB) $(FINAL_SPEF)
 	python3 checks/clock_tree.py --db $(FINAL_DB) --spef $(FINAL_SPEF) --sdc constraints/tdc_func.sdc \
 	  --router $(PNR) --work $(CHECKS_DIR)/clock_tree --parallel $(THREADS)
@@ -137,7 +142,7 @@ ci: ci-tests $(addprefix ci-level-,$(CI_LEVELS))
 ci-level-%:
 	$(MAKE) --no-print-directory -j 1 -k ci-level LEVEL=$* THREADS=$(CI_THREADS)
 
-ci-level: ci-signoff equivalence-placed ci-early ci-placed
+ci-level: ci-signoff equivalence-placed ci-early ci-placed check-ring
 
 ci-signoff:
 	signoff run $(SIGNOFF_CONFIG) --only $(CI_SIGNOFF_CHECKS) --out $(LEVEL_BUILD)/signoff-ci -j $(THREADS)

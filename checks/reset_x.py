@@ -1,13 +1,12 @@
 #!/usr/bin/env python3
 """Simulate the RTL in four states from X through both resets and fail on any unknown control output."""
 import argparse
-import json
 import os
 import re
 import subprocess
 import sys
 
-import cell_models
+import rtl_files
 
 CONTROL_OUTPUTS = (
     "cpl_ready", "rdreq_valid", "hwb_valid", "sreq_ready", "desc_valid", "desc_empty", "txd_ready",
@@ -25,29 +24,7 @@ def main():
     args = parser.parse_args()
     os.makedirs(args.work, exist_ok=True)
 
-    with open(args.design) as handle:
-        design = json.load(handle)
-    defines = design.get("defines") or {}
-    if args.files:
-        files = args.files
-    else:
-        files = [macro["model"] for macro in design["macros"]] + design["files"]
-    cells = set()
-    for path in files:
-        if not os.path.isfile(path):
-            raise SystemExit(f"reset_x: no file {path}")
-        with open(path) as handle:
-            cells |= set(re.findall(r"\b(ICG\w+_ASAP7_75t_\w+)\b", handle.read()))
-    gates = cell_models.write_clock_gates(os.path.join(args.work, "clock_gates.v"), cells)
-
-    filelist = os.path.join(args.work, "files.f")
-    with open(filelist, "w") as handle:
-        for name, value in defines.items():
-            handle.write(f"+define+{name}={value}\n")
-        for path in [gates, *files, args.bench]:
-            if not os.path.isfile(path):
-                raise SystemExit(f"reset_x: no file {path}")
-            handle.write(os.path.abspath(path) + "\n")
+    filelist, _ = rtl_files.write_filelist(args.design, args.work, [args.bench], args.files, "reset_x")
 
     log = os.path.join(args.work, "reset_x.log")
     with open(log, "w") as handle:

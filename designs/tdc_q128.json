@@ -69,7 +69,7 @@
       "+test=reconfigure",
       "+test=out_of_range",
       "+test=reset_min",
-      "+test=wrap",
+      "+test=wrap +skip_ring_65536",
       "+test=random +seed=1"
     ]
   },

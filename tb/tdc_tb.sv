@@ -3432,8 +3432,16 @@ module tdc_tb;
       fail("ring of 16 stalled");
     settle_checks(100, last, 1, 1);
 
-    // Queue 0 takes the ring of 65536. The scheduler port merges the ring masks of the queues from
-    // queue 0 up, and only queue 0's bit 15 passes every stage of that merge.
+    // The ring of 65536 takes about 79,000 cycles, half of the twelve runs' time at 128 queues. A
+    // level whose runs would then pass 40 s gives +skip_ring_65536 and runs it on its own.
+    if (!$test$plusargs("skip_ring_65536"))
+      ring_65536(last);
+  endtask
+
+  // Queue 0 takes the ring of 65536. The scheduler port merges the ring masks of the queues from
+  // queue 0 up, and only queue 0's bit 15 passes every stage of that merge.
+  task automatic ring_65536(int last);
+    longint start;
     configure(0, 16, 64, 1);
     active[0] = 1;
     post(0, 60000);
@@ -3449,6 +3457,15 @@ module tdc_tb;
     if (read_pointer[0] < 65536 + 40)
       fail($sformatf("ring of 65536 stalled at %0d", read_pointer[0]));
     settle_checks(100, 0, 2, last);
+  endtask
+
+  task automatic test_ring_65536();
+    watchdog_cycles = 400000;
+    latency_low = 1;
+    latency_high = 2;
+    out_of_order = 0;
+    reset_all();
+    ring_65536(QUEUES - 1);
   endtask
 
   task automatic test_random();
@@ -3545,6 +3562,7 @@ module tdc_tb;
       "out_of_range": test_out_of_range();
       "reset_min": test_reset_min();
       "wrap": test_wrap();
+      "ring_65536": test_ring_65536();
       "random": test_random();
       default: fail($sformatf("unknown test %s", test_name));
     endcase

@@ -1,3 +1,4 @@
+import json
 import os
 import re
 import subprocess
@@ -49,6 +50,22 @@ def test_reset_x_finds_an_unknown_valid(tmp_path):
     assert status == 1, output
     assert "FAIL rdreq_valid:" in output
     assert "PASS cpl_ready:" in output
+
+
+def test_bench_run_finds_a_lost_ring_mask_bit(tmp_path):
+    design = json.loads((ROOT / "designs" / "tdc_q128.json").read_text())
+    line = "sched_mask = sched_mask | (mask_all[q] & {12{sched_lookup[q]}});"
+    lost = "sched_mask = (q == NUM_QUEUES / 2 ? sched_mask ^ 12'h800 : sched_mask) | (mask_all[q] & {12{sched_lookup[q]}});"
+    source = (ROOT / "rtl" / "tdc_queue_state.sv").read_text()
+    assert source.count(line) == 1
+    changed = tmp_path / "tdc_queue_state.sv"
+    changed.write_text(source.replace(line, lost))
+    files = [macro["model"] for macro in design["macros"]]
+    files += [changed if path.endswith("tdc_queue_state.sv") else path for path in design["files"]]
+    status, output = run("checks/bench_run.py", "--design", "designs/tdc_q128.json", "--files", *files, "--simulate", SIMULATE,
+                         "--work", tmp_path / "work", "+test=ring_65536")
+    assert status == 1, output
+    assert "FAIL bench_run test=ring_65536" in output
 
 
 def test_clock_tree_finds_a_late_branch(tmp_path):
