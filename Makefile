@@ -75,7 +75,7 @@ SIGNOFF_OUT := $(LEVEL_BUILD)/signoff/$(LEVEL)
 SIGNOFF_FLAGS ?=
 SIGNOFF_JOBS ?= $(LEVEL_SIGNOFF_JOBS)
 
-signoff: synth floorplan place cts route trunks finish
+signoff: synth floorplan place cts route trunks eco finish
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) -k own-checks || status=1; \

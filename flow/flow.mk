@@ -35,7 +35,7 @@ define layout_run
 @! grep -n "WARNING STA.*not found" $(LAYOUT_DIR)/logs/$(2).log || { rm -f $(LAYOUT_DIR)/$(2).odb; exit 1; }
 endef
 
-.PHONY: floorplan place cts route trunks finish FORCE
+.PHONY: floorplan place cts route trunks eco finish FORCE
 
 FLOORPLAN_INPUTS = $(LAYOUT_NETLIST) $(LAYOUT_COMMON) flow/floorplan.py flow/pins.py flow/floorplan.tcl \
   flow/pdn.tcl flow/scan_swap.tcl
@@ -107,12 +107,23 @@ $(LAYOUT_DIR)/5_1_trunks.odb: $(LAYOUT_DIR)/stamps/trunks
 
 trunks: $(LAYOUT_DIR)/5_1_trunks.odb
 
+# slew misses on long nets, buffered halfway on the routed block, and trunks held to M6 and M7
+ECO_INPUTS = $(LAYOUT_DIR)/5_1_trunks.odb $(LAYOUT_COMMON) $(wildcard constraints/*.sdc) flow/eco.tcl
+
+$(LAYOUT_DIR)/stamps/eco: $(LAYOUT_DIR)/5_1_trunks.odb FORCE
+	$(call layout_stamp,$(ECO_INPUTS),$(LAYOUT_THREADS) $(LAYOUT_SDC) $(LAYOUT_SHIFT_SDC))
+
+$(LAYOUT_DIR)/5_2_eco.odb: $(LAYOUT_DIR)/stamps/eco
+	$(call layout_run,flow/eco.tcl,5_2_eco)
+
+eco: $(LAYOUT_DIR)/5_2_eco.odb
+
 # final timing on extracted wires, the GDS with the cells' layouts, and the rule counts
 LAYOUT_GDS_DIR = $(FLOW_HOME)/platforms/asap7/gds
-FINISH_INPUTS = $(LAYOUT_DIR)/5_1_trunks.odb $(LAYOUT_COMMON) $(wildcard constraints/*.sdc) flow/finish.tcl \
+FINISH_INPUTS = $(LAYOUT_DIR)/5_2_eco.odb $(LAYOUT_COMMON) $(wildcard constraints/*.sdc) flow/finish.tcl \
   flow/gds_merge.py flow/compliance.tcl flow/ir.tcl flow/picture.tcl
 
-$(LAYOUT_DIR)/stamps/finish: $(LAYOUT_DIR)/5_1_trunks.odb FORCE
+$(LAYOUT_DIR)/stamps/finish: $(LAYOUT_DIR)/5_2_eco.odb FORCE
 	$(call layout_stamp,$(FINISH_INPUTS),$(LAYOUT_THREADS) $(LAYOUT_SDC) $(LAYOUT_SHIFT_SDC))
 
 $(LAYOUT_DIR)/6_final.odb: $(LAYOUT_DIR)/stamps/finish

@@ -37,15 +37,7 @@ for {set round 1} {$round <= 8} {incr round} {
 }
 check_antennas -report_file $report_dir/route_antenna.txt
 
-# fill of each threshold voltage, since a row's implant follows its cells
-set fill_masters {}
-foreach vt {R L SL} {
-  foreach fill {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
-    lappend fill_masters ${fill}_ASAP7_75t_$vt
-  }
-}
-filler_placement $fill_masters
-global_connect
+rules_fill
 check_placement
 
 report_wns > $report_dir/route_wns.txt

@@ -143,51 +143,63 @@ proc rules_confine_clock_nets {} {
   return $confined
 }
 
-# trunk nets whose routed wire leaves M6 and M7 more than 1 um away from the pins it serves
-proc rules_stray_clock_nets {names} {
-  set block [ord::get_db_block]
-  set reach [expr {[$block getDbUnitsPerMicron]}]
-  set strays {}
-  foreach name $names {
-    set net [$block findNet $name]
-    set wire [$net getWire]
-    if {$wire eq "NULL"} {
-      continue
-    }
-    set zones {}
-    foreach term [concat [$net getITerms] [$net getBTerms]] {
-      set box [$term getBBox]
-      lappend zones [list [expr {[$box xMin] - $reach}] [expr {[$box yMin] - $reach}] [expr {[$box xMax] + $reach}] [expr {[$box yMax] + $reach}]]
-    }
-    set paths [odb::dbWirePathItr]
-    set path [odb::dbWirePath]
-    set path_shape [odb::dbWirePathShape]
-    set stray 0
-    $paths begin $wire
-    while {!$stray && [$paths getNextPath $path]} {
-      while {[$paths getNextShape $path_shape]} {
-        set shape [$path_shape cget -shape]
-        set layer [$shape getTechLayer]
-        if {$layer eq "NULL" || [$layer getRoutingLevel] >= 6 || [$layer getRoutingLevel] == 0} {
-          continue
-        }
-        set served 0
-        foreach zone $zones {
-          lassign $zone x0 y0 x1 y1
-          if {[$shape xMin] >= $x0 && [$shape yMin] >= $y0 && [$shape xMax] <= $x1 && [$shape yMax] <= $y1} {
-            set served 1
-            break
-          }
-        }
-        if {!$served} {
-          set stray 1
+# shapes of a net's routed wire below M6 more than 1 um away from the pins it serves
+proc rules_low_shapes {net} {
+  set reach [[ord::get_db_block] getDbUnitsPerMicron]
+  set zones {}
+  foreach term [concat [$net getITerms] [$net getBTerms]] {
+    set box [$term getBBox]
+    lappend zones [list [expr {[$box xMin] - $reach}] [expr {[$box yMin] - $reach}] [expr {[$box xMax] + $reach}] [expr {[$box yMax] + $reach}]]
+  }
+  set found {}
+  set paths [odb::dbWirePathItr]
+  set path [odb::dbWirePath]
+  set path_shape [odb::dbWirePathShape]
+  $paths begin [$net getWire]
+  while {[$paths getNextPath $path]} {
+    while {[$paths getNextShape $path_shape]} {
+      set shape [$path_shape cget -shape]
+      set layer [$shape getTechLayer]
+      if {$layer eq "NULL" || [$layer getRoutingLevel] >= 6 || [$layer getRoutingLevel] == 0} {
+        continue
+      }
+      set served 0
+      foreach zone $zones {
+        lassign $zone x0 y0 x1 y1
+        if {[$shape xMin] >= $x0 && [$shape yMin] >= $y0 && [$shape xMax] <= $x1 && [$shape yMax] <= $y1} {
+          set served 1
           break
         }
       }
+      if {!$served} {
+        lappend found [list $layer [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+      }
     }
-    if {$stray} {
+  }
+  return $found
+}
+
+# trunk nets whose routed wire leaves M6 and M7 away from its pins
+proc rules_stray_clock_nets {names} {
+  set block [ord::get_db_block]
+  set strays {}
+  foreach name $names {
+    set net [$block findNet $name]
+    if {[$net getWire] ne "NULL" && [llength [rules_low_shapes $net]] > 0} {
       lappend strays $name
     }
   }
   return $strays
+}
+
+# fill of each threshold voltage, since a row's implant follows its cells
+proc rules_fill {} {
+  set masters {}
+  foreach vt {R L SL} {
+    foreach fill {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+      lappend masters ${fill}_ASAP7_75t_$vt
+    }
+  }
+  filler_placement $masters
+  global_connect
 }
