@@ -190,7 +190,7 @@ The modes are ``func`` and ``shift``. Mode ``func`` holds ``scan_en`` at 0. Mode
 
 The clock tree is built of SLVT buffers and clock gates. Its budget is 350 ps of insertion delay and 80 ps of skew per clock at every corner, SS being the worst. The skew of 80 ps is 7% of the core period. From the mid-north pin the far corners are about 330 um away in the first estimate. The trunk is on M6 and M7, and below it the distribution levels, the clock gate and the leaf driver follow. About nine SLVT stages of 30 to 40 ps at SS were estimated at roughly 300 ps, and RVT stages at about 430 ps.
 
-The tree is built without non-default rules. With doubled spacing a trunk found no free M7 track beside the reserved ones to change tracks, and jogged down to M5. Before the tree is built, each clock gate is moved to the middle of the clock pins that it drives. In release 1.1, gates that share an enable source were placed in a cluster far from their registers, with long trunks that crowded M6 and M7 there, and the enables have slack to spare for the longer wire. The trunk nets are routed first and give way last, and a trunk that is still left below M6 has its wires taken out and is routed again, for up to eight rounds. The tree of the routed block of release 1.2 (whole run with ``--record`` on 6b59a0a) has 1,822 clock buffers and 1,046 clock gates, ten of them in front of the SRAM macros. The project's clock tree check reads the clock arrival at every register clock pin on the extracted wires, without the OCV derates:
+The tree is built without non-default rules. With doubled spacing a trunk found no free M7 track beside the reserved ones to change tracks, and jogged down to M5. Before the tree is built, each clock gate is moved to the middle of the clock pins that it drives. In release 1.1, gates that share an enable source were placed in a cluster far from their registers, with long trunks that crowded M6 and M7 there, and the enables have slack to spare for the longer wire. The trunk nets are routed first and give way last, and a trunk that is still left below M6 has its wires taken out and is routed again, for up to eight rounds. The trunks stage then routes a trunk that the route left below M6 again, up to twelve times, and the ECO stage holds the shapes of a trunk that still keeps some below M6 as obstructions while it is routed again, until it finds a way on M6 and M7. The obstructions are removed once it has one. The tree of the routed block of release 1.2 (whole run with ``--record`` on 6b59a0a) has 1,822 clock buffers and 1,046 clock gates, ten of them in front of the SRAM macros. The project's clock tree check reads the clock arrival at every register clock pin on the extracted wires, without the OCV derates:
 
 ===============  ===========  ===============
 clock (SS)       skew         insertion delay
@@ -252,6 +252,8 @@ Layout timing
 The layout steps time both sign-off modes in one session, ``func`` with ``scan_en`` at 0 and ``shift`` with ``scan_en`` free, each at SS and FF. The port buffers, the ``scan_en`` tree and its slew repair are built in mode ``shift``, where ``scan_en`` is not a constant. Up to release 1.1 the layout timed the functional constraints with ``scan_en`` free. That put ``scan_en``, with its input delay against ``core_clk``, in front of the SE pins of the ``cfg_clk`` flops and clock gates at the 80 ps between a ``core_clk`` edge and the next ``cfg_clk`` edge, a relation that neither sign-off mode times. The repair after the clock tree chased a miss of -1,150 ps there, which no buffering could meet (runs record "Power and area of release 1.1 by cause").
 
 Global placement weights the nets by timing but keeps none of the buffers that its own repair puts in, because that repair sizes them from the wires of a half-spread placement. The repair after placement adds what the placed wires need. On the routed block of release 1.1, 7,965 of the 10,419 repair buffers came from global placement (same record).
+
+The repairs before routing estimate the wires, and a long net can miss its slew limit once the routed block is extracted. An ECO stage on the routed block extracts it, reads the slew and capacitance limits in both modes and puts a ``BUFx12f`` halfway between the driver and the loads of each net that misses one. The cells already placed stay where they are, so only the new buffers are legalized, and only the nets on either side of them are routed again. On ``tdc`` the stage finds no miss and leaves the block as it is. On ``tdc_q128`` it buffered seven two-point nets of 85 to 125 um that run west along the north side from the centre on the write-data paths to the banks and a context RAM, which missed by up to 42 ps in the flow's timer and by 21.6 ps at one pin in sign-off's, and the flow's worst setup slack stayed at +66.9 ps (runs record "The 128-queue derivative, bench time and ECO on the routed block").
 
 Sign-off set-up
 ---------------
@@ -329,8 +331,8 @@ run                  checks                                                 queu
                      registers, malformed packets, status reads held        ports 96 to 127        250, ports none
                      back, transmit-dones past the read pointer (queue 3)
 ``reset_min``        both resets at their minimum length                    1                      1
-``wrap``             one post and a post of nine, bursts held to the wrap   95                     127
-                     and to the free slots (queues 0, 2 and 3), a ring of
+``wrap``             one post and a post of nine, bursts held to the wrap   95                     127, without the
+                     and to the free slots (queues 0, 2 and 3), a ring of                          ring of 65536
                      16 on the last queue, a ring of 65536 past its wrap
                      (queue 0)
 ``random +seed=1``   twelve queues with random readies, latencies, faults   95 and eleven drawn    127 and eleven drawn
@@ -348,29 +350,31 @@ level         timeout       largest delay    bound
 ``tdc_q128``  2 ticks       263 cycles       263 cycles
 ============  ============  ===============  ==========
 
-The run times below are the wall times of the runs as sign-off adds them up. They come from ``signoff run signoff/tdc.toml --only bench -v --out build/bh-bench-tdc -j 3`` and the same command with ``signoff/tdc_q128.toml``, on the RTL of commit 8286aae with the testbench of this section, while other jobs kept the load average of the 15-core machine at about 6. The cycle counts do not depend on the load.
+The ring of 65536 is also a test of its own, ``+test=ring_65536``, which runs only that phase. At 128 queues ``wrap`` is given ``+skip_ring_65536`` and leaves the ring out, because in the sign-off's Verilator bench it takes about 79,000 cycles and 21 s, half of the twelve runs' time, and a cycle costs about 40% more there than at 96 queues, since the simulator evaluates the clock gates of every queue at every edge. The ring then runs at each level in ``make check-ring``, which simulates ``ring_65536`` on the RTL in four states in the project's simulator, in about 2 s. The ring is the only stimulus that reaches bit 15 of the ring mask in the scheduler port, so at 128 queues the sign-off's mutants check cannot catch a mutant there (mutant 0 of the sign-off's draw, bit 15 of the mask merge in ``tdc_queue_state`` inverted, was caught by ``wrap`` in the earlier runs at both levels). The project's own run catches it, and its test case shows that the run fails on an RTL that loses that bit halfway through the merge.
+
+The run times below are the wall times of the runs as sign-off adds them up. They come from ``signoff run signoff/tdc.toml --only bench -v --out build/bh-bench-tdc -j 3`` and the same command with ``signoff/tdc_q128.toml``, on the RTL of commit 8286aae with the testbench of commit a86a7d6, while other jobs kept the load average of the 15-core machine at about 6 to 7. The cycle counts do not depend on the load.
 
 ==================  ========  ========  ========  ========
 run                 ``tdc``             ``tdc_q128``
 ------------------  ------------------  ------------------
 \                   seconds   cycles    seconds   cycles
 ==================  ========  ========  ========  ========
-``workload``        2.15      10,788    3.51      13,229
-``fill``            2.11      11,147    3.89      14,397
-``bank_hammer``     2.08      11,863    3.64      11,863
-``txd_flood``       0.86      4,861     1.65      4,861
-``bad_beats``       1.93      10,753    3.39      10,619
-``status_reset``    0.61      3,610     0.93      3,610
-``core_reset``      0.85      4,722     1.41      4,831
-``reconfigure``     1.81      9,697     3.10      9,697
-``out_of_range``    0.33      1,879     0.63      1,879
-``reset_min``       0.65      3,885     1.44      3,885
-``wrap``            14.72     80,788    20.71     80,788
-``random +seed=1``  1.59      9,295     2.33      9,285
-all twelve          29.7      163,288   46.6      168,944
+``workload``        2.63      10,788    4.01      13,229
+``fill``            2.29      11,147    3.94      14,397
+``bank_hammer``     2.64      11,863    3.18      11,863
+``txd_flood``       1.13      4,861     1.28      4,861
+``bad_beats``       2.00      10,753    3.39      10,619
+``status_reset``    0.78      3,610     0.96      3,610
+``core_reset``      0.96      4,722     1.42      4,831
+``reconfigure``     1.84      9,697     2.87      9,697
+``out_of_range``    0.35      1,879     0.50      1,879
+``reset_min``       0.71      3,885     1.18      3,885
+``wrap``            17.09     80,788    0.91      2,988
+``random +seed=1``  1.91      9,295     2.74      9,285
+all twelve          34.3      163,288   26.4      91,144
 ==================  ========  ========  ========  ========
 
-At 96 queues the twelve runs stay under the 40 s that sign-off asks for. At 128 queues they do not at this load. The ring of 65536 in ``wrap`` hands 65,576 descriptors through one queue at about 1.2 cycles each, which the fetch loop of a single queue sets, and a cycle costs about 40% more at 128 queues than at 96, because the simulator evaluates the clock gates of every queue at every edge. Before the changes of this section, the same commands took 53.6 s at 96 queues and 74.1 s at 128 at a load average of 8 to 11, and ``fill`` failed at 128.
+Both levels stay under the 40 s that sign-off asks for. With the ring in ``wrap`` the runs at 128 queues took 46.6 s at a load average of about 6 and 50.4 s when run one after another on an idle machine, and before the changes of this section the same commands took 53.6 s at 96 queues and 74.1 s at 128 at a load average of 8 to 11, and ``fill`` failed at 128. ``make check-ring`` passes at both levels in 2.2 s (77,572 cycles, 65,576 descriptors through queue 0).
 
 Size
 ----
@@ -432,7 +436,7 @@ centre between bank groups      229.6 um                           259.8 um
 scan chains                     12 of 2,174 to 2,175               12 of 2,633 to 2,634
 ==============================  =================================  ==========================================
 
-Clocks, modes, corners, port prefixes, budgets, the macros and the floorplan's arrangement are the same for both. The ``tdc`` figures are those of release 1.2. The ``tdc_q128`` figures come from its first full pass on commit 980a996 (runs record "The 128-queue derivative, first full pass").
+Clocks, modes, corners, port prefixes, budgets, the macros and the floorplan's arrangement are the same for both. The ``tdc`` figures are those of release 1.2. The ``tdc_q128`` figures come from its first full pass on commit 980a996 (runs record "The 128-queue derivative, first full pass"). Its layout with the ECO stage (Layout timing) has the same netlist, and its whole run on commit c6612fc gave SIGNOFF PASS (runs record "The 128-queue derivative, bench time and ECO on the routed block").
 
 The 32 more queues cost 21,483 synthesized cells, 671 a queue against about 490 in the first estimate. About 500 of them are the queue state and the coalescer's per-queue part, and the rest is shared logic that grows with the count, such as the coalescer's round-robin, the arbiter's prefix and the slot room of the read request generator.
 

@@ -38,9 +38,10 @@ q128 placement, 980a996          place       -272.6     -147,776   -2.2      0
 q128 first pass, 980a996         finish      0          0          +9.0      0         0
 signoff tdc, e3e1c63             finish      +43.5      0          +5.2      0         0      18,631     112,199
 signoff q128 first pass          finish      +79.1      0          +5.4      0         0      22,675     135,168
+signoff q128 ECO pass, c6612fc   finish      +78.5      0          +5.4      0         0      22,677     135,175
 ===============================  ==========  =========  =========  ========  ========  =====  =========  =======
 
-The records are "The 128-queue derivative, first full pass" (``derivative-q128.rst``) for the derivative and, for ``tdc``, "First synthesis and the queue count", "First placement of the
+The records are "The 128-queue derivative, first full pass" (``derivative-q128.rst``) and "The 128-queue derivative, bench time and ECO on the routed block" (``derivative-q128-eco.rst``) for the derivative and, for ``tdc``, "First synthesis and the queue count", "First placement of the
 full netlist", "Placement of the 96-queue netlist", "Power grid on M8 and M9",
 "Clock trunks below M6", "Routing of the 96-queue netlist", "First whole sign-off runs", "Closure and release 1.0" and "Bank spacing, hand-off corrections and release 1.1", "Power and area of release 1.1 by cause" and "Area and power recovery and release 1.2". The row of f968f23 is the whole sign-off run on that commit (SIGNOFF PASS, excerpt ``signoff-f968f23.txt``). The two rows of 6bbd79d are release 1.0: ``make signoff`` from a clean checkout of commit 6bbd79d and the release run on its layout (excerpt ``signoff-release-6bbd79d.txt``), whose routed DEF is byte for byte that of f968f23. Their slack is sign-off's own, one corner at a time.
 
@@ -48,4 +49,4 @@ The rows of 35e058c and e00b859 are release 1.1: the layout with the back-to-bac
 
 The last six rows are release 1.2. The four recovery rows are layouts of the flow's own timer (its slack reads 0 once met) with the area of the routed DEF: recovery 2 and 3 left clock trunks below M6 and failed the rule counts, and recovery 4 is the layout taken into the release on the frozen outline. ``record 1.2`` is the whole run with ``--record`` on commit 6b59a0a (excerpt ``signoff-1.2-record.txt``) and ``make signoff 1.2`` the run at the release bars from a clean checkout of commit 27c2554 (excerpt ``signoff-release-1.2.txt``), both with sign-off's own slack. ``floorplan.png`` (``make floorplan-picture``) shows the routed block of release 1.2 with its macros, rows, dimmed routing, clock trunks and pins, and ``layout.png`` its M6 routes (blue) and M7 routes (pink), ``cells.txt`` its cell breakdown with areas, and ``handoff-checks.txt`` its hand-off checks. ``drc-windows-1.2.json`` holds the windows of all 72 drc draws on the layout of 1.2 (default, seeds 1 to 47 and 24 chosen seeds, all passed).
 
-The row "signoff tdc, e3e1c63" is the whole run of ``tdc`` once both levels are built from one main, on the routed block of 1.2 (SIGNOFF PASS, record within tolerance, excerpt ``signoff-tdc-two-levels.txt``). The other three new rows are the derivative ``tdc_q128`` at 128 queues: its placement and the flow's own timer on the routed block of commit 980a996, and the whole sign-off run on that layout with the checks of commit e3e1c63 (excerpt ``signoff-q128-first.txt``, own checks ``own-checks-q128.txt``). ``floorplan-q128.png`` shows that routed block.
+The row "signoff tdc, e3e1c63" is the whole run of ``tdc`` once both levels are built from one main, on the routed block of 1.2 (SIGNOFF PASS, record within tolerance, excerpt ``signoff-tdc-two-levels.txt``). The other three new rows are the derivative ``tdc_q128`` at 128 queues: its placement and the flow's own timer on the routed block of commit 980a996, and the whole sign-off run on that layout with the checks of commit e3e1c63 (excerpt ``signoff-q128-first.txt``, own checks ``own-checks-q128.txt``). The row "signoff q128 ECO pass" is ``make signoff LEVEL=tdc_q128 SIGNOFF_FLAGS=--record`` on commit c6612fc, on the layout rebuilt with the ECO stage (SIGNOFF PASS, excerpt ``signoff-q128-eco.txt``, own checks ``own-checks-q128-eco.txt``), whose figures are the level's row in ``signoff.csv``. ``floorplan-q128.png`` shows that last routed block.

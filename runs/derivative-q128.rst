@@ -167,3 +167,7 @@ What failed or went unchecked
 - The first whole run of the pass, started before the header change, was
   stopped when the change reached its RTL checks; only this run counts.
 - No hand-off views are built for ``tdc_q128`` before its release.
+
+The bench time, the slew pin and the trunk shapes were cleared afterwards
+(runs record "The 128-queue derivative, bench time and ECO on the routed
+block").
