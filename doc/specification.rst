@@ -350,7 +350,7 @@ level         timeout       largest delay    bound
 ``tdc_q128``  2 ticks       263 cycles       263 cycles
 ============  ============  ===============  ==========
 
-The ring of 65536 is also a test of its own, ``+test=ring_65536``, which runs only that phase. At 128 queues ``wrap`` is given ``+skip_ring_65536`` and leaves the ring out, because in the sign-off's Verilator bench it takes about 79,000 cycles and 21 s, half of the twelve runs' time, and a cycle costs about 40% more there than at 96 queues, since the simulator evaluates the clock gates of every queue at every edge. The ring then runs at each level in ``make check-ring``, which simulates ``ring_65536`` on the RTL in four states in the project's simulator, in about 2 s. The ring is the only stimulus that reaches bit 15 of the ring mask in the scheduler port, so at 128 queues the sign-off's mutants check cannot catch a mutant there (mutant 0 of the sign-off's draw, bit 15 of the mask merge in ``tdc_queue_state`` inverted, was caught by ``wrap`` in the earlier runs at both levels). The project's own run catches it, and its test case shows that the run fails on an RTL that loses that bit halfway through the merge.
+The ring of 65536 is also a test of its own, ``+test=ring_65536``, which runs only that phase. At 128 queues ``wrap`` is given ``+skip_ring_65536`` and leaves the ring out, because in the sign-off's Verilator bench it takes about 79,000 cycles and 21 s, half of the twelve runs' time, and a cycle costs about 40% more there than at 96 queues, since the simulator evaluates the clock gates of every queue at every edge. The ring then runs at each level in ``make check-ring``, which simulates ``ring_65536`` on the RTL in four states in the project's simulator, in about 2 s. The ring is the only stimulus that reaches bit 15 of the ring mask in the scheduler port, so at 128 queues the sign-off's mutants check cannot catch a mutant there (mutant 0 of the sign-off's draw, bit 15 of the mask merge in ``tdc_queue_state`` inverted, was caught by ``wrap`` in the earlier runs at both levels). The project's own run covers that bit: its test case shows it failing on an RTL that loses the bit halfway through the merge.
 
 The run times below are the wall times of the runs as sign-off adds them up. They come from ``signoff run signoff/tdc.toml --only bench -v --out build/bh-bench-tdc -j 3`` and the same command with ``signoff/tdc_q128.toml``, on the RTL of commit 8286aae with the testbench of commit a86a7d6, while other jobs kept the load average of the 15-core machine at about 6 to 7. The cycle counts do not depend on the load.
 

@@ -47,6 +47,6 @@ full netlist", "Placement of the 96-queue netlist", "Power grid on M8 and M9",
 
 The rows of 35e058c and e00b859 are release 1.1: the layout with the back-to-back banks 0.074 um apart (``signoff run --only slack,electrical,macros,placement,clocks`` on commit 35e058c) and ``make signoff SIGNOFF_FLAGS=--release`` from a clean checkout of commit e00b859 (excerpt ``signoff-release-1.1.txt``), whose routed DEF is byte for byte that of 35e058c. ``drc-windows-1.1.json`` holds the windows of the drc draws on that layout.
 
-The last six rows are release 1.2. The four recovery rows are layouts of the flow's own timer (its slack reads 0 once met) with the area of the routed DEF: recovery 2 and 3 left clock trunks below M6 and failed the rule counts, and recovery 4 is the layout taken into the release on the frozen outline. ``record 1.2`` is the whole run with ``--record`` on commit 6b59a0a (excerpt ``signoff-1.2-record.txt``) and ``make signoff 1.2`` the run at the release bars from a clean checkout of commit 27c2554 (excerpt ``signoff-release-1.2.txt``), both with sign-off's own slack. ``floorplan.png`` (``make floorplan-picture``) shows the routed block of release 1.2 with its macros, rows, dimmed routing, clock trunks and pins, and ``layout.png`` its M6 routes (blue) and M7 routes (pink), ``cells.txt`` its cell breakdown with areas, and ``handoff-checks.txt`` its hand-off checks. ``drc-windows-1.2.json`` holds the windows of all 72 drc draws on the layout of 1.2 (default, seeds 1 to 47 and 24 chosen seeds, all passed).
+The last six rows are release 1.2. The four recovery rows are layouts of the flow's own timer (its slack reads 0 once met) with the area of the routed DEF: recovery 2 and 3 left clock trunks below M6 and failed the rule counts, and recovery 4 is the layout taken into the release on the frozen outline. ``record 1.2`` is the whole run with ``--record`` on commit 6b59a0a (excerpt ``signoff-1.2-record.txt``) and ``make signoff 1.2`` the run at the release bars from a clean checkout of commit 27c2554 (excerpt ``signoff-release-1.2.txt``), both with sign-off's own slack. ``floorplan.png`` (``make floorplan-picture``) shows the routed block of release 1.2 with its macros, rows, dimmed routing, clock trunks and pins, and ``layout.png`` its M6 routes (blue) and M7 routes (pink), ``cells.txt`` its cell breakdown with areas, and ``handoff-checks.txt`` its hand-off checks. ``drc-windows-1.2.json`` holds the windows of all 102 drc draws on the layout of 1.2 (default, seeds 1 to 47 and 54 chosen seeds, all passed, every window drawn).
 
 The row "signoff tdc, e3e1c63" is the whole run of ``tdc`` once both levels are built from one main, on the routed block of 1.2 (SIGNOFF PASS, record within tolerance, excerpt ``signoff-tdc-two-levels.txt``). The other three new rows are the derivative ``tdc_q128`` at 128 queues: its placement and the flow's own timer on the routed block of commit 980a996, and the whole sign-off run on that layout with the checks of commit e3e1c63 (excerpt ``signoff-q128-first.txt``, own checks ``own-checks-q128.txt``). The row "signoff q128 ECO pass" is ``make signoff LEVEL=tdc_q128 SIGNOFF_FLAGS=--record`` on commit c6612fc, on the layout rebuilt with the ECO stage (SIGNOFF PASS, excerpt ``signoff-q128-eco.txt``, own checks ``own-checks-q128-eco.txt``), whose figures are the level's row in ``signoff.csv``. ``floorplan-q128.png`` shows that last routed block.

@@ -163,8 +163,9 @@ What failed or went unchecked
 
 - Mutant 0 survives in the sign-off's draw at 128 queues, because the ring
   of 65536 runs outside the twelve runs there. ``make check-ring`` runs it at
-  both levels, and its test case shows it failing on such a mutant; the
-  sign-off's mutants check cannot see that run.
+  both levels, and its test case shows it failing on an RTL that loses the
+  bit halfway through the merge; the sign-off's mutants check cannot see that
+  run.
 - Mutant 12 survives at both levels, as in every release.
 - ``tdc`` was not run whole again. Its netlist and routed DEF are unchanged
   (the trunks and ECO stages leave its block byte for byte), and its twelve

@@ -115,10 +115,11 @@ What failed or was not checked
 ------------------------------
 
 - The area target is missed, as the README states with its cause.
-- DRC coverage: 64 draws on the block of 1.2 all passed and drew all 20
-  windows over the two back-to-back bank gaps, the first stopping rule; 69 of
-  the 564 windows, over or beside the macros and along the die's edges, were
-  never drawn (section "DRC draws on the block of 1.2").
+- DRC coverage: the 64 draws of the release's stop on the block of 1.2 all
+  passed and drew all 20 windows over the two back-to-back bank gaps, the
+  first stopping rule, and left 69 of the 564 windows undrawn. The later
+  chosen draws, 102 in all, drew every window and passed (section "DRC draws
+  on the block of 1.2"). The macros' contents are empty cells and unchecked.
 - The hand-off constraints' reference registers were compared with sign-off's
   picks on the block of 1.1 only (at most 2.5 ps at SS on sign-off's
   parasitics, once the timers read parasitics first).
@@ -270,6 +271,36 @@ default       113  113      113        0              0
 157           113    2      510       20              0
 3045          113    2      512       20              0
 99            113    4      516       20              0
+280           113    2      518       20              0
+257           113    2      520       20              0
+2066          113    2      522       20              0
+290           113    2      524       20              0
+184           113    2      526       20              0
+283           113    1      527       20              0
+85            113    1      528       20              0
+199           113    3      531       20              0
+84            113    2      533       20              0
+255           113    2      535       20              0
+1014          113    2      537       20              0
+1069          113    2      539       20              0
+89            113    2      541       20              0
+2014          113    2      543       20              0
+114           113    2      545       20              0
+2005          113    2      547       20              0
+1064          113    1      548       20              0
+2105          113    1      549       20              0
+152           113    2      551       20              0
+374           113    1      552       20              0
+208           113    1      553       20              0
+2054          113    1      554       20              0
+1044          113    1      555       20              0
+107           113    1      556       20              0
+218           113    2      558       20              0
+220           113    1      559       20              0
+121           113    1      560       20              0
+2027          113    1      561       20              0
+210           113    1      562       20              0
+161           113    2      564       20              0
 ========  =======  ===  =======  =======  =============
 
 The first rule is reached: all 20 windows over the two back-to-back bank gaps
@@ -335,3 +366,19 @@ along the edges (10 of them west of the first bank in the configuration
 ingress, 1:4 to 2:7) and 2 in channels (5:5 and 35:8). The greedy choice
 needs 30 more full draws for them; they were stopped to leave the machine to
 the whole sign-off runs.
+
+The 29 draws of that greedy choice then ran on spare cores beside the ECO
+pass of the 128-queue derivative, two and later three at a time at ``-j 3``
+(21.3 to 25.7 minutes each), on the same GDS and DEF, in the order of the
+table from seed 280 to seed 210. Edge and channel windows came first, then
+windows beside a macro, then windows over one. All passed (``drc`` 3 of 3
+items, 93,342 to 103,972 markers in the rules that stock blocks break too).
+Each drew the windows that its stopped draw had shown, and together they drew
+46 of the 48, so 101 draws covered 562 windows. The other two, 7:7 over bank
+4 and 46:5 over bank 7 at the east edge, were in none of the 29
+stopped draws. Both are among the windows of the stopped draw of seed 161.
+It ran last, alone at ``-j 12`` in 7.2 minutes, passed (95,814 markers of
+the stock rules) and drew both, so 102 draws, every one passed, cover all 564
+windows. The macros' own contents are not checked by any draw, since the GDS
+holds them as empty cells, and the second stopping rule was not reached in
+seed order.

@@ -85,7 +85,7 @@ Closed:
 Open, each with its figure and cause:
 
 - Standard-cell area 18,631 um2 against the target of 17,867 um2 (0.9% below 1.1, where 5% was asked). Four layouts were tried (runs record "Area and power recovery and release 1.2"); the best gave 18,556 um2 on the die that the netlist would have sized, and the release keeps the frozen outline. Flops (9,539 um2) and synthesized logic with its polarity inverters (7,050 um2) are 89% of the area, and the layout now adds 1,575 um2. The target needs 764 um2 more, 83% of all repair, slew and port buffers, and the register count is set by the per-queue state of the register map. Gating the SRAM clocks also cost 219 um2 of synthesized logic, since the same script mapped the changed RTL differently. A higher synthesis effort gave 80 um2 less logic and was not taken into a layout for lack of time.
-- DRC coverage. On the layout of 1.2 (rebuilt with `make finish THREADS=8` on commit 36f7b46, whose build files are those of 27c2554), 72 draws, each `signoff run --only drc --seed N` with its own `--out`, all passed: the default draw of the release runs, seeds 1 to 47, and 24 seeds chosen by the windows that they draw, known from draws stopped once their window files were written. They drew all 20 windows over the two back-to-back bank gaps, the first stopping rule, and 516 of the die's 564 windows of 10 um (runs record "Area and power recovery and release 1.2", section "DRC draws on the block of 1.2"; `runs/drc-windows-1.2.json`). The 48 windows never drawn are unchecked: 31 over or beside the SRAM macros, which the GDS holds as empty cells, 15 along the die's edges and 2 in channels between macros; drawing them all would take 30 more chosen draws of about 22 minutes at 4 cores. The coverage report first missed windows over the banks; the window counts of the 1.0 and 1.1 series were made before its correction and may be low.
+- DRC coverage. On the layout of 1.2 (rebuilt with `make finish THREADS=8` on commit 36f7b46, whose build files are those of 27c2554), 102 draws, each `signoff run --only drc --seed N` with its own `--out`, all passed: the default draw of the release runs, seeds 1 to 47, and 54 seeds chosen by the windows that they draw, known from draws stopped once their window files were written. They drew all 20 windows over the two back-to-back bank gaps, the first stopping rule, and all 564 windows of 10 um of the die (runs record "Area and power recovery and release 1.2", section "DRC draws on the block of 1.2"; `runs/drc-windows-1.2.json`). The macros' own contents are not checked by any draw, since the GDS holds them as empty cells. The second stopping rule (ten draws in a row adding none) was not reached in seed order. The coverage report first missed windows over the banks; the window counts of the 1.0 and 1.1 series were made before its correction and may be low.
 - Mutant survivor 12, a stuck bit of the response FIFO's read-pointer synchronizer, delays block-register and head writeback reads that follow another response by 1 to 4 `cfg_clk` cycles and stays under the status bound. Survivor 91 (`stopped_q` of queue 75 held at 0 in its count logic) is equivalent at the ports by the reasoning of release 1.1, and its proof ran out of time again, so it counts as a survivor (19 of 20 in control logic).
 - The SRAM macros have typical-only timing views and no layout in the kit. Timing through them, power and drop are estimates, and the GDS holds the macros as empty cells that the chip fills.
 - The timing models cannot carry the reset pins' `set_max_delay` (Integration, Timing models).
@@ -124,7 +124,7 @@ The runs: "placement q128" is the placement of commit 980a996 (`make place LEVEL
 
 Open for `tdc_q128`:
 
-- Mutant 0, bit 15 of the ring-mask merge, survives in the sign-off's draw, since only the ring of 65536 reaches that bit and it runs outside the twelve runs at 128 queues. `make check-ring` runs it, and its test case shows that run failing on such a mutant. Mutant 12 survives as for `tdc`.
+- Mutant 0, bit 15 of the ring-mask merge, survives in the sign-off's draw, since only the ring of 65536 reaches that bit and it runs outside the twelve runs at 128 queues. `make check-ring` runs it, and its test case shows that run failing on an RTL that loses the bit halfway through the merge. Mutant 12 survives as for `tdc`.
 - No hand-off views yet, and the SRAM figures are estimates as for `tdc`.
 
 ## RTL changes
