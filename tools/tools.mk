@@ -4,7 +4,7 @@ PYTHON ?= python3
 
 # synthesis
 SYNTH_LIB_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
-SYNTH_INPUTS = $(RTL_FILES) $(wildcard constraints/*.sdc) tools/synth.tcl tools/tools.mk
+SYNTH_INPUTS = $(RTL_FILES) $(wildcard constraints/*.sdc) tools/synth.tcl
 SYNTH_COMMAND = gatesyn tools/synth.tcl $(SYNTH_DIR) constraints/tdc_func.sdc $(TOP) "$(DEFINES)" $(RTL_FILES)
 SYNTH_VERSION := $(shell gatesyn --version 2>/dev/null)
 
@@ -16,7 +16,7 @@ REFERENCE_COMMAND = gatesyn ref --top $(TOP) $(addprefix -D ,$(DEFINES)) \
   --remove-port scan_out -o $(SYNTH_DIR)/ref_noscan.v $(RTL_FILES)
 
 $(SYNTH_DIR)/inputs.sha256: FORCE
-	$(call content_stamp,$(SYNTH_INPUTS),$(SYNTH_COMMAND) $(SYNTH_VERSION))
+	$(call content_stamp,$(SYNTH_INPUTS),$(SYNTH_COMMAND) $(REFERENCE_COMMAND) $(SYNTH_VERSION))
 
 $(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha256
 	$(SYNTH_COMMAND) > $(SYNTH_DIR)/synth.log 2>&1 || { tail -40 $(SYNTH_DIR)/synth.log; exit 1; }
@@ -65,14 +65,14 @@ $(FINAL_NETLIST): $(FINAL_DB)
 # hand-off views of the final layout, one session a corner
 VIEWS_SDC := $(addprefix $(VIEWS_SDC_DIR)/,$(notdir $(wildcard constraints/*.sdc)))
 
-$(HANDOFF_DIR)/tdc_%.lib $(HANDOFF_DIR)/tdc_%.spef: $(HANDOFF_DIR)/stamps/views $(VIEWS_SDC)
-	VIEWS_CORNER=$* VIEWS_DIR=$(HANDOFF_DIR) VIEWS_DB=$(FINAL_DB) VIEWS_SDC=$(VIEWS_SDC_DIR)/tdc_func.sdc \
+$(HANDOFF_DIR)/$(TOP)_%.lib $(HANDOFF_DIR)/$(TOP)_%.spef: $(HANDOFF_DIR)/stamps/views $(VIEWS_SDC)
+	VIEWS_TOP=$(TOP) VIEWS_CORNER=$* VIEWS_DIR=$(HANDOFF_DIR) VIEWS_DB=$(FINAL_DB) VIEWS_SDC=$(VIEWS_SDC_DIR)/tdc_func.sdc \
 	  $(PNR) -exit tools/write_views.tcl > $(HANDOFF_DIR)/views_$*.log 2>&1 || { tail -20 $(HANDOFF_DIR)/views_$*.log; exit 1; }
 
-$(HANDOFF_DIR)/tdc.lef: $(HANDOFF_DIR)/stamps/views
+$(HANDOFF_DIR)/$(TOP).lef: $(HANDOFF_DIR)/stamps/views
 	VIEWS_DB=$(FINAL_DB) VIEWS_LEF=$@ $(PNR) -exit tools/write_views.tcl > $(HANDOFF_DIR)/views_lef.log 2>&1 || { tail -20 $(HANDOFF_DIR)/views_lef.log; exit 1; }
 
 # shift-mode timing model of each corner, without SPEF
-$(HANDOFF_DIR)/tdc_shift_%.lib: $(HANDOFF_DIR)/stamps/views $(VIEWS_SDC)
-	VIEWS_MODE=shift VIEWS_CORNER=$* VIEWS_DIR=$(HANDOFF_DIR) VIEWS_DB=$(FINAL_DB) VIEWS_SDC=$(VIEWS_SDC_DIR)/tdc_shift.sdc \
+$(HANDOFF_DIR)/$(TOP)_shift_%.lib: $(HANDOFF_DIR)/stamps/views $(VIEWS_SDC)
+	VIEWS_TOP=$(TOP) VIEWS_MODE=shift VIEWS_CORNER=$* VIEWS_DIR=$(HANDOFF_DIR) VIEWS_DB=$(FINAL_DB) VIEWS_SDC=$(VIEWS_SDC_DIR)/tdc_shift.sdc \
 	  $(PNR) -exit tools/write_views.tcl > $(HANDOFF_DIR)/views_shift_$*.log 2>&1 || { tail -20 $(HANDOFF_DIR)/views_shift_$*.log; exit 1; }

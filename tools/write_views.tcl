@@ -27,13 +27,14 @@ if {[info exists ::env(VIEWS_CORNER)]} {
   set_propagated_clock [all_clocks]
 
   # the functional model comes with the SPEF, a model of another mode (shift) alone
+  set top [expr {[info exists ::env(VIEWS_TOP)] ? $::env(VIEWS_TOP) : "tdc"}]
   if {[info exists ::env(VIEWS_MODE)]} {
-    set library tdc_$::env(VIEWS_MODE)_$corner
+    set library ${top}_$::env(VIEWS_MODE)_$corner
   } else {
-    set library tdc_$corner
-    write_spef $::env(VIEWS_DIR)/tdc_$corner.spef
+    set library ${top}_$corner
+    write_spef $::env(VIEWS_DIR)/${top}_$corner.spef
   }
-  write_timing_model -library_name $library -cell_name tdc $::env(VIEWS_DIR)/$library.lib
+  write_timing_model -library_name $library -cell_name $top $::env(VIEWS_DIR)/$library.lib
 }
 
 if {[info exists ::env(VIEWS_LEF)]} {
