@@ -1,7 +1,7 @@
 SHELL := bash
 .SHELLFLAGS := -eo pipefail -c
 .DELETE_ON_ERROR:
-.PHONY: all synth equivalence equivalence-placed signoff own-checks cell-breakdown handoff ci ci-level ci-signoff ci-tests ci-early ci-placed model FORCE \
+.PHONY: all synth equivalence equivalence-placed signoff own-checks cell-breakdown handoff handoff-names ci ci-level ci-signoff ci-tests ci-early ci-placed model FORCE \
   check-floorplan check-vt-mix check-rules check-scan-shift check-reset-x check-clock-tree \
   check-macro-spacing check-ring
 
@@ -32,6 +32,7 @@ LAYOUT_DIR := $(LEVEL_BUILD)/layout
 LAYOUT_THREADS := $(THREADS)
 LAYOUT_TOP := $(TOP)
 LAYOUT_DIE := $(LEVEL_DIE)
+LAYOUT_GDS_PREFIX := $(LEVEL_GDS_PREFIX)
 LAYOUT_NETLIST := $(SYNTH_NETLIST)
 LAYOUT_RTL := $(RTL_FILES)
 PLACED_DB := $(LAYOUT_DIR)/3_place.odb
@@ -50,13 +51,11 @@ VIEW_CORNERS := SS TT FF
 
 include tools/tools.mk
 include flow/flow.mk
-ifeq ($(LEVEL),tdc)
 include flow/handoff.mk
-else
-# hand-off views come with a level's release
-handoff handoff-checks:
-	@echo "handoff: no hand-off views for $(LEVEL) before its release"; exit 1
-endif
+
+# both levels' views in one chip library: no cell, via, site or library name that both define
+handoff-names:
+	python3 checks/library_names.py --level tdc=build/handoff --level tdc_q128=build/tdc_q128/handoff
 include flow/picture.mk
 
 $(LAYOUT_DIR)/stamps/floorplan: $(SYNTH_NETLIST)

@@ -9,13 +9,17 @@ LEVEL_BUILD := build
 # outline frozen at the RTL freeze of tdc, width and height in um
 LEVEL_DIE := 467.64 116.91
 LEVEL_SIGNOFF_JOBS := 8
+# the GDS keeps the cell names of its release 1.2 hand-off
+LEVEL_GDS_PREFIX :=
 else ifeq ($(LEVEL),tdc_q128)
 LEVEL_DESIGN := designs/tdc_q128.json
 LEVEL_BUILD := build/tdc_q128
-# sized by the floorplan from the netlist of the RTL freeze, 4:1 at 50% utilization
+# outline frozen at the RTL freeze of tdc_q128, 4:1 at 50% starting utilization
 LEVEL_DIE := 497.88 124.47
 # fewer checks side by side, since a whole run at about 150,000 cells can fill 47 GB
 LEVEL_SIGNOFF_JOBS := 3
+# the layout's own GDS cells, such as its vias, named apart from those of tdc for a chip library holding both
+LEVEL_GDS_PREFIX := tdc_q128_
 else
 $(error LEVEL is tdc or tdc_q128, not $(LEVEL))
 endif

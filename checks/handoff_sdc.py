@@ -165,7 +165,8 @@ def main():
     parser.add_argument("--db", required=True, help="routed database (or a DEF)")
     parser.add_argument("--constraints", default="constraints", help="folder of the project's constraints")
     parser.add_argument("--platform", default=os.path.join(os.environ.get("FLOW_HOME", ""), "platforms", "asap7"))
-    parser.add_argument("--cell", default="tdc")
+    parser.add_argument("--cell", default="tdc", help="the block, which names the hand-off files")
+    parser.add_argument("--constraints-cell", default="tdc", help="stem of the project's constraints, STEM_MODE.sdc")
     parser.add_argument("--interfaces", nargs="+", default=list(INTERFACES), help="port prefixes, one an interface")
     parser.add_argument("--resets", nargs="*", default=list(RESETS))
     parser.add_argument("--modes", nargs="+", default=["func", "shift"])
@@ -188,7 +189,7 @@ def main():
     except (OSError, ValueError) as error:
         sys.exit(f"FAIL handoff_sdc: the ports of {args.netlist} are not read ({error})")
     for mode in args.modes:
-        own = os.path.join(args.constraints, f"{args.cell}_{mode}.sdc")
+        own = os.path.join(args.constraints, f"{args.constraints_cell}_{mode}.sdc")
         if not os.path.isfile(own):
             sys.exit(f"FAIL handoff_sdc: no file {own}")
         for corner in args.corners:

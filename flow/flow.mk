@@ -124,14 +124,15 @@ FINISH_INPUTS = $(LAYOUT_DIR)/5_2_eco.odb $(LAYOUT_COMMON) $(wildcard constraint
   flow/gds_merge.py flow/compliance.tcl flow/ir.tcl flow/picture.tcl
 
 $(LAYOUT_DIR)/stamps/finish: $(LAYOUT_DIR)/5_2_eco.odb FORCE
-	$(call layout_stamp,$(FINISH_INPUTS),$(LAYOUT_THREADS) $(LAYOUT_SDC) $(LAYOUT_SHIFT_SDC))
+	$(call layout_stamp,$(FINISH_INPUTS),$(LAYOUT_THREADS) $(LAYOUT_SDC) $(LAYOUT_SHIFT_SDC) $(LAYOUT_GDS_PREFIX))
 
 $(LAYOUT_DIR)/6_final.odb: $(LAYOUT_DIR)/stamps/finish
 	$(call layout_run,flow/finish.tcl,6_final)
 	$(PYTHON) flow/gds_merge.py --def $(LAYOUT_DIR)/6_final.def --lyt $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt \
 	  --lef $(LAYOUT_LEF_DIR)/asap7_tech_1x_201209.lef $(addprefix --lef ,$(LAYOUT_LEFS)) \
 	  $(foreach vt,R L SL,--gds $(LAYOUT_GDS_DIR)/asap7sc7p5t_28_$(vt)_220121a.gds) \
-	  --black-box fakeram_256x128 --black-box fakeram7_128x64 --out $(LAYOUT_DIR)/6_final.gds \
+	  --black-box fakeram_256x128 --black-box fakeram7_128x64 $(if $(LAYOUT_GDS_PREFIX),--prefix $(LAYOUT_GDS_PREFIX)) \
+	  --out $(LAYOUT_DIR)/6_final.gds \
 	  > $(LAYOUT_DIR)/logs/6_final_gds.log 2>&1 || { tail $(LAYOUT_DIR)/logs/6_final_gds.log; rm -f $@; exit 1; }
 	COMPLIANCE_DEF=$(LAYOUT_DIR)/6_final.def COMPLIANCE_REPORT=$(LAYOUT_DIR)/reports/compliance.txt \
 	  COMPLIANCE_CLOCKS="core_clk cfg_clk" $(LAYOUT_OPENROAD) -exit flow/compliance.tcl \

@@ -12,6 +12,7 @@ def main():
     parser.add_argument("--lef", action="append", required=True)
     parser.add_argument("--gds", action="append", required=True)
     parser.add_argument("--black-box", action="append", default=[])
+    parser.add_argument("--prefix", default="", help="for every cell of the layout's own, such as its vias")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
@@ -40,8 +41,19 @@ def main():
     missing = sorted(name for name in wanted - found if name not in args.black_box and not name.startswith("VIA"))
     if missing:
         sys.exit(f"gds merge: no layout for {', '.join(missing[:8])}")
+
+    # A chip library that holds two blocks must not meet a via cell name in both with other contents.
+    renamed = 0
+    if args.prefix:
+        kept = found | set(args.black_box) | {top.name}
+        for cell in layout.each_cell():
+            if cell.name not in kept:
+                cell.name = args.prefix + cell.name
+                renamed += 1
+
     layout.write(args.out)
-    print(f"gds merge: {len(found)} cells from the libraries, black boxes {', '.join(args.black_box) or 'none'}")
+    print(f"gds merge: {len(found)} cells from the libraries, black boxes {', '.join(args.black_box) or 'none'}, "
+          f"{renamed} own cells renamed with the prefix '{args.prefix}'")
 
 
 if __name__ == "__main__":

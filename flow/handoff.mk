@@ -1,33 +1,33 @@
 # hand-off views: GDS, LEF abstract, Liberty and SPEF per corner, netlist, constraints, rules and rule counts
 PIN_PLAN ?= $(LAYOUT_DIR)/pins.tcl
 
-HANDOFF_VIEWS = $(HANDOFF_DIR)/tdc.gds $(HANDOFF_DIR)/tdc.v $(HANDOFF_DIR)/tdc.lef \
-  $(foreach corner,$(VIEW_CORNERS),$(HANDOFF_DIR)/tdc_$(corner).lib $(HANDOFF_DIR)/tdc_$(corner).spef) \
-  $(foreach corner,$(VIEW_CORNERS),$(HANDOFF_DIR)/tdc_shift_$(corner).lib) \
+HANDOFF_VIEWS = $(HANDOFF_DIR)/$(TOP).gds $(HANDOFF_DIR)/$(TOP).v $(HANDOFF_DIR)/$(TOP).lef \
+  $(foreach corner,$(VIEW_CORNERS),$(HANDOFF_DIR)/$(TOP)_$(corner).lib $(HANDOFF_DIR)/$(TOP)_$(corner).spef) \
+  $(foreach corner,$(VIEW_CORNERS),$(HANDOFF_DIR)/$(TOP)_shift_$(corner).lib) \
   $(HANDOFF_SDC) \
   $(HANDOFF_DIR)/rules.tcl $(HANDOFF_DIR)/compliance.txt $(SCAN_VIEWS)
 
 .PHONY: handoff-checks
 
 # scan description for the chip's test insertion
-SCAN_VIEWS := $(HANDOFF_DIR)/tdc_scan.def $(HANDOFF_DIR)/tdc_scan_chains.json
+SCAN_VIEWS := $(HANDOFF_DIR)/$(TOP)_scan.def $(HANDOFF_DIR)/$(TOP)_scan_chains.json
 
 $(SCAN_VIEWS) &: $(FINAL_DEF) $(SCAN_CHAINS) flow/scan_def.py
 	@mkdir -p $(HANDOFF_DIR)
 	python3 flow/scan_def.py --def $(FINAL_DEF) --chains $(SCAN_CHAINS) $(addprefix --lef ,$(LAYOUT_LEFS)) \
-	  --scan-def $(HANDOFF_DIR)/tdc_scan.def --chain-file $(HANDOFF_DIR)/tdc_scan_chains.json
+	  --scan-def $(HANDOFF_DIR)/$(TOP)_scan.def --chain-file $(HANDOFF_DIR)/$(TOP)_scan_chains.json
 
 # constraints by mode with the port budgets resolved, one corner a session, because the reference
 # register nearest the mean clock arrival differs between the corners
 HANDOFF_MODES := func shift
-HANDOFF_SDC := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(VIEW_CORNERS),$(HANDOFF_DIR)/sdc/tdc_$(mode)_$(corner).sdc)) \
+HANDOFF_SDC := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(VIEW_CORNERS),$(HANDOFF_DIR)/sdc/$(TOP)_$(mode)_$(corner).sdc)) \
   $(HANDOFF_DIR)/sdc/tdc_boundary.sdc $(HANDOFF_DIR)/sdc/tdc_exceptions.sdc
 
 define handoff_sdc_rule
-$(HANDOFF_DIR)/sdc/tdc_$(1)_$(2).sdc: $(FINAL_DB) $(HANDOFF_DIR)/tdc_$(2).spef $(wildcard constraints/*.sdc) flow/handoff_sdc.tcl flow/asap7_libs.tcl
+$(HANDOFF_DIR)/sdc/$(TOP)_$(1)_$(2).sdc: $(FINAL_DB) $(HANDOFF_DIR)/$(TOP)_$(2).spef $(wildcard constraints/*.sdc) flow/handoff_sdc.tcl flow/asap7_libs.tcl
 	@mkdir -p $$(@D)
-	rm -f $(HANDOFF_DIR)/sdc/tdc_$(1).sdc
-	HANDOFF_SDC_DB=$(FINAL_DB) HANDOFF_SDC_CORNER=$(2) HANDOFF_SDC_SPEF=$(HANDOFF_DIR)/tdc_$(2).spef \
+	rm -f $(HANDOFF_DIR)/sdc/$(TOP)_$(1).sdc
+	HANDOFF_SDC_DB=$(FINAL_DB) HANDOFF_SDC_CORNER=$(2) HANDOFF_SDC_SPEF=$(HANDOFF_DIR)/$(TOP)_$(2).spef \
 	  HANDOFF_SDC_SOURCE=constraints/tdc_$(1).sdc HANDOFF_SDC_OUT=$$@.new \
 	  $(PNR) -exit flow/handoff_sdc.tcl > $(HANDOFF_DIR)/sdc_$(1)_$(2).log 2>&1 || \
 	  { tail -20 $(HANDOFF_DIR)/sdc_$(1)_$(2).log; rm -f $$@.new; exit 1; }
@@ -37,11 +37,11 @@ $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(VIEW_CORNERS),$(eval $(call h
 
 handoff: $(HANDOFF_VIEWS)
 
-$(HANDOFF_DIR)/tdc.gds: $(FINAL_GDS)
+$(HANDOFF_DIR)/$(TOP).gds: $(FINAL_GDS)
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(HANDOFF_DIR)/tdc.v: $(FINAL_NETLIST)
+$(HANDOFF_DIR)/$(TOP).v: $(FINAL_NETLIST)
 	@mkdir -p $(@D)
 	cp $< $@
 
@@ -68,27 +68,27 @@ $(VIEWS_SDC_DIR)/%.sdc: constraints/%.sdc
 	@mkdir -p $(@D)
 	grep -v "^set_driving_cell" $< > $@
 
-$(HANDOFF_DIR)/stamps/views: FORCE
+$(HANDOFF_DIR)/stamps/views: $(FINAL_DB) FORCE
 	$(call content_stamp,$(FINAL_DB) $(wildcard constraints/*.sdc) tools/write_views.tcl,$(VIEW_CORNERS))
 
 # checks of the views; each one runs, and any miss fails the target
 handoff-checks: $(HANDOFF_VIEWS) $(PIN_PLAN) $(FINAL_NETLIST)
 	status=0; \
-	python3 checks/lef_reserved_tracks.py --lef $(HANDOFF_DIR)/tdc.lef --closed || status=1; \
-	python3 checks/abstract_route.py --lef $(HANDOFF_DIR)/tdc.lef --router $(PNR) --work $(CHECKS_DIR)/abstract_route \
+	python3 checks/lef_reserved_tracks.py --lef $(HANDOFF_DIR)/$(TOP).lef --closed || status=1; \
+	python3 checks/abstract_route.py --lef $(HANDOFF_DIR)/$(TOP).lef --router $(PNR) --work $(CHECKS_DIR)/abstract_route \
 	  --threads $(THREADS) || status=1; \
-	python3 checks/lef_abstract.py --lef $(HANDOFF_DIR)/tdc.lef --def $(FINAL_DEF) --pins $(PIN_PLAN) \
-	  --netlist $(HANDOFF_DIR)/tdc.v || status=1; \
+	python3 checks/lef_abstract.py --lef $(HANDOFF_DIR)/$(TOP).lef --def $(FINAL_DEF) --pins $(PIN_PLAN) \
+	  --netlist $(HANDOFF_DIR)/$(TOP).v --top $(TOP) || status=1; \
 	python3 checks/liberty_arcs.py --db $(FINAL_DB) --sdc $(VIEWS_SDC_DIR)/tdc_func.sdc --views $(HANDOFF_DIR) \
-	  --corners $(VIEW_CORNERS) --router $(PNR) --work $(CHECKS_DIR)/liberty_arcs --threads $(THREADS) || status=1; \
+	  --corners $(VIEW_CORNERS) --cell $(TOP) --router $(PNR) --work $(CHECKS_DIR)/liberty_arcs --threads $(THREADS) || status=1; \
 	python3 checks/liberty_arcs.py --mode shift --db $(FINAL_DB) --sdc $(VIEWS_SDC_DIR)/tdc_shift.sdc --views $(HANDOFF_DIR) \
-	  --corners $(VIEW_CORNERS) --router $(PNR) --work $(CHECKS_DIR)/liberty_arcs_shift --threads $(THREADS) || status=1; \
-	python3 checks/handoff_views.py --netlist $(HANDOFF_DIR)/tdc.v --gds $(HANDOFF_DIR)/tdc.gds --lef $(HANDOFF_DIR)/tdc.lef \
-	  $(foreach corner,$(VIEW_CORNERS),--liberty $(HANDOFF_DIR)/tdc_$(corner).lib --spef $(HANDOFF_DIR)/tdc_$(corner).spef) \
-	  --router $(PNR) --work $(CHECKS_DIR)/handoff_views || status=1; \
+	  --corners $(VIEW_CORNERS) --cell $(TOP) --router $(PNR) --work $(CHECKS_DIR)/liberty_arcs_shift --threads $(THREADS) || status=1; \
+	python3 checks/handoff_views.py --netlist $(HANDOFF_DIR)/$(TOP).v --gds $(HANDOFF_DIR)/$(TOP).gds --lef $(HANDOFF_DIR)/$(TOP).lef \
+	  $(foreach corner,$(VIEW_CORNERS),--liberty $(HANDOFF_DIR)/$(TOP)_$(corner).lib --spef $(HANDOFF_DIR)/$(TOP)_$(corner).spef) \
+	  --top $(TOP) --router $(PNR) --work $(CHECKS_DIR)/handoff_views || status=1; \
 	python3 checks/scan_description.py --netlist $(FINAL_NETLIST) $(addprefix --lef ,$(LAYOUT_LEFS)) \
-	  --scan-def $(HANDOFF_DIR)/tdc_scan.def --chain-file $(HANDOFF_DIR)/tdc_scan_chains.json \
-	  --routed-def $(FINAL_DEF) || status=1; \
-	python3 checks/handoff_sdc.py --sdc-dir $(HANDOFF_DIR)/sdc --netlist $(HANDOFF_DIR)/tdc.v --spef-dir $(HANDOFF_DIR) \
-	  --db $(FINAL_DB) --corners $(VIEW_CORNERS) --router $(PNR) --work $(CHECKS_DIR)/handoff_sdc --threads $(THREADS) || status=1; \
+	  --scan-def $(HANDOFF_DIR)/$(TOP)_scan.def --chain-file $(HANDOFF_DIR)/$(TOP)_scan_chains.json \
+	  --routed-def $(FINAL_DEF) --top $(TOP) || status=1; \
+	python3 checks/handoff_sdc.py --sdc-dir $(HANDOFF_DIR)/sdc --netlist $(HANDOFF_DIR)/$(TOP).v --spef-dir $(HANDOFF_DIR) \
+	  --db $(FINAL_DB) --cell $(TOP) --constraints-cell tdc --corners $(VIEW_CORNERS) --router $(PNR) --work $(CHECKS_DIR)/handoff_sdc --threads $(THREADS) || status=1; \
 	exit $$status

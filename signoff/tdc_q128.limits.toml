@@ -132,3 +132,8 @@ max = 6
 [[goal]]
 figure = "bench_cpl_latency_max"
 max = 4
+
+# outline at RTL freeze: 4:1 strip, 497.88 x 124.47 um = 61,971 um2, cells and macros at 50% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 62000
