@@ -93,6 +93,7 @@ def main():
     parser.add_argument("--liberty", action="append", default=[], help="the block's timing views")
     parser.add_argument("--spef", action="append", required=True)
     parser.add_argument("--top", default="tdc")
+    parser.add_argument("--cell-prefix", default="", help="prefix of the layout's own GDS cells, its vias among them")
     parser.add_argument("--router", required=True, help="command of the place-and-route shell")
     parser.add_argument("--work", required=True)
     args = parser.parse_args()
@@ -145,11 +146,12 @@ def main():
 
     # instances against the GDS, without the cells the netlist leaves out
     placed = gds_instances(args.gds, args.top)
-    vias = sum(count for name, count in placed.items() if fnmatch.fnmatch(name, VIA_CELLS))
+    via_cells = args.cell_prefix + VIA_CELLS
+    vias = sum(count for name, count in placed.items() if fnmatch.fnmatch(name, via_cells))
     physical = Counter()
     cells = Counter()
     for name, count in placed.items():
-        if fnmatch.fnmatch(name, VIA_CELLS):
+        if fnmatch.fnmatch(name, via_cells):
             continue
         pattern = next((p for p in PHYSICAL if fnmatch.fnmatch(name, p)), None)
         if pattern:

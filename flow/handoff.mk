@@ -85,7 +85,7 @@ handoff-checks: $(HANDOFF_VIEWS) $(PIN_PLAN) $(FINAL_NETLIST)
 	  --corners $(VIEW_CORNERS) --cell $(TOP) --router $(PNR) --work $(CHECKS_DIR)/liberty_arcs_shift --threads $(THREADS) || status=1; \
 	python3 checks/handoff_views.py --netlist $(HANDOFF_DIR)/$(TOP).v --gds $(HANDOFF_DIR)/$(TOP).gds --lef $(HANDOFF_DIR)/$(TOP).lef \
 	  $(foreach corner,$(VIEW_CORNERS),--liberty $(HANDOFF_DIR)/$(TOP)_$(corner).lib --spef $(HANDOFF_DIR)/$(TOP)_$(corner).spef) \
-	  --top $(TOP) --router $(PNR) --work $(CHECKS_DIR)/handoff_views || status=1; \
+	  --top $(TOP) --cell-prefix '$(LAYOUT_GDS_PREFIX)' --router $(PNR) --work $(CHECKS_DIR)/handoff_views || status=1; \
 	python3 checks/scan_description.py --netlist $(FINAL_NETLIST) $(addprefix --lef ,$(LAYOUT_LEFS)) \
 	  --scan-def $(HANDOFF_DIR)/$(TOP)_scan.def --chain-file $(HANDOFF_DIR)/$(TOP)_scan_chains.json \
 	  --routed-def $(FINAL_DEF) --top $(TOP) || status=1; \

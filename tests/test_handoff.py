@@ -115,6 +115,33 @@ def test_handoff_views(tmp_path, small_gds, netlist, lef, spef, miss):
         assert f"miss: {miss}" in output
 
 
+# a level whose GDS gives its own cells a prefix
+def test_handoff_views_leaves_out_prefixed_vias_only_with_the_prefix(tmp_path):
+    import klayout.db as db
+
+    layout = db.Layout()
+    top = layout.create_cell("tdc")
+    for name, count in {"BUFx4_ASAP7_75t_R": 1, "BUFx2_ASAP7_75t_R": 2, "DFFHQNx1_ASAP7_75t_R": 2, "INVx2_ASAP7_75t_R": 1,
+                        "tdc_q128_VIA_VIA12": 4}.items():
+        cell = layout.create_cell(name)
+        for index in range(count):
+            top.insert(db.CellInstArray(cell.cell_index(), db.Trans(index * 1000, 0)))
+    gds = tmp_path / "prefixed.gds"
+    layout.write(str(gds))
+    case = CASES / "handoff_views"
+    common = ["checks/handoff_views.py", "--netlist", case / "tdc.v", "--gds", gds, "--lef", case / "tdc.lef",
+              "--liberty", CASES / "handoff_liberty" / "good" / "tdc_TT.lib", "--spef", CASES / "handoff_liberty" / "tdc_TT.spef",
+              "--router", ROUTER]
+
+    status, output = run(*common, "--work", tmp_path / "plain")
+    assert status == 1, output
+    assert "miss: gds: 4 instances of tdc_q128_VIA_VIA12, the netlist has 0" in output
+
+    status, output = run(*common, "--cell-prefix", "tdc_q128_", "--work", tmp_path / "prefixed")
+    assert status == 0, output
+    assert "left out 4 vias" in output
+
+
 # every layer closed but for the pins and a channel along each reserved track
 @pytest.mark.parametrize("lef, miss", [
     ("handoff_lef_closed.lef", None),
