@@ -39,6 +39,8 @@ q128 first pass, 980a996         finish      0          0          +9.0      0  
 signoff tdc, e3e1c63             finish      +43.5      0          +5.2      0         0      18,631     112,199
 signoff q128 first pass          finish      +79.1      0          +5.4      0         0      22,675     135,168
 signoff q128 ECO pass, c6612fc   finish      +78.5      0          +5.4      0         0      22,677     135,175
+release 2.0 tdc, 2984c3c         finish      +43.5      0          +5.2      0         0      18,631     112,199
+release 2.0 q128, 2984c3c        finish      +78.5      0          +5.4      0         0      22,677     135,175
 ===============================  ==========  =========  =========  ========  ========  =====  =========  =======
 
 The records are "The 128-queue derivative, first full pass" (``derivative-q128.rst``) and "The 128-queue derivative, bench time and ECO on the routed block" (``derivative-q128-eco.rst``) for the derivative and, for ``tdc``, "First synthesis and the queue count", "First placement of the
@@ -50,3 +52,14 @@ The rows of 35e058c and e00b859 are release 1.1: the layout with the back-to-bac
 The last six rows are release 1.2. The four recovery rows are layouts of the flow's own timer (its slack reads 0 once met) with the area of the routed DEF: recovery 2 and 3 left clock trunks below M6 and failed the rule counts, and recovery 4 is the layout taken into the release on the frozen outline. ``record 1.2`` is the whole run with ``--record`` on commit 6b59a0a (excerpt ``signoff-1.2-record.txt``) and ``make signoff 1.2`` the run at the release bars from a clean checkout of commit 27c2554 (excerpt ``signoff-release-1.2.txt``), both with sign-off's own slack. ``floorplan.png`` (``make floorplan-picture``) shows the routed block of release 1.2 with its macros, rows, dimmed routing, clock trunks and pins, and ``layout.png`` its M6 routes (blue) and M7 routes (pink), ``cells.txt`` its cell breakdown with areas, and ``handoff-checks.txt`` its hand-off checks. ``drc-windows-1.2.json`` holds the windows of all 102 drc draws on the layout of 1.2 (default, seeds 1 to 47 and 54 chosen seeds, all passed, every window drawn).
 
 The row "signoff tdc, e3e1c63" is the whole run of ``tdc`` once both levels are built from one main, on the routed block of 1.2 (SIGNOFF PASS, record within tolerance, excerpt ``signoff-tdc-two-levels.txt``). The other three new rows are the derivative ``tdc_q128`` at 128 queues: its placement and the flow's own timer on the routed block of commit 980a996, and the whole sign-off run on that layout with the checks of commit e3e1c63 (excerpt ``signoff-q128-first.txt``, own checks ``own-checks-q128.txt``). The row "signoff q128 ECO pass" is ``make signoff LEVEL=tdc_q128 SIGNOFF_FLAGS=--record`` on commit c6612fc, on the layout rebuilt with the ECO stage (SIGNOFF PASS, excerpt ``signoff-q128-eco.txt``, own checks ``own-checks-q128-eco.txt``), whose figures are the level's row in ``signoff.csv``. ``floorplan-q128.png`` shows that last routed block.
+
+The two rows of release 2.0 are ``make signoff SIGNOFF_FLAGS=--release`` at each
+level in one clean checkout of commit 2984c3c (runs record "Release 2.0",
+excerpts ``signoff-release-2.0-tdc.txt`` and ``signoff-release-2.0-q128.txt``,
+own checks ``own-checks-2.0-tdc.txt`` and ``own-checks-2.0-q128.txt``, hand-off
+checks of both levels and the name check ``handoff-checks-2.0.txt``). Their
+routed DEFs are byte for byte those of release 1.2 and of the row "signoff q128
+ECO pass". ``drc-windows-2.0-q128.json`` holds the windows of the drc draws on
+``tdc_q128``, and ``floorplan-q128.png`` shows its routed block. The record
+"Releases 1.0 to 1.2 and the derivative's first pass" (``history.rst``) keeps
+the README's account of those releases as it stood before release 2.0.
