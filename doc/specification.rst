@@ -1,7 +1,7 @@
 Specification
 =============
 
-BASANITE-TDC is the transmit descriptor cache engine of one port of a dual-port 400GbE server controller. Software posts ring tails by doorbell. The engine fetches descriptors from the host rings through the DMA engine in burst reads, keeps up to 16 descriptors per queue in eight SRAM banks and hands them to the transmit scheduler, one per cycle. It posts the consumed head back to the host after a threshold count or a timeout. The block is one flat level on the ASAP7 PDK at 893 MHz (1.120 ns), built as ``tdc`` at 96 queues (released) and as the derivative ``tdc_q128`` at 128 queues (Derivative at 128 queues). It is a 4:1 strip, with the DMA engine on its north long edge and the transmit scheduler on its south long edge.
+BASANITE-TDC is the transmit descriptor cache engine of one port of a dual-port 400GbE server controller. Software posts ring tails by doorbell. The engine fetches descriptors from the host rings through the DMA engine in burst reads, keeps up to 16 descriptors per queue in eight SRAM banks and hands them to the transmit scheduler, one per cycle. It posts the consumed head back to the host after a threshold count or a timeout. The block is one flat level on the ASAP7 PDK at 893 MHz (1.120 ns), built as ``tdc`` at 96 queues and as the derivative ``tdc_q128`` at 128 queues (Derivative at 128 queues), both released as release 2.0. It is a 4:1 strip, with the DMA engine on its north long edge and the transmit scheduler on its south long edge.
 
 The core clock is 1.5 times the minimum-size frame rate of a 400GbE port (595.2 Mpps), which leaves room for packets that take more than one descriptor. What is seen at the ports and registers is specified in the Interface document. This document describes how the block is built.
 
@@ -436,11 +436,25 @@ centre between bank groups      229.6 um                           259.8 um
 scan chains                     12 of 2,174 to 2,175               12 of 2,633 to 2,634
 ==============================  =================================  ==========================================
 
-Clocks, modes, corners, port prefixes, budgets, the macros and the floorplan's arrangement are the same for both. The ``tdc`` figures are those of release 1.2. The ``tdc_q128`` figures come from its first full pass on commit 980a996 (runs record "The 128-queue derivative, first full pass"). Its layout with the ECO stage (Layout timing) has the same netlist, and its whole run on commit c6612fc gave SIGNOFF PASS (runs record "The 128-queue derivative, bench time and ECO on the routed block").
+Clocks, modes, corners, port prefixes, budgets, the macros and the floorplan's arrangement are the same for both. The figures in the table above come from release 1.2 of ``tdc`` and from the first full pass of ``tdc_q128`` on commit 980a996 (runs record "The 128-queue derivative, first full pass"), and both netlists are unchanged since. Both levels were released together as release 2.0, from one clean checkout of commit 2984c3c (runs record "Release 2.0"). Each gave SIGNOFF PASS at the release bars, with the routed block of ``tdc`` that of release 1.2 and that of ``tdc_q128`` that of its whole run on commit c6612fc, both byte for byte:
+
+==============================  =================================  ==========================================
+release 2.0                     ``tdc``                            ``tdc_q128``
+==============================  =================================  ==========================================
+setup slack at SS, TT, FF       +43.5, +220.7, +312.6 ps           +78.5, +241.3, +309.6 ps
+hold slack, worst (FF)          +5.2 ps                            +5.4 ps
+placed instances                112,199                            135,175
+standard-cell area              18,631 um2                         22,677 um2
+die area and goal               54,672 um2, at most 54,700 um2     61,971 um2, at most 62,000 um2
+power at the workload, TT       39.80 mW                           42.02 mW
+drop, worse rail                0.59%                              0.61%
+==============================  =================================  ==========================================
+
+Power and drop rest on the typical-only SRAM views and are estimates.
 
 The 32 more queues cost 21,483 synthesized cells, 671 a queue against about 490 in the first estimate. About 500 of them are the queue state and the coalescer's per-queue part, and the rest is shared logic that grows with the count, such as the coalescer's round-robin, the arbiter's prefix and the slot room of the read request generator.
 
-The outline is derived as for ``tdc``: the smallest die on the row grid at a 4:1 aspect ratio whose core (1.08 um inside the die) holds the synthesized cells and the macros at 50% or less. For 18,301 um2 of cells and 11,958 um2 of macros this is 461 rows, a die of 497.88 x 124.47 um and 49.9%. It was frozen with the RTL at commit 8286aae after the first full pass, and the die area of 61,971 um2 becomes the level's locked goal.
+The outline is derived as for ``tdc``: the smallest die on the row grid at a 4:1 aspect ratio whose core (1.08 um inside the die) holds the synthesized cells and the macros at 50% or less. For 18,301 um2 of cells and 11,958 um2 of macros this is 461 rows, a die of 497.88 x 124.47 um and 49.9%. It was frozen with the RTL at commit 8286aae after the first full pass. The level's limits hold the die area to a goal of at most 62,000 um2, which the frozen outline of 61,971 um2 meets.
 
 Both round-robins keep their depth at 128 queues. The fetch arbiter's prefix takes eight OR steps over 256 bits as over 192, and the coalescer's group prefix four steps over 16 groups as over 12. What grows is wire and fanout: the centre is 30 um wider, and the shared refresh and the slot-room registers drive 128 queues. At placement these paths lost up to 150 ps against ``tdc``, and after the clock tree and its repair every path at SS met with at least 32.5 ps, the worst being a queue's own next state (runs record of the first pass).
 
