@@ -86,12 +86,14 @@ module tdc_async_fifo #(
   end
 
   // storage, one gated word per entry
+  // A word is clocked only by its own write and holds no reset state. Clocking it in reset would
+  // rewrite entries that the read side, still out of reset for a few of its cycles, goes on loading.
   for (genvar entry = 0; entry < DEPTH; entry++) begin : g_word
     logic word_enable;
     logic word_clk;
     logic [WIDTH-1:0] storage_q;
 
-    assign word_enable = write_rst || (write_fire && write_binary_q[DEPTH_LOG2-1:0] == entry);
+    assign word_enable = write_fire && write_binary_q[DEPTH_LOG2-1:0] == entry;
 
     tdc_clock_gate u_word_gate (
       .clk(write_clk),

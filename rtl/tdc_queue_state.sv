@@ -167,9 +167,10 @@ module tdc_queue_state #(
 
   // burst limit refresh, shared by all queues
   // The limit is computed from the winner's fields, muxed the cycle after its grant, or from a
-  // doorbell's or enable's fields in its access slot (no grant is taken in the slot or the cycle
-  // before it), and written back one cycle later. A granted queue therefore sits out the two cycles
-  // after its grant, which costs no throughput with at most two reads outstanding per queue.
+  // doorbell's or enable's fields in its access slot (no grant is taken in the slot or the cycles
+  // before and after it), and written back one cycle later. A granted queue therefore sits out the
+  // two cycles after its grant, which costs no throughput with at most two reads outstanding per
+  // queue, and the slot's queue sits out the cycle after the slot.
   logic                  doorbell_slot;
   logic                  enable_slot;
   logic                  refresh_load;

@@ -47,7 +47,9 @@ module tdc_read_request #(
   localparam int BUFFER_DEPTH = 5;
 
   // configuration slot: no grant in the hold and select cycles, so the access mux and the context RAM
-  // are free at select and the fields muxed then stay current until the queue state writes back
+  // are free at select and the fields muxed then stay current until the queue state writes back.
+  // The slot's queue sits out the cycle after select, so no other queue is granted then either, or
+  // the round-robin would pass it.
   typedef enum logic [1:0] {
     SLOT_IDLE,
     SLOT_HOLD,
@@ -244,7 +246,7 @@ module tdc_read_request #(
     end
     else begin
       owed_q <= owed_next;
-      room_q <= owed_next < 3'(BUFFER_DEPTH) && !(slot_state_q == SLOT_IDLE && access_request) && slot_state_q != SLOT_HOLD;
+      room_q <= owed_next < 3'(BUFFER_DEPTH) && !(slot_state_q == SLOT_IDLE && access_request) && slot_state_q != SLOT_HOLD && slot_state_q != SLOT_SELECT;
     end
   end
 
