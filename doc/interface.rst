@@ -85,9 +85,9 @@ Resets
 
 A core reset clears every queue to its power-up state (disabled, pointers zero, no read outstanding, no writeback pending, status flags and block counters zero). It also clears both configuration FIFOs and the core's status responder. Every status read that the block has taken and not yet answered is answered with status ``ABORTED`` once the core reset has ended. The DMA engine's read tracking shares ``core_rst_n``, so no completion from before the reset arrives after it. Context RAM contents (ring base, writeback address) are kept but must be treated as unknown and written again before a queue is enabled.
 
-A configuration reset clears the packet parser, both configuration FIFOs and the status responder, and keeps queue state. Packets taken before the reset and not yet applied are lost, complete ones included, and so are status reads not yet answered. They get no response. After a configuration reset, software reads the queue state back and repeats any doorbell or register write that it cannot see applied.
+A configuration reset clears the packet parser, both configuration FIFOs and the status responder, and keeps queue state and the block counters. Packets taken before the reset and not yet applied are lost, complete ones included, and so are status reads not yet answered. They get no response. After a configuration reset, software reads the queue state back and repeats any doorbell or register write that it cannot see applied.
 
-Each reset pin is synchronized into each clock domain, so a port's ready falls at most 4 edges of its own clock after the reset pin falls. A transfer taken in those edges is lost to the reset. While either reset is active in the configuration domain, ``cfg_in_ready`` is low. ``cpl_ready``, ``sreq_ready`` and ``txd_ready`` are low while the core reset is active in the core domain. Every port is ready again within 8 cycles of its own clock after both resets are released.
+Each reset pin is synchronized into each clock domain, so a port's ready falls at most 4 edges of its own clock after the reset pin falls. A transfer taken in those edges is lost to the reset. On ``cfg_in_*`` this holds for the packet whose last word is taken then. A core reset leaves the packet parser as it is, so a write whose data word is taken after the reset is applied. While either reset is active in the configuration domain, ``cfg_in_ready`` is low. ``cpl_ready``, ``sreq_ready`` and ``txd_ready`` are low while the core reset is active in the core domain. Every port is ready again within 8 cycles of its own clock after both resets are released.
 
 Queues and rings
 ----------------
@@ -135,7 +135,8 @@ beyond ``NUM_QUEUES``
 ``cpl_last`` set on beat m < n - 1             dropped, queue flags ``BAD_BEAT`` and stops, the tag retires
 ``cpl_last`` clear on beat n - 1               dropped, queue flags ``BAD_BEAT`` and stops, later beats of the
                                                tag are dropped until a beat with ``cpl_last``
-beat of a discarding tag                       dropped with no flag, the tag retires on its last beat
+beat of a discarding tag                       dropped with no flag, ``cpl_error`` included, the tag retires
+                                               on its last beat
 =============================================  =============================================================
 
 A tag retires, and its entry can be reused, only on a beat with ``cpl_last``, with or without ``cpl_error``. A queue stops when one of its reads fails: it is granted no more reads, both its tags are discarding, and the descriptors of its failed or later reads never become valid. Descriptors already valid are still handed out. Software recovers the queue by disabling it, waiting until it is drained, and configuring and enabling it again.
@@ -152,7 +153,7 @@ Transmit-done and head writeback
 
 A transfer on ``txd_*`` reports ``txd_count`` more descriptors of the queue as transmitted. The consumed head advances by the count and the pending writeback count grows by the same amount. If the advance would pass the read pointer, the consumed head stops at the read pointer, only the part up to it counts as pending, and the queue flags ``HEAD_CLAMP``. A count of zero does nothing. The rule holds for every queue below ``NUM_QUEUES``, so a transmit-done for a drained queue, or for any queue after a core reset, is clamped and flags ``HEAD_CLAMP``. A transmit-done for a queue beyond ``NUM_QUEUES`` is dropped and counts in ``OUT_OF_RANGE``. A transmit-done for a disabled queue that is still draining is taken normally.
 
-A queue asks for a writeback when its pending count is at least its threshold, when its pending count has stayed above zero for its timeout, or when it is disabled with a pending count above zero. The timeout counts a block-wide tick every 64 ``core_clk`` cycles. One request is served per cycle, round-robin, so a writeback can wait behind those of other queues (see Writeback timeout below). The writeback carries ``hwb_addr`` from the queue's ``WB_ADDR``, ``hwb_queue`` and ``hwb_head`` = the consumed head at the moment the request is served, and the pending count drops by what that head covers. A queue has at most one writeback in flight. The heads written back for one queue advance in order and never pass the consumed head.
+A queue asks for a writeback when its pending count is at least its threshold, when its pending count has stayed above zero for its timeout, or when it is disabled with a pending count above zero. The timeout counts a block-wide tick every 64 ``core_clk`` cycles. One request is served per cycle, round-robin, so a writeback can wait behind those of other queues (see Writeback timeout below). The writeback carries ``hwb_addr`` from the queue's ``WB_ADDR``, ``hwb_queue`` and ``hwb_head`` = the consumed head at the moment the request is served, and the pending count drops by what that head covers. Serving a writeback restarts the queue's age. A queue has at most one writeback in flight. The heads written back for one queue advance in order and never pass the consumed head.
 
 Writeback timeout
 ~~~~~~~~~~~~~~~~~
@@ -194,7 +195,7 @@ Disabling a queue stops its grants, drops its valid descriptors from the cache (
 * the consumed head equals the read pointer (every descriptor handed out has been reported by transmit-done),
 * the pending writeback count is zero and the last writeback has been taken on ``hwb_*``.
 
-It is then drained. Software must not reuse the ring or its buffers before status shows the queue drained. A queue's ring base, ring size, writeback address and enable can be written only while it is disabled and drained, and a write at any other time is rejected with the ``CONFIG_REJECTED`` flag. Disabling is always allowed. A doorbell to a disabled queue is rejected the same way.
+It is then drained. Software must not reuse the ring or its buffers before status shows the queue drained. A queue's ring base, ring size, writeback address and enable can be written only while it is disabled and drained, and a write at any other time is rejected with the ``CONFIG_REJECTED`` flag. A ``RING_SIZE`` write applies at once, so until the enable ``TAIL`` and ``HEAD`` [31:16] read modulo the new size. Disabling is always allowed. A doorbell to a disabled queue is rejected the same way.
 
 Configuration packets
 ---------------------
@@ -220,9 +221,9 @@ write     2      the second word is written to the register
 read      1      the register is read and returned in a response packet
 ========  =====  ====================================================================
 
-A packet of the wrong length or with an unknown opcode is dropped and counted in ``MALFORMED``. A doorbell or write that names a queue beyond ``NUM_QUEUES`` (for a per-queue register) is dropped and counted in ``OUT_OF_RANGE``. Packets are applied in the order they are taken.
+A packet of the wrong length or with an unknown opcode is dropped and counted in ``MALFORMED``. A doorbell or write that names a queue beyond ``NUM_QUEUES`` (for a per-queue register, read-only ones included) is dropped and counted in ``OUT_OF_RANGE``. Packets are applied in the order they are taken.
 
-Every read gets exactly one response packet of two words on ``cfg_out_*``, in request order (except after a configuration reset, see Resets). The first word is a header with opcode ``0x80``, the request's id, register and queue in the header positions above, and a status code in bits [7:0]. The second word is the value, zero unless the status is ``OK``.
+Every read gets exactly one response packet of two words on ``cfg_out_*``, in request order (except after a configuration reset, see Resets). The first word is a header with opcode ``0x80``, the request's id, register and queue in the header positions above, and a status code in bits [7:0], and zero in bits [31:8]. The second word is the value, zero unless the status is ``OK``.
 
 =======  ====================  ===========================================================
 code     status                meaning
@@ -289,8 +290,8 @@ number  name            access  content
                                 is rejected with ``CONFIG_REJECTED`` and the old one kept)
 0x02    ``RING_BASE``   RW      [63:6] ring base address, [5:0] read as zero
 0x03    ``WB_ADDR``     RW      [63:3] head writeback address, [2:0] read as zero
-0x04    ``COALESCE``    RW      [7:0] threshold (0 acts as 1), [11:8] timeout in ticks
-                                (0: none)
+0x04    ``COALESCE``    RW      [7:0] threshold (0 acts as 1, at most size - 1 when the
+                                timeout is 0), [11:8] timeout in ticks (0: none)
 0x05    ``TAIL``        R       [15:0] tail
 0x06    ``FETCH``       R       [15:0] fetch pointer
 0x07    ``READ``        R       [15:0] read pointer
@@ -325,13 +326,15 @@ number  name              access  content
 0x10    ``UNKNOWN_TAG``   R, W    [15:0] beats dropped for an unknown tag, saturating;
                                   a write clears it
 0x11    ``OUT_OF_RANGE``  R, W    [15:0] transmit-dones, doorbells and writes dropped
-                                  for a queue beyond ``NUM_QUEUES``; a write clears it
-0x12    ``MALFORMED``     R, W    [15:0] malformed packets; a write clears it
+                                  for a queue beyond ``NUM_QUEUES``, saturating; a
+                                  write clears it
+0x12    ``MALFORMED``     R, W    [15:0] malformed packets, saturating; a write
+                                  clears it
 0x13    ``PARAMETERS``    R       [7:0] ``NUM_QUEUES`` (96 in ``tdc``, 128 in
                                   ``tdc_q128``)
 ======  ================  ======  ===================================================
 
-Writes to read-only registers and to unknown numbers are ignored. A read of an unknown register number is answered ``INVALID_REGISTER`` whatever the queue field holds, and a read of a per-queue register of a queue beyond ``NUM_QUEUES`` is answered ``INVALID_QUEUE``.
+Bits that the tables do not list read as zero and are ignored on write. Writes to read-only registers and to unknown numbers are ignored. A read of an unknown register number is answered ``INVALID_REGISTER`` whatever the queue field holds, and a read of a per-queue register of a queue beyond ``NUM_QUEUES`` is answered ``INVALID_QUEUE``.
 
 A core reset sets ``RING_SIZE`` to 4 (rings of 16). ``COALESCE`` is configuration, like the context RAMs: a core reset leaves it as it was, and after power-up it is unknown until written. Software writes both before it enables a queue.
 
@@ -363,4 +366,4 @@ a reset during a transfer at any port           the transfer is not taken
 Performance
 -----------
 
-With ``desc_ready`` high, the block returns one descriptor per cycle and the response leaves at most 6 edges after its request (4 in this design). A completion beat is taken every cycle while no scheduler read collides with its banks. A beat taken at edge t, whose earlier reads are back, is returned to a scheduler request taken at edge t + 4 or later.
+With ``desc_ready`` high, the block returns one descriptor per cycle and the response leaves at most 6 edges after its request (offered at the fourth edge and taken at the fifth in this design). A completion beat is taken every cycle while no scheduler read collides with its banks. A beat taken at edge t, whose earlier reads are back, is returned to a scheduler request taken at edge t + 4 or later.

@@ -83,7 +83,7 @@ port             functional                    shift                source      
 
 ``core_rst_n`` and ``cfg_rst_n`` are asynchronous and active low at the pins. Each is synchronized into both domains by ``tdc_reset_sync`` (``first_q``, ``second_q`` and an output register), so a reset is asserted and released in a domain three edges of that domain's clock after the pin. Flops use synchronous reset, since the ASAP7 scan flops have none. Only control fields are reset: valid, reserved and outstanding counts, enables, error flags and the pointer state of FIFOs and pipelines. The enable of every clock gate in front of registers is ORed with its domain's synchronized reset, so a gated register still sees the reset edges and leaves X at power-up. The gates in front of the SRAM macros follow the access alone, since the macros hold no reset state.
 
-A core reset clears every queue, both configuration FIFOs and the core's status responder. The ingress answers every status read that it has sent to the core and not had answered with ``ABORTED``. The DMA engine's read tracking shares ``core_rst_n``, so no completion from before the reset arrives after it. A configuration reset clears the packet parser, both FIFOs and the responder, and keeps queue state. While either side of a FIFO is in reset, the port in front of it holds ready low.
+A core reset clears every queue, both configuration FIFOs and the core's status responder. The ingress answers every status read that it has sent to the core and not had answered with ``ABORTED``. The DMA engine's read tracking shares ``core_rst_n``, so no completion from before the reset arrives after it. A configuration reset clears the packet parser, both FIFOs and the responder, and keeps queue state and the block counters. While either side of a FIFO is in reset, the port in front of it holds ready low.
 
 The minimum length of either reset is set by the longest chain that it must clear, which runs through the slower clock:
 
