@@ -81,7 +81,7 @@ port             functional                    shift                source      
                  asynchronous to ``core_clk``  with ``core_clk``
 ===============  ============================  ===================  ========================  ==============
 
-``core_rst_n`` and ``cfg_rst_n`` are asynchronous and active low at the pins. Each is synchronized into both domains by ``tdc_reset_sync`` (``first_q``, ``second_q`` and an output register), so a reset is asserted and released in a domain three edges of that domain's clock after the pin. Flops use synchronous reset, since the ASAP7 scan flops have none. Only control fields are reset: valid, reserved and outstanding counts, enables, error flags and the pointer state of FIFOs and pipelines. The enable of every clock gate in front of registers is ORed with its domain's synchronized reset, so a gated register still sees the reset edges and leaves X at power-up. The gates in front of the SRAM macros follow the access alone, since the macros hold no reset state.
+``core_rst_n`` and ``cfg_rst_n`` are asynchronous and active low at the pins. Each is synchronized into both domains by ``tdc_reset_sync`` (``first_q``, ``second_q`` and an output register), so a reset is asserted and released in a domain three edges of that domain's clock after the pin. Flops use synchronous reset, since the ASAP7 scan flops have none. Only control fields are reset: valid, reserved and outstanding counts, enables, error flags and the pointer state of FIFOs and pipelines. The enable of every clock gate in front of registers is ORed with its domain's synchronized reset, so a gated register still sees the reset edges and leaves X at power-up. Two kinds of gate follow their access alone, because what they clock holds no reset state: those in front of the SRAM macros and those in front of the storage words of the two configuration FIFOs. A FIFO word clocked in reset would be rewritten while the far side, which sees the reset a few of its own cycles later, still loads it.
 
 A core reset clears every queue, both configuration FIFOs and the core's status responder. The ingress answers every status read that it has sent to the core and not had answered with ``ABORTED``. The DMA engine's read tracking shares ``core_rst_n``, so no completion from before the reset arrives after it. A configuration reset clears the packet parser, both FIFOs and the responder, and keeps queue state and the block counters. While either side of a FIFO is in reset, the port in front of it holds ready low.
 
@@ -124,11 +124,11 @@ The scan ports keep 60% of the period of the mode, less the uncertainty. The int
 Fetch loop
 ----------
 
-Each queue keeps a registered 4-bit burst limit, the number of descriptors that its next read may fetch: the smallest of its posted work ((tail - fetch) mod size), the distance to the wrap and 8. One shared unit in the queue state computes the limit. After a grant it works from the winner's fields, which are muxed in the cycle after the grant, and in the access slot of a doorbell or an enable it works from that queue's fields. The new limit, its non-zero bit and the tail are registered and written into the queue one cycle later. An enable clears the tail and the limit. No grant is taken in an access slot or in the cycle before it, so the access mux is free for the slot.
+Each queue keeps a registered 4-bit burst limit, the number of descriptors that its next read may fetch: the smallest of its posted work ((tail - fetch) mod size), the distance to the wrap and 8. One shared unit in the queue state computes the limit. After a grant it works from the winner's fields, which are muxed in the cycle after the grant, and in the access slot of a doorbell or an enable it works from that queue's fields. The new limit, its non-zero bit and the tail are registered and written into the queue one cycle later. An enable clears the tail and the limit. No grant is taken in an access slot or in the cycle before it, so the access mux is free for the slot. The slot's queue sits out the cycle after the slot, while a refresh from the slot is written back, and no other queue is granted in that cycle either, because a grant then would move the round-robin past the waiting queue.
 
-Each queue then computes only its burst length, min(free slots, limit), and its eligibility, both from its own registers. It is eligible when it is enabled and not stopped, the registered non-zero bits of its limit and of its free slots are set, it has fewer than two reads outstanding, there is room in the request buffer and it was not granted in either of the two cycles before. Its next state for both outcomes, granted or not, is formed from registers alone. The arbiter grants one eligible queue per cycle, round-robin from the last winner, through one parallel prefix over the queues. The one-hot grant selects each queue's next state at its flop inputs through an and-or, so the grant and the reservation of its slots close in one cycle. The grant never drives a clock gate enable, whose setup is earlier.
+Each queue then computes only its burst length, min(free slots, limit), and its eligibility, both from its own registers. It is eligible when it is enabled and not stopped, the registered non-zero bits of its limit and of its free slots are set, it has fewer than two reads outstanding, there is room in the request buffer, it was not granted in either of the two cycles before and it was not the access slot's queue in the cycle before. Its next state for both outcomes, granted or not, is formed from registers alone. The arbiter grants one eligible queue per cycle, round-robin from the last winner, through one parallel prefix over the queues. The one-hot grant selects each queue's next state at its flop inputs through an and-or, so the grant and the reservation of its slots close in one cycle. The grant never drives a clock gate enable, whose setup is earlier.
 
-A granted queue sits out the next two cycles, because its limit is stale until the refresh has written it back. This costs no throughput. A queue has at most two reads outstanding, and one grant in three cycles of up to 8 descriptors is well above the one descriptor per cycle that the scheduler takes. Other queues can be granted in the cycles between.
+A granted queue sits out the next two cycles, because its limit is stale until the refresh has written it back. This costs no throughput. A queue has at most two reads outstanding, and one grant in three cycles of up to 8 descriptors is well above the one descriptor per cycle that the scheduler takes. Other queues can be granted in the cycles between, since the granted queue has had its turn. A queue therefore sits out only after its own grant or in a cycle with no grant, so an eligible queue waits for at most ``NUM_QUEUES`` - 1 grants to other queues.
 
 The grant is registered, and the winner's fields are encoded and muxed in the next cycle, so no 96-to-1 mux lies on the loop. The read request generator then reads the ring base from ``u_ctx0`` and adds it in two steps. The low bits of the base are added to the start index as they leave the RAM, and the carry into the upper bits is resolved after that register. This puts ``rdreq_*`` one cycle later than a single add would, a latency that the Interface document does not fix. The request buffer holds 5 entries.
 
@@ -467,7 +467,7 @@ The protocol model (``model/protocol.m``) holds one queue with a ring of 8 descr
 
 The pipeline model (``model/pipeline.m``) steps one edge per rule through the completion and scheduler paths of the tables above, with the tag table, the valid and landed counts, two banks, the holding buffers, ``cpl_ready``, drain and bypass. It holds one queue with 4 slots, two lanes per beat, bursts of 1 to 2 and two tag entries. As in the design, the tag lookup registers whether the read is the oldest, and the lanes of a beat are written or parked and counted at the same edge, two edges after the beat is taken. The other queues appear only as scheduler reads and completion beats that take a bank in any cycle. A grant may come in any cycle and take any burst from one descriptor up to the free slots, which stands for every limit that posted work and the wrap can give. The DMA engine may return a beat in the cycle after the grant, which is earlier than the design allows. The model checks that every descriptor read comes from the bank or the bypass with the current lap's content, that no write lands on a word that still holds a descriptor not yet read, and that a holding buffer never overflows. A second run adds a probe that follows one beat and checks that a request taken two edges or more after it (its earlier reads back) receives the descriptor. A third run loosens ``cpl_ready`` to stay high while each buffer holds at most one lane, with four entries, where the drain order, parking behind parked lanes and the newest bypass are each needed.
 
-The burst limit model (``model/burst_limit.m``) steps one cycle per rule through the fetch loop of one queue with 4 slots, a ring of 8 descriptors, a limit of 0 to 2 and two tag entries. It carries the queue's tail and fetch pointer, its free slots and their non-zero bit, its registered limit and non-zero bit, the registered grant, the shared refresh unit with its select, the configuration slot and the room in the request buffer. The slot runs through hold, select and two wait cycles, and the next access can start three cycles after it ends. The other queues appear only as requests, which are placed ahead of or behind the queue in the round-robin order, and as doorbells that take the slot. In every cycle the scheduler may consume a descriptor, a read may retire, the request buffer may leave no room, and software may ring the queue with up to 7 more descriptors within the ring. The model checks that every read request stays within the queue's tail, the wrap and the free slots, that the free count follows the fetch and read pointers when a grant and a consume fall on the same edge, that a grant's refresh never meets the access slot at the access mux, and that once software stops ringing, every descriptor that it posted is fetched. Each run must also reach four cases: a grant, a consume and a doorbell of the queue at one edge, a doorbell's limit written while another queue is granted and the queue consumes, a burst held to the free slots and a burst held to the wrap.
+The burst limit model (``model/burst_limit.m``) steps one cycle per rule through the fetch loop of one queue with 4 slots, a ring of 8 descriptors, a limit of 0 to 2 and two tag entries. It carries the queue's tail and fetch pointer, its free slots and their non-zero bit, its registered limit and non-zero bit, the registered grant, the shared refresh unit with its select, the configuration slot and the room in the request buffer. The slot runs through hold, select and two wait cycles, and the next access can start three cycles after it ends. The other queues appear only as requests, which are placed ahead of or behind the queue in the round-robin order, and as doorbells that take the slot. In every cycle the scheduler may consume a descriptor, a read may retire, the request buffer may leave no room, and software may ring the queue with up to 7 more descriptors within the ring. The model checks that every read request stays within the queue's tail, the wrap and the free slots, that the free count follows the fetch and read pointers when a grant and a consume fall on the same edge, that a grant's refresh never meets the access slot at the access mux, and that once software stops ringing, every descriptor that it posted is fetched. Each run must also reach four cases: a grant, a consume and a doorbell of the queue at one edge, a doorbell's limit written while the queue consumes (no queue is granted in that cycle), a burst held to the free slots and a burst held to the wrap.
 
 With the design's ``cpl_ready``, which is high only when every holding buffer is empty, a beat taken after a lane parks cannot reach the banks before that lane has drained. The refetch of a slot read through the bypass therefore never meets the old lane, and the hazard of R2 in the Design review cannot arise. The three ordering rules are kept all the same, so that the ready rule can be relaxed for throughput without losing them.
 

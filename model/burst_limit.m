@@ -224,9 +224,9 @@ ruleset ring: 0..RING+2; others: 0..2; ask: boolean; done: 0..2; full: boolean d
     -- the meetings that the design must survive, each of which must occur
     cover winner = OWN & consume & ring > 1 & ring != RING+2
       "grant, consume and doorbell of the queue at one edge";
-    cover winner = OTHER & consume & refresh[REFRESH_STAGES].valid & refresh[REFRESH_STAGES].tail_write
+    cover consume & refresh[REFRESH_STAGES].valid & refresh[REFRESH_STAGES].tail_write
         & refresh[REFRESH_STAGES].select = OWN
-      "doorbell's limit written while another queue is granted and the queue consumes";
+      "doorbell's limit written while the queue consumes";
     cover winner = OWN & before.free < before.fetchable
       "burst held to the free slots";
     cover winner = OWN & RING - before.fetch < smaller(distance(before.fetch, before.tail), MAX_BURST)
@@ -252,7 +252,7 @@ ruleset ring: 0..RING+2; others: 0..2; ask: boolean; done: 0..2; full: boolean d
 
     -- configuration slot, and the request buffer's room for the next cycle
     room := !full & (!NO_GRANT_BEFORE_SLOT | !(slot = SLOT_IDLE & ring != 0 & ring != RING+2))
-      & (!NO_GRANT_IN_SLOT | slot != SLOT_HOLD);
+      & (!NO_GRANT_IN_SLOT | slot != SLOT_HOLD) & slot != SLOT_SELECT;
     switch slot
     case SLOT_IDLE:
       if rest > 0 then

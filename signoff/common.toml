@@ -44,7 +44,7 @@ from = [
   "u_cfg_ingress.u_command_fifo.g_word*.storage_q*",
   "u_cfg_ingress.u_response_fifo.g_word*.storage_q*",
 ]
-reason = "FIFO words, read into the far side's output register only once its synchronized write pointer shows them written"
+reason = "FIFO words, clocked only by their own write and read into the far side's output register only once its synchronized write pointer shows them written, so a word is steady from its write until its entry is freed"
 
 [[allow]]
 what = "latch"
