@@ -132,7 +132,7 @@ check-clock-tree: $(FINAL_DB) $(FINAL_SPEF)
 # continuous integration: both levels side by side, each on half the threads, then the unit tests;
 # every step is a prerequisite, so make -k runs them all
 CI_LEVELS := tdc tdc_q128
-CI_SIGNOFF_CHECKS := lock,design,bench,mutants
+CI_SIGNOFF_CHECKS := lock,design,bench,coverage,mutants
 CI_THREADS = $(shell echo $$(( $(THREADS) / 2 > 1 ? $(THREADS) / 2 : 1 )))
 PYTEST := $(shell python3 -m pytest --version >/dev/null 2>&1 && echo python3 -m pytest || echo /usr/bin/python3 -m pytest)
 
