@@ -10,6 +10,7 @@ module tdc_tb;
   real cfg_period = 2.0;
   real cfg_phase = 0.731;
   real core_reset_ns;
+  real core_edge_time = 0.0;
   logic core_clk = 1'b0;
   logic cfg_clk = 1'b0;
   logic core_rst_n = 1'b0;
@@ -337,6 +338,10 @@ module tdc_tb;
   int read_seq = 0;
   int response_word = 0;
   logic [63:0] response_header;
+  logic [63:0] last_silent_header = '1;
+  logic [63:0] last_answered_header = '1;
+  int last_silent_kind = 0;
+  longint last_silent_cycle = 0;
 
   // status response latency; a read is timed only when nothing but reads was ahead of it and no
   // reset or held response touched it or the reads ahead
@@ -374,6 +379,15 @@ module tdc_tb;
   int last_poll_empty [TAG_QUEUES];
   int print_desc = 0;
   int print_beats = 0;
+
+  // fetch fairness
+  localparam int FAIR_HOLD = 8;
+  int fairness_watch = 0;
+  longint waiting_from [TAG_QUEUES];
+  int passed_by [TAG_QUEUES];
+  int passed_most = 0;
+  longint tail_settled [TAG_QUEUES];
+  longint tail_moved [TAG_QUEUES];
 
   // link history for the hold and ready rules
 
@@ -463,6 +477,8 @@ module tdc_tb;
 
   function automatic void clear_pointers(int queue);
     tail[queue] = 0;
+    tail_settled[queue] = 0;
+    tail_moved[queue] = -100000;
     fetch[queue] = 0;
     read_pointer[queue] = 0;
     head[queue] = 0;
@@ -555,10 +571,20 @@ module tdc_tb;
     end
   endfunction
 
-  // a configuration reset loses the reads in flight and a partly sent packet
+  // A configuration reset loses a partly sent packet at once. Responses that still leave before it
+  // takes hold are checked like any other, and the reads not answered by its end are lost.
 
   function automatic void cfg_reset_event();
     last_cfg_out_valid = 1'b0;
+    if (word_index > 0) begin
+      packet_first = (packet_first + 1) % PACKETS;
+      packet_count--;
+      word_index = 0;
+      n_cfg_in_valid = 1'b0;
+    end
+  endfunction
+
+  function automatic void lose_reads();
     for (int number = 0; number < expect_count; number++) begin
       int slot;
       int result;
@@ -570,16 +596,11 @@ module tdc_tb;
     end
     expect_count = 0;
     response_word = 0;
-    if (word_index > 0) begin
-      packet_first = (packet_first + 1) % PACKETS;
-      packet_count--;
-      word_index = 0;
-      n_cfg_in_valid = 1'b0;
-    end
   endfunction
 
   always @(negedge core_rst_n) core_reset_event();
   always @(negedge cfg_rst_n) cfg_reset_event();
+  always @(posedge cfg_rst_n) lose_reads();
 
   function automatic void release_record(int record);
     if (record_used[record] && record_retired[record] && !record_listed[record] && !record_chained[record]
@@ -658,6 +679,43 @@ module tdc_tb;
     unchain(queue);
   endfunction
 
+  // Fetch fairness, from the ports. A queue surely waits for a grant once the bench has seen it
+  // enabled and not stopped, with posted work below a tail taken at least 64 cycles ago, a free
+  // slot and no read outstanding for FAIR_HOLD cycles in a row, and rdreq_ready high for 16. The
+  // hold covers the block's registering of a freed slot or a retired read and the grant's way out
+  // to rdreq_*, so every read request of another queue that is counted was granted while the queue
+  // waited. Its own read request ends the count.
+  function automatic void watch_fairness();
+    for (int queue = 0; queue < QUEUES; queue++) begin
+      longint settled;
+      bit waiting;
+      settled = cycle - tail_moved[queue] > 64 ? tail[queue] : tail_settled[queue];
+      waiting = mode[queue] == MODE_ON && cycle - mode_since[queue] > 200 && !stopped[queue] && settled > fetch[queue]
+                && fetch[queue] - read_pointer[queue] < 16 && busy_entries(queue) == 0 && rdreq_ready_run > 16;
+      if (!waiting) begin
+        waiting_from[queue] = INFINITE;
+        passed_by[queue] = 0;
+      end
+      else if (waiting_from[queue] == INFINITE)
+        waiting_from[queue] = cycle;
+    end
+  endfunction
+
+  function automatic void count_passed(int granted);
+    for (int queue = 0; queue < QUEUES; queue++) begin
+      if (queue == granted)
+        passed_by[queue] = 0;
+      else if (cycle - waiting_from[queue] >= FAIR_HOLD) begin
+        passed_by[queue]++;
+        if (passed_by[queue] > passed_most)
+          passed_most = passed_by[queue];
+        if (passed_by[queue] == QUEUES + 1)
+          fail($sformatf("queue %0d waits for a grant since cycle %0d while %0d read requests of other queues went out, bound %0d",
+                         queue, waiting_from[queue], passed_by[queue], QUEUES));
+      end
+    end
+  endfunction
+
   // read requests
 
   function automatic int allocate_record();
@@ -721,6 +779,8 @@ module tdc_tb;
     length = int'(rdreq_len);
     rdreq_taken++;
     last_activity = cycle;
+    if (fairness_watch)
+      count_passed(queue);
     if (queue >= QUEUES) begin
       fail($sformatf("read request tag %0h names a queue beyond NUM_QUEUES", rdreq_tag));
       return;
@@ -1395,6 +1455,7 @@ module tdc_tb;
 
   function automatic void core_step();
     cycle++;
+    core_edge_time = $realtime;
     if (cycle > watchdog_cycles) begin
       $display("ERROR watchdog after %0d cycles in test %s", cycle, test_name);
       $display("BENCH FAIL");
@@ -1404,6 +1465,8 @@ module tdc_tb;
     check_hold();
     core_transfers();
     rdreq_ready_run = rdreq_ready ? rdreq_ready_run + 1 : 0;
+    if (fairness_watch)
+      watch_fairness();
     desc_ready_run = desc_ready ? desc_ready_run + 1 : 0;
     since_request++;
     next_beat();
@@ -1498,8 +1561,12 @@ module tdc_tb;
         else if (mode_target[queue] != MODE_ON)
           flags[queue] |= 64;
         else begin
-          if (packet_tail[slot] > tail[queue])
+          if (packet_tail[slot] > tail[queue]) begin
+            if (cycle - tail_moved[queue] > 64)
+              tail_settled[queue] = tail[queue];
+            tail_moved[queue] = cycle;
             tail[queue] = packet_tail[slot];
+          end
           last_doorbell[queue] = cycle;
         end
         if (queue < TAG_QUEUES)
@@ -1598,6 +1665,11 @@ module tdc_tb;
       command_word_cycle = cfg_cycle;
       commands_settled = 0;
     end
+    if (word_index == 0 && (packet_kind[slot] == KIND_DOORBELL || packet_kind[slot] == KIND_WRITE)) begin
+      last_silent_header = packet_word[slot][0];
+      last_silent_kind = packet_kind[slot];
+      last_silent_cycle = cfg_cycle;
+    end
     word_index++;
     if (word_index == packet_length[slot]) begin
       if (packet_kind[slot] == KIND_DOORBELL)
@@ -1634,36 +1706,63 @@ module tdc_tb;
                      8'(expect_seq[entry]), expect_register[entry], expect_queue[entry], latency, expect_ahead[entry], bound));
   endfunction
 
+  // whose header a wrong response header carries: a later read, or a packet that gets no response
+  function automatic string header_owner();
+    for (int number = 0; number < expect_count; number++) begin
+      int entry;
+      logic [63:0] later;
+      entry = (expect_first + number) % PACKETS;
+      later = header(8'h80, 8'(expect_register[entry]), 8'(expect_queue[entry]), 8'(expect_seq[entry]), 16'h0);
+      if (number == 0 && response_header[63:32] === later[63:32])
+        return "bits 31 to 8 are not zero";
+      if (response_header[63:8] === later[63:8])
+        return $sformatf("the header of read id %0h, %0d later in order", 8'(expect_seq[entry]), number);
+    end
+    if (response_header[63:8] === last_answered_header[63:8])
+      return "the header of the read answered last";
+    if (response_header[55:32] === last_silent_header[55:32])
+      return $sformatf("the id, register and queue of the %s taken at cfg_clk cycle %0d, which gets no response",
+                       last_silent_kind == KIND_DOORBELL ? "doorbell" : "write", last_silent_cycle);
+    return "a header of no read outstanding";
+  endfunction
+
   function automatic void on_response_word();
     int entry;
     int status;
     int result;
     logic [63:0] value;
+    logic [63:0] due;
+    // the header is checked as it leaves, since a reset can end the packet before its value
     if (response_word == 0) begin
       response_header = cfg_out_data;
       response_word = 1;
       if (cfg_out_last)
         fail("response header carries cfg_out_last");
-      if (expect_count > 0)
-        time_response(expect_first);
+      if (expect_count == 0) begin
+        fail($sformatf("response %0h with no read outstanding, %s", response_header, header_owner()));
+        return;
+      end
+      entry = expect_first;
+      due = header(8'h80, 8'(expect_register[entry]), 8'(expect_queue[entry]), 8'(expect_seq[entry]), 16'h0);
+      if (response_header[63:8] !== due[63:8])
+        fail($sformatf("response header %0h where read id %0h register %0h queue %0d is due, %s", response_header,
+                       8'(expect_seq[entry]), expect_register[entry], expect_queue[entry], header_owner()));
+      time_response(entry);
       return;
     end
     response_word = 0;
     value = cfg_out_data;
     if (!cfg_out_last)
       fail("response value word lacks cfg_out_last");
-    if (expect_count == 0) begin
-      fail($sformatf("response %0h with no read outstanding", response_header));
+    if (expect_count == 0)
       return;
-    end
     entry = expect_first;
+    status = int'(response_header[7:0]);
     expect_first = (expect_first + 1) % PACKETS;
     expect_count--;
-    status = int'(response_header[7:0]);
-    if (response_header[63:56] != 8'h80 || response_header[55:48] != 8'(expect_seq[entry])
-        || int'(response_header[47:40]) != expect_register[entry] || int'(response_header[39:32]) != expect_queue[entry])
-      fail($sformatf("response header %0h for read id %0h register %0h queue %0d", response_header,
-                     8'(expect_seq[entry]), expect_register[entry], expect_queue[entry]));
+    last_answered_header = response_header;
+    if (status == 3 && !core_rst_n)
+      fail($sformatf("read id %0h answered ABORTED before the core reset ended", 8'(expect_seq[entry])));
     if (expect_check[entry] == CHECK_OK_OR_ABORTED) begin
       if (status != 0 && status != 3)
         fail($sformatf("read id %0h status %0d, expected OK or ABORTED", 8'(expect_seq[entry]), status));
@@ -1675,8 +1774,8 @@ module tdc_tb;
       fail($sformatf("read id %0h status %0d with nonzero value", 8'(expect_seq[entry]), status));
     if (status == 0 && (expect_check[entry] == CHECK_EXACT || expect_check[entry] == CHECK_OK_OR_ABORTED)
         && (value & expect_mask[entry]) !== (expect_value[entry] & expect_mask[entry]))
-      fail($sformatf("read register %0h queue %0d value %0h, expected %0h under mask %0h", expect_register[entry],
-                     expect_queue[entry], value, expect_value[entry], expect_mask[entry]));
+      fail($sformatf("read id %0h register %0h queue %0d value %0h, expected %0h under mask %0h", 8'(expect_seq[entry]),
+                     expect_register[entry], expect_queue[entry], value, expect_value[entry], expect_mask[entry]));
     result = expect_seq[entry] % PACKETS;
     if (status == 3)
       aborted_count++;
@@ -1741,7 +1840,7 @@ module tdc_tb;
     end
     if (!cfg_rst_n || !core_rst_n || (cfg_out_valid === 1'b1 && !cfg_out_ready))
       latency_disturbed = cfg_cycle;
-    if (cfg_rst_n && cfg_out_valid === 1'b1 && cfg_out_ready)
+    if (cfg_out_valid === 1'b1 && cfg_out_ready)
       on_response_word();
     post_doorbells();
     if (!n_cfg_in_valid && packet_count > 0 && (cfg_in_percent >= 100 || chance(cfg_in_percent))) begin
@@ -2701,6 +2800,33 @@ module tdc_tb;
       fail($sformatf("transmit-dones and writebacks still outstanding after %0d cycles", limit));
   endtask
 
+  // The scheduler takes one descriptor of each queue in turn, so each queue has one free slot a
+  // round and the grants follow the round. Every 32 cycles a doorbell of one more descriptor or a
+  // read served in the access slot goes to the queue 10 to 21 places after the one whose read
+  // request left last, which puts the slot just ahead of the arbiter's turn for it. The doorbells
+  // spare the queues that are polled later.
+  task automatic access_sweep(int count);
+    logic [7:0] registers [7];
+    registers = '{8'h00, 8'h01, 8'h02, 8'h05, 8'h06, 8'h07, 8'h09};
+    wait_cycles(16);
+    for (int trial = 0; trial < count; trial++) begin
+      int queue;
+      int kind;
+      int seq;
+      bit polled;
+      queue = (read_log_queue[(read_log_count - 1) % READ_LOG] + 10 + trial % 12) % QUEUES;
+      kind = (trial + trial / 12) % 8;
+      polled = 0;
+      for (int number = 0; number < 6; number++)
+        polled |= queue == spread(number, 6);
+      if (kind == 0 && !polled)
+        post(queue, tail[queue] + 1);
+      else
+        send_read(queue, kind == 0 ? 8'h09 : registers[kind - 1], CHECK_ANY, '0, '0, 0, seq);
+      wait_cycles(32);
+    end
+  endtask
+
   task automatic test_fill();
     longint start;
     print_beats = 1;
@@ -2725,11 +2851,19 @@ module tdc_tb;
         fail($sformatf("queue %0d holds %0d descriptors after the fill", queue, valid_count(queue, unsure)));
     end
 
-    // every cache slot handed out once, round robin
-    for (int round = 0; round < 16; round++)
-      for (int queue = 0; queue < QUEUES; queue++)
-        schedule(queue);
-    wait_requests();
+    // every cache slot handed out once, round robin, while accesses meet the turns of their queues
+    fairness_watch = 1;
+    fork
+      begin
+        for (int round = 0; round < 16; round++)
+          for (int queue = 0; queue < QUEUES; queue++)
+            schedule(queue);
+        wait_requests();
+      end
+      access_sweep(QUEUES / 2 - 2);
+    join
+    fairness_watch = 0;
+    $display("fairness: at most %0d read requests of other queues while a queue waited, bound %0d", passed_most, QUEUES);
     for (int queue = 0; queue < QUEUES; queue++)
       if (read_pointer[queue] != 16)
         fail($sformatf("queue %0d handed out %0d of its 16 cached descriptors", queue, read_pointer[queue]));
@@ -3055,6 +3189,176 @@ module tdc_tb;
     wait_requests();
   endtask
 
+  // Status reads at consecutive cfg_clk edges, or one read and then a doorbell, with one reset
+  // alone at its minimum length. Its pin falls a given number of cfg_clk edges after the last
+  // word, from before the first response can leave until the last has left. Every read must be
+  // answered once, in order, under its own header and with its own value or ABORTED, or be lost
+  // to a configuration reset, and the doorbell never.
+  //
+  // Queues 1 to 3 give each read of a burst another value. Before a core reset they are as the
+  // last one left them, so RING_SIZE reads 4 and COALESCE keeps what was written. Before a
+  // configuration reset they are enabled, with fetch pointers and heads of their own.
+  localparam logic [63:0] SWEEP_COALESCE [4] = '{64'h0, 64'h1a5, 64'h2b6, 64'h3c7};
+
+  function automatic logic [63:0] sweep_value(int queue, logic [7:0] register, output logic [63:0] mask);
+    case (register)
+      8'h01: begin
+        mask = 64'h1f;
+        return 64'd4;
+      end
+      8'h04: begin
+        mask = 64'hfff;
+        return SWEEP_COALESCE[queue];
+      end
+      8'h06: begin
+        mask = 64'hffff;
+        return 64'(ring_index(queue, fetch[queue]));
+      end
+      8'h08: begin
+        mask = 64'hffff_ffff;
+        return {32'h0, 16'(ring_index(queue, written[queue])), 16'(ring_index(queue, head[queue]))};
+      end
+      default: return expected_status(queue, mask);
+    endcase
+  endfunction
+
+  // time from at to the next core_clk edge
+  function automatic real core_lead(real at);
+    real since;
+    since = at - core_edge_time;
+    return core_period - (since - core_period * $floor(since / core_period));
+  endfunction
+
+  task automatic reset_stream(int core, int reads, int doorbell, int fall, inout int answered, inout int aborted,
+                              inout int lost);
+    int queues [4];
+    logic [7:0] registers [4];
+    int seqs [4];
+    int words;
+    longint first_word;
+    longint start;
+    bit waiting;
+    queues = '{3, 1, 2, 3};
+    if (core)
+      registers = '{8'h01, 8'h04, 8'h09, 8'h04};
+    else
+      registers = '{8'h06, 8'h08, 8'h06, 8'h08};
+
+    // The pin falls 0.02 ns after a cfg_clk edge and about 0.3 ns before a core_clk edge. The
+    // core domain then takes the reset as early as it can against the configuration domain, which
+    // leaves the longest time in which one side of a FIFO is in reset and the other is not. The
+    // burst starts at the cfg_clk edge that gives this phase, and one of any 14 edges in a row does.
+    words = reads + doorbell;
+    for (int delay = 0; delay < 14; delay++) begin
+      real lead;
+      @(negedge cfg_clk);
+      lead = core_lead($realtime + cfg_period * (1.5 + words - 1 + fall) + 0.02);
+      if (lead >= 0.24 && lead < 0.34)
+        break;
+    end
+
+    for (int number = 0; number < reads; number++) begin
+      logic [63:0] mask;
+      logic [63:0] value;
+      value = sweep_value(queues[number], registers[number], mask);
+      send_read(queues[number], registers[number], CHECK_EXACT, value, mask, 0, seqs[number]);
+    end
+    // an id far from those of the reads, for a doorbell that changes nothing or is lost
+    if (doorbell)
+      push_packet_now(KIND_DOORBELL, 1, header(8'h01, 8'h00, 8'd1, 8'(read_seq + 128), 16'(ring_index(1, tail[1]))), '0, 1,
+                      tail[1]);
+    first_word = -1;
+    while (packet_count > 0) begin
+      @(negedge cfg_clk);
+      if (first_word < 0 && packet_count < words)
+        first_word = cfg_cycle;
+    end
+    if (cfg_cycle - first_word != words - 1)
+      fail($sformatf("reset sweep: %0d words back to back took %0d cfg_clk edges", words, cfg_cycle - first_word + 1));
+
+    repeat (fall) @(posedge cfg_clk);
+    #(0.02);
+    if (core)
+      core_rst_n = 1'b0;
+    else
+      cfg_rst_n = 1'b0;
+    #(core_reset_ns + 0.01);
+    core_rst_n = 1'b1;
+    cfg_rst_n = 1'b1;
+
+    start = cfg_cycle;
+    do begin
+      @(posedge cfg_clk);
+      waiting = 0;
+      for (int number = 0; number < reads; number++)
+        waiting |= !result_done[seqs[number] % PACKETS];
+    end while (waiting && cfg_cycle - start < 40);
+    for (int number = 0; number < reads; number++) begin
+      int result;
+      result = seqs[number] % PACKETS;
+      if (!result_done[result])
+        fail($sformatf("reset sweep: read id %0h of %0d got no response after a %s reset falling %0d cfg_clk edges after the last word",
+                       8'(seqs[number]), reads, core ? "core" : "configuration", fall));
+      else if (result_status[result] == 3)
+        aborted++;
+      else if (result_status[result] == STATUS_LOST)
+        lost++;
+      else
+        answered++;
+    end
+    // reads still expected would only repeat the failure in the next burst
+    if (waiting) begin
+      expect_count = 0;
+      response_word = 0;
+    end
+    wait_ready();
+  endtask
+
+  task automatic reset_sweep();
+    int answered;
+    int aborted;
+    int lost;
+    int bursts;
+    answered = 0;
+    aborted = 0;
+    lost = 0;
+    bursts = 0;
+    cfg_out_percent = 100;
+    send_write(1, 8'h04, SWEEP_COALESCE[1]);
+    send_write(3, 8'h04, SWEEP_COALESCE[3]);
+    sync_cfg();
+
+    // a read and a doorbell, then two to four reads, against a core reset
+    for (int reads = 1; reads <= 4; reads++)
+      for (int fall = 4; fall <= 4 * reads + 4; fall++) begin
+        reset_stream(1, reads, reads == 1, fall, answered, aborted, lost);
+        bursts++;
+      end
+
+    for (int queue = 1; queue <= 3; queue++) begin
+      configure(queue, 6, 1, 0);
+      post(queue, 4 * queue + 1);
+    end
+    sync_cfg();
+    wait_until_fetched(3, 13, 500);
+    wait_dma_idle(500);
+    take(1, 2);
+    take(3, 3);
+    report(1, 2);
+    report(3, 3);
+    wait_cycles(40);
+
+    // the same against a configuration reset, whose reads leave later
+    for (int reads = 1; reads <= 4; reads++)
+      for (int fall = 4; fall <= 4 * reads + 8; fall++) begin
+        reset_stream(0, reads, reads == 1, fall, answered, aborted, lost);
+        bursts++;
+      end
+    $display("reset sweep: %0d bursts, %0d reads answered OK, %0d ABORTED, %0d lost to a configuration reset", bursts,
+             answered, aborted, lost);
+    settle_checks(100, 1, 3, 1);
+  endtask
+
   task automatic test_status_reset();
     watchdog_cycles = 40000;
     cfg_out_percent = 100;
@@ -3071,6 +3375,7 @@ module tdc_tb;
     for (int delay = 0; delay < 8; delay++)
       probe_reset(1, 0, delay * 2 + 1, 0);
     settle_checks(100, 1, 1, 1);
+    reset_sweep();
   endtask
 
   task automatic check_cleared(int queue);
