@@ -680,11 +680,11 @@ module tdc_tb;
   endfunction
 
   // Fetch fairness, from the ports. A queue surely waits for a grant once the bench has seen it
-  // enabled and not stopped, with posted work below a tail taken at least 64 cycles ago, a free
-  // slot and no read outstanding for FAIR_HOLD cycles in a row, and rdreq_ready high for 16. The
-  // hold covers the block's registering of a freed slot or a retired read and the grant's way out
-  // to rdreq_*, so every read request of another queue that is counted was granted while the queue
-  // waited. Its own read request ends the count.
+  // enabled and not stopped, with its fetch pointer short of a tail taken at least 64 cycles
+  // ago, a free slot and no read outstanding for FAIR_HOLD cycles in a row, and rdreq_ready high
+  // for 16. The hold covers the block's registering of a freed slot or a retired read and the
+  // grant's way out to rdreq_*, so every read request of another queue that is counted was
+  // granted while the queue waited. Its own read request ends the count.
   function automatic void watch_fairness();
     for (int queue = 0; queue < QUEUES; queue++) begin
       longint settled;
@@ -3895,6 +3895,8 @@ module tdc_tb;
     for (int queue = 0; queue < TAG_QUEUES; queue++) begin
       generation[queue] = 0;
       planned_log2[queue] = 16;
+      waiting_from[queue] = INFINITE;
+      passed_by[queue] = 0;
     end
     core_reset_event();
     offset = real'(between(0, 1000)) / 1000.0;
