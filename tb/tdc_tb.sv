@@ -401,6 +401,7 @@ module tdc_tb;
   logic last_desc_ready = 1'b0;
   logic [151:0] last_desc_payload;
   logic last_cfg_out_valid = 1'b0;
+  bit responses_armed = 1'b0;
   logic last_cfg_out_ready = 1'b0;
   logic [64:0] last_cfg_out_payload;
   longint rdreq_ready_run = 0;
@@ -1840,7 +1841,10 @@ module tdc_tb;
     end
     if (!cfg_rst_n || !core_rst_n || (cfg_out_valid === 1'b1 && !cfg_out_ready))
       latency_disturbed = cfg_cycle;
-    if (cfg_out_valid === 1'b1 && cfg_out_ready)
+    // Until both resets have ended once, the response port shows the flops' power-up state.
+    if (cfg_rst_n && core_rst_n)
+      responses_armed = 1'b1;
+    if (responses_armed && cfg_out_valid === 1'b1 && cfg_out_ready)
       on_response_word();
     post_doorbells();
     if (!n_cfg_in_valid && packet_count > 0 && (cfg_in_percent >= 100 || chance(cfg_in_percent))) begin
