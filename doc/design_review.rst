@@ -31,15 +31,18 @@ R4    serious   Address-aligned beats carry lanes outside     The lane mask from
                 read of 3 to 10 writes stale lane 3 over the  count. Extra beats and a misplaced
                 later read's descriptor. An extra beat or a   ``cpl_last`` are error beats.
                 late ``cpl_last`` does the same.
-R5    serious   A status read in flight across a reset of     The responder is cleared by either reset.     ``status_reset``, passed
-                one domain. After a configuration reset the   Every status read gets exactly one response,
+R5    serious   A status read in flight across a reset of     The responder is cleared by either reset.     ``status_reset`` with responses
+                one domain. After a configuration reset the   Every status read gets exactly one response,  leaving across either reset, passed
                 old answer is taken for the next read. After  and one lost to a core reset is answered
-                a core reset a read already sent to the core  ``ABORTED``.
-                is never answered.
+                a core reset a read already sent to the core  ``ABORTED``. The storage words of both
+                is never answered.                            configuration FIFOs are clocked only by
+                                                              their own write, so a word that the far side
+                                                              still loads is not rewritten while one side
+                                                              is in reset.
 R6    serious   Synchronous reset behind clock gates. A       Every register clock gate's enable is ORed    four-state reset simulation of the
-                queue idle during a core reset keeps its      with its domain's synchronized reset.         RTL at the minimum reset lengths,
-                pointers and tags, and at power-up gated                                                    passed; ``core_reset``, passed
-                registers stay X, so ``rdreq_valid`` and
+                queue idle during a core reset keeps its      with its domain's synchronized reset, except  RTL at the minimum reset lengths,
+                pointers and tags, and at power-up gated      the gates of the configuration FIFOs'         passed; ``core_reset`` and
+                registers stay X, so ``rdreq_valid`` and      storage words, which hold no reset state.     ``status_reset``, passed
                 ``hwb_valid`` are X after reset.
 R7    serious   A tag is reused while its old read is still   Base, size and enable are written only while  protocol model, passed;
                 at the DMA engine after an error or a         disabled and drained. Disable marks the       ``reconfigure``, passed
@@ -114,18 +117,19 @@ Changes after the first synthesis
 ====  ========  ============================================  ============================================  ====================================
 id    severity  failing case                                  fix                                           covered by
 ====  ========  ============================================  ============================================  ====================================
-R14   serious   The burst limit is a register that one        The limit depends only on the tail, the       ``workload``, ``wrap``, ``fill``,
-                shared unit recomputes. A queue granted and   fetch pointer and the ring size. It is        ``bank_hammer`` and ``random``,
-                then granted again before its limit is        recomputed at every grant from the winner's   passed; burst limit model, passed
-                refreshed fetches past its posted work or     fields and at every doorbell and enable in
-                across the wrap. A doorbell or a consume in   the access slot, and no grant is taken in
-                the cycles after a grant meets the refresh    that slot or the cycle before it. A consume
-                and is lost or counted twice, and one queue   changes only the free slots, which each
-                fetching alone is held back by its own        queue keeps in its own register. A granted
-                refresh.                                      queue sits out the two cycles until its new
-                                                              limit is written, and with at most two reads
-                                                              outstanding a queue loses no throughput to
-                                                              it.
+R14   serious   The burst limit is a register that one        The limit depends only on the tail, the       ``workload``, ``wrap``, ``fill``
+                shared unit recomputes. A queue granted and   fetch pointer and the ring size. It is        with the round-robin's fairness at
+                then granted again before its limit is        recomputed at every grant from the winner's   the slot, ``bank_hammer`` and
+                refreshed fetches past its posted work or     fields and at every doorbell and enable in    ``random``, passed; burst limit
+                across the wrap. A doorbell or a consume in   the access slot, and no grant is taken in     model, passed
+                the cycles after a grant meets the refresh    that slot, the cycle before it or the cycle
+                and is lost or counted twice, and one queue   after it, in which the slot's queue sits
+                fetching alone is held back by its own        out. A consume changes only the free slots,
+                refresh. A queue that sits out while others   which each queue keeps in its own register.
+                are granted loses its turn in the round-      A granted queue sits out the two cycles
+                robin.                                        until its new limit is written, and with at
+                                                              most two reads outstanding a queue loses no
+                                                              throughput to it.
 ====  ========  ============================================  ============================================  ====================================
 
 SRAM clock gates and shift-mode timing

@@ -304,11 +304,15 @@ run                  checks                                                 queu
                      registers read back, bursts of status reads
 ``fill``             caches filled with the scheduler idle                  every queue, 1,536     every queue, 2,048
                      (``beats_per_kcycle``), every cache slot handed out    slots, polled 15 to    slots, polled 22 to
-                     once, every queue timing out at one tick, six queues   95 by 16               127 by 21
-                     polled to 40 descriptors (``cpl_latency_max``),
-                     every queue stopped by a fault of its own, disabled
-                     and drained only with its last transmit-done, with
-                     sticky flags that differ between neighbours
+                     once while doorbells and access-slot reads meet the    95 by 16               127 by 21
+                     arbiter's turn for their queue (at most
+                     ``NUM_QUEUES`` read requests of other queues while a
+                     queue waits), every queue timing out at one tick, six
+                     queues polled to 40 descriptors
+                     (``cpl_latency_max``), every queue stopped by a fault
+                     of its own, disabled and drained only with its last
+                     transmit-done, with sticky flags that differ between
+                     neighbours
 ``bank_hammer``      eight queues on the same banks under round-robin and   39 to 95 by 8, sweep   15 to 127 by 16,
                      random requests, grants against doorbells and status   from 95 down           sweep from 127 down
                      reads (queues 0 and 1), a doorbell against a request
@@ -319,8 +323,11 @@ run                  checks                                                 queu
 ``bad_beats``        reads returned in reverse order (queue 1), each        11 to 95 by 12         15 to 127 by 16
                      completion fault on a queue of its own (queues 2 to
                      6), unknown tags, random faults with recovery
-``status_reset``     a status read crossing a reset of either domain at     1                      1
-                     each delay
+``status_reset``     a status read crossing a reset of either domain at     1, and 1 to 3 for      1, and 1 to 3 for
+                     each delay, two to four reads at consecutive edges     the sweep              the sweep
+                     or a read and a doorbell with either reset falling
+                     while the responses leave (each read answered once,
+                     in order, under its own header)
 ``core_reset``       a core reset under traffic, the queues in use          5 to 95 by 6, 94,      7 to 127 by 8, 126,
                      cleared and usable again                               every eighth read      every eighth read
                                                                             back                   back
@@ -374,7 +381,7 @@ run                 ``tdc``             ``tdc_q128``
 all twelve          34.3      163,288   26.4      91,144
 ==================  ========  ========  ========  ========
 
-Both levels stay under the 40 s that sign-off asks for. With the ring in ``wrap`` the runs at 128 queues took 46.6 s at a load average of about 6 and 50.4 s when run one after another on an idle machine, and before the changes of this section the same commands took 53.6 s at 96 queues and 74.1 s at 128 at a load average of 8 to 11, and ``fill`` failed at 128. ``make check-ring`` passes at both levels in 2.2 s (77,572 cycles, 65,576 descriptors through queue 0).
+The table predates the cases of commit 9765ee7, which took ``status_reset`` from 3,610 to 11,581 cycles at both levels and ``fill`` to 11,194 cycles at 96 queues and 14,378 at 128. Run one after the other at a load average of about 20, the twelve runs took 45.6 s before and 47.3 s after those cases at 96 queues and 34.5 s and 37.2 s at 128, and ``status_reset`` alone 1.0 s and 3.3 s at 96 queues. In the whole run of ``tdc`` on commit 0231b88 they took 42 s, and in CI on commit f28fd7f 39.9 s at 96 queues and 31.3 s at 128, both beside other runs, so ``tdc`` no longer stays under the 40 s that sign-off asks for once the machine is loaded. No quiet measurement was made. Before those cases, with the ring in ``wrap``, the runs at 128 queues took 46.6 s at a load average of about 6 and 50.4 s when run one after another on an idle machine, and before the changes of this section the same commands took 53.6 s at 96 queues and 74.1 s at 128 at a load average of 8 to 11, and ``fill`` failed at 128. ``make check-ring`` passes at both levels in 2.2 s (77,572 cycles, 65,576 descriptors through queue 0).
 
 Size
 ----
