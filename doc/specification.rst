@@ -316,7 +316,9 @@ run                  checks                                                 queu
 ``bank_hammer``      eight queues on the same banks under round-robin and   39 to 95 by 8, sweep   15 to 127 by 16,
                      random requests, grants against doorbells and status   from 95 down           sweep from 127 down
                      reads (queues 0 and 1), a doorbell against a request
-                     -10 to 40 cycles from its word
+                     -10 to 40 cycles from its word, a descriptor taken
+                     from its parked lane at the edge where it is counted,
+                     twice in each bank (first, second and last queue)
 ``txd_flood``        a transmit-done in every cycle with zero counts to     11 to 95 by 12, 93,    15 to 127 by 16, 125,
                      random queues, ``hwb_ready`` at 15%, a lone timeout    94                     126
                      of 3 ticks, a threshold of 0
@@ -382,6 +384,8 @@ all twelve          34.3      163,288   26.4      91,144
 ==================  ========  ========  ========  ========
 
 The table predates the cases of commit 9765ee7, which took ``status_reset`` from 3,610 to 11,581 cycles at both levels and ``fill`` to 11,194 cycles at 96 queues and 14,378 at 128. Run one after the other at a load average of about 20, the twelve runs took 45.6 s before and 47.3 s after those cases at 96 queues and 34.5 s and 37.2 s at 128, and ``status_reset`` alone 1.0 s and 3.3 s at 96 queues. In the whole run of ``tdc`` on commit 0231b88 they took 42 s, and in CI on commit f28fd7f 39.9 s at 96 queues and 31.3 s at 128, both beside other runs, so ``tdc`` no longer stays under the 40 s that sign-off asks for once the machine is loaded. No quiet measurement was made. Before those cases, with the ring in ``wrap``, the runs at 128 queues took 46.6 s at a load average of about 6 and 50.4 s when run one after another on an idle machine, and before the changes of this section the same commands took 53.6 s at 96 queues and 74.1 s at 128 at a load average of 8 to 11, and ``fill`` failed at 128. ``make check-ring`` passes at both levels in 2.2 s (77,572 cycles, 65,576 descriptors through queue 0).
+
+The parked-lane case at the end of ``bank_hammer`` adds 987 cycles at both levels (11,885 to 12,872). Before it no run took a descriptor from a parked lane of an even bank, so a scheduler port that read the lanes of the odd neighbour instead passed every run at 96 queues. With ``signoff run --only bench -v`` at a load average of 7 to 14, the twelve runs took 46.4 s before and 49.9 s after the case at 96 queues, and 30.6 s and 39.3 s at 128. The load moves these times by up to 30% at equal cycle counts.
 
 Size
 ----
@@ -519,6 +523,8 @@ new lanes park behind parked ones             a parked lane is read by bypass, i
                                               at once, the new lane written, the old lane lands on
                                               it
 bypass takes the newest match                 both laps parked, the bypass returns the old lane     ``bank_hammer``
+bypass reads the lanes of its own bank        a descriptor counted at the edge of its request is    ``bank_hammer``
+                                              taken from its parked lane, twice in each bank
 holding buffer of 3                           with 2 entries, beats to a bank that the scheduler    ``bank_hammer``
                                               reads in every cycle overflow it
 count within 2 edges                          a request taken one edge after the beat finds the     ``fill``

@@ -2947,6 +2947,67 @@ module tdc_tb;
     settle_checks(100, spread(0, 6), 6, QUEUES / 6);
   endtask
 
+  // A lane parks when its bank is read at the edge where it lands, and it stays parked while the
+  // bank is read again. Two queues with cached descriptors at the same bank are requested just
+  // ahead of the queue whose descriptor is counted at the edge of its own request, so that request
+  // can only take the descriptor from the parked lane. The three queues lie a multiple of 8 apart
+  // and share a bank at every index. The trials walk that bank through all eight twice, once for
+  // each word of the last queue, so that in the second round the word parked in a bank differs
+  // from the one that the next bank last parked.
+  task automatic parked_bypass(int first, int stride);
+    int latency;
+    int last;
+    latency = 12;
+    last = first + 7 * stride;
+    reset_all();
+    force_ready = 1;
+    txd_auto = 0;
+    out_of_order = 0;
+    latency_low = latency;
+    latency_high = latency;
+    configure(first, 5, 16, 0);
+    configure(first + stride, 5, 16, 0);
+    configure(last, 5, 16, 0);
+    active[first] = 1;
+    active[first + stride] = 1;
+    active[last] = 1;
+    post(first, 16);
+    post(first + stride, 16);
+    sync_cfg();
+    wait_until_fetched(first, 16, 500);
+    wait_until_fetched(first + stride, 16, 500);
+    wait_dma_idle(500);
+
+    for (int index = 0; index < 16; index++) begin
+      longint requested;
+      longint counted;
+      post(last, index + 1);
+      wait_until_fetched(last, index + 1, 500);
+      if (read_log_queue[(read_log_count - 1) % READ_LOG] != last) begin
+        fail($sformatf("parked bypass: the last read request is not that of queue %0d", last));
+        break;
+      end
+
+      // the beat is taken one edge after it is due and counted two edges later
+      requested = read_log_cycle[(read_log_count - 1) % READ_LOG];
+      counted = requested + latency + 3;
+      wait_cycles(int'(counted - 4 - cycle));
+      schedule(first);
+      schedule(first + stride);
+      schedule(last);
+      wait_requests();
+      if (last_request[first] != counted - 2 || last_request[first + stride] != counted - 1
+          || last_request[last] != counted || slot_landed[last][index] != counted - 2)
+        fail($sformatf("parked bypass: requests at %0d, %0d and %0d and the beat at %0d, planned for %0d to %0d",
+                       last_request[first], last_request[first + stride], last_request[last],
+                       slot_landed[last][index], counted - 2, counted));
+      if (read_pointer[last] != index + 1)
+        fail($sformatf("parked bypass: queue %0d did not hand out index %0d at the edge where it was counted", last,
+                       index));
+    end
+    force_ready = 0;
+  endtask
+
   task automatic test_bank_hammer();
     int stride;
     int first;
@@ -2981,6 +3042,7 @@ module tdc_tb;
     desc_percent = 100;
     settle_checks(100, first, 8, stride);
 
+    parked_bypass(first, stride);
     slot_sweep_grants();
     slot_sweep_doorbells();
   endtask
