@@ -11,6 +11,7 @@ LEVEL_DIE := 467.64 116.91
 LEVEL_SIGNOFF_JOBS := 8
 # the GDS keeps the cell names of its release 1.2 hand-off
 LEVEL_GDS_PREFIX :=
+LEVEL_SPREAD_GATES :=
 else ifeq ($(LEVEL),tdc_q128)
 LEVEL_DESIGN := designs/tdc_q128.json
 LEVEL_BUILD := build/tdc_q128
@@ -20,6 +21,9 @@ LEVEL_DIE := 497.88 124.47
 LEVEL_SIGNOFF_JOBS := 3
 # the layout's own GDS cells, such as its vias, named apart from those of tdc for a chip library holding both
 LEVEL_GDS_PREFIX := tdc_q128_
+# The 128 state gates of the head writeback each clock 32 registers spread over the whole unit,
+# so their middles fall within 7 by 25 um, and their trunks left wire below M6 there.
+LEVEL_SPREAD_GATES := u_head_writeback.g_queue*.u_state_gate.u_icg
 else
 $(error LEVEL is tdc or tdc_q128, not $(LEVEL))
 endif

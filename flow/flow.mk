@@ -5,6 +5,8 @@ LAYOUT_NETLIST ?= build/synth/tdc.v
 LAYOUT_TOP ?= tdc
 # the frozen outline, width and height in um; empty before the RTL freeze
 LAYOUT_DIE ?=
+# groups of clock gates laid out on a grid over their registers, as instance name patterns
+LAYOUT_SPREAD_GATES ?=
 LAYOUT_SDC ?= constraints/tdc_func.sdc
 LAYOUT_SHIFT_SDC ?= constraints/tdc_shift.sdc
 LAYOUT_RTL ?= $(wildcard rtl/*.sv)
@@ -14,7 +16,8 @@ LAYOUT_LEFS = $(foreach vt,R L SL,$(LAYOUT_LEF_DIR)/asap7sc7p5t_28_$(vt)_1x_2201
   $(LAYOUT_LEF_DIR)/fakeram_256x128.lef $(LAYOUT_LEF_DIR)/fakeram7_128x64.lef
 
 LAYOUT_ENV = FLOW_DIR=flow LAYOUT_DIR=$(LAYOUT_DIR) THREADS=$(LAYOUT_THREADS) NETLIST=$(LAYOUT_NETLIST) \
-  TOP=$(LAYOUT_TOP) SDC=$(LAYOUT_SDC) SHIFT_SDC=$(LAYOUT_SHIFT_SDC) RTL_FILES="$(LAYOUT_RTL)"
+  TOP=$(LAYOUT_TOP) SDC=$(LAYOUT_SDC) SHIFT_SDC=$(LAYOUT_SHIFT_SDC) RTL_FILES="$(LAYOUT_RTL)" \
+  SPREAD_GATES="$(LAYOUT_SPREAD_GATES)"
 LAYOUT_COMMON = flow/flow.mk flow/setup.tcl flow/rules.tcl
 
 # a stamp is rewritten only when the content of its inputs changes
@@ -79,7 +82,7 @@ place: $(LAYOUT_DIR)/3_place.odb $(LAYOUT_DIR)/reports/place_congestion.txt $(LA
 CTS_INPUTS = $(LAYOUT_DIR)/3_place.odb $(LAYOUT_COMMON) $(wildcard constraints/*.sdc) flow/cts.tcl
 
 $(LAYOUT_DIR)/stamps/cts: $(LAYOUT_DIR)/3_place.odb FORCE
-	$(call layout_stamp,$(CTS_INPUTS),$(LAYOUT_THREADS) $(LAYOUT_SDC) $(LAYOUT_SHIFT_SDC))
+	$(call layout_stamp,$(CTS_INPUTS),$(LAYOUT_THREADS) $(LAYOUT_SDC) $(LAYOUT_SHIFT_SDC) $(LAYOUT_SPREAD_GATES))
 
 $(LAYOUT_DIR)/4_cts.odb: $(LAYOUT_DIR)/stamps/cts
 	$(call layout_run,flow/cts.tcl,4_cts)
