@@ -50,33 +50,33 @@ The supply pins are the vertical M9 straps, 91 for ``VDD`` and 90 for ``VSS`` on
 ==================================================  ================  ================
 static drop, routed block                           ``tdc``           ``tdc_q128``
 ==================================================  ================  ================
-sign-off, ``VDD``                                   0.49% (3.42 mV)   0.57% (4.01 mV)
-sign-off, ``VSS``                                   0.51% (3.60 mV)   0.87% (6.06 mV)
+sign-off, ``VDD``                                   0.49% (3.42 mV)   0.46% (3.22 mV)
+sign-off, ``VSS``                                   0.51% (3.60 mV)   0.85% (5.92 mV)
 power of the workload run at TT, used by sign-off   39.7 mW           41.3 mW
-flow's own estimate, vectorless at SS, ``VDD``      0.88%             1.11%
-flow's own estimate, vectorless at SS, ``VSS``      1.06%             1.39%
+flow's own estimate, vectorless at SS, ``VDD``      0.88%             1.13%
+flow's own estimate, vectorless at SS, ``VSS``      1.06%             1.28%
 ==================================================  ================  ================
 
-The sign-off figures come from the ``ir`` and ``power`` checks of the whole runs on commit 0231b88, on the layouts of commit 7a3332c (the run of ``tdc_q128`` was stopped later, after both checks had passed), and the flow's estimates come from the finish stage of each level's layout in the same build.
+The sign-off figures come from the ``ir`` and ``power`` checks of the whole runs on the layouts of commit e81ec58, of ``tdc`` on commit e81ec58 and of ``tdc_q128`` on commit beef2c1. The run of ``tdc_q128`` was stopped before it wrote its figures, so its drop was read from the drop check's logs, and its power is that of the layout of commit 7a3332c (whole run on commit 0231b88), since the power check on the new layout passed without a figure written. The flow's estimates come from the finish stage of each level's layout in the same build.
 
 The limit of 2% per rail applies to the sign-off figures. All of them rest on the typical-only SRAM views and the assumed macro power (3 mW per descriptor bank, 1.5 mW per context RAM), so they are estimates, and drop fed from the chip's bumps has not been analysed. The chip's own drop to the straps comes on top.
 
 Clocks and resets
 -----------------
 
-``core_clk`` runs at 893 MHz (1.120 ns) and ``cfg_clk`` at 500 MHz (2.000 ns), asynchronous to each other, with setup uncertainties of 34 ps and 60 ps. The block builds its own clock trees from the mid-north pins, so the chip delivers each clock to its pin with the chip's own skew budget only. The project's clock tree check reads the arrival at every register clock pin on the extracted wires, with the input driving cell of the block's constraints and without OCV derates. The figures are those of the own checks on the layouts of commit 7a3332c (``runs/own-checks-7a3332c-tdc.txt`` and ``runs/own-checks-7a3332c-q128.txt``):
+``core_clk`` runs at 893 MHz (1.120 ns) and ``cfg_clk`` at 500 MHz (2.000 ns), asynchronous to each other, with setup uncertainties of 34 ps and 60 ps. The block builds its own clock trees from the mid-north pins, so the chip delivers each clock to its pin with the chip's own skew budget only. The project's clock tree check reads the arrival at every register clock pin on the extracted wires, with the input driving cell of the block's constraints and without OCV derates. The figures are those of the own checks on the layouts of commit e81ec58, of which ``tdc`` is byte for byte the layout of commit 7a3332c (``runs/own-checks-e81ec58-tdc.txt`` and ``runs/own-checks-e81ec58-q128.txt``):
 
 ========  ======  =========  =========  ========  =========  =========  ========
 level             ``tdc``                         ``tdc_q128``
 ----------------  ------------------------------  ------------------------------
 clock     corner  earliest   latest     skew      earliest   latest     skew
 ========  ======  =========  =========  ========  =========  =========  ========
-core_clk  SS      244.5 ps   293.7 ps   49.2 ps   239.8 ps   287.7 ps   47.9 ps
-core_clk  TT      186.9 ps   231.9 ps   45.0 ps   184.4 ps   224.1 ps   39.7 ps
-core_clk  FF      153.6 ps   198.9 ps   45.3 ps   154.1 ps   191.3 ps   37.2 ps
-cfg_clk   SS      182.4 ps   198.1 ps   15.7 ps   175.3 ps   189.0 ps   13.7 ps
-cfg_clk   TT      146.6 ps   159.8 ps   13.2 ps   136.7 ps   150.5 ps   13.8 ps
-cfg_clk   FF      128.1 ps   140.5 ps   12.4 ps   116.8 ps   130.7 ps   13.9 ps
+core_clk  SS      244.5 ps   293.7 ps   49.2 ps   244.8 ps   289.6 ps   44.8 ps
+core_clk  TT      186.9 ps   231.9 ps   45.0 ps   185.3 ps   226.3 ps   41.0 ps
+core_clk  FF      153.6 ps   198.9 ps   45.3 ps   153.4 ps   193.4 ps   40.0 ps
+cfg_clk   SS      182.4 ps   198.1 ps   15.7 ps   189.8 ps   202.5 ps   12.7 ps
+cfg_clk   TT      146.6 ps   159.8 ps   13.2 ps   150.1 ps   163.1 ps   13.0 ps
+cfg_clk   FF      128.1 ps   140.5 ps   12.4 ps   129.6 ps   142.9 ps   13.3 ps
 ========  ======  =========  =========  ========  =========  =========  ========
 
 The timing models give the insertion without the driving cell, so their figures are smaller (Timing models below).
@@ -184,23 +184,23 @@ Each corner's model and SPEF are written in a session of their own, because with
 
 Every data input has setup and hold arcs to its clock, every output has a late and an early clock-to-output arc, and each clock pin has its minimum pulse width, minimum period and earliest and latest insertion. The setup and hold values include the block's on-chip derates and leave out the clock uncertainty, which the chip applies on its side. The clock-to-output delays are written without derates, so the chip's cell-delay derates apply to them as to any cell (1.05 late and 0.95 early in the block's constraints). Their load index is the load at the port plus the model's pin capacitance, which the timer adds to the net.
 
-Two arcs of the models lie further from the block's timer than the Liberty arc check allows (2 ps), and in both the model is the easier one to meet. In the models of ``tdc`` the hold arc of ``cfg_in_valid`` is 69.6 ps at SS and 72.3 ps at TT, where the timer gives 72.4 and 77.7 ps. In those of ``tdc_q128`` the setup arc of ``rdreq_ready`` is 217.2, 123.9 and 74.9 ps at SS, TT and FF, where the timer gives 224.7, 129.1 and 78.4 ps. Both timer paths run through full adder cells. Until the models are corrected, the chip must add 5.4 ps to the hold requirement at ``cfg_in_valid`` of ``tdc`` and 7.5 ps to the setup requirement at ``rdreq_ready`` of ``tdc_q128``.
+Two arcs of the models lie further from the block's timer than the Liberty arc check allows (2 ps), and in both the model is the easier one to meet. In the models of ``tdc`` the hold arc of ``cfg_in_valid`` is 69.6 ps at SS and 72.3 ps at TT, where the timer gives 72.4 and 77.7 ps. In those of ``tdc_q128`` the setup arc of ``rdreq_ready`` is 268.3 ps (rising) and 294.4 ps (falling) at SS, 158.1 ps (rising) at TT and 93.2 and 103.4 ps at FF, where the timer gives 277.5, 297.1, 164.3, 97.1 and 106.4 ps. Both timer paths run through full adder cells from their carry output to their sum output, an arc between two outputs of one cell that the model writer times differently from the timer (runs record "State gates at 128 queues and the whole runs of the mended RTL"). Until the models are corrected, the chip must add 5.4 ps to the hold requirement at ``cfg_in_valid`` of ``tdc`` and 9.2 ps to the setup requirement at ``rdreq_ready`` of ``tdc_q128``.
 
 A chip timer with propagated clocks reads the arcs as written. With ideal clocks the timer moves the block's clock edge earlier by the model's insertion instead, by the latest insertion for a clock-to-output delay and by the earliest for a setup check, as if the ideal clock reached the block's registers. On a wrapper of the block of release 1.0 at SS, with the derates of the block's constraints, a chip timer with propagated clocks gave ``sreq_ready`` 560.6 ps after ``core_clk``, against 560.2 ps in the block's own timer. That wrapper was not timed again on the block of 1.2 or on ``tdc_q128``. The hand-off checks compare every arc of each model with the block's own timer (Checks below).
 
-Each model carries the insertion of its own block at the registers, at zero input slew, without the input driving cell and without derates. The figures below were read from the functional models of the layouts of commit 7a3332c by the Liberty arc check of ``make handoff-checks`` at each level, which found them equal to the block's timer within 0.01 ps (``runs/handoff-checks-7a3332c.txt``):
+Each model carries the insertion of its own block at the registers, at zero input slew, without the input driving cell and without derates. The figures below were read from the functional models of the layouts of commit e81ec58 (for ``tdc`` byte for byte the layout of commit 7a3332c) by the Liberty arc check of ``make handoff-checks`` at each level, which found them equal to the block's timer within 0.01 ps (``runs/handoff-checks-e81ec58.txt``):
 
 ========  ======  ===============  ===============  ===============  ===============
 level             ``tdc``                           ``tdc_q128``
 ----------------  --------------------------------  --------------------------------
 clock     corner  earliest         latest           earliest         latest
 ========  ======  ===============  ===============  ===============  ===============
-core_clk  SS      206.6 ps         266.9 ps         217.9 ps         277.6 ps
-core_clk  TT      162.9 ps         215.9 ps         168.9 ps         217.8 ps
-core_clk  FF      137.0 ps         188.5 ps         142.7 ps         186.6 ps
-cfg_clk   SS      166.0 ps         188.3 ps         155.9 ps         178.7 ps
-cfg_clk   TT      135.4 ps         153.6 ps         124.0 ps         144.0 ps
-cfg_clk   FF      119.4 ps         136.0 ps         106.9 ps         125.9 ps
+core_clk  SS      206.6 ps         266.9 ps         204.9 ps         264.6 ps
+core_clk  TT      162.9 ps         215.9 ps         160.4 ps         211.3 ps
+core_clk  FF      137.0 ps         188.5 ps         135.6 ps         183.4 ps
+cfg_clk   SS      166.0 ps         188.3 ps         170.6 ps         192.5 ps
+cfg_clk   TT      135.4 ps         153.6 ps         137.4 ps         156.8 ps
+cfg_clk   FF      119.4 ps         136.0 ps         119.7 ps         138.2 ps
 ========  ======  ===============  ===============  ===============  ===============
 
 In the functional models ``scan_en`` has no arcs, because the functional mode holds it at 0 by case analysis, and ``hwb_addr[2:0]`` have none, because they are tied low. ``core_rst_n`` and ``cfg_rst_n`` have setup arcs to both clocks and no hold arcs. The block bounds these two pins by ``set_max_delay 1120 -ignore_clock_latency`` instead, which the model cannot carry, so the chip must bound its reset paths to the pins on its own side. The shift-mode models are written the same way from the shift constraints, without SPEF. They have arcs on the same ports as the functional models, timed at the 100 MHz clocks, and since shift mode leaves ``scan_en`` free they also have its setup and hold arcs to ``core_clk`` and to ``cfg_clk``. A check compares them with the block's timer at each corner, as for the functional models (Checks below).
@@ -263,7 +263,7 @@ check                                 compares
 
 The timer reads input paths with the clock uncertainty taken out and output paths without derates, as the model holds them. It reads the SPEF before the constraints, as the views script does, so that the helper picks its reference registers from the same arrivals. The constraints check reads the same list of the PDK's cell and SRAM views as the writer of the hand-off constraints, so that both time the same libraries. The scan description check reads the DEF and LEF with readers of its own, so that a misreading in the writer of the scan views cannot pass by being repeated in the check.
 
-The figures are those of ``make handoff handoff-checks`` at each level on the layouts of commit 7a3332c, in the build of the sign-off runs on commit 0231b88 (runs record "FIFO words across a reset and fairness at the access slot", ``runs/handoff-checks-7a3332c.txt``). The Liberty arc check fails at both levels on the one arc each named under Timing models above, and the rule counts of ``tdc_q128`` hold 32 clock trunk shapes below M6, so its hand-off target stops before the checks, which were run with the rule counts left out (``make handoff-checks -o build/tdc_q128/handoff/compliance.txt``).
+The figures are those of ``make handoff handoff-checks`` at each level on the layouts of commit e81ec58, in the build of the sign-off runs on commits e81ec58 and beef2c1 (runs record "State gates at 128 queues and the whole runs of the mended RTL", ``runs/handoff-checks-e81ec58.txt``). The Liberty arc check fails at both levels on the one arc each named under Timing models above.
 
 ====================================  =========================================  =========================================
 check                                 ``tdc``                                    ``tdc_q128``
@@ -274,15 +274,15 @@ check                                 ``tdc``                                   
 ``checks/handoff_sdc``                414 slacks, largest difference 0.000 ps    414 slacks, largest difference 0.000 ps
 ``checks/scan_description``           12 chains, 26,094 flops                    12 chains, 31,604 flops
 ``checks/lef_abstract``               pass                                       pass
-``checks/liberty_arcs``               12,276 arcs, 2 misses:                     12,276 arcs, 3 misses:
-                                      ``cfg_in_valid`` hold, 2.80 ps at SS and   ``rdreq_ready`` setup, 7.49, 5.20 and
-                                      5.38 ps at TT                              3.49 ps at SS, TT and FF
-``checks/liberty_arcs``, shift mode   12,300 arcs, the same 2 misses,            12,300 arcs, the same 3 misses,
+``checks/liberty_arcs``               12,276 arcs, 2 misses:                     12,276 arcs, 5 misses:
+                                      ``cfg_in_valid`` hold, 2.80 ps at SS and   ``rdreq_ready`` setup, up to 9.19 ps at
+                                      5.38 ps at TT                              SS, 6.23 ps at TT and 3.92 ps at FF
+``checks/liberty_arcs``, shift mode   12,300 arcs, the same 2 misses,            12,300 arcs, the same 5 misses,
                                       ``scan_en`` arcs present                   ``scan_en`` arcs present
-``checks/handoff_views``              111,413 instances of 186 masters,          136,252 instances of 197 masters,
-                                      114,684 nets, pass                         140,003 nets, pass
-``flow/compliance.tcl``               0, 0 and 0                                 0, 0 and 32, fail
-``checks/library_names``              248 names read, none also defined          256 names read, none also defined
+``checks/handoff_views``              111,413 instances of 186 masters,          135,903 instances of 194 masters,
+                                      114,684 nets, pass                         139,644 nets, pass
+``flow/compliance.tcl``               0, 0 and 0                                 0, 0 and 0
+``checks/library_names``              248 names read, none also defined          253 names read, none also defined
                                       by ``tdc_q128``                            by ``tdc``
 ====================================  =========================================  =========================================
 

@@ -190,7 +190,7 @@ The modes are ``func`` and ``shift``. Mode ``func`` holds ``scan_en`` at 0. Mode
 
 The clock tree is built of SLVT buffers and clock gates. Its budget is 350 ps of insertion delay and 80 ps of skew per clock at every corner, SS being the worst. The skew of 80 ps is 7% of the core period. From the mid-north pin the far corners are about 330 um away in the first estimate. The trunk is on M6 and M7, and below it the distribution levels, the clock gate and the leaf driver follow. About nine SLVT stages of 30 to 40 ps at SS were estimated at roughly 300 ps, and RVT stages at about 430 ps.
 
-The tree is built without non-default rules. With doubled spacing a trunk found no free M7 track beside the reserved ones to change tracks, and jogged down to M5. Before the tree is built, each clock gate is moved to the middle of the clock pins that it drives. In release 1.1, gates that share an enable source were placed in a cluster far from their registers, with long trunks that crowded M6 and M7 there, and the enables have slack to spare for the longer wire. The trunk nets are routed first and give way last, and a trunk that is still left below M6 has its wires taken out and is routed again, for up to eight rounds. The trunks stage then routes a trunk that the route left below M6 again, up to twelve times, and the ECO stage holds the shapes of a trunk that still keeps some below M6 as obstructions while it is routed again, until it finds a way on M6 and M7. The obstructions are removed once it has one. The tree of the routed block of release 1.2 (whole run with ``--record`` on 6b59a0a) has 1,822 clock buffers and 1,046 clock gates, ten of them in front of the SRAM macros. The project's clock tree check reads the clock arrival at every register clock pin on the extracted wires, without the OCV derates:
+The tree is built without non-default rules. With doubled spacing a trunk found no free M7 track beside the reserved ones to change tracks, and jogged down to M5. Before the tree is built, each clock gate is moved to the middle of the clock pins that it drives. In release 1.1, gates that share an enable source were placed in a cluster far from their registers, with long trunks that crowded M6 and M7 there, and the enables have slack to spare for the longer wire. A level may name groups of gates that are instead laid out on a grid over the median box of their registers, in the order of their middles, and held in place while the tree is built, because the tree builder moves a gate toward its branches. ``tdc_q128`` names the 128 state gates of the head writeback, each of which clocks 32 registers spread over the whole unit, so that their middles fell within 7 x 25 um and four of their trunks kept wire below M6. They are spread over 39 x 49 um on 13 rows. ``tdc`` names none. The trunk nets are routed first and give way last, and a trunk that is still left below M6 has its wires taken out and is routed again, for up to eight rounds. The trunks stage then routes a trunk that the route left below M6 again, up to twelve times, and the ECO stage holds the shapes of a trunk that still keeps some below M6 as obstructions while it is routed again, until it finds a way on M6 and M7. The obstructions are removed once it has one. The tree of the routed block of release 1.2 (whole run with ``--record`` on 6b59a0a) has 1,822 clock buffers and 1,046 clock gates, ten of them in front of the SRAM macros. The project's clock tree check reads the clock arrival at every register clock pin on the extracted wires, without the OCV derates:
 
 ===============  ===========  ===============
 clock (SS)       skew         insertion delay
