@@ -48,6 +48,7 @@ CHECKS_DIR := $(LEVEL_BUILD)/checks
 FINAL_NETLIST := $(CHECKS_DIR)/$(TOP).v
 HANDOFF_DIR := $(LEVEL_BUILD)/handoff
 VIEWS_SDC_DIR := $(HANDOFF_DIR)/views_sdc
+VIEWS_WRITTEN_DIR := $(HANDOFF_DIR)/written
 VIEW_CORNERS := SS TT FF
 
 include tools/tools.mk

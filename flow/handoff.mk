@@ -69,7 +69,14 @@ $(VIEWS_SDC_DIR)/%.sdc: constraints/%.sdc
 	grep -v "^set_driving_cell" $< > $@
 
 $(HANDOFF_DIR)/stamps/views: $(FINAL_DB) FORCE
-	$(call content_stamp,$(FINAL_DB) $(wildcard constraints/*.sdc) tools/write_views.tcl,$(VIEW_CORNERS))
+	$(call content_stamp,$(FINAL_DB) $(wildcard constraints/*.sdc) tools/write_views.tcl flow/liberty_timer.tcl,$(VIEW_CORNERS))
+
+# The timing models as written, with the arcs that are easier than the block's own timer raised to it
+# (a full adder's carry-to-sum arc is timed differently by the writer); the list stands in each model.
+$(HANDOFF_DIR)/$(TOP)_%.lib: $(VIEWS_WRITTEN_DIR)/$(TOP)_%.lib $(VIEWS_WRITTEN_DIR)/$(TOP)_%.arcs.tsv flow/liberty_offsets.py
+	python3 flow/liberty_offsets.py --model $(VIEWS_WRITTEN_DIR)/$(TOP)_$*.lib --timer $(VIEWS_WRITTEN_DIR)/$(TOP)_$*.arcs.tsv \
+	  --out $@.new > $(HANDOFF_DIR)/offsets_$*.txt || { cat $(HANDOFF_DIR)/offsets_$*.txt; rm -f $@.new; exit 1; }
+	mv $@.new $@
 
 # checks of the views; each one runs, and any miss fails the target
 handoff-checks: $(HANDOFF_VIEWS) $(PIN_PLAN) $(FINAL_NETLIST)
