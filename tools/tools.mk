@@ -65,14 +65,20 @@ $(FINAL_NETLIST): $(FINAL_DB)
 # hand-off views of the final layout, one session a corner
 VIEWS_SDC := $(addprefix $(VIEWS_SDC_DIR)/,$(notdir $(wildcard constraints/*.sdc)))
 
-$(HANDOFF_DIR)/$(TOP)_%.lib $(HANDOFF_DIR)/$(TOP)_%.spef: $(HANDOFF_DIR)/stamps/views $(VIEWS_SDC)
-	VIEWS_TOP=$(TOP) VIEWS_CORNER=$* VIEWS_DIR=$(HANDOFF_DIR) VIEWS_DB=$(FINAL_DB) VIEWS_SDC=$(VIEWS_SDC_DIR)/tdc_func.sdc \
+# The models go to $(VIEWS_WRITTEN_DIR) with the timer's requirements at the inputs; flow/handoff.mk
+# raises the arcs that the writer made easier than the timer.
+$(VIEWS_WRITTEN_DIR)/$(TOP)_%.lib $(VIEWS_WRITTEN_DIR)/$(TOP)_%.arcs.tsv $(HANDOFF_DIR)/$(TOP)_%.spef: $(HANDOFF_DIR)/stamps/views $(VIEWS_SDC)
+	@mkdir -p $(VIEWS_WRITTEN_DIR)
+	VIEWS_TOP=$(TOP) VIEWS_CORNER=$* VIEWS_DIR=$(HANDOFF_DIR) VIEWS_LIB_DIR=$(VIEWS_WRITTEN_DIR) VIEWS_TIMER=flow/liberty_timer.tcl \
+	  VIEWS_DB=$(FINAL_DB) VIEWS_SDC=$(VIEWS_SDC_DIR)/tdc_func.sdc \
 	  $(PNR) -exit tools/write_views.tcl > $(HANDOFF_DIR)/views_$*.log 2>&1 || { tail -20 $(HANDOFF_DIR)/views_$*.log; exit 1; }
 
 $(HANDOFF_DIR)/$(TOP).lef: $(HANDOFF_DIR)/stamps/views
 	VIEWS_DB=$(FINAL_DB) VIEWS_LEF=$@ $(PNR) -exit tools/write_views.tcl > $(HANDOFF_DIR)/views_lef.log 2>&1 || { tail -20 $(HANDOFF_DIR)/views_lef.log; exit 1; }
 
 # shift-mode timing model of each corner, without SPEF
-$(HANDOFF_DIR)/$(TOP)_shift_%.lib: $(HANDOFF_DIR)/stamps/views $(VIEWS_SDC)
-	VIEWS_TOP=$(TOP) VIEWS_MODE=shift VIEWS_CORNER=$* VIEWS_DIR=$(HANDOFF_DIR) VIEWS_DB=$(FINAL_DB) VIEWS_SDC=$(VIEWS_SDC_DIR)/tdc_shift.sdc \
+$(VIEWS_WRITTEN_DIR)/$(TOP)_shift_%.lib $(VIEWS_WRITTEN_DIR)/$(TOP)_shift_%.arcs.tsv: $(HANDOFF_DIR)/stamps/views $(VIEWS_SDC)
+	@mkdir -p $(VIEWS_WRITTEN_DIR)
+	VIEWS_TOP=$(TOP) VIEWS_MODE=shift VIEWS_CORNER=$* VIEWS_DIR=$(HANDOFF_DIR) VIEWS_LIB_DIR=$(VIEWS_WRITTEN_DIR) \
+	  VIEWS_TIMER=flow/liberty_timer.tcl VIEWS_DB=$(FINAL_DB) VIEWS_SDC=$(VIEWS_SDC_DIR)/tdc_shift.sdc \
 	  $(PNR) -exit tools/write_views.tcl > $(HANDOFF_DIR)/views_shift_$*.log 2>&1 || { tail -20 $(HANDOFF_DIR)/views_shift_$*.log; exit 1; }

@@ -34,7 +34,14 @@ if {[info exists ::env(VIEWS_CORNER)]} {
     set library ${top}_$corner
     write_spef $::env(VIEWS_DIR)/${top}_$corner.spef
   }
-  write_timing_model -library_name $library -cell_name $top $::env(VIEWS_DIR)/$library.lib
+  set lib_out [expr {[info exists ::env(VIEWS_LIB_DIR)] ? $::env(VIEWS_LIB_DIR) : $::env(VIEWS_DIR)}]
+  write_timing_model -library_name $library -cell_name $top $lib_out/$library.lib
+
+  # the timer's own requirement at each input, from which the model's easier arcs are raised
+  if {[info exists ::env(VIEWS_TIMER)]} {
+    set ::liberty_timer_out $lib_out/$library.arcs.tsv
+    source $::env(VIEWS_TIMER)
+  }
 }
 
 if {[info exists ::env(VIEWS_LEF)]} {
