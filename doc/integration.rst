@@ -184,7 +184,17 @@ Each corner's model and SPEF are written in a session of their own, because with
 
 Every data input has setup and hold arcs to its clock, every output has a late and an early clock-to-output arc, and each clock pin has its minimum pulse width, minimum period and earliest and latest insertion. The setup and hold values include the block's on-chip derates and leave out the clock uncertainty, which the chip applies on its side. The clock-to-output delays are written without derates, so the chip's cell-delay derates apply to them as to any cell (1.05 late and 0.95 early in the block's constraints). Their load index is the load at the port plus the model's pin capacitance, which the timer adds to the net.
 
-Two arcs of the models lie further from the block's timer than the Liberty arc check allows (2 ps), and in both the model is the easier one to meet. In the models of ``tdc`` the hold arc of ``cfg_in_valid`` is 69.6 ps at SS and 72.3 ps at TT, where the timer gives 72.4 and 77.7 ps. In those of ``tdc_q128`` the setup arc of ``rdreq_ready`` is 268.3 ps (rising) and 294.4 ps (falling) at SS, 158.1 ps (rising) at TT and 93.2 and 103.4 ps at FF, where the timer gives 277.5, 297.1, 164.3, 97.1 and 106.4 ps. Both timer paths run through full adder cells from their carry output to their sum output, an arc between two outputs of one cell that the model writer times differently from the timer (runs record "State gates at 128 queues and the whole runs of the mended RTL"). Until the models are corrected, the chip must add 5.4 ps to the hold requirement at ``cfg_in_valid`` of ``tdc`` and 9.2 ps to the setup requirement at ``rdreq_ready`` of ``tdc_q128``.
+The model writer times a path through a full adder cell from its carry output to its sum output, an arc between two outputs of one cell, differently from the timer (``tests/cases/liberty_full_adder``: the hold at the carry input is 2.7 ps easier in the model). As written, one arc at each level was therefore easier to meet in the model than in the block, by more than the Liberty arc check allows (2 ps). The session that writes each model now also writes the block timer's own setup and hold requirement at every data input, by clock and data edge, and every setup or hold table whose value at zero slews is easier than that requirement by more than 1 ps is raised by the difference as a whole. Arcs that are harder than the timer stay as written. Each model lists its raised arcs in a comment ahead of the library group. On the layouts of commit e81ec58 (``runs/handoff-checks-2e2114a.txt``) the raised arcs are, in the functional and the shift-mode models alike:
+
+========================  =====================================  ==========  ==========  ==========
+level                     arc                                    SS          TT          FF
+========================  =====================================  ==========  ==========  ==========
+``tdc``                   ``cfg_in_valid`` hold, rising          +2.80 ps    +5.38 ps    none
+``tdc_q128``              ``rdreq_ready`` setup, rising          +9.19 ps    +6.23 ps    +3.92 ps
+``tdc_q128``              ``rdreq_ready`` setup, falling         +2.80 ps    +1.83 ps    +3.02 ps
+========================  =====================================  ==========  ==========  ==========
+
+Both timer paths run through full adders from carry output to sum output, into ``u_cfg_ingress.word_count_q[0]`` and ``u_read_request.room_q``. A raised table moves by the same amount at every slew, which matches the timer only at zero slews; at other input and clock slews it was not compared.
 
 A chip timer with propagated clocks reads the arcs as written. With ideal clocks the timer moves the block's clock edge earlier by the model's insertion instead, by the latest insertion for a clock-to-output delay and by the earliest for a setup check, as if the ideal clock reached the block's registers. On a wrapper of the block of release 1.0 at SS, with the derates of the block's constraints, a chip timer with propagated clocks gave ``sreq_ready`` 560.6 ps after ``core_clk``, against 560.2 ps in the block's own timer. That wrapper was not timed again on the block of 1.2 or on ``tdc_q128``. The hand-off checks compare every arc of each model with the block's own timer (Checks below).
 
@@ -263,7 +273,7 @@ check                                 compares
 
 The timer reads input paths with the clock uncertainty taken out and output paths without derates, as the model holds them. It reads the SPEF before the constraints, as the views script does, so that the helper picks its reference registers from the same arrivals. The constraints check reads the same list of the PDK's cell and SRAM views as the writer of the hand-off constraints, so that both time the same libraries. The scan description check reads the DEF and LEF with readers of its own, so that a misreading in the writer of the scan views cannot pass by being repeated in the check.
 
-The figures are those of ``make handoff handoff-checks`` at each level on the layouts of commit e81ec58, in the build of the sign-off runs on commits e81ec58 and beef2c1 (runs record "State gates at 128 queues and the whole runs of the mended RTL", ``runs/handoff-checks-e81ec58.txt``). The Liberty arc check fails at both levels on the one arc each named under Timing models above.
+The figures are those of ``make handoff handoff-checks`` at each level on commit 2e2114a, on the layouts of commit e81ec58, beside the whole sign-off run of ``tdc_q128`` (``runs/handoff-checks-2e2114a.txt``). All eight checks pass at both levels, the Liberty arc checks on the models with the arcs raised above; on the models as written they missed those arcs (``runs/handoff-checks-e81ec58.txt``). For a raised arc the check compares a value that was itself taken from the same timer, by another reading (the path ends in the writer's session against the check's path reports), so there it shows the raise was applied, not that the writer was right.
 
 ====================================  =========================================  =========================================
 check                                 ``tdc``                                    ``tdc_q128``
@@ -274,10 +284,9 @@ check                                 ``tdc``                                   
 ``checks/handoff_sdc``                414 slacks, largest difference 0.000 ps    414 slacks, largest difference 0.000 ps
 ``checks/scan_description``           12 chains, 26,094 flops                    12 chains, 31,604 flops
 ``checks/lef_abstract``               pass                                       pass
-``checks/liberty_arcs``               12,276 arcs, 2 misses:                     12,276 arcs, 5 misses:
-                                      ``cfg_in_valid`` hold, 2.80 ps at SS and   ``rdreq_ready`` setup, up to 9.19 ps at
-                                      5.38 ps at TT                              SS, 6.23 ps at TT and 3.92 ps at FF
-``checks/liberty_arcs``, shift mode   12,300 arcs, the same 2 misses,            12,300 arcs, the same 5 misses,
+``checks/liberty_arcs``               12,276 arcs, largest difference 1.09 ps    12,276 arcs, largest difference 1.07 ps
+                                      (``scan_out[0]``, SS)                      (``scan_out[2]``, SS)
+``checks/liberty_arcs``, shift mode   12,300 arcs, largest difference 1.09 ps,   12,300 arcs, largest difference 1.07 ps,
                                       ``scan_en`` arcs present                   ``scan_en`` arcs present
 ``checks/handoff_views``              111,413 instances of 186 masters,          135,903 instances of 194 masters,
                                       114,684 nets, pass                         139,644 nets, pass

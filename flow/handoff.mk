@@ -78,6 +78,10 @@ $(HANDOFF_DIR)/$(TOP)_%.lib: $(VIEWS_WRITTEN_DIR)/$(TOP)_%.lib $(VIEWS_WRITTEN_D
 	  --out $@.new > $(HANDOFF_DIR)/offsets_$*.txt || { cat $(HANDOFF_DIR)/offsets_$*.txt; rm -f $@.new; exit 1; }
 	mv $@.new $@
 
+# kept, so that the models as written and the timer's requirements stay beside the delivered models
+.SECONDARY: $(foreach stem,$(VIEW_CORNERS) $(addprefix shift_,$(VIEW_CORNERS)),\
+  $(VIEWS_WRITTEN_DIR)/$(TOP)_$(stem).lib $(VIEWS_WRITTEN_DIR)/$(TOP)_$(stem).arcs.tsv)
+
 # checks of the views; each one runs, and any miss fails the target
 handoff-checks: $(HANDOFF_VIEWS) $(PIN_PLAN) $(FINAL_NETLIST)
 	status=0; \
