@@ -52,12 +52,12 @@ static drop, routed block                           ``tdc``           ``tdc_q128
 ==================================================  ================  ================
 sign-off, ``VDD``                                   0.49% (3.42 mV)   0.46% (3.22 mV)
 sign-off, ``VSS``                                   0.51% (3.60 mV)   0.85% (5.92 mV)
-power of the workload run at TT, used by sign-off   39.7 mW           41.3 mW
+power of the workload run at TT, used by sign-off   39.7 mW           41.1 mW
 flow's own estimate, vectorless at SS, ``VDD``      0.88%             1.13%
 flow's own estimate, vectorless at SS, ``VSS``      1.06%             1.28%
 ==================================================  ================  ================
 
-The sign-off figures come from the ``ir`` and ``power`` checks of the whole runs on the layouts of commit e81ec58, of ``tdc`` on commit e81ec58 and of ``tdc_q128`` on commit beef2c1. The run of ``tdc_q128`` was stopped before it wrote its figures, so its drop was read from the drop check's logs, and its power is that of the layout of commit 7a3332c (whole run on commit 0231b88), since the power check on the new layout passed without a figure written. The flow's estimates come from the finish stage of each level's layout in the same build.
+The sign-off figures come from the ``ir`` and ``power`` checks of the whole runs on the layouts of commit e81ec58, of ``tdc`` on commit e81ec58 and of ``tdc_q128`` on commit 2e6b679 (``runs/signoff-e81ec58-tdc.txt`` and ``runs/signoff-2e6b679-q128.txt``). The flow's estimates come from the finish stage of each level's layout in the same build.
 
 The limit of 2% per rail applies to the sign-off figures. All of them rest on the typical-only SRAM views and the assumed macro power (3 mW per descriptor bank, 1.5 mW per context RAM), so they are estimates, and drop fed from the chip's bumps has not been analysed. The chip's own drop to the straps comes on top.
 

@@ -20,16 +20,16 @@ tdc_q128,bench_beats_per_kcycle,1000
 tdc_q128,bench_cpl_latency_max,2
 tdc_q128,bench_desc_per_kcycle,1000
 tdc_q128,bench_sched_latency_max,5
-tdc_q128,cell_area_um2,22677.1
+tdc_q128,cell_area_um2,22651.2
 tdc_q128,core_area_um2,60631.5
 tdc_q128,die_area_um2,61971.1
 tdc_q128,excepted_endpoints,820
 tdc_q128,exceptions,15
-tdc_q128,hold_slack_ns,0.005395
+tdc_q128,hold_slack_ns,0.00469
 tdc_q128,max_delays_ns,1.12
 tdc_q128,period_ns,1.12
-tdc_q128,power_mw,42.0207
-tdc_q128,setup_slack_ns,0.078462
-tdc_q128,synth_cells,118022
+tdc_q128,power_mw,41.0654
+tdc_q128,setup_slack_ns,0.032902
+tdc_q128,synth_cells,117549
 tdc_q128,timed_endpoints,165368
-tdc_q128,wire_length_um,1.75004e+06
+tdc_q128,wire_length_um,1.6712e+06

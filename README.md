@@ -10,46 +10,44 @@ The picture shows the routed `tdc_q128` of commit e81ec58, drawn by `make floorp
 
 Release 2.0 is commit 2984c3c (runs record "Release 2.0"). Since then two faults of the RTL were mended in commit 7a3332c: a reset while status responses stream out could send one read's value under another read's header, because the configuration FIFOs' storage words were clocked in reset, and a doorbell or access-slot read of a queue at its turn made the fetch round-robin pass that queue for a whole round. The testbench has a case for each (`status_reset` and `fill`), seen to fail on the RTL with either fault put back and to pass on the mended RTL at both levels, and `bank_hammer` now takes a descriptor from its parked lane in every bank (commit 7d6339b). Both levels were laid out again. At `tdc_q128` the clock tree stage spreads the head writeback's 128 state gates over their registers and holds them while the tree is built (commit e81ec58), which cleared the clock trunk wire below M6. The Interface document states eleven limits and outcomes that it left open before.
 
-`tdc` is signed off on its new layout: `make signoff THREADS=8 SIGNOFF_FLAGS=--record` on commit e81ec58 gave SIGNOFF PASS (runs record "State gates at 128 queues and the whole runs of the mended RTL"). `tdc_q128` is not yet signed off on its new layout. Its whole run, `make signoff LEVEL=tdc_q128 THREADS=8 SIGNOFF_JOBS=3 SIGNOFF_FLAGS=--record` on commit beef2c1, had passed 21 checks with none failed, the gate-level runs among them, when the session's time ran out and it was stopped, before its clock check, drc, mutants, constraint checks and record had finished. Its own checks all pass, the rule counts included. Figures that rest on the typical-only SRAM views (timing through the macros, power, drop) are estimates.
+Both levels are signed off on their new layouts: `make signoff THREADS=8 SIGNOFF_FLAGS=--record` gave SIGNOFF PASS for `tdc` on commit e81ec58 and, with `LEVEL=tdc_q128`, for `tdc_q128` on commit 2e6b679, each with 28 checks passed and every own check passing (runs records "State gates at 128 queues and the whole runs of the mended RTL" and "Raised model arcs and the sign-off of tdc_q128"). Since commit c628a94 the hand-off raises each timing model's setup and hold arcs that the model writer made easier than the block's own timer, and all eight hand-off checks pass at both levels. Figures that rest on the typical-only SRAM views (timing through the macros, power, drop) are estimates.
 
 | target | limit | `tdc` | `tdc_q128` | run |
 |---|---|---|---|---|
-| sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 28 passed | not finished: 21 checks passed, none failed, run stopped | e81ec58 (`tdc`), beef2c1 (`tdc_q128`) |
-| setup at SS 0.63 V 100 C with 5% OCV, both clocks, both modes | slack at least 0 | +48.4 ps at SS (func), +246.1 TT, +332.6 FF; shift +760.8 | +32.9 ps at SS (func), +211.6 TT, +310.0 FF; shift +765.6 | e81ec58, beef2c1 |
-| hold at SS, TT and FF, both modes | slack at least 0 | +4.7 ps at FF, +33.2 SS, +14.3 TT | +4.7 ps at FF, +31.4 SS, +13.5 TT | e81ec58, beef2c1 |
-| outline | 4:1 at 50% starting utilization; at most 54,700 and 62,000 um2 | 467.64 x 116.91 um = 54,672 um2 | 497.88 x 124.47 um = 61,971 um2 | e81ec58, beef2c1 |
-| synthesized cells | at most 100,000 and 236,000 | 96,630 (111,403 placed instances) | 117,549 (135,893 placed instances) | e81ec58; for `tdc_q128` counted from its netlist and Vt check |
-| standard-cell area | at most 17,867 um2 for `tdc`; none for `tdc_q128` | 18,532 um2, missed | 22,651 um2 (the project's cell breakdown; the sign-off's figure was not written) | e81ec58, beef2c1 |
-| power at the workload, TT | at most 56.5 mW for `tdc`; none for `tdc_q128` | 39.7 mW | power check passed, figure not written (41.3 mW on the layout of 7a3332c) | e81ec58, beef2c1 |
-| static drop, worse rail | at most 2% | 0.51% (3.60 mV, VSS) | 0.85% (5.92 mV, VSS) | e81ec58, beef2c1 |
+| sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 28 passed | SIGNOFF PASS, 28 passed | e81ec58 (`tdc`), 2e6b679 (`tdc_q128`) |
+| setup at SS 0.63 V 100 C with 5% OCV, both clocks, both modes | slack at least 0 | +48.4 ps at SS (func), +246.1 TT, +332.6 FF; shift +760.8 | +32.9 ps at SS (func), +211.6 TT, +310.0 FF; shift +765.6 | e81ec58, 2e6b679 |
+| hold at SS, TT and FF, both modes | slack at least 0 | +4.7 ps at FF, +33.2 SS, +14.3 TT | +4.7 ps at FF, +31.4 SS, +13.5 TT | e81ec58, 2e6b679 |
+| outline | 4:1 at 50% starting utilization; at most 54,700 and 62,000 um2 | 467.64 x 116.91 um = 54,672 um2 | 497.88 x 124.47 um = 61,971 um2 | e81ec58, 2e6b679 |
+| synthesized cells | at most 100,000 and 236,000 | 96,630 (111,403 placed instances) | 117,549 (135,893 placed instances) | e81ec58, 2e6b679 |
+| standard-cell area | at most 17,867 um2 for `tdc`; none for `tdc_q128` | 18,532 um2, missed | 22,651 um2 | e81ec58, 2e6b679 |
+| power at the workload, TT | at most 56.5 mW for `tdc`; none for `tdc_q128` | 39.7 mW | 41.1 mW | e81ec58, 2e6b679 |
+| static drop, worse rail | at most 2% | 0.51% (3.60 mV, VSS) | 0.85% (5.92 mV, VSS) | e81ec58, 2e6b679 |
 | clock skew, worst corner | at most 80 ps | 49.2 ps core_clk, 15.7 ps cfg_clk | 44.8 ps core_clk, 13.3 ps cfg_clk | own checks, e81ec58 |
 | clock insertion at SS | at most 350 ps | 293.7 ps core_clk, 198.1 ps cfg_clk | 289.6 ps core_clk, 202.5 ps cfg_clk | own checks, e81ec58 |
 | scan chains | 12, lengths within 10% | 12 of 2,174 to 2,175 flops, shift simulation clean | 12 of 2,633 to 2,634 flops, shift simulation clean | own checks, e81ec58 |
 | SLVT share of instances | at most 25% | 2.5% | 2.9% | own checks, e81ec58 |
 | unpadded pin-dense cells, wire on reserved M7 tracks, clock trunk wire below M6 | 0, 0, 0 | 0, 0, 0 | 0, 0, 0 | own checks, e81ec58 |
-| descriptors and beats per 1,000 cycles | at least 1000 | 1000, 1000 | 1000, 1000 | e81ec58, beef2c1 (bench) |
-| scheduler and completion latency | at most 6 and 4 edges | 5, 2 | 5, 2 | e81ec58, beef2c1 (bench) |
-| mutants caught, all and in control logic | at least 85% and the configuration's count | 29 of 30, 20 of 20 | not finished in the whole run (28 of 30, 19 of 20 in CI on 0231b88) | e81ec58, beef2c1 |
-| line and branch coverage | the configuration's | 99.1% lines, 98.2% branches | coverage check passed, figures not written (99.1% and 98.2% in CI on 0231b88) | e81ec58, beef2c1 |
-| hand-off checks | all eight pass | 6 of 8: the Liberty arc checks of both modes miss `cfg_in_valid` hold (up to 5.4 ps) | 6 of 8: the Liberty arc checks of both modes miss `rdreq_ready` setup (up to 9.2 ps) | hand-off checks, e81ec58 |
+| descriptors and beats per 1,000 cycles | at least 1000 | 1000, 1000 | 1000, 1000 | e81ec58, 2e6b679 (bench) |
+| scheduler and completion latency | at most 6 and 4 edges | 5, 2 | 5, 2 | e81ec58, 2e6b679 (bench) |
+| mutants caught, all and in control logic | at least 85% and the configuration's count | 29 of 30, 20 of 20 | 28 of 30, 19 of 20 | e81ec58, 2e6b679 |
+| line and branch coverage | the configuration's | 99.1% lines, 98.2% branches | 99.1% lines, 98.2% branches | e81ec58, 2e6b679 |
+| hand-off checks | all eight pass | 8 of 8 | 8 of 8 | hand-off checks on 2e2114a, layouts of e81ec58 |
 
 ## Closed and open
 
-Closed for `tdc`: SIGNOFF PASS on the new layout with every own check passing. Closed for both levels on the new layouts: the twelve testbench runs on RTL with the new cases, timing at every corner and mode, routing, LVS, power grid and drop, equivalence, crossings, macro spacing, scan, the clock tree, the rule counts and the placement checks. The Interface document carries the limits and outcomes that it left open (coalescing threshold, pointers after a ring size change, the response header's zero bits, out-of-range writes, saturating counters, unlisted bits, the writeback age, `cpl_error` on a discarding tag, packets across a core reset, counters across a configuration reset, the scheduler latency).
+Closed for both levels on the new layouts: SIGNOFF PASS with every own check passing, the hand-off views with all eight of their checks, the twelve testbench runs on RTL with the new cases, timing at every corner and mode, routing, LVS, power grid and drop, equivalence, crossings, macro spacing, scan, the clock tree, the rule counts and the placement checks. The Interface document carries the limits and outcomes that it left open (coalescing threshold, pointers after a ring size change, the response header's zero bits, out-of-range writes, saturating counters, unlisted bits, the writeback age, `cpl_error` on a discarding tag, packets across a core reset, counters across a configuration reset, the scheduler latency).
 
 Open for both levels:
 
-- Hand-off: the Liberty arc check misses one arc at each level, where the timing model is easier to meet than the block's timer (`cfg_in_valid` hold at `tdc`, up to 5.4 ps; `rdreq_ready` setup at `tdc_q128`, up to 9.2 ps). Both timer paths run through a full adder from its carry output to its sum output, and a one-adder test case shows the model writer timing that arc differently from the timer (`tests/cases/liberty_full_adder`). The integration notes give the margin that the chip must add (pending list).
-- Mutant 12 survives at both levels (a read-pointer synchronizer bit of the response FIFO, latency only). At `tdc_q128` mutant 0 (ring-index bit 15) is covered by `make check-ring` outside the sign-off's draw.
-- Bench time: the twelve runs took 47 s at `tdc` in its whole run, over the 40 s that sign-off notes, beside another whole run; no quiet measurement was made.
-- DRC: only the default draw of the whole run at `tdc` (113 of its 564 windows), none finished at `tdc_q128`; the macros' contents are empty cells in the GDS.
+- Timing models: the model writer times a path through a full adder from its carry output to its sum output differently from the block's timer (`tests/cases/liberty_full_adder`). The hand-off raises each setup and hold arc that is easier than the timer by more than 1 ps to the timer's value at zero slews, the whole table by the same amount: `cfg_in_valid` hold at `tdc` (up to 5.38 ps) and `rdreq_ready` setup at `tdc_q128` (up to 9.19 ps). At other slews the raised tables were not compared with the timer, and for these arcs the Liberty arc check compares two readings of the same timer (Integration, Timing models).
+- Mutant 12 survives at both levels (a read-pointer synchronizer bit of the response FIFO, latency only). At `tdc_q128` mutant 0 (ring-index bit 15) survives in the sign-off's draw and is covered by `make check-ring` outside it, and mutant 91 (a queue's stop flag) is the one control mutant not caught there (19 of 20).
+- Bench time: the twelve runs took 47 s at `tdc` and 40.0 s at `tdc_q128` in their whole runs, at or over the 40 s that sign-off notes, each beside other runs; no quiet measurement was made.
+- DRC: only the default draw of each whole run (113 of 564 windows at `tdc`, 130 of 650 at `tdc_q128`), both passed; the macros' contents are empty cells in the GDS.
 - The SRAM macros have typical-only timing views and no layout in the kit, so timing through them, power and drop are estimates. The timing models cannot carry the reset pins' `set_max_delay` (Integration, Timing models). The protocol models leave out the configuration crossing, resets, out-of-range queues, enable and disable around the burst limit, and the round-robin's fairness among many queues, which the testbench's `fill` checks (Specification, Protocol models).
 
 Open for `tdc`: the standard-cell area, 18,532 um2 against the target of 17,867 um2 (four layouts tried, runs record "Area and power recovery and release 1.2").
 
-Open for `tdc_q128`: SIGNOFF PASS on its new layout, since its whole run was stopped unfinished; its rows in `runs/signoff.csv` are still those of release 2.0. A DRC draw, the mutants and the clock check have not finished on this layout.
-
-The runs records are listed in `runs/README.rst`; "FIFO words across a reset and fairness at the access slot" and "State gates at 128 queues and the whole runs of the mended RTL" cover the work since release 2.0, and "Release 2.0" and "Releases 1.0 to 1.2 and the derivative's first pass" the history before it.
+The runs records are listed in `runs/README.rst`; "FIFO words across a reset and fairness at the access slot", "State gates at 128 queues and the whole runs of the mended RTL" and "Raised model arcs and the sign-off of tdc_q128" cover the work since release 2.0, and "Release 2.0" and "Releases 1.0 to 1.2 and the derivative's first pass" the history before it.
 
 ## Commands
 
@@ -58,14 +56,14 @@ Every target builds `tdc` by default and `tdc_q128` with `LEVEL=tdc_q128`, in `b
 | command | what it does |
 |---|---|
 | `make ci` | the test command, which `.ci/run` calls: pytest, then for both levels the sign-off checks `lock,design,bench,coverage,mutants`, synthesis and layout through placement, the placed netlist's equivalence, `signoff run --early`, the placed-design and Vt checks and the ring of 65536 |
-| `make signoff THREADS=8` | synthesis, layout to GDS, the whole sign-off run and the own checks (for `tdc` layout 24 minutes and a sign-off run of more than two hours at `SIGNOFF_JOBS=4`, for `tdc_q128` layout 70 minutes and a sign-off run of more than 100 minutes at `-j 3`, both beside each other and CI; `SIGNOFF_FLAGS=--record` or `--release`) |
+| `make signoff THREADS=8` | synthesis, layout to GDS, the whole sign-off run and the own checks (for `tdc` layout 24 minutes and a sign-off run of more than two hours at `SIGNOFF_JOBS=4`, for `tdc_q128` layout 70 minutes and a sign-off run of 159 minutes at `SIGNOFF_JOBS=4` beside CI and the hand-off runs; `SIGNOFF_FLAGS=--record` or `--release`) |
 | `make own-checks` | scan shift, reset, the ring of 65536, clock tree, floorplan, macro spacing, Vt mix and rule counts |
-| `make handoff handoff-checks` | the hand-off views in `build/handoff/` (or `build/tdc_q128/handoff/`) and their eight checks (Integration, Views) |
+| `make handoff handoff-checks` | the hand-off views in `build/handoff/` (or `build/tdc_q128/handoff/`), with the models' arcs that are easier than the block's timer raised to it, and their eight checks (Integration, Views) |
 | `make handoff-names` | both levels' views in one library: no shared cell, via, site or library name |
 | `make equivalence`, `make equivalence-placed` | the equivalence proofs of the synthesized and placed netlists against the RTL |
 | `make cell-breakdown`, `make floorplan-picture` | cells and area by kind and unit; the picture of the routed block |
 | `make model` | the Murphi models (outside CI, needs Debian's `rumur`) |
 
-`.ci/run` on a clean clone of commit 0231b88 with an empty `HOME` at `THREADS=6` passed in 52 minutes, beside both whole sign-off runs and the hand-off runs, so CI does not keep its aim of 20 minutes on a loaded machine. Coverage added 5 to 9 minutes a level there, and the mutants check took 22 to 24 minutes a level. Before coverage, a clean clone of 2984c3c passed in 25 minutes beside one whole run. A clean clone of f28fd7f passed in 49 minutes beside the end of the `tdc` run. Neither clone holds the testbench fix of 556e67d, which CI does not reach, since CI runs no gate-level simulation.
+`.ci/run` on a clean clone of commit 39c8741 with an empty `HOME` at `THREADS=6` passed in 48 minutes, beside the whole sign-off run of `tdc_q128`, and on 0231b88 in 52 minutes beside both whole runs and the hand-off runs, so CI does not keep its aim of 20 minutes on a loaded machine. Coverage added 5 to 9 minutes a level there, and the mutants check took 22 to 24 minutes a level. Before coverage, a clean clone of 2984c3c passed in 25 minutes beside one whole run. A clean clone of f28fd7f passed in 49 minutes beside the end of the `tdc` run. Neither clone holds the testbench fix of 556e67d, which CI does not reach, since CI runs no gate-level simulation.
 
 The project needs `signoff` (the sign-off command), the synthesis, place-and-route, simulation and equivalence tools described in `tools/README.rst`, OpenROAD, KLayout, Verilator, Python 3 with pytest, and the installed ASAP7 kit under `$FLOW_HOME/platforms/asap7`. The documents are in `doc/` (specification, interface, integration notes, design review), the runs records in `runs/`.
