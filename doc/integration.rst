@@ -1,19 +1,19 @@
 Integration
 ===========
 
-BASANITE-TDC is placed as a 4:1 strip between the DMA engine, which abuts its north long edge, and the transmit scheduler, which abuts its south long edge. The PCIe controller connects on the west short edge and the scan chains on the east short edge. The block comes at two levels, and release 2.0 delivers both. Each is one hard macro with its supply pins on M9:
+BASANITE-TDC is placed as a 4:1 strip between the DMA engine, which abuts its north long edge, and the transmit scheduler, which abuts its south long edge. The PCIe controller connects on the west short edge and the scan chains on the east short edge. The block comes at two levels, each one hard macro with its supply pins on M9:
 
-==============  ======  ===========================================  ===============
-level           queues  outline                                      earlier release
-==============  ======  ===========================================  ===============
-``tdc``         96      467.64 x 116.91 um, 54,672 um2               1.2
-``tdc_q128``    128     497.88 x 124.47 um, 61,971 um2, goal at      none
+==============  ======  ===========================================
+level           queues  outline
+==============  ======  ===========================================
+``tdc``         96      467.64 x 116.91 um, 54,672 um2
+``tdc_q128``    128     497.88 x 124.47 um, 61,971 um2, goal at
                         most 62,000 um2
-==============  ======  ===========================================  ===============
+==============  ======  ===========================================
 
 Both levels have the same ports, edges, clocks, budgets and arrangement of the floorplan on their own outlines (Specification, Derivative at 128 queues). The port behaviour that the neighbours must keep is in the Interface document, and this document lists what the chip needs to do around either block. Where a fact differs between the levels, the tables give it for each.
 
-The pin positions were read from the pin plans of the release 2.0 build, which the floorplan writes from the frozen netlist of each level (``layout/pins.tcl`` in each level's build folder). The routed block of ``tdc`` is that of release 1.2 byte for byte, and that of ``tdc_q128`` that of its whole run on commit c6612fc. Every figure names the run that made it. Unless the text names another run, the figures come from the release runs of release 2.0, ``make signoff SIGNOFF_FLAGS=--release`` at each level in a clean checkout of commit 2984c3c with the project's own checks and hand-off checks that followed (runs record "Release 2.0", excerpts ``runs/signoff-release-2.0-tdc.txt``, ``runs/signoff-release-2.0-q128.txt``, ``runs/own-checks-2.0-tdc.txt``, ``runs/own-checks-2.0-q128.txt`` and ``runs/handoff-checks-2.0.txt``).
+The pin positions were read from the pin plans of the layouts of commit e81ec58, which the floorplan writes from the synthesized netlist of each level (``layout/pins.tcl`` in each level's build folder). Every figure names the run that made it. Unless the text names another run, the figures come from the whole sign-off runs of ``tdc`` on commit e81ec58 and of ``tdc_q128`` on commit 2e6b679, both on the layouts of commit e81ec58, from the own checks after them and from the hand-off checks on commit 2e2114a (runs records "State gates at 128 queues and the whole runs of the mended RTL" and "Raised model arcs and the sign-off of tdc_q128", excerpts ``runs/signoff-e81ec58-tdc.txt``, ``runs/signoff-2e6b679-q128.txt``, ``runs/own-checks-e81ec58-tdc.txt``, ``runs/own-checks-e81ec58-q128.txt`` and ``runs/handoff-checks-2e2114a.txt``).
 
 Pins and edges
 --------------
@@ -57,14 +57,14 @@ flow's own estimate, vectorless at SS, ``VDD``      0.88%             1.13%
 flow's own estimate, vectorless at SS, ``VSS``      1.06%             1.28%
 ==================================================  ================  ================
 
-The sign-off figures come from the ``ir`` and ``power`` checks of the whole runs on the layouts of commit e81ec58, of ``tdc`` on commit e81ec58 and of ``tdc_q128`` on commit 2e6b679 (``runs/signoff-e81ec58-tdc.txt`` and ``runs/signoff-2e6b679-q128.txt``). The flow's estimates come from the finish stage of each level's layout in the same build.
+The sign-off figures come from the ``ir`` and ``power`` checks of the whole runs, and the flow's estimates from the finish stage of each level's layout of commit e81ec58.
 
 The limit of 2% per rail applies to the sign-off figures. All of them rest on the typical-only SRAM views and the assumed macro power (3 mW per descriptor bank, 1.5 mW per context RAM), so they are estimates, and drop fed from the chip's bumps has not been analysed. The chip's own drop to the straps comes on top.
 
 Clocks and resets
 -----------------
 
-``core_clk`` runs at 893 MHz (1.120 ns) and ``cfg_clk`` at 500 MHz (2.000 ns), asynchronous to each other, with setup uncertainties of 34 ps and 60 ps. The block builds its own clock trees from the mid-north pins, so the chip delivers each clock to its pin with the chip's own skew budget only. The project's clock tree check reads the arrival at every register clock pin on the extracted wires, with the input driving cell of the block's constraints and without OCV derates. The figures are those of the own checks on the layouts of commit e81ec58, of which ``tdc`` is byte for byte the layout of commit 7a3332c (``runs/own-checks-e81ec58-tdc.txt`` and ``runs/own-checks-e81ec58-q128.txt``):
+``core_clk`` runs at 893 MHz (1.120 ns) and ``cfg_clk`` at 500 MHz (2.000 ns), asynchronous to each other, with setup uncertainties of 34 ps and 60 ps. The block builds its own clock trees from the mid-north pins, so the chip delivers each clock to its pin with the chip's own skew budget only. The project's clock tree check reads the arrival at every register clock pin on the extracted wires, with the input driving cell of the block's constraints and without OCV derates. The figures are those of the own checks on the layouts of commit e81ec58:
 
 ========  ======  =========  =========  ========  =========  =========  ========
 level             ``tdc``                         ``tdc_q128``
@@ -112,11 +112,11 @@ The block has full scan in 12 chains, from ``scan_in[i]`` to ``scan_out[i]`` on 
 
 The scan flops store the complement (``SDFHx*`` has only QN), so a chain inverts between flops in the order of the stitch. The inverters on the chains come in pairs, so a chain inverts from ``scan_in`` to ``scan_out`` exactly when it holds an odd number of flops. In ``tdc`` these are the odd chains (2,175 flops), and in ``tdc_q128`` chains 0, 3, 6 and 9 (2,633 flops).
 
-The hand-off describes the chains in ``TOP_scan.def`` (``TOP`` is the level's top, ``tdc`` or ``tdc_q128``), a DEF with a SCANCHAINS section, and in ``TOP_scan_chains.json`` (Views below). The scan DEF has one ordered chain per clock segment, 14 for the 12 chains, since chain 0 ends and starts again at each lockup latch, with the clock and edge as its partition. The chain file gives each chain's ports, length, segments with their clocks, lockup latches and parity. The project's shift simulation of the routed netlist passes every chain with no wrong or unknown bit at both levels (``runs/own-checks-2.0-tdc.txt``, ``runs/own-checks-2.0-q128.txt``).
+The hand-off describes the chains in ``TOP_scan.def`` (``TOP`` is the level's top, ``tdc`` or ``tdc_q128``), a DEF with a SCANCHAINS section, and in ``TOP_scan_chains.json`` (Views below). The scan DEF has one ordered chain per clock segment, 14 for the 12 chains, since chain 0 ends and starts again at each lockup latch, with the clock and edge as its partition. The chain file gives each chain's ports, length, segments with their clocks, lockup latches and parity. The project's shift simulation of the routed netlist passes every chain with no wrong or unknown bit at both levels.
 
 Shift mode is timed by the shift-mode models ``TOP_shift_SS.lib``, ``TOP_shift_TT.lib`` and ``TOP_shift_FF.lib``, or by ``TOP_shift_CORNER.sdc`` with the netlist and SPEF. The functional models cannot serve, since they hold ``scan_en`` at 0 and have no arcs on it. Shift mode leaves ``scan_en`` free and gives it the budget of the other scan ports, an external delay of at most 40% of the period (4 ns) and at least 0 against the mean clock arrival. Sign-off times the block's side within that budget, from the pin through the ``scan_en`` tree to the SE pin of every scan flop and clock gate against both clocks, so a change of ``scan_en`` that the chip launches at one shift edge within the budget settles before the next. The shift-mode models carry the setup and hold arcs of ``scan_en`` to ``core_clk`` and to ``cfg_clk``, which the chip's timer checks as it checks those of ``scan_in``. ``scan_en`` must be held at 0 in functional operation, where the functional models treat it as a constant.
 
-On the block of release 1.0 at FF, a timer session of the routed netlist gave at least 22.9 ps of hold into the first flop of each chain with ``scan_in`` changing at the mean clock arrival, and ``scan_out`` could be sampled at the next shift edge with more than 5 ns to spare. Neither was measured again on the block of 1.2 or on ``tdc_q128``, whose chains are stitched differently, so the chip's timer checks both on the arcs of ``scan_in`` and ``scan_out`` in the shift-mode models of the level.
+The hold into the first flop of each chain with ``scan_in`` changing at the mean clock arrival, and the margin for sampling ``scan_out`` at the next shift edge, were measured only on the block of release 1.0, whose chains were stitched differently: a timer session of its routed netlist at FF gave at least 22.9 ps of hold, and more than 5 ns to spare at ``scan_out``. The chip's timer checks both on the arcs of ``scan_in`` and ``scan_out`` in the shift-mode models of the level.
 
 Views
 -----
@@ -152,7 +152,7 @@ Both levels in one chip library
 
 Both blocks can be held in one chip library, since their views define no cell, via, site or Liberty library name in common apart from the kit's cells and the two SRAM macros. Each netlist holds only its own top module, which instantiates the kit's cells and the macros. The LEF macro and the Liberty cell are named after the level's top, and so are the Liberty libraries. The GDS of ``tdc_q128`` gives every cell of its own the prefix ``tdc_q128_``. These are the via cells that the DEF-to-GDS step makes, such as ``tdc_q128_VIA_via8_9_88_120_1_1_114_114``, and the technology vias ``tdc_q128_VIA_VIA12`` to ``tdc_q128_VIA_VIA67``. The GDS of ``tdc`` keeps the names of its release 1.2 hand-off (``VIA_via8_9_88_120_1_1_114_114``, ``VIA_VIA12`` and so on), so a chip library that already holds ``tdc`` of release 1.2 sees no new name from it.
 
-``make handoff-names`` reads the GDS, LEF, Liberty files and netlists of both levels from ``build/handoff`` and ``build/tdc_q128/handoff`` and fails on any cell, via, site or library name that both define, apart from the kit's cells and the two SRAM macros. It was seen to fail in the project's tests on a pair of levels that share a via cell, a module and a library name, and on the GDS files of both levels before ``tdc_q128``'s cells had their prefix (25 via cells in both), and it passes on the views of release 2.0 (Checks below). It compares the two levels only, and the chip must keep its own cell names apart from those of the blocks as well. This matters most for the via cells of ``tdc``, which have no prefix. A chip GDS written by a DEF-to-GDS step of the same kind can hold via cells of the same names with other shapes, since a name such as ``VIA_via1_2_465480_18_1_12930_36_36`` encodes the via's array but not the block.
+``make handoff-names`` reads the GDS, LEF, Liberty files and netlists of both levels from ``build/handoff`` and ``build/tdc_q128/handoff`` and fails on any cell, via, site or library name that both define, apart from the kit's cells and the two SRAM macros. It was seen to fail in the project's tests on a pair of levels that share a via cell, a module and a library name, and on the GDS files of both levels written without ``tdc_q128``'s prefix (25 via cells in both), and it passes on the present views (Checks below). It compares the two levels only, and the chip must keep its own cell names apart from those of the blocks as well. This matters most for the via cells of ``tdc``, which have no prefix. A chip GDS written by a DEF-to-GDS step of the same kind can hold via cells of the same names with other shapes, since a name such as ``VIA_via1_2_465480_18_1_12930_36_36`` encodes the via's array but not the block.
 
 ``tdc_boundary.sdc`` and ``tdc_exceptions.sdc`` are the project's constraint files, which both levels share, so they have the same names at both levels. Each level's constraints source them from their own ``sdc/`` folder, so the two folders are kept apart in the chip's tree as delivered.
 
@@ -184,7 +184,7 @@ Each corner's model and SPEF are written in a session of their own, because with
 
 Every data input has setup and hold arcs to its clock, every output has a late and an early clock-to-output arc, and each clock pin has its minimum pulse width, minimum period and earliest and latest insertion. The setup and hold values include the block's on-chip derates and leave out the clock uncertainty, which the chip applies on its side. The clock-to-output delays are written without derates, so the chip's cell-delay derates apply to them as to any cell (1.05 late and 0.95 early in the block's constraints). Their load index is the load at the port plus the model's pin capacitance, which the timer adds to the net.
 
-The model writer times a path through a full adder cell from its carry output to its sum output, an arc between two outputs of one cell, differently from the timer (``tests/cases/liberty_full_adder``: the hold at the carry input is 2.7 ps easier in the model). As written, one arc at each level was therefore easier to meet in the model than in the block, by more than the Liberty arc check allows (2 ps). The session that writes each model now also writes the block timer's own setup and hold requirement at every data input, by clock and data edge, and every setup or hold table whose value at zero slews is easier than that requirement by more than 1 ps is raised by the difference as a whole. Arcs that are harder than the timer stay as written. Each model lists its raised arcs in a comment ahead of the library group. On the layouts of commit e81ec58 (``runs/handoff-checks-2e2114a.txt``) the raised arcs are, in the functional and the shift-mode models alike:
+The session that writes each model also writes the block timer's own setup and hold requirement at every data input, by clock and data edge, and every setup or hold table whose value at zero slews is easier than that requirement by more than 1 ps is raised by the difference as a whole. Arcs that are harder than the timer stay as written. Each model lists its raised arcs in a comment ahead of the library group. The rule is there because the model writer times a path through a full adder cell from its carry output to its sum output, an arc between two outputs of one cell, differently from the timer and on the easier side (``tests/cases/liberty_full_adder``: the hold at the carry input is 2.7 ps easier in the model). The raised arcs are, in the functional and the shift-mode models alike:
 
 ========================  =====================================  ==========  ==========  ==========
 level                     arc                                    SS          TT          FF
@@ -196,9 +196,9 @@ level                     arc                                    SS          TT 
 
 Both timer paths run through full adders from carry output to sum output, into ``u_cfg_ingress.word_count_q[0]`` and ``u_read_request.room_q``. A raised table moves by the same amount at every slew, which matches the timer only at zero slews; at other input and clock slews it was not compared.
 
-A chip timer with propagated clocks reads the arcs as written. With ideal clocks the timer moves the block's clock edge earlier by the model's insertion instead, by the latest insertion for a clock-to-output delay and by the earliest for a setup check, as if the ideal clock reached the block's registers. On a wrapper of the block of release 1.0 at SS, with the derates of the block's constraints, a chip timer with propagated clocks gave ``sreq_ready`` 560.6 ps after ``core_clk``, against 560.2 ps in the block's own timer. That wrapper was not timed again on the block of 1.2 or on ``tdc_q128``. The hand-off checks compare every arc of each model with the block's own timer (Checks below).
+A chip timer with propagated clocks reads the arcs as written. With ideal clocks the timer moves the block's clock edge earlier by the model's insertion instead, by the latest insertion for a clock-to-output delay and by the earliest for a setup check, as if the ideal clock reached the block's registers. A chip timer on a wrapper of the block was compared with the block's own timer only on the block of release 1.0: at SS, with the derates of the block's constraints and propagated clocks, it gave ``sreq_ready`` 560.6 ps after ``core_clk``, against 560.2 ps in the block's timer. The hand-off checks compare every arc of each model with the block's own timer (Checks below).
 
-Each model carries the insertion of its own block at the registers, at zero input slew, without the input driving cell and without derates. The figures below were read from the functional models of the layouts of commit e81ec58 (for ``tdc`` byte for byte the layout of commit 7a3332c) by the Liberty arc check of ``make handoff-checks`` at each level, which found them equal to the block's timer within 0.01 ps (``runs/handoff-checks-e81ec58.txt``):
+Each model carries the insertion of its own block at the registers, at zero input slew, without the input driving cell and without derates. The figures below were read from the functional models by the Liberty arc check of ``make handoff-checks`` at each level, which found them equal to the block's timer within 0.01 ps:
 
 ========  ======  ===============  ===============  ===============  ===============
 level             ``tdc``                           ``tdc_q128``
@@ -220,14 +220,14 @@ No arc at a port passes through an SRAM, so none rests on the typical-only SRAM 
 Netlist and parasitics
 ~~~~~~~~~~~~~~~~~~~~~~
 
-The netlist links on the LEF views of the cells and the SRAM macros. The GDS places the same cells in ``TOP`` together with the decap, fill and tap cells, which the netlist leaves out because they carry no function, and the rest match the netlist master by master. The via instances of the GDS are not cells and are not counted. Each SPEF has parasitics for every net of the netlist with a driver and a load and for no net outside the netlist. The counts of instances, masters and nets are in the hand-off check figures (Checks below). The PDK has one set of extraction rules, so the three SPEF files of a level differ only in rounding, which on the block of release 1.0 touched a few hundred values.
+The netlist links on the LEF views of the cells and the SRAM macros. The GDS places the same cells in ``TOP`` together with the decap, fill and tap cells, which the netlist leaves out because they carry no function, and the rest match the netlist master by master. The via instances of the GDS are not cells and are not counted. Each SPEF has parasitics for every net of the netlist with a driver and a load and for no net outside the netlist. The counts of instances, masters and nets are in the hand-off check figures (Checks below). The PDK has one set of extraction rules, so the three SPEF files of a level come from the same extraction, each written in a session of its own. In the views of commit 2e2114a they list the nodes of some nets in a different order; they were not compared value by value.
 
 Constraints
 ~~~~~~~~~~~
 
 The block's own constraints set the port budgets against the mean clock arrival at the block's registers through the sign-off tool's SDC helper. The hand-off constraints are written from the block's timer with each budget resolved to the register that the helper picks, as ``-clock CLK -reference_pin [get_pins ...]``, and with ``set_propagated_clock [all_clocks]``. The helper picks a different register at each corner when the corner is timed alone, as sign-off times it, so there is one file by mode and corner. They source only ``tdc_boundary.sdc`` and ``tdc_exceptions.sdc`` in their own folder, which keep every exception with its reason. The block's timer reads the parasitics before the constraints, so it picks its registers from the extracted wires.
 
-On the block of release 1.1, timed again that way, its picks for ``cfg_clk`` were sign-off's, and for ``core_clk`` they lay at most 2.5 ps (SS) from sign-off's on sign-off's parasitics, so a port's slack in a chip timer may differ from sign-off's by that much. This was not measured again on the block of 1.2 or on ``tdc_q128``.
+Its picks were compared with sign-off's only on the block of release 1.1: for ``cfg_clk`` they were sign-off's, and for ``core_clk`` they lay at most 2.5 ps (SS) from sign-off's on sign-off's parasitics, so a port's slack in a chip timer may differ from sign-off's by about that much.
 
 Checks
 ~~~~~~
@@ -273,7 +273,7 @@ check                                 compares
 
 The timer reads input paths with the clock uncertainty taken out and output paths without derates, as the model holds them. It reads the SPEF before the constraints, as the views script does, so that the helper picks its reference registers from the same arrivals. The constraints check reads the same list of the PDK's cell and SRAM views as the writer of the hand-off constraints, so that both time the same libraries. The scan description check reads the DEF and LEF with readers of its own, so that a misreading in the writer of the scan views cannot pass by being repeated in the check.
 
-The figures are those of ``make handoff handoff-checks`` at each level on commit 2e2114a, on the layouts of commit e81ec58, beside the whole sign-off run of ``tdc_q128`` (``runs/handoff-checks-2e2114a.txt``). All eight checks pass at both levels, the Liberty arc checks on the models with the arcs raised above; on the models as written they missed those arcs (``runs/handoff-checks-e81ec58.txt``). For a raised arc the check compares a value that was itself taken from the same timer, by another reading (the path ends in the writer's session against the check's path reports), so there it shows the raise was applied, not that the writer was right.
+The figures are those of ``make handoff handoff-checks`` at each level on commit 2e2114a, on the layouts of commit e81ec58, beside the whole sign-off run of ``tdc_q128`` (``runs/handoff-checks-2e2114a.txt``). All eight checks pass at both levels, the Liberty arc checks on the models with the arcs raised above. For a raised arc the check compares a value that was itself taken from the same timer, by another reading (the path ends in the writer's session against the check's path reports), so there it shows the raise was applied, not that the writer was right.
 
 ====================================  =========================================  =========================================
 check                                 ``tdc``                                    ``tdc_q128``

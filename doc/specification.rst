@@ -1,7 +1,7 @@
 Specification
 =============
 
-BASANITE-TDC is the transmit descriptor cache engine of one port of a dual-port 400GbE server controller. Software posts ring tails by doorbell. The engine fetches descriptors from the host rings through the DMA engine in burst reads, keeps up to 16 descriptors per queue in eight SRAM banks and hands them to the transmit scheduler, one per cycle. It posts the consumed head back to the host after a threshold count or a timeout. The block is one flat level on the ASAP7 PDK at 893 MHz (1.120 ns), built as ``tdc`` at 96 queues and as the derivative ``tdc_q128`` at 128 queues (Derivative at 128 queues), both released as release 2.0. It is a 4:1 strip, with the DMA engine on its north long edge and the transmit scheduler on its south long edge.
+BASANITE-TDC is the transmit descriptor cache engine of one port of a dual-port 400GbE server controller. Software posts ring tails by doorbell. The engine fetches descriptors from the host rings through the DMA engine in burst reads, keeps up to 16 descriptors per queue in eight SRAM banks and hands them to the transmit scheduler, one per cycle. It posts the consumed head back to the host after a threshold count or a timeout. The block is one flat level on the ASAP7 PDK at 893 MHz (1.120 ns), built as ``tdc`` at 96 queues and as the derivative ``tdc_q128`` at 128 queues (Derivative at 128 queues). It is a 4:1 strip, with the DMA engine on its north long edge and the transmit scheduler on its south long edge.
 
 The core clock is 1.5 times the minimum-size frame rate of a 400GbE port (595.2 Mpps), which leaves room for packets that take more than one descriptor. What is seen at the ports and registers is specified in the Interface document. This document describes how the block is built.
 
@@ -66,7 +66,7 @@ instances                    macro                words x     content           
 
 The macros are single-port and have no write mask, so a context word is written whole and only by configuration. Everything that the fetch loop compares in each cycle is a register: tail, fetch pointer, read pointer, ring size, burst limit, slot and valid counts. The consumed head, the pending writeback count, the threshold and the timeout are registers too, because a transmit-done can arrive in every cycle. The context RAMs hold what is read once per event, the ring base at each grant and the writeback address at each writeback. The head written back is not stored, since it equals the consumed head minus the pending count. A configuration access to a context RAM takes one cycle from the unit that owns the RAM, which stalls for that cycle.
 
-The clock pin of each macro is driven through a clock gate of its own in the wrapper (``u_ram_gate``). Its enable is the macro's ``ce_in``, high in a cycle with a read or a write, and its test enable is ``scan_en``. The gates are there for power. The fakeram views charge 1.345 pJ at every rising and every falling clock edge whatever ``ce_in`` holds, so an ungated macro draws 2.40 mW at 893 MHz. In the workload of release 1.1 the ten clock pins took 24.0 of the 35.8 mW measured for the cells and macros, while a bank was accessed in about 4% of the cycles, ``u_ctx0`` in 12.5% and ``u_ctx1`` in 5.4% (runs record "Power and area of release 1.1 by cause"). Gated, a clock pin takes 2.40 mW times its access duty. At those duties that is about 0.10 mW per bank, 0.30 mW for ``u_ctx0`` and 0.13 mW for ``u_ctx1``, or about 1.2 mW for the ten macros, to which the ten gates add their own clock power. Like every figure that rests on the typical-only SRAM views, this is an estimate.
+The clock pin of each macro is driven through a clock gate of its own in the wrapper (``u_ram_gate``). Its enable is the macro's ``ce_in``, high in a cycle with a read or a write, and its test enable is ``scan_en``. The gates are there for power. The fakeram views charge 1.345 pJ at every rising and every falling clock edge whatever ``ce_in`` holds, so an ungated macro draws 2.40 mW at 893 MHz, and the ten draw 24.0 mW. Gated, a clock pin takes 2.40 mW times its access duty. In the workload run of release 1.1 a bank was accessed in about 4% of the cycles, ``u_ctx0`` in 12.5% and ``u_ctx1`` in 5.4% (runs record "Power and area of release 1.1 by cause"). At those duties a gated clock pin takes about 0.10 mW per bank, 0.30 mW for ``u_ctx0`` and 0.13 mW for ``u_ctx1``, or about 1.2 mW for the ten macros, to which the ten gates add their own clock power. Like every figure that rests on the typical-only SRAM views, this is an estimate.
 
 A macro clocked with ``ce_in`` low leaves its read data unknown after the edge, so the design never uses read data from a cycle without an access. Clocking an idle macro therefore changes nothing at the ports, and the gates leave the behaviour of the block as it was. In shift mode ``scan_en`` opens the ten gates with all the others.
 
@@ -132,7 +132,7 @@ A granted queue sits out the next two cycles, because its limit is stale until t
 
 The grant is registered, and the winner's fields are encoded and muxed in the next cycle, so no 96-to-1 mux lies on the loop. The read request generator then reads the ring base from ``u_ctx0`` and adds it in two steps. The low bits of the base are added to the start index as they leave the RAM, and the carry into the upper bits is resolved after that register. This puts ``rdreq_*`` one cycle later than a single add would, a latency that the Interface document does not fix. The request buffer holds 5 entries.
 
-The loop (registers, eligibility, arbitration and next-state select) is the longest control path and was timed at the placed slow corner before anything else. On the routed block of whole run 6bbd79d its worst endpoint at SS is a queue's fetch pointer, with 72.8 ps of slack in the router's timer on the flow's extraction. Sign-off's worst setup slack at SS, on another path, is 61.3 ps.
+The loop (registers, eligibility, arbitration and next-state select) is the longest control path. Its worst endpoint at SS in sign-off's timing is a queue's fetch pointer, with 48.4 ps of slack at ``tdc``, the worst setup slack of the block (whole run on commit e81ec58), and 51.5 ps at ``tdc_q128``, whose worst setup slack of 32.9 ps is on the path from ``desc_ready`` (whole run on commit 2e6b679).
 
 A queue's base, size and enable are written only while it is disabled and drained. Disabling marks its outstanding tags as discarding. Their beats are dropped and the tags retire on their last beat. Enabling sets the tail, fetch, read and consumed head pointers and the pending writeback count to zero.
 
@@ -182,42 +182,44 @@ A transmit-done adds ``txd_count`` to the queue's consumed head and pending coun
 Scan and clock gating
 ---------------------
 
-Full scan runs in 12 chains whose lengths are within 10% of each other, stitched by location after the first global placement. At 96 queues the chains hold 2,174 or 2,175 flops each (whole run 6bbd79d). Shift runs at 100 MHz on both clocks, in phase, so a chain may change domain through a lockup latch (``DLLx1``). No chain ends on the first stage of a synchronizer. Clock gating uses ``ICGx*`` cells behind ``tdc_clock_gate``, with the test enable tied to ``scan_en``, on every register group that has an enable (per-queue fields, holding buffers and pipeline stages) and on the clock pin of every SRAM macro (Memories).
+Full scan runs in 12 chains whose lengths are within 10% of each other, stitched by location after the first global placement. The chains hold 2,174 or 2,175 flops each at 96 queues and 2,633 or 2,634 at 128 (own checks on the layouts of commit e81ec58). Shift runs at 100 MHz on both clocks, in phase, so a chain may change domain through a lockup latch (``DLLx1``). No chain ends on the first stage of a synchronizer. Clock gating uses ``ICGx*`` cells behind ``tdc_clock_gate``, with the test enable tied to ``scan_en``, on every register group that has an enable (per-queue fields, holding buffers and pipeline stages) and on the clock pin of every SRAM macro (Memories).
 
-A chain walks the block in columns 10 um wide, up one column and down the next. Within a column, the flops behind one clock gate follow each other, and these groups are ordered by their mean height. A shift from one gated branch to another crosses the skew of the tree and can need hold buffers on the scan link, while a shift within one branch needs none. On the routed block of release 1.1, whose chains were ordered by height alone, 4,162 of the 4,251 scan links with hold buffers crossed from one clock gate's branch to another's (runs record "Power and area of release 1.1 by cause").
+A chain walks the block in columns 10 um wide, up one column and down the next. Within a column, the flops behind one clock gate follow each other, and these groups are ordered by their mean height. A shift from one gated branch to another crosses the skew of the tree and can need hold buffers on the scan link, while a shift within one branch needs none. In chains ordered by height alone nearly every scan link with a hold buffer crosses between branches (runs record "Power and area of release 1.1 by cause").
 
 The modes are ``func`` and ``shift``. Mode ``func`` holds ``scan_en`` at 0. Mode ``shift`` runs both clocks at 100 MHz and leaves ``scan_en`` free, so its tree from the pin to the SE pin of every scan flop and clock gate is timed against both clocks with the budget of the scan ports, an input delay of 40% of the period (4 ns). Since ``scan_en`` may be 0 or 1 there, mode ``shift`` also times the functional paths at 100 MHz.
 
-The clock tree is built of SLVT buffers and clock gates. Its budget is 350 ps of insertion delay and 80 ps of skew per clock at every corner, SS being the worst. The skew of 80 ps is 7% of the core period. From the mid-north pin the far corners are about 330 um away in the first estimate. The trunk is on M6 and M7, and below it the distribution levels, the clock gate and the leaf driver follow. About nine SLVT stages of 30 to 40 ps at SS were estimated at roughly 300 ps, and RVT stages at about 430 ps.
+The clock tree is built of SLVT buffers and clock gates. Its budget is 350 ps of insertion delay and 80 ps of skew per clock at every corner, SS being the worst. The skew of 80 ps is 7% of the core period. From the mid-north pin the far corners are about 330 um away in the first estimate. The trunk is on M6 and M7, and below it the distribution levels, the clock gate and the leaf driver follow. About nine SLVT stages of 30 to 40 ps at SS give roughly 300 ps, and RVT stages about 430 ps.
 
-The tree is built without non-default rules. With doubled spacing a trunk found no free M7 track beside the reserved ones to change tracks, and jogged down to M5. Before the tree is built, each clock gate is moved to the middle of the clock pins that it drives. In release 1.1, gates that share an enable source were placed in a cluster far from their registers, with long trunks that crowded M6 and M7 there, and the enables have slack to spare for the longer wire. A level may name groups of gates that are instead laid out on a grid over the median box of their registers, in the order of their middles, and held in place while the tree is built, because the tree builder moves a gate toward its branches. ``tdc_q128`` names the 128 state gates of the head writeback, each of which clocks 32 registers spread over the whole unit, so that their middles fell within 7 x 25 um and four of their trunks kept wire below M6. They are spread over 39 x 49 um on 13 rows. ``tdc`` names none. The trunk nets are routed first and give way last, and a trunk that is still left below M6 has its wires taken out and is routed again, for up to eight rounds. The trunks stage then routes a trunk that the route left below M6 again, up to twelve times, and the ECO stage holds the shapes of a trunk that still keeps some below M6 as obstructions while it is routed again, until it finds a way on M6 and M7. The obstructions are removed once it has one. The tree of the routed block of release 1.2 (whole run with ``--record`` on 6b59a0a) has 1,822 clock buffers and 1,046 clock gates, ten of them in front of the SRAM macros. The project's clock tree check reads the clock arrival at every register clock pin on the extracted wires, without the OCV derates:
+The tree is built without non-default rules, because with doubled spacing a trunk finds no free M7 track beside the reserved ones to change tracks and jogs down to M5. Before the tree is built, each clock gate is moved to the middle of the clock pins that it drives. Left where the placer puts them, gates that share an enable source sit in a cluster far from their registers, and their long trunks crowd M6 and M7 there, and the enables have slack to spare for the longer wire. A level may name groups of gates that are instead laid out on a grid over the median box of their registers, in the order of their middles, and held in place while the tree is built, because the tree builder moves a gate toward its branches. ``tdc_q128`` names the 128 state gates of the head writeback, each of which clocks 32 registers spread over the whole unit, so that their middles fall within 7 x 25 um, where their trunks keep wire below M6 (runs record "State gates at 128 queues and the whole runs of the mended RTL"). They are spread over 39 x 49 um on 13 rows. ``tdc`` names none. The trunk nets are routed first and give way last, and a trunk that is still left below M6 has its wires taken out and is routed again, for up to eight rounds. The trunks stage then routes a trunk that the route left below M6 again, up to twelve times, and the ECO stage holds the shapes of a trunk that still keeps some below M6 as obstructions while it is routed again, until it finds a way on M6 and M7. The obstructions are removed once it has one. The routed tree has 1,785 clock buffers and 1,046 clock gates at ``tdc`` and 2,516 and 1,366 at ``tdc_q128``, ten of the gates in front of the SRAM macros (``make cell-breakdown`` on the layouts of commit e81ec58). The project's clock tree check reads the clock arrival at every register clock pin on the extracted wires, without the OCV derates (own checks on the same layouts):
 
-===============  ===========  ===============
-clock (SS)       skew         insertion delay
-===============  ===========  ===============
-``core_clk``     49.6 ps      273.8 ps
-``cfg_clk``      10.5 ps      216.3 ps
-===============  ===========  ===============
+===============  ===========  ===============  ===========  ===============
+level            ``tdc``                       ``tdc_q128``
+---------------  ----------------------------  ----------------------------
+clock (SS)       skew         insertion delay  skew         insertion delay
+===============  ===========  ===============  ===========  ===============
+``core_clk``     49.2 ps      293.7 ps         44.8 ps      289.6 ps
+``cfg_clk``      15.7 ps      198.1 ps         12.7 ps      202.5 ps
+===============  ===========  ===============  ===========  ===============
 
 Floorplan
 ---------
 
-The core was sized from synthesis so that cells and macros fill 50% of it, at a 4:1 aspect ratio, and the die has stayed at that outline since the RTL freeze. The netlist of release 1.2 starts at 50.4% on it. The first estimate was about 440 x 110 um. The first synthesis at 128 queues gave 32,720 um2 of cells and macros and a die of 519.48 x 129.87 um. The 96-queue netlist has 26,708 um2 of cells and macros (14,750 um2 of cells and 11,958 um2 of macros), and the routed block of whole run 6bbd79d has these figures:
+The core is sized from synthesis so that cells and macros fill 50% of it, at a 4:1 aspect ratio, and the outline is frozen. The synthesized netlist of ``tdc`` has 26,925 um2 of cells and macros (14,967 um2 of cells and 11,958 um2 of macros) and fills 50.4% of the core at the floorplan. The layout of commit e81ec58 has these figures (its floorplan plan and the own checks):
 
 =====================================  ======================
 figure                                 96 queues, routed
 =====================================  ======================
 die                                    467.64 x 116.91 um
 core                                   465.48 x 114.75 um
-centre between the bank groups         229.6 um wide
+centre between the bank groups         229.5 um wide
 north pin band                         181.2 to 318.6 um
 context macros (x from the west edge)  159.1 um and 321.8 um
-placed utilization                     56.2% (29,995 um2)
+placed utilization                     55.6% with taps and macros
 =====================================  ======================
 
-A bank is 16.72 x 84.0 um and a context RAM 16.72 x 21.6 um. The banks are strung along the long axis in four pairs. Each pair puts bank j mirrored (``MY``, pins east) and bank j+4 unmirrored (``R0``, pins west) around a channel of 18 um, wide enough for tapped rows, so a pair is 51.4 um wide. The two pairs on each side stand back to back, 0.074 um apart (banks 4 and 1, banks 6 and 3). The banks' views obstruct M1 to M4 up to their edges, and wide M4 metal needs 0.072 um, so abutting banks would break the M4 spacing, and the macro spacing check holds every two neighbouring macros to the widest spacing of each layer. Macros stand upright, since their M4 pins lose access when turned. A bank's write data pins lie in its upper half and its read data pins in its lower half. Completion data fan out from the registers at mid-north along the long axis over the macros on M6 and come down each channel into the write pins. Read data leave from the bottom of each channel toward the final mux at mid-south. The 512-bit fan-out and the read buses share M6 with the clock trunks, so the first global route is judged on its M6 usage. On the 96-queue netlist it has no overflow, with M6 at 33.5% and M4 at 37.2%.
+A bank is 16.72 x 84.0 um and a context RAM 16.72 x 21.6 um. The banks are strung along the long axis in four pairs. Each pair puts bank j mirrored (``MY``, pins east) and bank j+4 unmirrored (``R0``, pins west) around a channel of 18 um, wide enough for tapped rows, so a pair is 51.4 um wide. The two pairs on each side stand back to back, 0.074 um apart (banks 4 and 1, banks 6 and 3). The banks' views obstruct M1 to M4 up to their edges, and wide M4 metal needs 0.072 um, so abutting banks would break the M4 spacing, and the macro spacing check holds every two neighbouring macros to the widest spacing of each layer. Macros stand upright, since their M4 pins lose access when turned. A bank's write data pins lie in its upper half and its read data pins in its lower half. Completion data fan out from the registers at mid-north along the long axis over the macros on M6 and come down each channel into the write pins. Read data leave from the bottom of each channel toward the final mux at mid-south. The 512-bit fan-out and the read buses share M6 with the clock trunks, so the first global route is judged on its M6 usage. In the route stage of the layouts of commit e81ec58 it has no overflow, with M6 at 31.8% and M4 at 35.4% at ``tdc`` and at 34.9% and 39.3% at ``tdc_q128``.
 
-The context macros stand on either side of the band of north pins, 4 um clear of it. Under the band, the buses from the pins came down onto the macros, where only M5 to M7 are free and the supply stacks stand in columns, and the first route of the 96-queue netlist ended with 92 violations over them. Beside the band and at the north edge, the route of that netlist closed with none. The macros are now placed 12 um below the north edge, so that the buses along the edge run over rows rather than over the macros, because the later, smaller netlist left 65 and then 29 violations over the first context macro at the edge and closes in one call below it.
+The context macros stand on either side of the band of north pins, 4 um clear of it and 12 um below the north edge, so that the buses from the pins, along the edge and down from the band, run over rows rather than over the macros, where only M5 to M7 are free and the supply stacks stand in columns. Placed under the band or against the north edge, the macros left routing violations over them (runs record "Routing of the 96-queue netlist").
 
 ==========================  ===============================================================================
 x from the west edge        content
@@ -238,22 +240,22 @@ Layers, power and the manufacturability rules
 
 Signals and clocks route on M1 to M7. One M7 track in four (tracks 0, 4, 8 and so on, counted from the die's west edge at the PDK's M7 offset and its pitch of 0.064 um) is reserved for the chip's host-to-port fabric, and no net of the block, supply nets included, has a shape on it.
 
-The power grid is on M8 and M9 only, above the M1 and M2 rails, and the block's supply pins are on M9. Supply shapes on M3 to M7 are only the landing pads of via stacks. The rails run horizontally, and the vertical M9 straps cross them. Each M9 strap is 0.8 um wide and centred on the middle track between two reserved M7 tracks. The straps of one net are 5.12 um apart, which is 20 reserved pitches, so every strap stays on such a track. Every crossing of an M9 strap with a rail or with a macro's M4 supply pin gets one via stack with a single cut per layer, whose M7 pad sits 96 nm from the reserved tracks on both sides. The M8 straps (0.12 um, one pair every eight rows) run midway between two rails and join the M9 straps. An M8 strap over a rail left the nearby rails unconnected in the grid builder, so none is placed there. Where a macro's edge cuts a strap, a stack can fall on or beside a reserved track, and every stack within one spacing of a reserved track is left out (468 on the block of whole run 6bbd79d).
+The power grid is on M8 and M9 only, above the M1 and M2 rails, and the block's supply pins are on M9. Supply shapes on M3 to M7 are only the landing pads of via stacks. The rails run horizontally, and the vertical M9 straps cross them. Each M9 strap is 0.8 um wide and centred on the middle track between two reserved M7 tracks. The straps of one net are 5.12 um apart, which is 20 reserved pitches, so every strap stays on such a track. Every crossing of an M9 strap with a rail or with a macro's M4 supply pin gets one via stack with a single cut per layer, whose M7 pad sits 96 nm from the reserved tracks on both sides. The M8 straps (0.12 um, one pair every eight rows) run midway between two rails and join the M9 straps. An M8 strap over a rail leaves the nearby rails unconnected in the grid builder, so none is placed there. Where a macro's edge cuts a strap, a stack can fall on or beside a reserved track, and every stack within one spacing of a reserved track is left out (358 at ``tdc`` and 330 at ``tdc_q128`` in the floorplan stage of the layouts of commit e81ec58).
 
 Every clock net above the leaf drivers is on M6 or M7, except pin-access stubs (via stacks, and wire within 1 um of the pin that they serve). Every cell with six or more signal pins has one site of padding on each side. The rule script applies these rules by query on the installed PDK. They only tighten it, so its rule decks still hold. The compliance script counts on the routed block the unpadded pin-dense cells, the wire in reserved tracks and the clock trunk wire below M6 beyond pin access, and each count must be zero.
 
-On the routed blocks of whole run 6bbd79d and of release 1.2 all three counts are zero.
+On the routed blocks of both levels all three counts are zero (own checks on the layouts of commit e81ec58).
 
-SLVT cells are at most 25% of instances, and the routed block of release 1.2 has 2.6%. Static IR drop is at most 2% per rail, with 3 mW per descriptor macro and 1.5 mW per context macro. Sign-off adds these 27.0 mW for the ten macros to the power that it measures in the workload, whatever the macros draw, so the SRAM clock gates (Memories) lower only the measured part. Two estimates of the drop stand for the block of release 1.2, and both feed every M9 strap along its length. The sign-off drop, which the limit applies to, is 0.59% (4.12 mV) on VDD and 0.51% on VSS, from the power of the workload run at TT (39.8 mW). The flow's own estimate, made in the finish stage with vectorless activity at SS, is 0.88% on VDD and 1.06% on VSS.
+SLVT cells are at most 25% of instances, and the routed blocks have 2.5% at ``tdc`` and 2.9% at ``tdc_q128`` (same own checks). Static IR drop is at most 2% per rail, with 3 mW per descriptor macro and 1.5 mW per context macro. Sign-off adds these 27.0 mW for the ten macros to the power that it measures in the workload, whatever the macros draw, so the SRAM clock gates (Memories) lower only the measured part. Two estimates of the drop stand for each level, and both feed every M9 strap along its length. The sign-off drop, which the limit applies to, is 0.51% on the worse rail at ``tdc`` and 0.85% at ``tdc_q128``, from the power of the workload run at TT (39.7 and 41.1 mW, whole runs on commits e81ec58 and 2e6b679). The flow's own estimate, made in the finish stage of the layouts of commit e81ec58 with vectorless activity at SS, is 1.06% and 1.28% on the worse rail. The Integration notes give both rails of each (Routing over the block and power).
 
 Layout timing
 -------------
 
-The layout steps time both sign-off modes in one session, ``func`` with ``scan_en`` at 0 and ``shift`` with ``scan_en`` free, each at SS and FF. The port buffers, the ``scan_en`` tree and its slew repair are built in mode ``shift``, where ``scan_en`` is not a constant. Up to release 1.1 the layout timed the functional constraints with ``scan_en`` free. That put ``scan_en``, with its input delay against ``core_clk``, in front of the SE pins of the ``cfg_clk`` flops and clock gates at the 80 ps between a ``core_clk`` edge and the next ``cfg_clk`` edge, a relation that neither sign-off mode times. The repair after the clock tree chased a miss of -1,150 ps there, which no buffering could meet (runs record "Power and area of release 1.1 by cause").
+The layout steps time both sign-off modes in one session, ``func`` with ``scan_en`` at 0 and ``shift`` with ``scan_en`` free, each at SS and FF. The port buffers, the ``scan_en`` tree and its slew repair are built in mode ``shift``, where ``scan_en`` is not a constant. The functional constraints with ``scan_en`` free would put ``scan_en``, with its input delay against ``core_clk``, in front of the SE pins of the ``cfg_clk`` flops and clock gates at the 80 ps between a ``core_clk`` edge and the next ``cfg_clk`` edge, a relation that neither sign-off mode times and that no buffering can meet (runs record "Power and area of release 1.1 by cause").
 
-Global placement weights the nets by timing but keeps none of the buffers that its own repair puts in, because that repair sizes them from the wires of a half-spread placement. The repair after placement adds what the placed wires need. On the routed block of release 1.1, 7,965 of the 10,419 repair buffers came from global placement (same record).
+Global placement weights the nets by timing but keeps none of the buffers that its own repair puts in, because that repair sizes them from the wires of a half-spread placement. The repair after placement adds what the placed wires need. Kept, the buffers of global placement made up most of the repair buffers of a routed block (same record).
 
-The repairs before routing estimate the wires, and a long net can miss its slew limit once the routed block is extracted. An ECO stage on the routed block extracts it, reads the slew and capacitance limits in both modes and puts a ``BUFx12f`` halfway between the driver and the loads of each net that misses one. The cells already placed stay where they are, so only the new buffers are legalized, and only the nets on either side of them are routed again. On ``tdc`` the stage finds no miss and leaves the block as it is. On ``tdc_q128`` it buffered seven two-point nets of 85 to 125 um that run west along the north side from the centre on the write-data paths to the banks and a context RAM, which missed by up to 42 ps in the flow's timer and by 21.6 ps at one pin in sign-off's, and the flow's worst setup slack stayed at +66.9 ps (runs record "The 128-queue derivative, bench time and ECO on the routed block").
+The repairs before routing estimate the wires, and a long net can miss its slew limit once the routed block is extracted. An ECO stage on the routed block extracts it, reads the slew and capacitance limits in both modes and puts a ``BUFx12f`` halfway between the driver and the loads of each net that misses one. The cells already placed stay where they are, so only the new buffers are legalized, and only the nets on either side of them are routed again. On ``tdc`` the stage finds no miss and leaves the block as it is. On ``tdc_q128`` it buffers 17 nets, after which one pin reads 323.4 ps of slew against the limit of 320 ps in the flow's timer and passes sign-off's electrical check, and the flow's worst setup slack is +25.8 ps (layout of commit e81ec58, runs record "State gates at 128 queues and the whole runs of the mended RTL").
 
 Sign-off set-up
 ---------------
@@ -277,7 +279,7 @@ figure                   meaning                                                
                          receives its descriptor
 =======================  ==================================================================  ============
 
-With ``desc_ready`` high a response is offered four edges after its request and taken at the fifth, so the design gives 5 for ``sched_latency_max``. It counts a beat two edges after it is taken, so it gives 2 for ``cpl_latency_max``. All twelve testbench runs pass in the sign-off bench check, with these results:
+With ``desc_ready`` high a response is offered four edges after its request and taken at the fifth, so the design gives 5 for ``sched_latency_max``. It counts a beat two edges after it is taken, so it gives 2 for ``cpl_latency_max``. All twelve testbench runs pass in the sign-off bench check at both levels, with these results (whole runs on commits e81ec58 and 2e6b679):
 
 =======================  ==========  ===========
 figure                   bound       measured
@@ -350,7 +352,7 @@ run                  checks                                                 queu
 
 At 128 queues the 7-bit queue fields of the scheduler and DMA ports name a queue for every value. The cases of a queue beyond ``NUM_QUEUES`` at those ports are therefore not run in ``tdc_q128``: the empty response with index 0 on ``sreq_queue``, the transmit-done dropped and counted in ``OUT_OF_RANGE``, the beat counted in ``UNKNOWN_TAG`` for such a queue, and the testbench's check that no read request, descriptor response or writeback names one. ``out_of_range`` prints a line that says so, and every run prints another at its end. ``bad_beats`` sends its unknown tags to queue 127 instead, which has no read outstanding at that point. The queue field of a configuration packet is 8 bits and keeps its cases (128 to 255) at both levels.
 
-The burst in ``fill`` takes the writeback timeout to the bound of the Interface document (Transmit-done and head writeback, Writeback timeout). A first writeback of the last queue shows where the ticks fall. Every queue then receives one transmit-done, one a cycle in queue order with the last two cycles before a tick, and timeouts of 4, 3 and 2 ticks bring them all to their timeout at the same tick. Each writeback is checked against the bound, and the burst must come on consecutive cycles. At both levels the last queue reaches the bound exactly:
+The burst in ``fill`` takes the writeback timeout to the bound of the Interface document (Transmit-done and head writeback, Writeback timeout). A first writeback of the last queue shows where the ticks fall. Every queue then receives one transmit-done, one a cycle in queue order with the last two cycles before a tick, and timeouts of 4, 3 and 2 ticks bring them all to their timeout at the same tick. Each writeback is checked against the bound, and the burst must come on consecutive cycles. At both levels the last queue reaches the bound exactly (the run times below):
 
 ============  ============  ===============  ==========
 level         timeout       largest delay    bound
@@ -359,73 +361,78 @@ level         timeout       largest delay    bound
 ``tdc_q128``  2 ticks       263 cycles       263 cycles
 ============  ============  ===============  ==========
 
-The ring of 65536 is also a test of its own, ``+test=ring_65536``, which runs only that phase. At 128 queues ``wrap`` is given ``+skip_ring_65536`` and leaves the ring out, because in the sign-off's Verilator bench it takes about 79,000 cycles and 21 s, half of the twelve runs' time, and a cycle costs about 40% more there than at 96 queues, since the simulator evaluates the clock gates of every queue at every edge. The ring then runs at each level in ``make check-ring``, which simulates ``ring_65536`` on the RTL in four states in the project's simulator, in about 2 s. The ring is the only stimulus that reaches bit 15 of the ring mask in the scheduler port, so at 128 queues the sign-off's mutants check cannot catch a mutant there (mutant 0 of the sign-off's draw, bit 15 of the mask merge in ``tdc_queue_state`` inverted, was caught by ``wrap`` in the earlier runs at both levels). The project's own run covers that bit: its test case shows it failing on an RTL that loses the bit halfway through the merge.
+The ring of 65536 is also a test of its own, ``+test=ring_65536``, which runs only that phase. At 128 queues ``wrap`` is given ``+skip_ring_65536`` and leaves the ring out. In the sign-off's Verilator bench the ring takes about 77,800 of the 80,788 cycles of ``wrap`` and nearly half of the twelve runs' time at 96 queues, and a cycle costs about 35% more at 128 queues, since the simulator evaluates the clock gates of every queue at every edge. The ring then runs at each level in ``make check-ring``, which simulates ``ring_65536`` on the RTL in four states in the project's simulator: 77,572 cycles and 65,576 transmit-dones through queue 0, in 2.7 s at 96 queues and 3.1 s at 128 for the whole command on the machine of the run times below. The ring is the only stimulus that reaches bit 15 of the ring mask in the scheduler port, so at 128 queues the sign-off's mutants check cannot catch a mutant there (mutant 0 of the sign-off's draw, bit 15 of the mask merge in ``tdc_queue_state`` inverted). The project's own run covers that bit: its test case shows it failing on an RTL that loses the bit halfway through the merge.
 
-The run times below are the wall times of the runs as sign-off adds them up. They come from ``signoff run signoff/tdc.toml --only bench -v --out build/bh-bench-tdc -j 3`` and the same command with ``signoff/tdc_q128.toml``, on the RTL of commit 8286aae with the testbench of commit a86a7d6, while other jobs kept the load average of the 15-core machine at about 6 to 7. The cycle counts do not depend on the load.
+The run times below are the simulator's wall times of each run in ``signoff run signoff/tdc.toml --only bench -v -j 1 --out DIR`` and the same command with ``signoff/tdc_q128.toml``, on the RTL and testbench of commit 5ccdc34. The runs went one at a time on the 15-core machine with no other job running apart from short scripts, at a load average of at most 1.2. The cycle counts do not depend on the load.
 
 ==================  ========  ========  ========  ========
 run                 ``tdc``             ``tdc_q128``
 ------------------  ------------------  ------------------
 \                   seconds   cycles    seconds   cycles
 ==================  ========  ========  ========  ========
-``workload``        2.63      10,788    4.01      13,229
-``fill``            2.29      11,147    3.94      14,397
-``bank_hammer``     2.64      11,863    3.18      11,863
-``txd_flood``       1.13      4,861     1.28      4,861
-``bad_beats``       2.00      10,753    3.39      10,619
-``status_reset``    0.78      3,610     0.96      3,610
-``core_reset``      0.96      4,722     1.42      4,831
-``reconfigure``     1.84      9,697     2.87      9,697
-``out_of_range``    0.35      1,879     0.50      1,879
-``reset_min``       0.71      3,885     1.18      3,885
-``wrap``            17.09     80,788    0.91      2,988
-``random +seed=1``  1.91      9,295     2.74      9,285
-all twelve          34.3      163,288   26.4      91,144
+``workload``        2.56      10,788    3.63      13,229
+``fill``            2.18      11,194    4.68      14,378
+``bank_hammer``     2.64      12,872    4.17      12,872
+``txd_flood``       0.89      4,885     1.26      4,878
+``bad_beats``       2.18      10,403    3.36      10,379
+``status_reset``    2.86      11,581    3.12      11,581
+``core_reset``      1.30      4,719     1.43      4,851
+``reconfigure``     2.15      9,722     2.77      9,722
+``out_of_range``    0.52      1,879     0.48      1,879
+``reset_min``       1.11      3,885     1.05      3,885
+``wrap``            17.13     80,788    0.77      2,988
+``random +seed=1``  1.96      8,988     4.39      12,286
+all twelve          37.5      171,704   31.1      102,928
 ==================  ========  ========  ========  ========
 
-The table predates the cases of commit 9765ee7, which took ``status_reset`` from 3,610 to 11,581 cycles at both levels and ``fill`` to 11,194 cycles at 96 queues and 14,378 at 128. Run one after the other at a load average of about 20, the twelve runs took 45.6 s before and 47.3 s after those cases at 96 queues and 34.5 s and 37.2 s at 128, and ``status_reset`` alone 1.0 s and 3.3 s at 96 queues. In the whole run of ``tdc`` on commit 0231b88 they took 42 s, and in CI on commit f28fd7f 39.9 s at 96 queues and 31.3 s at 128, both beside other runs, so ``tdc`` no longer stays under the 40 s that sign-off asks for once the machine is loaded. No quiet measurement was made. Before those cases, with the ring in ``wrap``, the runs at 128 queues took 46.6 s at a load average of about 6 and 50.4 s when run one after another on an idle machine, and before the changes of this section the same commands took 53.6 s at 96 queues and 74.1 s at 128 at a load average of 8 to 11, and ``fill`` failed at 128. ``make check-ring`` passes at both levels in 2.2 s (77,572 cycles, 65,576 descriptors through queue 0).
-
-The parked-lane case at the end of ``bank_hammer`` adds 987 cycles at both levels (11,885 to 12,872). Before it no run took a descriptor from a parked lane of an even bank, so a scheduler port that read the lanes of the odd neighbour instead passed every run at 96 queues. With ``signoff run --only bench -v`` at a load average of 7 to 14, the twelve runs took 46.4 s before and 49.9 s after the case at 96 queues, and 30.6 s and 39.3 s at 128. The load moves these times by up to 30% at equal cycle counts.
+Sign-off notes a bench of more than 40 s, since its gate-level runs and mutants then take long. On the idle machine the twelve runs stay under that, and beside other jobs they do not: in the whole sign-off runs, beside other runs, they took 47.0 s at ``tdc`` (commit e81ec58) and 40.0 s at ``tdc_q128`` (commit 2e6b679), with the same cycle counts. The earlier measurements of these runs are in the runs record "Testbench and CI run times".
 
 Size
 ----
 
-The per-queue registers and their update logic dominate, so the instance count scales with ``NUM_QUEUES``. Placed instances are counted as the sign-off's ``placed_cells`` (standard cells after routing, without fill, decap and tap cells), so scan, the clock tree, repair buffers and the reset and ``scan_en`` trees count. The requirements estimate about 50,000 instances, and the first estimate at 128 queues was 55,000 to 65,000 with about 23,000 flops. Every instance count is an estimate. The block of release 1.2 has 96,539 synthesized cells and 112,199 placed instances at ``NUM_QUEUES`` = 96, the nearest count that the accepted range allows, and stays under the ceiling of 100,000 synthesized cells. The SRAM clock gates of release 1.2 added 2,191 synthesized cells to the 94,348 of 1.1, since the same script mapped the changed RTL differently.
+The per-queue registers and their update logic dominate, so the instance count scales with ``NUM_QUEUES``. Placed instances are counted as the sign-off's ``placed_cells`` (standard cells after routing, without fill, decap and tap cells), so scan, the clock tree, repair buffers and the reset and ``scan_en`` trees count. The requirements estimate about 50,000 instances, and the first estimate at 128 queues was 55,000 to 65,000 with about 23,000 flops. Every instance count is an estimate. ``tdc`` has 96,630 synthesized cells and 111,403 placed instances at ``NUM_QUEUES`` = 96, the nearest count that the accepted range allows, under the ceiling of 100,000 synthesized cells, and ``tdc_q128`` has 117,549 and 135,893 (whole runs on commits e81ec58 and 2e6b679).
 
-Two causes account for most of the difference from the estimate. Every ASAP7 flop that has a scan twin has only a QN output, and synthesis keeps each register's polarity so that equivalence can be proved register by register, so most flops are followed by an inverter. The per-queue state and its logic also cost far more than the 130 bits and their update logic that the estimate assumed. The first synthesis at 128 queues gave 147,513 cells, of them 30,377 flops and 28,796 inverters, so ``NUM_QUEUES`` was set to 96 and the per-queue logic was reduced (the shared burst limit under Fetch loop is one of these changes).
+Two causes account for most of the difference from the estimate. Every ASAP7 flop that has a scan twin has only a QN output, and synthesis keeps each register's polarity so that equivalence can be proved register by register, so most flops are followed by an inverter. The per-queue state and its logic also cost far more than the 130 bits and their update logic that the estimate assumed. The ceiling of 100,000 synthesized cells does not hold 128 queues of this logic, which is why ``tdc`` has 96. The first synthesis at 128 queues and the reductions of the per-queue logic that followed it, among them the shared burst limit under Fetch loop, are in the runs record "First synthesis and the queue count".
 
-The tables below come from ``flow/cell_breakdown.py`` (``make cell-breakdown``) on the synthesized netlist and on the netlist of the routed block, both of whole run 6bbd79d (runs record "Closure and release 1.0"). The same breakdown of release 1.2, with cell areas, is in ``runs/cells.txt``. Cells that the layout adds are told apart by the names that the layout steps give them. Unnamed logic is counted in the module of the nearest named register or macro that it feeds.
+The tables below come from ``flow/cell_breakdown.py`` (``make cell-breakdown``) on the synthesized netlist and on the netlist of the routed block of each level, on the layouts of commit e81ec58. Cells that the layout adds are told apart by the names that the layout steps give them. Unnamed logic is counted in the module of the nearest named register or macro that it feeds. In the table by unit each SRAM macro and its wrapper count with the unit that uses them.
 
-==================================  ===========  ===========
-cells by kind                       synthesized  placed
-==================================  ===========  ===========
-flops and lockup latches            26,094       26,096
-inverters after a flop's QN output  9,866        8,807
-other synthesized logic             57,352       57,270
-clock gates                         1,036        1,036
-clock tree buffers                               1,971
-timing repair buffers and remaps                 11,014
-hold buffers                                     6,328
-port, slew and scan-out buffers                  1,119
-total standard cells                94,348       113,641
-SRAM macros                         10           10
-==================================  ===========  ===========
+==================================  ===========  ===========  ===========  ===========
+level                               ``tdc``                   ``tdc_q128``
+----------------------------------  ------------------------  ------------------------
+cells by kind                       synthesized  placed       synthesized  placed
+==================================  ===========  ===========  ===========  ===========
+synthesized logic                   59,707       59,890       73,675       73,729
+flops and latches                   26,094       26,094       31,604       31,604
+register polarity inverters         9,783        8,900        10,904       9,967
+clock gates                         1,046        1,046        1,366        1,366
+timing repair                                    4,682                     6,021
+slew and load repair                             4,146                     5,279
+hold buffers                                     3,822                     4,377
+clock tree                                       1,785                     2,516
+port buffers                                     1,025                     1,025
+scan lockup latches and buffers                  13                        9
+total standard cells                96,630       111,403      117,549      135,893
+SRAM macros                         10           10           10           10
+==================================  ===========  ===========  ===========  ===========
 
-==================================================  ===========  ===========
-placed cells by unit                                cells        per queue
-==================================================  ===========  ===========
-queue state, per queue (``u_queue_state.g_queue``)  43,068       448.6
-head writeback coalescer, per queue                 9,837        102.5
-head writeback coalescer, shared                    12,625
-completion path and bank write ports                19,842
-configuration target and ingress, resets            8,812
-scheduler port and its output buffer                7,810
-read request generator                              4,122
-fetch arbiter and shared burst-limit unit           2,567
-top-level port logic and unowned buffers            4,968
-==================================================  ===========  ===========
+==================================================  ========  =========  ========  =========
+level                                               ``tdc``              ``tdc_q128``
+--------------------------------------------------  -------------------  -------------------
+placed cells by unit                                cells     per queue  cells     per queue
+==================================================  ========  =========  ========  =========
+queue state, per queue (``u_queue_state.g_queue``)  41,675    434.1      57,104    446.1
+head writeback coalescer, per queue                 9,216     96.0       12,774    99.8
+head writeback coalescer, shared, and ``u_ctx1``    12,730               16,053
+completion path, bank write ports and the banks     18,977               18,550
+configuration target and ingress, resets            8,800                9,661
+scheduler port and its output buffer                9,081                8,656
+read request generator and ``u_ctx0``               3,645                4,636
+fetch arbiter and shared burst-limit unit           2,410                3,394
+top-level port logic and unowned buffers            4,879                5,075
+total, with the macros                              111,413              135,903
+==================================================  ========  =========  ========  =========
 
-The queue state and the coalescer's per-queue part, together about 550 cells a queue, make up nearly half the block. Repair, hold, port and clock-tree buffers add about 20% to the synthesized netlist. Traced on the routed block of release 1.1, 1,412 of its 10,419 repair buffers were in the ``scan_en`` tree, and 4,620 of its 7,323 hold buffers sat on scan links into SI pins and 1,654 at the SRAM pins (runs record "Power and area of release 1.1 by cause"). The stitch by clock gate under Scan and clock gating and the timing of both modes under Layout timing are aimed at these buffers.
+The queue state and the coalescer's per-queue part, together about 530 cells a queue at ``tdc`` and 546 at ``tdc_q128``, make up about half the block. Repair, hold, port and clock-tree buffers add about 16% to the synthesized netlist at both levels. The stitch by clock gate under Scan and clock gating and the timing of both modes under Layout timing keep down the hold buffers on scan links and the repair buffers in the ``scan_en`` tree (runs record "Power and area of release 1.1 by cause").
 
 Derivative at 128 queues
 ------------------------
@@ -439,40 +446,26 @@ configuration                   ``signoff/tdc.toml``               ``signoff/tdc
 queue numbers in use            0 to 95 of the 7-bit field         0 to 127, every value of the field
 bank words in use               0 to 191                           0 to 255
 context RAM rows in use         0 to 95                            0 to 127
-synthesized cells               96,549 (ceiling 100,000)           118,032 (ceiling 236,000)
+synthesized cells               96,630 (ceiling 100,000)           117,549 (ceiling 236,000)
 registers                       26,094                             31,604
 outline                         467.64 x 116.91 um, 54,672 um2     497.88 x 124.47 um, 61,971 um2
 utilization at the floorplan    50.4%                              49.9%
-centre between bank groups      229.6 um                           259.8 um
+centre between bank groups      229.5 um                           259.8 um
 scan chains                     12 of 2,174 to 2,175               12 of 2,633 to 2,634
 ==============================  =================================  ==========================================
 
-Clocks, modes, corners, port prefixes, budgets, the macros and the floorplan's arrangement are the same for both. The figures in the table above come from release 1.2 of ``tdc`` and from the first full pass of ``tdc_q128`` on commit 980a996 (runs record "The 128-queue derivative, first full pass"), and both netlists are unchanged since. Both levels were released together as release 2.0, from one clean checkout of commit 2984c3c (runs record "Release 2.0"). Each gave SIGNOFF PASS at the release bars, with the routed block of ``tdc`` that of release 1.2 and that of ``tdc_q128`` that of its whole run on commit c6612fc, both byte for byte:
+Clocks, modes, corners, port prefixes, budgets, the macros and the floorplan's arrangement are the same for both. The cell and register counts in the table come from the whole runs on commits e81ec58 and 2e6b679, and the utilization and the centre from the floorplan plans of the layouts of commit e81ec58. The README's State gives the sign-off figures of both levels.
 
-==============================  =================================  ==========================================
-release 2.0                     ``tdc``                            ``tdc_q128``
-==============================  =================================  ==========================================
-setup slack at SS, TT, FF       +43.5, +220.7, +312.6 ps           +78.5, +241.3, +309.6 ps
-hold slack, worst (FF)          +5.2 ps                            +5.4 ps
-placed instances                112,199                            135,175
-standard-cell area              18,631 um2                         22,677 um2
-die area and goal               54,672 um2, at most 54,700 um2     61,971 um2, at most 62,000 um2
-power at the workload, TT       39.80 mW                           42.02 mW
-drop, worse rail                0.59%                              0.61%
-==============================  =================================  ==========================================
+The 32 more queues cost 20,919 synthesized cells, 654 a queue against about 490 in the first estimate. About 500 of them are the queue state and the coalescer's per-queue part, and the rest is shared logic that grows with the count, such as the coalescer's round-robin, the arbiter's prefix and the slot room of the read request generator.
 
-Power and drop rest on the typical-only SRAM views and are estimates.
+The outline is derived as for ``tdc``: the smallest die on the row grid at a 4:1 aspect ratio whose core (1.08 um inside the die) holds the synthesized cells and the macros at 50% or less. For the 18,301 um2 of cells of the netlist that it was derived from (commit 8286aae) and 11,958 um2 of macros this is 461 rows and a die of 497.88 x 124.47 um. The outline is frozen, and the synthesized netlist of commit e81ec58, with 18,291 um2 of cells, fills 49.9% of its core. The level's limits hold the die area to a goal of at most 62,000 um2, which the frozen outline of 61,971 um2 meets.
 
-The 32 more queues cost 21,483 synthesized cells, 671 a queue against about 490 in the first estimate. About 500 of them are the queue state and the coalescer's per-queue part, and the rest is shared logic that grows with the count, such as the coalescer's round-robin, the arbiter's prefix and the slot room of the read request generator.
-
-The outline is derived as for ``tdc``: the smallest die on the row grid at a 4:1 aspect ratio whose core (1.08 um inside the die) holds the synthesized cells and the macros at 50% or less. For 18,301 um2 of cells and 11,958 um2 of macros this is 461 rows, a die of 497.88 x 124.47 um and 49.9%. It was frozen with the RTL at commit 8286aae after the first full pass. The level's limits hold the die area to a goal of at most 62,000 um2, which the frozen outline of 61,971 um2 meets.
-
-Both round-robins keep their depth at 128 queues. The fetch arbiter's prefix takes eight OR steps over 256 bits as over 192, and the coalescer's group prefix four steps over 16 groups as over 12. What grows is wire and fanout: the centre is 30 um wider, and the shared refresh and the slot-room registers drive 128 queues. At placement these paths lost up to 150 ps against ``tdc``, and after the clock tree and its repair every path at SS met with at least 32.5 ps, the worst being a queue's own next state (runs record of the first pass).
+Both round-robins keep their depth at 128 queues. The fetch arbiter's prefix takes eight OR steps over 256 bits as over 192, and the coalescer's group prefix four steps over 16 groups as over 12. What grows is wire and fanout: the centre is 30 um wider, and the shared refresh and the slot-room registers drive 128 queues. Their slack at SS is under Fetch loop.
 
 Protocol models
 ---------------
 
-The fetch and completion protocol, the two pipelines that read and write its state and the shared burst limit were model-checked with three Murphi models, run by ``make model`` outside CI. Each one runs in under five minutes on two threads. ``make model-faults`` turns off, one at a time, each rule that the design depends on and requires the model to fail with the matching message.
+The fetch and completion protocol, the two pipelines that read and write its state and the shared burst limit are model-checked with three Murphi models, run by ``make model`` outside CI. Each run takes under five minutes on two threads. ``make model-faults`` turns off, one at a time, each rule that the design depends on and requires the model to fail with the matching message.
 
 The protocol model (``model/protocol.m``) holds one queue with a ring of 8 descriptors, 4 cache slots, two lanes per beat, bursts of 1 to 4 and two tag entries. It carries the engine, the DMA engine, the scheduler, the transmit-done source, the head writeback and software. The DMA engine returns the beats of each read in order and reads in any order, and may once put ``cpl_error`` on a beat, end a read early or withhold ``cpl_last`` for one extra beat. Software posts, disables, waits for drained and reconfigures with a new ring. A beat for a tag with no read outstanding, a transmit-done past the read pointer, and a drained queue whose descriptors the scheduler still holds are errors. The model checks that a slot has one owner, that every descriptor handed out is the ring's at its index and of the current ring, that descriptors leave in index order, that the head written back never moves back or passes the consumed head, and that from every state every queue can come back to rest with its posted work handed out.
 
@@ -485,24 +478,24 @@ With the design's ``cpl_ready``, which is high only when every holding buffer is
 ==========================  ==========  ========
 run                         states      time
 ==========================  ==========  ========
-protocol                    2,685,440   95 s
-pipeline                    719,728     19 s
-pipeline, looser ready      2,927,176   101 s
+protocol                    2,685,440   133 s
+pipeline                    719,728     27 s
+pipeline, looser ready      2,927,176   140 s
 pipeline, latency probe     35,808      1 s
-burst limit                 259,120     38 s
+burst limit                 214,848     38 s
 ==========================  ==========  ========
 
-Every run ended with no error, on two threads. The models found no counterexample against the design.
+The figures come from ``make model`` on commit 5ccdc34 (runs record "Protocol model runs"). Every run ended with no error, on two threads. The models found no counterexample against the design.
 
 The models leave out the configuration crossing, resets, out-of-range queue numbers, ring size changes, the coalescing threshold (the timeout is allowed to expire at any time) and the descriptor output buffer. The protocol model keeps one queue, since queues share no state at that level apart from the links. Transmit-done and writeback are modelled as atomic steps, so their same-cycle meeting is not checked there. The protocol and pipeline models grant more often than the design, without the sit-out, so the burst limit is checked in its own model only. That model replaces the completion path by a retire in any cycle after the grant and lets the scheduler take a reserved descriptor before its read has returned, so it checks the free count but not the valid count. It leaves out enable, disable and stop, whose refresh clears the tail and the limit, and the configuration accesses other than doorbells, which take the slot without a refresh. It does not check the round-robin's fairness among many queues. Its liveness check asks that the posted work can still be fetched from every state, not that every schedule fetches it, because that is what a Murphi liveness property states.
 
-The decisions that the models forced are now part of this specification:
+Three decisions of this specification rest on the models:
 
-* Lanes that land behind an outstanding earlier read are counted per queue, and the whole count becomes valid when the oldest read retires, even if the later read has already retired. A first version of the protocol model promoted them only while the later read was still outstanding, and left a landed descriptor that never became valid.
+* Lanes that land behind an outstanding earlier read are counted per queue, and the whole count becomes valid when the oldest read retires, even if the later read has already retired. Promoted only while the later read is still outstanding, a landed descriptor can stay invalid for ever.
 * A tag retires only on a beat with ``cpl_last``, and drained waits for the consumed head to reach the read pointer and for the last writeback to be taken.
 * ``cpl_ready`` is high only when every holding buffer is empty after the edge, and the buffers are three lanes deep. With two entries the model overflows a buffer.
 
-Every rule below was turned off in turn, the three ordering rules under the looser ready rule, and the model gave the counterexample listed. Each one is a testbench case. The three sit-out and refresh rules guard the same property, so they fail with the same message.
+Every rule below was turned off in turn by ``make model-faults``, the three ordering rules under the looser ready rule, and the model gave the counterexample listed (same run record). Each one is a testbench case. The three sit-out and refresh rules guard the same property, so they fail with the same message.
 
 ============================================  ====================================================  ==================
 rule turned off                               counterexample                                        testbench run
@@ -523,8 +516,6 @@ new lanes park behind parked ones             a parked lane is read by bypass, i
                                               at once, the new lane written, the old lane lands on
                                               it
 bypass takes the newest match                 both laps parked, the bypass returns the old lane     ``bank_hammer``
-bypass reads the lanes of its own bank        a descriptor counted at the edge of its request is    ``bank_hammer``
-                                              taken from its parked lane, twice in each bank
 holding buffer of 3                           with 2 entries, beats to a bank that the scheduler    ``bank_hammer``
                                               reads in every cycle overflow it
 count within 2 edges                          a request taken one edge after the beat finds the     ``fill``
@@ -550,5 +541,7 @@ burst held to the free slots                  with 1 slot free and 2 posted, a r
 grant keeps the consume of its edge           a consume at the edge of a grant is lost, and the     ``fill``
                                               free count falls behind the pointers
 ============================================  ====================================================  ==================
+
+One more rule is checked by the testbench alone: the bypass reads the parked lanes of its own bank. The pipeline model has no switch for it. ``bank_hammer`` takes a descriptor counted at the edge of its request from its parked lane, twice in each bank, so that a scheduler port that read the lanes of the odd neighbour fails.
 
 

@@ -51,6 +51,12 @@ signoff q128, beef2c1, stopped   finish      +32.9      0          +4.7      0  
 signoff q128, 2e6b679            finish      +32.9      0          +4.7      0         0      22,651     135,893
 ===============================  ==========  =========  =========  ========  ========  =====  =========  =======
 
+The record "Testbench and CI run times" (``bench-times.rst``) holds the
+twelve testbench runs of both levels on an idle machine on commit 5ccdc34,
+which have no row above, and the earlier bench and CI times. The record
+"Protocol model runs" (``models.rst``) holds ``make model`` and ``make
+model-faults`` on the same commit.
+
 The row of 2e6b679 is the whole run of ``tdc_q128`` on the layout of e81ec58, which gave SIGNOFF PASS; its record is "Raised model arcs and the sign-off of tdc_q128" (``model-arcs-signoff-q128.rst``, excerpts ``signoff-2e6b679-q128.txt`` and ``handoff-checks-2e2114a.txt``), which also covers the timing models' raised arcs. The three rows of e81ec58 and beef2c1 are the layout of ``tdc_q128`` with its state gates spread, with the area and cells of the project's cell breakdown, and the whole runs of both levels: ``tdc`` gave SIGNOFF PASS on its layout rebuilt byte for byte, and the run of ``tdc_q128`` was stopped unfinished after 21 checks had passed; their record is "State gates at 128 queues and the whole runs of the mended RTL" (``gate-spread-q128.rst``, excerpts ``signoff-e81ec58-tdc.txt``, ``own-checks-e81ec58-tdc.txt``, ``own-checks-e81ec58-q128.txt`` and ``handoff-checks-e81ec58.txt``, picture ``floorplan-q128-e81ec58.png``). The four rows of 7a3332c and 0231b88 are the layouts of the mended RTL and their whole sign-off runs, of which ``tdc`` failed gatesim on a testbench fault and ``tdc_q128`` was stopped unfinished; their record is "FIFO words across a reset and fairness at the access slot" (``fifo-fairness.rst``, excerpts ``signoff-7a3332c-tdc.txt``, ``own-checks-7a3332c-tdc.txt``, ``own-checks-7a3332c-q128.txt`` and ``handoff-checks-7a3332c.txt``, picture ``floorplan-q128-7a3332c.png``). The area and cells of these rows are the placed standard cells without taps, fill and decap, counted from the sign-off's placement survey. The records are "The 128-queue derivative, first full pass" (``derivative-q128.rst``) and "The 128-queue derivative, bench time and ECO on the routed block" (``derivative-q128-eco.rst``) for the derivative and, for ``tdc``, "First synthesis and the queue count", "First placement of the
 full netlist", "Placement of the 96-queue netlist", "Power grid on M8 and M9",
 "Clock trunks below M6", "Routing of the 96-queue netlist", "First whole sign-off runs", "Closure and release 1.0" and "Bank spacing, hand-off corrections and release 1.1", "Power and area of release 1.1 by cause" and "Area and power recovery and release 1.2". The row of f968f23 is the whole sign-off run on that commit (SIGNOFF PASS, excerpt ``signoff-f968f23.txt``). The two rows of 6bbd79d are release 1.0: ``make signoff`` from a clean checkout of commit 6bbd79d and the release run on its layout (excerpt ``signoff-release-6bbd79d.txt``), whose routed DEF is byte for byte that of f968f23. Their slack is sign-off's own, one corner at a time.

@@ -140,3 +140,46 @@ The Liberty models agree with the block's own timer within 0.94 ps over 12,276
 arcs at the three corners (``handoff-checks.txt``). Excerpts of the runs are in
 ``own-checks.txt``, ``handoff-checks.txt``, ``cells.txt`` and
 ``signoff-release-6bbd79d.txt``.
+
+Figures of the routed block in the Specification
+------------------------------------------------
+
+The Specification gave these figures of the routed block of whole run 6bbd79d
+until the layouts of commit e81ec58 replaced them there. The fetch loop's
+worst endpoint at SS was a queue's fetch pointer, with 72.8 ps of slack in the
+router's timer on the flow's extraction, and sign-off's worst setup slack at
+SS, on another path, was 61.3 ps. The 96-queue netlist had 26,708 um2 of cells
+and macros (14,750 um2 of cells and 11,958 um2 of macros), the routed block a
+placed utilization of 56.2% (29,995 um2), and 468 supply via stacks within one
+spacing of a reserved M7 track were left out of the grid. ``make
+cell-breakdown`` on the synthesized and routed netlists of that run, with the
+categories of the breakdown script of then:
+
+==================================  ===========  ===========
+cells by kind                       synthesized  placed
+==================================  ===========  ===========
+flops and lockup latches            26,094       26,096
+inverters after a flop's QN output  9,866        8,807
+other synthesized logic             57,352       57,270
+clock gates                         1,036        1,036
+clock tree buffers                               1,971
+timing repair buffers and remaps                 11,014
+hold buffers                                     6,328
+port, slew and scan-out buffers                  1,119
+total standard cells                94,348       113,641
+SRAM macros                         10           10
+==================================  ===========  ===========
+
+==================================================  ===========  ===========
+placed cells by unit                                cells        per queue
+==================================================  ===========  ===========
+queue state, per queue (``u_queue_state.g_queue``)  43,068       448.6
+head writeback coalescer, per queue                 9,837        102.5
+head writeback coalescer, shared                    12,625
+completion path and bank write ports                19,842
+configuration target and ingress, resets            8,812
+scheduler port and its output buffer                7,810
+read request generator                              4,122
+fetch arbiter and shared burst-limit unit           2,567
+top-level port logic and unowned buffers            4,968
+==================================================  ===========  ===========

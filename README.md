@@ -4,13 +4,13 @@ BASANITE-TDC is the transmit descriptor cache engine of one port of a dual-port 
 
 <img src="runs/floorplan-q128-e81ec58.png" width="640" alt="Routed tdc_q128: the ten SRAM macros, the standard-cell rows, dimmed routing, the clock trunks and the pins by interface">
 
-The picture shows the routed `tdc_q128` of commit e81ec58, drawn by `make floorplan-picture LEVEL=tdc_q128 THREADS=8`. The mesh of clock trunks right of `u_ctx1` leaves the head writeback's per-queue clock gates, which the clock tree stage now spreads over their registers.
+The picture shows the routed `tdc_q128` of commit e81ec58, drawn by `make floorplan-picture LEVEL=tdc_q128 THREADS=8`. The mesh of clock trunks right of `u_ctx1` leaves the head writeback's per-queue clock gates, which the clock tree stage spreads over their registers.
 
 ## State
 
-Release 2.0 is commit 2984c3c (runs record "Release 2.0"). Since then two faults of the RTL were mended in commit 7a3332c: a reset while status responses stream out could send one read's value under another read's header, because the configuration FIFOs' storage words were clocked in reset, and a doorbell or access-slot read of a queue at its turn made the fetch round-robin pass that queue for a whole round. The testbench has a case for each (`status_reset` and `fill`), seen to fail on the RTL with either fault put back and to pass on the mended RTL at both levels, and `bank_hammer` now takes a descriptor from its parked lane in every bank (commit 7d6339b). Both levels were laid out again. At `tdc_q128` the clock tree stage spreads the head writeback's 128 state gates over their registers and holds them while the tree is built (commit e81ec58), which cleared the clock trunk wire below M6. The Interface document states eleven limits and outcomes that it left open before.
+The tree is the RTL of release 2.0 (commit 2984c3c, runs record "Release 2.0") with two mends, laid out again at both levels: the configuration FIFOs' storage words are clocked only by their own writes, and no fetch grant is taken in the cycle after an access slot's select.
 
-Both levels are signed off on their new layouts: `make signoff THREADS=8 SIGNOFF_FLAGS=--record` gave SIGNOFF PASS for `tdc` on commit e81ec58 and, with `LEVEL=tdc_q128`, for `tdc_q128` on commit 2e6b679, each with 28 checks passed and every own check passing (runs records "State gates at 128 queues and the whole runs of the mended RTL" and "Raised model arcs and the sign-off of tdc_q128"). Since commit c628a94 the hand-off raises each timing model's setup and hold arcs that the model writer made easier than the block's own timer, and all eight hand-off checks pass at both levels. Figures that rest on the typical-only SRAM views (timing through the macros, power, drop) are estimates.
+Both levels are signed off: `make signoff THREADS=8 SIGNOFF_FLAGS=--record` gave SIGNOFF PASS for `tdc` on commit e81ec58 and, with `LEVEL=tdc_q128`, for `tdc_q128` on commit 2e6b679, each with 28 checks passed and every own check passing (runs records "State gates at 128 queues and the whole runs of the mended RTL" and "Raised model arcs and the sign-off of tdc_q128"). The hand-off raises each timing model's setup and hold arcs that are easier than the block's own timer to the timer's requirement, and all eight hand-off checks pass at both levels. Figures that rest on the typical-only SRAM views (timing through the macros, power, drop) are estimates.
 
 | target | limit | `tdc` | `tdc_q128` | run |
 |---|---|---|---|---|
@@ -35,19 +35,19 @@ Both levels are signed off on their new layouts: `make signoff THREADS=8 SIGNOFF
 
 ## Closed and open
 
-Closed for both levels on the new layouts: SIGNOFF PASS with every own check passing, the hand-off views with all eight of their checks, the twelve testbench runs on RTL with the new cases, timing at every corner and mode, routing, LVS, power grid and drop, equivalence, crossings, macro spacing, scan, the clock tree, the rule counts and the placement checks. The Interface document carries the limits and outcomes that it left open (coalescing threshold, pointers after a ring size change, the response header's zero bits, out-of-range writes, saturating counters, unlisted bits, the writeback age, `cpl_error` on a discarding tag, packets across a core reset, counters across a configuration reset, the scheduler latency).
+Closed for both levels: SIGNOFF PASS with every own check passing, the hand-off views with all eight of their checks, the twelve testbench runs, timing at every corner and mode, routing, LVS, power grid and drop, equivalence, crossings, macro spacing, scan, the clock tree, the rule counts and the placement checks. The Interface document states the limits and outcomes of the coalescing threshold, pointers after a ring size change, the response header's zero bits, out-of-range writes, saturating counters, unlisted bits, the writeback age, `cpl_error` on a discarding tag, packets across a core reset, counters across a configuration reset and the scheduler latency.
 
 Open for both levels:
 
 - Timing models: the model writer times a path through a full adder from its carry output to its sum output differently from the block's timer (`tests/cases/liberty_full_adder`). The hand-off raises each setup and hold arc that is easier than the timer by more than 1 ps to the timer's value at zero slews, the whole table by the same amount: `cfg_in_valid` hold at `tdc` (up to 5.38 ps) and `rdreq_ready` setup at `tdc_q128` (up to 9.19 ps). At other slews the raised tables were not compared with the timer, and for these arcs the Liberty arc check compares two readings of the same timer (Integration, Timing models).
 - Mutant 12 survives at both levels (a read-pointer synchronizer bit of the response FIFO, latency only). At `tdc_q128` mutant 0 (ring-index bit 15) survives in the sign-off's draw and is covered by `make check-ring` outside it, and mutant 91 (a queue's stop flag) is the one control mutant not caught there (19 of 20).
-- Bench time: the twelve runs took 47 s at `tdc` and 40.0 s at `tdc_q128` in their whole runs, at or over the 40 s that sign-off notes, each beside other runs; no quiet measurement was made.
+- Bench time: the twelve runs take 37.5 s at `tdc` and 31.1 s at `tdc_q128` on an idle machine, under the 40 s that sign-off notes, but 47.0 s and 40.0 s in the whole runs beside other jobs (Specification, Testbench).
 - DRC: only the default draw of each whole run (113 of 564 windows at `tdc`, 130 of 650 at `tdc_q128`), both passed; the macros' contents are empty cells in the GDS.
 - The SRAM macros have typical-only timing views and no layout in the kit, so timing through them, power and drop are estimates. The timing models cannot carry the reset pins' `set_max_delay` (Integration, Timing models). The protocol models leave out the configuration crossing, resets, out-of-range queues, enable and disable around the burst limit, and the round-robin's fairness among many queues, which the testbench's `fill` checks (Specification, Protocol models).
 
 Open for `tdc`: the standard-cell area, 18,532 um2 against the target of 17,867 um2 (four layouts tried, runs record "Area and power recovery and release 1.2").
 
-The runs records are listed in `runs/README.rst`; "FIFO words across a reset and fairness at the access slot", "State gates at 128 queues and the whole runs of the mended RTL" and "Raised model arcs and the sign-off of tdc_q128" cover the work since release 2.0, and "Release 2.0" and "Releases 1.0 to 1.2 and the derivative's first pass" the history before it.
+The runs records are listed in `runs/README.rst`; "FIFO words across a reset and fairness at the access slot", "State gates at 128 queues and the whole runs of the mended RTL" "Raised model arcs and the sign-off of tdc_q128", "Testbench and CI run times" and "Protocol model runs" cover the work since release 2.0, and "Release 2.0" and "Releases 1.0 to 1.2 and the derivative's first pass" the history before it.
 
 ## Commands
 
@@ -56,7 +56,7 @@ Every target builds `tdc` by default and `tdc_q128` with `LEVEL=tdc_q128`, in `b
 | command | what it does |
 |---|---|
 | `make ci` | the test command, which `.ci/run` calls: pytest, then for both levels the sign-off checks `lock,design,bench,coverage,mutants`, synthesis and layout through placement, the placed netlist's equivalence, `signoff run --early`, the placed-design and Vt checks and the ring of 65536 |
-| `make signoff THREADS=8` | synthesis, layout to GDS, the whole sign-off run and the own checks (for `tdc` layout 24 minutes and a sign-off run of more than two hours at `SIGNOFF_JOBS=4`, for `tdc_q128` layout 70 minutes and a sign-off run of 159 minutes at `SIGNOFF_JOBS=4` beside CI and the hand-off runs; `SIGNOFF_FLAGS=--record` or `--release`) |
+| `make signoff THREADS=8` | synthesis, layout to GDS, the whole sign-off run and the own checks (for `tdc` layout 24 minutes and a sign-off run of 145 minutes at `SIGNOFF_JOBS=4` beside the run of `tdc_q128`, for `tdc_q128` layout 70 minutes and a sign-off run of 159 minutes at `SIGNOFF_JOBS=4` beside CI and the hand-off runs; `SIGNOFF_FLAGS=--record` or `--release`) |
 | `make own-checks` | scan shift, reset, the ring of 65536, clock tree, floorplan, macro spacing, Vt mix and rule counts |
 | `make handoff handoff-checks` | the hand-off views in `build/handoff/` (or `build/tdc_q128/handoff/`), with the models' arcs that are easier than the block's timer raised to it, and their eight checks (Integration, Views) |
 | `make handoff-names` | both levels' views in one library: no shared cell, via, site or library name |
@@ -64,6 +64,6 @@ Every target builds `tdc` by default and `tdc_q128` with `LEVEL=tdc_q128`, in `b
 | `make cell-breakdown`, `make floorplan-picture` | cells and area by kind and unit; the picture of the routed block |
 | `make model` | the Murphi models (outside CI, needs Debian's `rumur`) |
 
-`.ci/run` on a clean clone of commit 39c8741 with an empty `HOME` at `THREADS=6` passed in 48 minutes, beside the whole sign-off run of `tdc_q128`, and on 0231b88 in 52 minutes beside both whole runs and the hand-off runs, so CI does not keep its aim of 20 minutes on a loaded machine. Coverage added 5 to 9 minutes a level there, and the mutants check took 22 to 24 minutes a level. Before coverage, a clean clone of 2984c3c passed in 25 minutes beside one whole run. A clean clone of f28fd7f passed in 49 minutes beside the end of the `tdc` run. Neither clone holds the testbench fix of 556e67d, which CI does not reach, since CI runs no gate-level simulation.
+`.ci/run` on a clean clone of commit 39c8741 with an empty `HOME` at `THREADS=6` passed in 48 minutes beside the whole sign-off run of `tdc_q128`, so CI does not keep its aim of 20 minutes on a loaded machine: there the coverage check took 5 minutes a level, and the mutants check 17 minutes at `tdc` and 21 at `tdc_q128` (runs record "Testbench and CI run times"). CI runs no gate-level simulation.
 
 The project needs `signoff` (the sign-off command), the synthesis, place-and-route, simulation and equivalence tools described in `tools/README.rst`, OpenROAD, KLayout, Verilator, Python 3 with pytest, and the installed ASAP7 kit under `$FLOW_HOME/platforms/asap7`. The documents are in `doc/` (specification, interface, integration notes, design review), the runs records in `runs/`.
