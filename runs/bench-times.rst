@@ -98,7 +98,9 @@ of the ``tdc`` run. A clean clone of 39c8741 with an empty ``HOME`` at
 ``THREADS=6`` took 48 minutes beside the whole run of ``tdc_q128``: the
 coverage check took 277 s and 322 s, and the mutants check 995 s at ``tdc``
 and 1,243 s at ``tdc_q128`` (its log, read for this record). CI runs no
-gate-level simulation.
+gate-level simulation. In that run the mutants check at ``tdc`` counted
+mutant 91 (``g_queue[75].stopped_q`` stuck at 0) as a control survivor,
+which the whole run of ``tdc`` on e81ec58 had set aside (20 of 20).
 
 Failed or unchecked
 -------------------

@@ -40,14 +40,14 @@ Closed for both levels: SIGNOFF PASS with every own check passing, the hand-off 
 Open for both levels:
 
 - Timing models: the model writer times a path through a full adder from its carry output to its sum output differently from the block's timer (`tests/cases/liberty_full_adder`). The hand-off raises each setup and hold arc that is easier than the timer by more than 1 ps to the timer's value at zero slews, the whole table by the same amount: `cfg_in_valid` hold at `tdc` (up to 5.38 ps) and `rdreq_ready` setup at `tdc_q128` (up to 9.19 ps). At other slews the raised tables were not compared with the timer, and for these arcs the Liberty arc check compares two readings of the same timer (Integration, Timing models).
-- Mutant 12 survives at both levels (a read-pointer synchronizer bit of the response FIFO, latency only). At `tdc_q128` mutant 0 (ring-index bit 15) survives in the sign-off's draw and is covered by `make check-ring` outside it, and mutant 91 (a queue's stop flag) is the one control mutant not caught there (19 of 20).
+- Mutant 12 survives at both levels (a read-pointer synchronizer bit of the response FIFO, latency only). At `tdc_q128` mutant 0 (ring-index bit 15) survives in the sign-off's draw and is covered by `make check-ring` outside it, and mutant 91 (a queue's stop flag) is the one control mutant not caught there (19 of 20). At `tdc` the whole run set mutant 91 aside (20 of 20), but CI's mutants check on commit 39c8741, beside the whole run of `tdc_q128`, counted it as a control survivor (runs record "Testbench and CI run times").
 - Bench time: the twelve runs take 37.5 s at `tdc` and 31.1 s at `tdc_q128` on an idle machine, under the 40 s that sign-off notes, but 47.0 s and 40.0 s in the whole runs beside other jobs (Specification, Testbench).
 - DRC: only the default draw of each whole run (113 of 564 windows at `tdc`, 130 of 650 at `tdc_q128`), both passed; the macros' contents are empty cells in the GDS.
 - The SRAM macros have typical-only timing views and no layout in the kit, so timing through them, power and drop are estimates. The timing models cannot carry the reset pins' `set_max_delay` (Integration, Timing models). The protocol models leave out the configuration crossing, resets, out-of-range queues, enable and disable around the burst limit, and the round-robin's fairness among many queues, which the testbench's `fill` checks (Specification, Protocol models).
 
 Open for `tdc`: the standard-cell area, 18,532 um2 against the target of 17,867 um2 (four layouts tried, runs record "Area and power recovery and release 1.2").
 
-The runs records are listed in `runs/README.rst`; "FIFO words across a reset and fairness at the access slot", "State gates at 128 queues and the whole runs of the mended RTL" "Raised model arcs and the sign-off of tdc_q128", "Testbench and CI run times" and "Protocol model runs" cover the work since release 2.0, and "Release 2.0" and "Releases 1.0 to 1.2 and the derivative's first pass" the history before it.
+The runs records are listed in `runs/README.rst`; "FIFO words across a reset and fairness at the access slot", "State gates at 128 queues and the whole runs of the mended RTL", "Raised model arcs and the sign-off of tdc_q128", "Testbench and CI run times" and "Protocol model runs" cover the work since release 2.0, and "Release 2.0" and "Releases 1.0 to 1.2 and the derivative's first pass" the history before it.
 
 ## Commands
 
