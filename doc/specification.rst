@@ -190,7 +190,7 @@ The modes are ``func`` and ``shift``. Mode ``func`` holds ``scan_en`` at 0. Mode
 
 The clock tree is built of SLVT buffers and clock gates. Its budget is 350 ps of insertion delay and 80 ps of skew per clock at every corner, SS being the worst. The skew of 80 ps is 7% of the core period. From the mid-north pin the far corners are about 330 um away in the first estimate. The trunk is on M6 and M7, and below it the distribution levels, the clock gate and the leaf driver follow. About nine SLVT stages of 30 to 40 ps at SS give roughly 300 ps, and RVT stages about 430 ps.
 
-The tree is built without non-default rules, because with doubled spacing a trunk finds no free M7 track beside the reserved ones to change tracks and jogs down to M5. Before the tree is built, each clock gate is moved to the middle of the clock pins that it drives. Left where the placer puts them, gates that share an enable source sit in a cluster far from their registers, and their long trunks crowd M6 and M7 there, and the enables have slack to spare for the longer wire. A level may name groups of gates that are instead laid out on a grid over the median box of their registers, in the order of their middles, and held in place while the tree is built, because the tree builder moves a gate toward its branches. ``tdc_q128`` names the 128 state gates of the head writeback, each of which clocks 32 registers spread over the whole unit, so that their middles fall within 7 x 25 um, where their trunks keep wire below M6 (runs record "State gates at 128 queues and the whole runs of the mended RTL"). They are spread over 39 x 49 um on 13 rows. ``tdc`` names none. The trunk nets are routed first and give way last, and a trunk that is still left below M6 has its wires taken out and is routed again, for up to eight rounds. The trunks stage then routes a trunk that the route left below M6 again, up to twelve times, and the ECO stage holds the shapes of a trunk that still keeps some below M6 as obstructions while it is routed again, until it finds a way on M6 and M7. The obstructions are removed once it has one. The routed tree has 1,785 clock buffers and 1,046 clock gates at ``tdc`` and 2,516 and 1,366 at ``tdc_q128``, ten of the gates in front of the SRAM macros (``make cell-breakdown`` on the layouts of commit e81ec58). The project's clock tree check reads the clock arrival at every register clock pin on the extracted wires, without the OCV derates (own checks on the same layouts):
+The tree is built without non-default rules, because with doubled spacing a trunk finds no free M7 track beside the reserved ones to change tracks and jogs down to M5. Before the tree is built, each clock gate is moved to the middle of the clock pins that it drives. Left where the placer puts them, gates that share an enable source sit in a cluster far from their registers, and their long trunks crowd M6 and M7 there, and the enables have slack to spare for the longer wire. A level may name groups of gates that are instead laid out on a grid over the median box of their registers, in the order of their middles, and held in place while the tree is built, because the tree builder moves a gate toward its branches. ``tdc_q128`` names the 128 state gates of the head writeback, each of which clocks 32 registers spread over the whole unit, so that their middles fall within 7 x 25 um, where their trunks keep wire below M6 (runs record "State gates at 128 queues and the whole runs of the mended RTL"). They are spread over 39 x 49 um on 13 rows. ``tdc`` names none. The trunk nets are routed first and give way last, and a trunk that is still left below M6 has its wires taken out and is routed again, for up to eight rounds. The trunks stage then routes a trunk that the route left below M6 again, up to twelve times, and the ECO stage holds the shapes of a trunk that still keeps some below M6 as obstructions while it is routed again, until it finds a way on M6 and M7. The obstructions are removed once it has one. The routed tree has 1,785 clock buffers and 1,046 clock gates at ``tdc`` and 2,516 and 1,366 at ``tdc_q128``, ten of the gates in front of the SRAM macros (``flow/cell_breakdown.py`` on the routed netlists of commit e81ec58). The project's clock tree check reads the clock arrival at every register clock pin on the extracted wires, without the OCV derates (own checks on the same layouts):
 
 ===============  ===========  ===============  ===========  ===============
 level            ``tdc``                       ``tdc_q128``

@@ -102,9 +102,23 @@ gate-level simulation. In that run the mutants check at ``tdc`` counted
 mutant 91 (``g_queue[75].stopped_q`` stuck at 0) as a control survivor,
 which the whole run of ``tdc`` on e81ec58 had set aside (20 of 20).
 
+A clean clone of commit 467c87a ran ``.ci/run`` with an empty ``HOME`` at
+``THREADS=6`` to exit 0 in 2,704 s (45 minutes), with no other job on the
+machine: pytest passed 136 tests in 47.5 s, the coverage check took 264 s at
+``tdc`` and 319 s at ``tdc_q128``, the mutants check 951 s and 1,091 s, and
+the bench check passed at both levels without the 40 s note. The mutants check
+again counted mutant 91 at ``tdc`` as a control survivor, with survivor 12, so
+the set-aside of mutant 91 that the whole run made is not repeated in CI's
+draws. An earlier clean clone of 6342f1d was stopped two minutes in to run the
+later commit; one pytest test failed in it while its processes were being
+killed, and its log ends before pytest's summary, so the test is not known.
+
 Failed or unchecked
 -------------------
 
+- Mutant 91 at ``tdc`` survives in CI's mutants check on both clean clones
+  above; only the whole run on e81ec58 set it aside.
+- The pytest test that failed in the stopped clone of 6342f1d is not known.
 - The idle measurement is one run of each level. The times under load vary
   with what runs beside them, and CI and the whole runs have no idle
   measurement.

@@ -40,7 +40,7 @@ Closed for both levels: SIGNOFF PASS with every own check passing, the hand-off 
 Open for both levels:
 
 - Timing models: the model writer times a path through a full adder from its carry output to its sum output differently from the block's timer (`tests/cases/liberty_full_adder`). The hand-off raises each setup and hold arc that is easier than the timer by more than 1 ps to the timer's value at zero slews, the whole table by the same amount: `cfg_in_valid` hold at `tdc` (up to 5.38 ps) and `rdreq_ready` setup at `tdc_q128` (up to 9.19 ps). At other slews the raised tables were not compared with the timer, and for these arcs the Liberty arc check compares two readings of the same timer (Integration, Timing models).
-- Mutant 12 survives at both levels (a read-pointer synchronizer bit of the response FIFO, latency only). At `tdc_q128` mutant 0 (ring-index bit 15) survives in the sign-off's draw and is covered by `make check-ring` outside it, and mutant 91 (a queue's stop flag) is the one control mutant not caught there (19 of 20). At `tdc` the whole run set mutant 91 aside (20 of 20), but CI's mutants check on commit 39c8741, beside the whole run of `tdc_q128`, counted it as a control survivor (runs record "Testbench and CI run times").
+- Mutant 12 survives at both levels (a read-pointer synchronizer bit of the response FIFO, latency only). At `tdc_q128` mutant 0 (ring-index bit 15) survives in the sign-off's draw and is covered by `make check-ring` outside it, and mutant 91 (a queue's stop flag) is the one control mutant not caught there (19 of 20). At `tdc` the whole run set mutant 91 aside (20 of 20), but CI's mutants check counted it as a control survivor on commits 39c8741 and 467c87a (runs record "Testbench and CI run times").
 - Bench time: the twelve runs take 37.5 s at `tdc` and 31.1 s at `tdc_q128` on an idle machine, under the 40 s that sign-off notes, but 47.0 s and 40.0 s in the whole runs beside other jobs (Specification, Testbench).
 - DRC: only the default draw of each whole run (113 of 564 windows at `tdc`, 130 of 650 at `tdc_q128`), both passed; the macros' contents are empty cells in the GDS.
 - The SRAM macros have typical-only timing views and no layout in the kit, so timing through them, power and drop are estimates. The timing models cannot carry the reset pins' `set_max_delay` (Integration, Timing models). The protocol models leave out the configuration crossing, resets, out-of-range queues, enable and disable around the burst limit, and the round-robin's fairness among many queues, which the testbench's `fill` checks (Specification, Protocol models).
@@ -64,6 +64,6 @@ Every target builds `tdc` by default and `tdc_q128` with `LEVEL=tdc_q128`, in `b
 | `make cell-breakdown`, `make floorplan-picture` | cells and area by kind and unit; the picture of the routed block |
 | `make model` | the Murphi models (outside CI, needs Debian's `rumur`) |
 
-`.ci/run` on a clean clone of commit 39c8741 with an empty `HOME` at `THREADS=6` passed in 48 minutes beside the whole sign-off run of `tdc_q128`, so CI does not keep its aim of 20 minutes on a loaded machine: there the coverage check took 5 minutes a level, and the mutants check 17 minutes at `tdc` and 21 at `tdc_q128` (runs record "Testbench and CI run times"). CI runs no gate-level simulation.
+`.ci/run` on a clean clone of commit 467c87a with an empty `HOME` at `THREADS=6` passed in 45 minutes with no other job on the machine, and on 39c8741 in 48 minutes beside the whole sign-off run of `tdc_q128`, so CI does not keep its aim of 20 minutes: on 467c87a the coverage check took 4 to 5 minutes a level, and the mutants check 16 minutes at `tdc` and 18 at `tdc_q128` (runs record "Testbench and CI run times"). CI runs no gate-level simulation.
 
 The project needs `signoff` (the sign-off command), the synthesis, place-and-route, simulation and equivalence tools described in `tools/README.rst`, OpenROAD, KLayout, Verilator, Python 3 with pytest, and the installed ASAP7 kit under `$FLOW_HOME/platforms/asap7`. The documents are in `doc/` (specification, interface, integration notes, design review), the runs records in `runs/`.
